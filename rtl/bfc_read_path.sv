@@ -1,0 +1,114 @@
+module bfc_read_path #(
+  parameter int NUM_LANES = 3
+) (
+  input  logic                          clk,
+  input  logic                          rst,
+  input  logic                          scan_en,
+  input  logic                          fft_rd_en,
+  input  logic [1:0]                    fft_rd_lane,
+  input  logic [8:0]                    fft_rd_addr,
+  output logic                          fft_rd_valid,
+  output logic [255:0]                  fft_rd_data,
+  output logic [NUM_LANES-1:0]          fft_sym_ready,
+  output logic [NUM_LANES-1:0]          read_request,
+  output logic [8:0]                    read_address,
+  input  logic [NUM_LANES-1:0][255:0]   lane_read_data,
+  input  logic [NUM_LANES-1:0]          lane_read_ok,
+  input  logic [NUM_LANES-1:0]          lane_complete,
+  output logic [NUM_LANES-1:0]          read_drop_event
+);
+
+  // request capture
+  logic       request_valid;
+  logic [1:0] request_lane;
+
+  always_ff @(posedge clk)
+    if (rst)
+      request_valid <= 1'b0;
+    else
+      request_valid <= fft_rd_en;
+
+  always_ff @(posedge clk) begin
+    request_lane <= fft_rd_lane;
+    read_address <= fft_rd_addr;
+  end
+
+  // a lane number at or above NUM_LANES selects nothing, so it returns
+  // valid low and is not counted as a drop
+  for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_select
+    assign read_request[lane] = request_valid & request_lane == 2'(lane);
+  end
+
+  // lane select while the lane channels read
+  logic [NUM_LANES-1:0] lane_hit [3];
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      lane_hit[0] <= '0;
+      lane_hit[1] <= '0;
+      lane_hit[2] <= '0;
+    end else begin
+      lane_hit[0] <= read_request;
+      lane_hit[1] <= lane_hit[0];
+      lane_hit[2] <= lane_hit[1];
+    end
+
+  // east N:1 stage
+  logic         east_active;
+  logic         east_ok;
+  logic [255:0] east_data;
+  logic [255:0] east_select;
+
+  assign east_active = |lane_hit[2];
+
+  always_comb begin
+    east_select = '0;
+    for (int lane = 0; lane < NUM_LANES; lane++)
+      if (lane_hit[2][lane])
+        east_select = east_select | lane_read_data[lane];
+  end
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      east_ok         <= 1'b0;
+      read_drop_event <= '0;
+    end else begin
+      east_ok         <= |(lane_hit[2] & lane_read_ok);
+      read_drop_event <= lane_hit[2] & ~lane_read_ok;
+    end
+
+  logic east_clk;
+
+  bfc_clock_gate u_east_gate (
+    .clk       (clk),
+    .enable    (east_active | rst),
+    .scan_en   (scan_en),
+    .gated_clk (east_clk)
+  );
+
+  always_ff @(posedge east_clk)
+    east_data <= rst ? 256'd0 : east_select;
+
+  // output registers
+  logic output_clk;
+
+  bfc_clock_gate u_output_gate (
+    .clk       (clk),
+    .enable    (east_ok | rst),
+    .scan_en   (scan_en),
+    .gated_clk (output_clk)
+  );
+
+  always_ff @(posedge output_clk)
+    fft_rd_data <= rst ? 256'd0 : east_data;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      fft_rd_valid  <= 1'b0;
+      fft_sym_ready <= '0;
+    end else begin
+      fft_rd_valid  <= east_ok;
+      fft_sym_ready <= lane_complete;
+    end
+
+endmodule
