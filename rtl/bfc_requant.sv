@@ -1,0 +1,94 @@
+module bfc_requant (
+  input  logic               clk,
+  input  logic               rst,
+  input  logic               in_valid,
+  input  logic               in_tag,
+  input  logic               in_apply,
+  input  logic signed [29:0] in_i,
+  input  logic signed [29:0] in_q,
+  input  logic [15:0]        pending_scale,
+  output logic               out_valid,
+  output logic               out_tag,
+  output logic               out_apply,
+  output logic signed [15:0] out_i,
+  output logic signed [15:0] out_q
+);
+
+  logic        load;
+  logic [15:0] active_scale;
+  logic [15:0] scale;
+
+  logic signed [29:0] sum [2];
+  logic signed [29:0] partial_low [2];
+  logic signed [37:0] partial_high [2];
+  logic signed [21:0] scaled [2];
+  logic signed [15:0] saturated [2];
+
+  logic [2:0] valid_pipe;
+  logic [2:0] tag_pipe;
+  logic [2:0] apply_pipe;
+
+  // scale taken with the applied tag
+  assign load = in_valid & in_tag & in_apply;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      active_scale <= '0;
+    end else if (load) begin
+      active_scale <= pending_scale;
+    end
+  end
+
+  assign scale = load ? pending_scale : active_scale;
+
+  assign sum[0] = in_i;
+  assign sum[1] = in_q;
+
+  for (genvar c = 0; c < 2; c++) begin : g_channel
+    logic signed [37:0] low_product;
+
+    // scale split in two bytes
+    assign low_product = sum[c] * $signed({1'b0, scale[7:0]});
+
+    always_ff @(posedge clk) begin
+      partial_low[c] <= 30'(low_product >>> 8);
+      partial_high[c] <= sum[c] * $signed({1'b0, scale[15:8]});
+    end
+
+    // round half up at bit 23 of the full product
+    always_ff @(posedge clk) begin
+      scaled[c] <= 22'((39'(partial_high[c]) + 39'(partial_low[c]) + 39'sd32768) >>> 16);
+    end
+
+    // saturate
+    always_ff @(posedge clk) begin
+      if (scaled[c] > 22'sd32767) begin
+        saturated[c] <= 16'sd32767;
+      end else if (scaled[c] < -22'sd32768) begin
+        saturated[c] <= -16'sd32768;
+      end else begin
+        saturated[c] <= scaled[c][15:0];
+      end
+    end
+  end
+
+  assign out_i = saturated[0];
+  assign out_q = saturated[1];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_pipe <= '0;
+      tag_pipe <= '0;
+      apply_pipe <= '0;
+    end else begin
+      valid_pipe <= {valid_pipe[1:0], in_valid};
+      tag_pipe <= {tag_pipe[1:0], in_tag};
+      apply_pipe <= {apply_pipe[1:0], in_apply};
+    end
+  end
+
+  assign out_valid = valid_pipe[2];
+  assign out_tag = tag_pipe[2];
+  assign out_apply = apply_pipe[2];
+
+endmodule
