@@ -1,0 +1,318 @@
+=============
+bfc interface
+=============
+
+The block has one port group on each edge. Antenna vectors and the slot strobe
+enter on the west edge, the FFT reads finished symbols on the east edge, the
+configuration ring passes along the north edge, and clock, reset and scan come
+in on the south edge. Every port except ``ring_clk`` and the ring ports is
+synchronous to ``clk``, sampled at its rising edge, and every output is driven
+from a register. The ring ports are synchronous to ``ring_clk`` in the same way.
+
+Edges are rising edges of the port's clock. A port is said to be sampled at an
+edge when the block uses its value just before that edge.
+
+Ports
+=====
+
+The module header lists the ports in the order ``clk``, ``rst_n``,
+``ring_clk``, ``ring_rst_n``, ``ant_*``, ``slot_*``, ``fft_*``, ``ring_in_*``,
+``ring_out_*``, ``scan_*``. The top has one parameter, ``NUM_LANES`` (2 to 4,
+default 3).
+
+===== ================== === ============= ============ ===================================================================
+edge  port               dir width         clock        function
+===== ================== === ============= ============ ===================================================================
+west  ``ant_valid``      in  1             ``clk``      one antenna vector per cycle in which it is high
+west  ``ant_data``       in  256           ``clk``      antenna a in bits [32a+31:32a], I low, Q high
+west  ``slot_strobe``    in  1             ``clk``      start of a half subframe (0.5 ms)
+west  ``slot_subframe``  in  1             ``clk``      with ``slot_strobe``, the half subframe also starts a 1 ms subframe
+east  ``fft_rd_en``      in  1             ``clk``      read request
+east  ``fft_rd_lane``    in  2             ``clk``      lane of the request
+east  ``fft_rd_addr``    in  9             ``clk``      word of the request, 0 to 511
+east  ``fft_rd_valid``   out 1             ``clk``      response qualifier
+east  ``fft_rd_data``    out 256           ``clk``      response word
+east  ``fft_sym_ready``  out ``NUM_LANES`` ``clk``      one level per lane, a finished symbol can be read
+north ``ring_clk``       in  1                          ring clock, 10 ns, asynchronous to ``clk``
+north ``ring_rst_n``     in  1             ``ring_clk`` ring reset, active low
+north ``ring_in_valid``  in  1             ``ring_clk`` incoming frame
+north ``ring_in_resp``   in  2             ``ring_clk``
+north ``ring_in_hop``    in  4             ``ring_clk``
+north ``ring_in_write``  in  1             ``ring_clk``
+north ``ring_in_addr``   in  10            ``ring_clk``
+north ``ring_in_data``   in  32            ``ring_clk``
+north ``ring_out_valid`` out 1             ``ring_clk`` outgoing frame, same fields
+north ``ring_out_resp``  out 2             ``ring_clk``
+north ``ring_out_hop``   out 4             ``ring_clk``
+north ``ring_out_write`` out 1             ``ring_clk``
+north ``ring_out_addr``  out 10            ``ring_clk``
+north ``ring_out_data``  out 32            ``ring_clk``
+south ``clk``            in  1                          core clock, 1.0 ns
+south ``rst_n``          in  1             ``clk``      core reset, active low
+south ``scan_en``        in  1                          scan shift enable, held low in function
+south ``scan_in``        in  11                         chains 0 to 9 on ``clk``, chain 10 on ``ring_clk``
+south ``scan_out``       out 11                         chain outputs, tied low until the chains are stitched
+===== ================== === ============= ============ ===================================================================
+
+Antenna samples are signed 16-bit values. Antenna a has I in bits
+[32a+15:32a] and Q in bits [32a+31:32a+16].
+
+Antenna port
+============
+
+Acceptance
+----------
+
+A vector is sampled at every edge at which ``ant_valid`` is high and the core
+is out of reset. It is accepted if no vector was accepted at the seven edges
+before it, so accepted vectors are at least 8 cycles apart. Otherwise it is
+dropped and ``OVERRUN_COUNT`` increments. Every lane processes every accepted
+vector.
+
+Slot strobe
+-----------
+
+``slot_strobe`` is sampled at every edge out of reset, whether or not
+``ant_valid`` is high and whether or not a vector is accepted. When it is high
+it sets a pending strobe, and ``slot_subframe`` at the same edge sets a pending
+subframe flag. ``slot_subframe`` without ``slot_strobe`` is ignored. The next
+accepted vector, including one accepted at the same edge, carries the slot tag
+and the subframe flag, and both pending bits clear. Several strobes before the
+next accepted vector give one tag, with the subframe flag set if any of them
+had it.
+
+The tagged vector starts a half subframe in every lane. The lane's samples,
+prefixes and symbols are then counted as the specification describes under
+Symbol timing, and an armed lane may apply its new settings (see Configuration
+rules).
+
+Symbol ready
+============
+
+For each lane, ``fft_sym_ready`` rises at edge e + 24, where e is the edge at
+which the vector was captured whose output sample is the last useful sample of
+a symbol. It stays high until one cycle after the next symbol's first word is
+written, until one cycle after a broken-symbol restart, or until reset.
+
+Word w of a symbol holds its useful samples 8w to 8w + 7, with sample 8w + s in
+bits [32s+31:32s] (I low, Q high). A word is written at edge e + 23, where e is
+the capture edge of the vector whose output sample fills its last slot. The
+first word of the next symbol therefore ends the readable window of the
+finished symbol.
+
+Read port
+=========
+
+A request is sampled at edge t when ``fft_rd_en`` is high and the core is out
+of reset. It gives ``fft_rd_valid`` at edge t + 5. Requests may be made at
+every edge. Words 0 to 255 of a lane come from its first SRAM, and words 256 to
+511 from its second.
+
+``fft_rd_valid`` is 1 at edge t + 5 exactly when all of these hold:
+
+1. ``fft_rd_lane`` is less than ``NUM_LANES``.
+2. The lane's finished symbol is readable at edge t + 2, which is when
+   ``fft_sym_ready`` for that lane is high between edges t + 2 and t + 3.
+3. No word is written to the same SRAM at edge t + 2.
+4. ``fft_rd_addr`` is less than the grid size in words that was active for the
+   finished symbol.
+
+With ``fft_rd_valid`` high, ``fft_rd_data`` is word ``fft_rd_addr`` of that
+lane's finished symbol. With ``fft_rd_valid`` low, ``fft_rd_data`` keeps its
+last value (0 after reset). Every request that fails condition 2, 3 or 4 (and
+meets condition 1) increments ``READ_DROP_COUNT``. A request for a lane that
+does not exist returns ``fft_rd_valid`` low and is not counted. A late read
+therefore returns valid low and never the next symbol's data.
+
+Resets
+======
+
+Both resets are active low and synchronous to their own clock, and each must
+be held low for at least 4 cycles of that clock.
+
+Core reset
+----------
+
+If ``rst_n`` is sampled low at edge m, inputs sampled at edge m + 2 and later
+are ignored until the release, and from edge m + 2 the outputs hold these
+values:
+
+================= ==============
+output            value in reset
+================= ==============
+``fft_rd_valid``  0
+``fft_rd_data``   0
+``fft_sym_ready`` 0
+================= ==============
+
+Responses due at edge m + 2 or later are not given, so a read request sampled
+at edge m - 3 or later gets none. Counters, shadow, pending and active sets
+return to their reset values and every arm bit clears. If ``rst_n`` is sampled
+high at edge n and stays high, a vector or request sampled at edge n + 1 is
+ignored and one sampled at edge n + 2 is accepted. After reset no lane has a
+readable symbol until its first symbol completes, and samples are discarded
+until the first tag.
+
+A core reset alone leaves the ring node passing frames. ``NODE_STATUS`` bit 0
+follows the core's reset within three ring cycles. While it reads 1, a request
+for a core register gets an error response in its own slot. If the core enters
+reset while the node waits for a core access, the node ends the access with an
+error response.
+
+Ring reset
+----------
+
+If ``ring_rst_n`` is sampled low at edge m of ``ring_clk``, frames sampled at
+edge m + 1 and later are lost, and ``ring_out_valid`` is 0 from edge m + 2
+until the release. If it is sampled high at edge n, a frame sampled at edge
+n + 2 is handled and one at edge n + 1 is not. A ring reset alone leaves the
+core running on its shadow, pending and active sets. A core access in progress
+when the ring reset takes effect gives no response, and a write may or may not
+have taken effect, so it must be read back.
+
+Configuration ring
+==================
+
+Frames
+------
+
+One frame is sampled from ``ring_in_*`` at every edge of ``ring_clk``, and one
+is driven on ``ring_out_*`` after every edge. A frame with ``valid`` low is an
+empty slot, and the other fields of an empty slot are not defined.
+
+========= ==== =============================================
+field     bits meaning
+========= ==== =============================================
+``valid`` 1    the slot holds a frame
+``resp``  2    00 request, 01 ok response, 10 error response
+``hop``   4    nodes still to pass before the addressed one
+``write`` 1    1 for a write, 0 for a read
+``addr``  10   register address
+``data``  32   write data, read data or echoed write data
+========= ==== =============================================
+
+Node behaviour
+--------------
+
+Each incoming frame leaves on ``ring_out_*`` one ring cycle later, changed as
+shown. The node is busy from the cycle in which it takes a core-register
+request until it has sent that request's response.
+
+================================================ ==================================================
+incoming frame                                   outgoing frame one cycle later
+================================================ ==================================================
+empty                                            the busy node's finished response, else empty
+response (``resp`` not 00)                       the same frame
+request, ``hop`` not 0                           the same frame with ``hop`` - 1
+request, ``hop`` 0, node busy                    error response
+request, ``hop`` 0, ``ID`` or ``NODE_STATUS``    ok response for a read, error response for a write
+request, ``hop`` 0, other address, core in reset error response
+request, ``hop`` 0, other address                empty, and the node starts a core access
+================================================ ==================================================
+
+A response frame keeps the request's ``hop`` (0), ``write`` and ``addr``. Its
+``data`` is the register's value for a read with an ok response, and the
+request's own ``data`` otherwise, which echoes the write data of a write.
+
+A core access moves the request to the core and back by a four-phase handshake
+between the clock domains. It ends with an ok or error response from the core,
+which the node sends in the first ring cycle after the access completes whose
+incoming slot is empty. A frame that passes goes first. With empty incoming
+slots the response is sent within 12 ring cycles of the edge at which the
+request was sampled.
+
+Registers
+=========
+
+Addresses are ``ring_in_addr`` values. ``ID`` and ``NODE_STATUS`` belong to
+the ring node and answer in the request's own slot. All other addresses belong
+to the core and are answered through a core access. A write uses only the bits
+of the register's fields and ignores the rest. A read returns 0 in every bit
+outside the fields. Counters saturate at 0xFFFF, and any write clears them.
+
+======= =================== ================== ============= =======================================
+address name                access             reset         fields
+======= =================== ================== ============= =======================================
+0x000   ``ID``              read               0x42464331    [31:0] identifier
+0x001   ``NODE_STATUS``     read                             [0] core in reset
+0x010   ``OVERRUN_COUNT``   read, write clears 0             [15:0] dropped vectors
+0x011   ``READ_DROP_COUNT`` read, write clears 0             [15:0] invalid read requests, all lanes
+0x012   ``LANES``           read               ``NUM_LANES`` [2:0] number of lanes
+======= =================== ================== ============= =======================================
+
+Each lane L (0 to ``NUM_LANES`` - 1) has its registers at 0x100 + 0x20 x L plus
+the offset below. The weights and configuration registers are the lane's shadow
+set, and reading them returns the shadow set.
+
+======== ========================= ================== ===== ========================================================
+offset   name                      access             reset fields
+======== ========================= ================== ===== ========================================================
+0x00 + k ``WEIGHT_k`` (k = 0 to 7) read, write        0     [9:0] I, [25:16] Q, signed
+0x08     ``SCALE``                 read, write        0     [15:0] unsigned reciprocal scale
+0x09     ``NCO_INCREMENT``         read, write        0     [15:0] phase step per input sample
+0x0A     ``NUMEROLOGY``            read, write        0     [0] 1 for 15 kHz, 0 for 30 kHz
+0x0B     ``GRID_WORDS``            read, write        512   [9:0] words per symbol, 1 to 512
+0x0C     ``PREFIX_FIRST``          read, write        352   [11:0] samples of the first prefix
+0x0D     ``PREFIX_NORMAL``         read, write        288   [11:0] samples of every later prefix
+0x0E     ``SYMBOLS``               read, write        14    [4:0] symbols per half subframe, 1 to 31
+0x0F     ``COMMIT``                read, write        0     [0] write 1 to arm, 0 to disarm, reads armed
+0x10     ``SHORT_SYMBOLS``         read, write clears 0     [15:0] broken symbols
+0x11     ``LANE_STATUS``           read               0     [0] active numerology of symbol timing, [1] ``complete``
+======== ========================= ================== ===== ========================================================
+
+A request gets an error response, and changes nothing, in these cases:
+
+* Its address is none of the above, or names a lane at or above ``NUM_LANES``.
+* It writes a read-only register.
+* It writes ``GRID_WORDS`` with a value outside 1 to 512, or ``SYMBOLS`` with 0.
+* It writes a shadow register (``WEIGHT_k`` to ``SYMBOLS``) of an armed lane.
+
+``COMMIT`` can be written at any time. A write sets the arm bit to data bit 0.
+
+Configuration rules
+===================
+
+A committed set applies at the next tag for which the lane is eligible:
+
+* A lane that runs at 30 kHz (by its last applied set) and whose committed set
+  is also 30 kHz is eligible at every tag.
+* Every other lane is eligible only at a tag with the subframe flag.
+
+At the apply, the whole shadow set becomes the lane's set from the tagged
+vector on, and ``COMMIT`` reads 0 again. The tagged vector's samples are the
+first processed with the new set, and no sample is processed with a mix of
+sets. An armed lane that is not eligible stays armed, and keeps refusing
+shadow writes, until an eligible tag.
+
+Outcomes
+========
+
+The table gives the outcome wherever two requests meet on one address or
+resource, or a request meets a state that it does not normally see.
+
+========================================================================== =====================================================================================================
+what meets                                                                 outcome
+========================================================================== =====================================================================================================
+vector within 7 cycles of an accepted vector                               dropped, ``OVERRUN_COUNT`` + 1
+strobe at the edge of a dropped vector, or with ``ant_valid`` low          tag held for the next accepted vector
+strobe at the edge of an accepted vector                                   the vector carries the tag
+several strobes before one accepted vector                                 one tag, subframe flag ORed
+tag while a symbol has 1 to N - 1 useful samples                           symbol discarded, ``SHORT_SYMBOLS`` + 1, no ready for it, lane restarts
+tag during a prefix or after the last symbol                               lane restarts, nothing counted
+read and word write on the same SRAM at edge t + 2                         write done, read valid low, ``READ_DROP_COUNT`` + 1
+read after the next symbol's first word is written                         valid low, ``READ_DROP_COUNT`` + 1
+read of a word at or above the finished symbol's grid                      valid low, ``READ_DROP_COUNT`` + 1
+read of a lane at or above ``NUM_LANES``                                   valid low, not counted
+read before a lane's first symbol completes                                valid low, ``READ_DROP_COUNT`` + 1
+counter event and a clearing write in the same core cycle                  the counter reads 0 after it, the event is not counted
+counter at 0xFFFF and an event                                             counter stays at 0xFFFF
+shadow write to an armed lane                                              error response, nothing changes
+``COMMIT`` write in the cycle of the lane's apply                          the apply takes the set first, then the arm bit takes the written value
+shadow write after the apply, while the tagged sample is still in the lane goes to the shadow set only, for the next commit
+request for the node while it is busy                                      error response in its own slot
+finished response and an incoming frame                                    the incoming frame passes first, the response waits for an empty slot
+core-register request while the core is in reset                           error response in its own slot
+core reset while the node waits for the core                               the node ends the access with an error response
+core reset during a read access                                            an ok response carries the value as read, never one changed by the reset, otherwise an error response
+ring reset during a core access                                            no response, a write may or may not take effect
+========================================================================== =====================================================================================================

@@ -1,0 +1,635 @@
+=========================
+bfc receive beam combiner
+=========================
+
+The bfc block combines the eight antenna streams of an 8T8R radio unit into
+receive beams. Each beam is requantized to 16 bits, brought to the sample rate
+of its numerology, stripped of its cyclic prefixes and stored one symbol at a
+time for the FFT. One instance serves one 100 MHz carrier. The block is
+hardened flat on ASAP7 as a single level named ``bfc``, with its core clock
+``clk`` at 1.0 GHz and a configuration ring on its own clock ``ring_clk``.
+
+Antenna vectors enter at the west edge. Every lane takes the same antenna in
+the same cycle, so only one 32-bit sample is carried across the die rather than
+the 256-bit vector. Each lane holds a complex MAC, a requantizer, a resampler,
+symbol timing, word assembly and a pair of SRAMs. The FFT reads finished symbols
+at the east edge, and the register ring runs along the north edge.
+
+What is seen at the ports and registers is given in the interface description
+(doc/interface.rst). This document gives the structure, the arithmetic and the
+derived sizes and margins.
+
+Parameters and clocks
+=====================
+
+============= ================================ =====================
+item          value                            note
+============= ================================ =====================
+``NUM_LANES`` 2 to 4, default 3                floorplan drawn for 3
+``clk``       1.0 ns                           core
+``ring_clk``  10 ns, asynchronous to ``clk``   ring node
+``func``      both clocks at the periods above functional mode
+``shift``     both clocks at 10 ns             scan shift mode
+============= ================================ =====================
+
+If the first synthesis sets ``NUM_LANES`` to 2 or 4, the floorplan is redrawn
+for that count and reviewed again before the outline is fixed.
+
+Units
+=====
+
+================== ===================== ============ =============================================
+unit               module                clock        function
+================== ===================== ============ =============================================
+input              ``bfc_input``         ``clk``      vector capture, acceptance, strobe, sequencer
+reset              ``bfc_reset``         ``clk``      pin register and region copies of ``rst_n``
+lane               ``bfc_lane``          ``clk``      one beam, from lane copy to SRAM pair
+MAC                ``bfc_mac``           ``clk``      complex multiply and accumulate
+requantizer        ``bfc_requant``       ``clk``      reciprocal scale, round, saturate
+resampler          ``bfc_resampler``     ``clk``      NCO, half-band decimator, bypass
+symbol timing      ``bfc_symbol_timing`` ``clk``      prefix removal, symbol and slot counting
+word assembly      ``bfc_word_assembly`` ``clk``      eight samples to one 256-bit word
+SRAM               ``bfc_sram``          ``clk``      wrapper of ``fakeram7_256x256``
+read path          ``bfc_read_path``     ``clk``      FFT read requests and responses
+control            ``bfc_control``       both         ring node, register block, lane sets
+ring node          ``bfc_ring_node``     ``ring_clk`` frame decode, pass and response
+core registers     ``bfc_core_regs``     ``clk``      counters, status, register decode
+lane configuration ``bfc_lane_config``   ``clk``      shadow, armed and pending sets
+clock gate         ``bfc_clock_gate``    ``clk``      wrapper of ``ICGx1_ASAP7_75t_R``
+synchronizer       ``bfc_sync``          either       two-flop synchronizer, ``WIDTH`` bits
+================== ===================== ============ =============================================
+
+The SRAM, the clock gate cell and the synchronizer flops are instantiated only
+inside their wrappers. The package ``bfc_pkg`` holds the ring field widths, the
+response codes, the scan chain count and the lane configuration type
+``lane_config_t`` with its reset value ``LANE_CONFIG_RESET``.
+
+Data path
+=========
+
+Edges are rising edges of ``clk``, counted from edge 0 at which the vector is
+captured. Antenna k (0 to 7) is handled at the edges shown.
+
+====== ================= ================================= =============================================
+edge   unit              register                          content
+====== ================= ================================= =============================================
+0      input             ``ant_vec`` (256 bits)            the accepted vector
+k+1    input (sequencer) shared sample (32 bits)           antenna k
+k+2    lane              lane copy (32 bits)               antenna k, one copy per lane
+k+3    MAC               product, first stage              partial products
+k+4    MAC               product, second stage             27-bit I and Q
+k+5    MAC               accumulator                       30-bit I and Q, cleared by k = 0, final at 12
+13, 14 requantizer       multiply, two stages              46-bit products
+15     requantizer       round and saturate                16-bit I and Q
+16     resampler         NCO table                         sine and cosine
+17     resampler         rotate products                   products of sample and table
+18     resampler         rotate sum and round              18-bit I and Q
+19     resampler         half-band tap sums                partial sums
+20     resampler         half-band sum, round and saturate 16-bit I and Q
+21     symbol timing     tagged sample                     sample, useful flag, word and slot index
+22     word assembly     word register                     sample in its slot of the 256-bit word
+23     SRAM              SRAM write                        the SRAM samples a completed word
+24     read path         ``fft_sym_ready``                 east-edge register, after the last word
+====== ================= ================================= =============================================
+
+In bypass (30 kHz) the resampler passes the sample through edges 16 to 20
+unchanged, sign-extended to 18 bits at edges 16 to 18, so its delay equals that
+of the 15 kHz path. A sample therefore enters word assembly 22 cycles after the
+capture of its vector in both numerologies. The decimator's group delay of five
+input samples is counted in samples, not in these cycles.
+
+A valid bit, a tag bit and an apply bit travel with the sample through every
+stage. The accumulate (30-bit add and its clear mux) is a single-cycle loop.
+
+Number formats
+==============
+
+Signed quantities are two's complement integers. A 32-bit sample holds I in
+bits [15:0] and Q in bits [31:16].
+
+======================= ==== ====== =======================
+quantity                bits signed note
+======================= ==== ====== =======================
+antenna sample, I and Q 16   yes
+weight, I and Q         10   yes    ``WEIGHT_W``
+MAC product, I and Q    27   yes    exact
+beam sum, I and Q       30   yes    exact, no wrap possible
+scale r                 16   no     gain r / 2^24
+requantized sample      16   yes
+NCO phase and increment 16   no     a full turn is 2^16
+sine table entry        16   yes    full scale 32767
+rotated sample          18   yes
+half-band tap           17   yes    Q16, 32768 is one half
+lane output sample      16   yes    written to the word
+======================= ==== ====== =======================
+
+Input and sequencer
+===================
+
+The input unit captures an accepted vector into ``ant_vec`` and presents
+antennas 0 to 7 on the shared sample register in the next eight cycles. A
+vector is accepted only if no vector was accepted in the seven cycles before
+it, so the sequencer never restarts mid-vector. Vectors arrive on average every
+8.138 cycles (384 vectors every 3,125 cycles) against the 8 that a lane needs,
+which keeps the lanes busy 98% of the time. A slot strobe is held in a pending
+bit until it rides the next accepted vector as its tag. The acceptance and
+strobe rules seen at the port are in the interface description, section
+Antenna port.
+
+The tag reaches the shared sample register with antenna 0, between edges 1 and
+2. In that cycle the control unit decides for each lane whether its armed set
+applies (see Configuration).
+
+MAC
+===
+
+Each lane has eight weights w_k = (wI, wQ). The product of the lane copy x and
+the weight is exact:
+
+* pI = xI * wI - xQ * wQ
+* pQ = xI * wQ + xQ * wI
+
+The product takes two stages. The accumulator adds the eight products in 30
+bits and is cleared by the product of antenna 0. The MAC loads its active
+weights from the shadow weights at edge 2 when the tagged sample of antenna 0
+carries the apply bit, so the tagged vector is the first one weighted with the
+new set.
+
+Requantizer
+===========
+
+The requantizer follows the method of the beamlet_scale section of the
+LOFAR2.0 beamlet header notes, in which the beam sum is multiplied by a stored
+unsigned reciprocal of the scale, rounded and clipped. Here the reciprocal is
+16 bits and the shift is 24, for I and Q separately::
+
+    y = sat16((s * r + 2^23) >>> 24)
+
+Here s is the 30-bit sum and r the ``SCALE`` register. The product is 46 bits
+signed, ``>>>`` is an arithmetic (floor) shift and sat16 clamps to [-32768,
+32767]. The gain runs from 2^-24 to about 2^-8.
+
+======================== =========== ======================
+beam                     largest sum r that maps it to 2^15
+======================== =========== ======================
+coherent, eight antennas 2^28        2048
+single antenna           2^25        16384
+======================== =========== ======================
+
+Resampler
+=========
+
+A lane at 30 kHz (``numerology_15khz`` = 0) bypasses the NCO and half-band.
+Every input gives an output, unchanged, five cycles later.
+
+A lane at 15 kHz shifts the beam by the NCO, so that its bandwidth part is
+centred at zero, and decimates it by two to 61.44 Msps with an 11-tap half-band
+filter.
+
+NCO
+---
+
+The phase accumulator is 16 bits. The tagged input uses phase 0, and each later
+valid input uses the previous phase plus ``NCO_INCREMENT`` modulo 2^16, so input
+n after the tag uses n * inc mod 2^16.
+
+The table address is a = phase[15:6]. A quarter-wave table of 256 entries is
+defined as::
+
+    S[i] = round(32767 * sin(2 * pi * (i + 0.5) / 1024)),  i = 0..255
+
+with rounding half away from zero (S[0] = 101, S[255] = 32767). The signed sine
+is taken by quadrant a[9:8] with i = a[7:0]:
+
+====== ===========
+a[9:8] sinv(a)
+====== ===========
+0      S[i]
+1      S[255 - i]
+2      -S[i]
+3      -S[255 - i]
+====== ===========
+
+Then s = sinv(a) and c = sinv((a + 256) mod 1024), and the rotation is::
+
+    uI = (xI * c - xQ * s + 2^14) >>> 15
+    uQ = (xI * s + xQ * c + 2^14) >>> 15
+
+The result is 18 bits signed and cannot overflow (a full-scale sample at 45
+degrees gives 46,341). The rotation multiplies by exp(+j 2 pi phase / 2^16), so
+a tone at frequency f leaves at f + inc x 1,875 Hz, modulo 122.88 MHz. A
+bandwidth part centred at fc is brought to zero with inc = (-fc / 1,875 Hz) mod
+2^16. A 15 kHz subcarrier is 8 steps of the increment, so every subcarrier
+offset is exact.
+
+Half-band decimator
+-------------------
+
+The taps are, in Q16::
+
+    h = [1320, 0, -4920, 0, 19984, 32768, 19984, 0, -4920, 0, 1320]
+
+They sum to 65536. With u[n] the newest rotated sample::
+
+    acc = sum(h[j] * u[n - j], j = 0..10)
+    y   = sat16((acc + 2^15) >>> 16)
+
+The history starts at zero after reset and is not cleared by a tag, so it runs
+across slot boundaries. The tagged input always produces an output, and after
+it every second input does (inputs 0, 2, 4 and so on after the tag). The output
+rate at 15 kHz is therefore one sample per two accepted vectors. Before the
+first tag after reset, the decimation phase is undefined.
+
+The response below is computed from the taps at 122.88 Msps. For an occupied
+bandwidth B centred at zero, the passband runs to B/2 and the band that aliases
+onto it after decimation starts at 61.44 MHz - B/2. The supported 15 kHz
+bandwidth part is up to 39 MHz, where the rejection stays at 40 dB or more.
+
+=============== ==================== =================== ==============
+bandwidth (MHz) passband ripple (dB) stopband from (MHz) rejection (dB)
+=============== ==================== =================== ==============
+20              -0.08 to 0.00        51.44               40.5
+30              -0.08 to 0.07        46.44               40.5
+39              -0.08 to 0.08        41.94               40.3
+40              -0.15 to 0.08        41.44               35.5
+48.6            -1.29 to 0.08        36.84               17.2
+=============== ==================== =================== ==============
+
+Rounding and saturation
+=======================
+
+Every point at which a value is rounded or saturated is listed here. All other
+arithmetic is exact.
+
+=========== ================== =================== ==============
+unit        operation          rounding            saturation
+=========== ================== =================== ==============
+MAC         products and sum   none                none
+requantizer s * r, shift 24    add 2^23, floor     16 bits
+NCO table   S[i]               half away from zero none
+rotator     products, shift 15 add 2^14, floor     none (18 bits)
+half-band   tap sum, shift 16  add 2^15, floor     16 bits
+bypass      none               none                none
+=========== ================== =================== ==============
+
+Symbol timing
+=============
+
+Symbol timing counts the lane's output samples using the lane's active
+settings:
+
+======= ================= =======================================
+setting register          meaning
+======= ================= =======================================
+G       ``GRID_WORDS``    words per symbol, N = 8G useful samples
+P1      ``PREFIX_FIRST``  prefix samples of the first symbol
+P2      ``PREFIX_NORMAL`` prefix samples of every later symbol
+M       ``SYMBOLS``       symbols per half subframe
+======= ================= =======================================
+
+A tagged output sample restarts the lane as sample 0 of the half subframe. The
+lane then discards P1 prefix samples (the tagged sample is the first of them
+unless P1 = 0) and keeps N useful samples of symbol 0. P2 prefix samples and N
+useful samples follow for each later symbol, up to M symbols. Samples after
+symbol M - 1 and before the next tag are discarded, as are all samples before
+the first tag after reset.
+
+The settings for a full 4,096-point grid fill each half subframe (0.5 ms)
+exactly:
+
+========== =========== ==== === === == ===================================
+numerology rate (Msps) N    P1  P2  M  samples per 0.5 ms
+========== =========== ==== === === == ===================================
+15 kHz     61.44       4096 320 288 7  7 x 4096 + 320 + 6 x 288 = 30,720
+30 kHz     122.88      4096 352 288 14 14 x 4096 + 352 + 13 x 288 = 61,440
+========== =========== ==== === === == ===================================
+
+The reset values of the lane settings are those of the 30 kHz row, with
+G = 512.
+
+Broken symbol
+-------------
+
+A tag that arrives while a symbol has received at least one but fewer than N
+useful samples ends that symbol. The partial word and symbol are discarded, the
+counters, write pointer and word assembly restart from the tagged sample, the
+lane's ``SHORT_SYMBOLS`` counter increments and the symbol never becomes ready.
+A tag during a prefix or after the last symbol restarts the lane silently. A
+broken symbol arises, for example, when a vector dropped for overrun leaves a
+half subframe one sample short.
+
+NCO phase at symbol start
+-------------------------
+
+Output sample m after the tag comes from input 2m, so the NCO phase used for it
+is (2 * m * inc) mod 2^16. The first useful sample of symbol j has
+m = P1 + j * (N + P2). The FFT side can correct each symbol's phase from this.
+
+Word assembly and storage
+=========================
+
+Useful sample j of a symbol (j = 0 to N - 1) goes to word j / 8 (integer
+division), slot j mod 8. Slot 0 is bits [31:0] of the word. Words 0 to 255 are
+written to the lane's SRAM 0 at address w, and words 256 to 511 to SRAM 1 at
+address w - 256. The word register's last slot is filled at edge 22, the word
+drives the SRAM pins, and the SRAM samples the write at edge 23.
+
+Each lane keeps a ``complete`` flag. It is set at the edge at which the last
+word of a symbol is written, and cleared at the edge at which the first word of
+the next symbol is written, at a broken-symbol restart (edge 22 of the tagged
+sample) and in reset. ``fft_sym_ready`` is ``complete`` delayed by one cycle in
+the east-edge register. The write pointer ``wr_count`` counts the words of the
+current symbol written so far and returns to 0 when a symbol completes or
+restarts.
+
+The SRAM (``fakeram7_256x256``) reads before it writes. Its output is unknown
+after a cycle in which its chip enable was low, so the read path uses only data
+from an enabled read. The kit's simulation model ORs a write into the old word,
+and sign-off corrects it.
+
+Read path
+=========
+
+==== ================================================== =================
+edge register                                           location
+==== ================================================== =================
+t    request capture                                    east edge
+t+1  lane address and chip enables                      lane channel
+t+2  SRAM address sampled, data out about 0.22 ns later SRAM
+t+3  lane read data, 2:1 by SRAM                        lane channel
+t+4  N:1 by lane                                        east output stage
+t+5  ``fft_rd_valid``, ``fft_rd_data``                  east edge
+==== ================================================== =================
+
+Only the addressed SRAM is enabled. A lane's SRAM pins are driven from a mux in
+which a write from word assembly wins over a read. The conditions under which a
+read is valid are given in the interface description, section Read port.
+
+The FFT reads a finished symbol during the next symbol's prefix. ``complete``
+stays set until the next symbol's first word is written, which is P2 + 8 output
+samples after the last useful sample. With the minimum vector spacing of 8
+cycles this is at least 8 x (288 + 8) = 2,368 cycles at 30 kHz and twice that at
+15 kHz, against the 512 cycles that a burst of one request per cycle needs.
+
+Configuration
+=============
+
+Each lane keeps its settings in the shadow set, which only the ring writes, the
+pending set, and the active copies in the stages that use them. The settings
+are the eight weights and the fields of ``lane_config_t`` (scale, NCO
+increment, numerology, grid words, both prefix lengths and symbol count).
+
+A ``COMMIT`` write arms the lane. While the lane is armed its shadow set cannot
+be written. In the cycle in which the tag is in the shared sample register,
+each lane computes::
+
+    eligible   = slot_subframe_tag | (pending.numerology_15khz == 0 & shadow.numerology_15khz == 0)
+    lane_apply = armed & eligible
+
+A 30 kHz lane that stays at 30 kHz applies at every strobe. A 15 kHz lane, and
+a set that changes numerology in either direction, waits whole for a strobe
+that starts a 1 ms subframe, where the slots of both numerologies align. At
+edge 2, if ``lane_apply`` is set, the pending set is loaded from the shadow
+set, the MAC's active weights from the shadow weights, and the arm bit clears.
+
+The apply bit travels with the tagged sample. Each stage loads its active copy
+from the pending set at the edge where the tagged sample with the apply bit
+enters the stage's input register, so the tagged sample is the first one
+processed with the new set.
+
+============= ======================================================================================
+stage         settings loaded
+============= ======================================================================================
+MAC           weights, from the shadow set at edge 2
+requantizer   ``scale``
+resampler     ``nco_increment``, ``numerology_15khz``
+symbol timing ``numerology_15khz``, ``grid_words``, ``prefix_first``, ``prefix_normal``, ``symbols``
+============= ======================================================================================
+
+A set is therefore applied whole, to whole slots, and settings never mix within
+one sample. The outcomes of ring writes that meet an armed lane or its apply
+cycle are in the interface description, section Outcomes.
+
+Clock domain crossings
+======================
+
+=============================== ======================= =======================================================
+signal                          direction               method
+=============================== ======================= =======================================================
+request ``req``                 ``ring_clk`` to ``clk`` ``bfc_sync``, two flops
+address, write flag, write data ``ring_clk`` to ``clk`` held stable while ``req`` is high, captured by the core
+acknowledge ``ack``             ``clk`` to ``ring_clk`` ``bfc_sync``, two flops
+read data, error flag           ``clk`` to ``ring_clk`` held stable while ``ack`` is high, captured by the node
+core in reset                   ``clk`` to ``ring_clk`` ``bfc_sync``, two flops
+=============================== ======================= =======================================================
+
+The node raises ``req`` only while ``ack`` is low, and an access is complete
+when the node has seen ``ack`` return low. The core's read-data return register
+is not reset and changes only when the core accepts a new request, because a
+reset during a handshake would otherwise change the data while the node samples
+it. All other signals stay in one domain.
+
+Resets
+======
+
+``rst_n`` is registered at the pin (flop 1) and once more in each region (flop
+2): the input unit, each lane, the read path and the register block. The flop 2
+output is the region's active-high synchronous reset ``rst``. ``ring_rst_n`` is
+registered twice in the same way inside ``bfc_control``. No reset has to reach
+every flop in one cycle.
+
+A ring reset alone stops the ring node and leaves the core running on its
+shadow, pending and active sets. A core reset alone leaves the ring node
+passing frames and answering core-register requests with an error. The timing
+of each reset at the ports is in the interface description, section Resets.
+
+Clock gating
+============
+
+Clock gates are ``bfc_clock_gate`` instances. Every enable includes the local
+reset, so reset reaches every gated flop, and ``scan_en`` drives every gate's
+SE pin.
+
+======================================================================== =======================
+gated registers                                                          enable, besides reset
+======================================================================== =======================
+NCO phase, sine table output, rotator and half-band products and history valid input at 15 kHz
+word-assembly data register                                              a useful sample arrives
+read data registers (lane channel and east)                              a read is in flight
+======================================================================== =======================
+
+Valid, tag, apply, ready, configuration and counter flops are never gated, so
+no flag can freeze. A 30 kHz lane gates its NCO and half-band, and the bypass
+still passes data and tag.
+
+Scan
+====
+
+Every flop is on a scan chain. There are 11 chains (``SCAN_CHAINS``), chains 0
+to 9 in the core domain and chain 10 in the ring domain, each of at most 1,000
+flops. No chain crosses domains, and no chain ends on the first flop of a
+synchronizer. ``scan_in`` and ``scan_out`` are declared in the RTL with
+``scan_out`` tied to 0. The flow swaps in scan flops after the floorplan and
+stitches the chains by location after global placement. In ``shift`` mode both
+clocks run at 10 ns. The flow's constraints leave ``scan_en`` free so that
+shift paths get hold repair, and sign-off holds it in each mode by case
+analysis.
+
+Floorplan
+=========
+
+The outline is a 2:1 rectangle with its long side west to east. The SRAMs
+(33.25 x 84 um, pins on one long edge on M4) stand upright in one row along
+the north edge, flush with it and with the east edge, as three facing pairs.
+Each pair has a 15 um channel between its SRAMs that holds the lane's address,
+chip-enable and read data registers. The pairs are ordered lane 0 to lane 2
+from west to east.
+
+The west part holds the input register along the west pins, the sequencer, the
+three MAC and requantizer bands, and the ring node under the ring pins in the
+north-west. The south band holds each lane's resampler, symbol timing and word
+assembly under that lane's SRAM pair, and the east output stage in the
+south-east corner beside the east pins. The east pins sit below the SRAM row.
+
+Datapath registers are placed by a script before global placement, in
+bit-ordered slices running west to east, one bit per row and the least
+significant bit to the south. The slices cover the input vector register, each
+lane's product, accumulator and requantizer registers and the word-assembly
+registers. The 256-bit word-assembly register is folded into eight sample
+columns of 32 rows (8.64 um), so it fits under its SRAM pair. The slices are
+locked, and a script reports each register's distance from its slot after every
+later stage, which must be at most 1 um.
+
+Signals route on M1 to M7. The power grid has M1 and M2 rails, M5 and M6
+straps, sparse M7 straps to join M6 to M8 (both horizontal), and an M8 and M9
+mesh with the block's supply pins on M9. The SRAMs get M5 straps over their M4
+supply pins. SLVT cells are used only where timing needs them, at most 35% of
+cells.
+
+Sizes and margins
+=================
+
+Outline
+-------
+
+The starting utilization of 53% counts standard cells against the core area
+left after the SRAMs. With A_cell the standard-cell area of the first
+synthesis and A_sram = 6 x 33.25 x 84 = 16,758 um^2::
+
+    A_core = A_sram + A_cell / 0.53
+    height = sqrt(A_core / 2)
+    width  = 2 x height
+
+The plan's estimate for about 47,000 cells is 310 x 155 um (48,050 um^2), which
+corresponds to an A_cell of about 16,600 um^2.
+
+======================= ==============
+figure                  value
+======================= ==============
+A_cell, first synthesis to be measured
+outline, width x height to be measured
+======================= ==============
+
+SRAM row and south band
+-----------------------
+
+The SRAM row is 6 x 33.25 um of SRAMs plus three 15 um channels, 244.5 um in
+all. At a width of 310 um this leaves 65.5 um west of the row for the input
+register, the MAC and requantizer bands and the ring node. At four lanes the
+row would be 326 um, wider than the die, and at two lanes 163 um.
+
+The south band under the row is 155 - 84 = 71 um high, about 262 rows of
+0.27 um before insets and halos. Each lane's share is 81.5 um wide (two SRAMs
+and the channel). The folded word-assembly register needs 32 rows.
+
+Latencies
+---------
+
+================================ ====== ===== ======
+path                             cycles limit margin
+================================ ====== ===== ======
+capture to word assembly, 15 kHz 22     28    6
+capture to word assembly, 30 kHz 22     28    6
+read request to read data        5      6     1
+================================ ====== ===== ======
+
+The six spare cycles of the sample path are kept for wire and for deeper
+multipliers. The read path keeps one spare cycle, which a further register
+stage between the lane channels and the east edge could take if that wire
+needs it.
+
+================================== ==============
+testbench figure                   measured
+================================== ==============
+``sample_latency_15khz``           to be measured
+``sample_latency_30khz``           to be measured
+``read_latency``                   to be measured
+``antenna_msps`` (at least 122.88) to be measured
+================================== ==============
+
+Port budgets
+------------
+
+The external delay is taken from the clock edge at the boundary. The internal
+budget is what remains of the period after it and the 30 ps setup uncertainty,
+before on-chip variation (5%) and the capture flop's setup. Every port is
+registered at the pin, so the budget covers only the pin, the wire and one flop.
+
+================================= ============ ====== ============== ===============
+ports                             clock        period external delay internal budget
+================================= ============ ====== ============== ===============
+west (``ant_*``, ``slot_*``)      ``clk``      1 ns   400 ps         570 ps
+east (``fft_*``), in and out      ``clk``      1 ns   450 ps         520 ps
+``rst_n``, ``scan_*`` in ``func`` ``clk``      1 ns   500 ps         470 ps
+ring (``ring_*``)                 ``ring_clk`` 10 ns  5 ns           4,970 ps
+every port in ``shift``           both         10 ns  5 ns           4,970 ps
+================================= ============ ====== ============== ===============
+
+The minimum external delay is 0 on every port, so hold at a port register rests
+on the block's own clock insertion and data path.
+
+SRAM clock advance
+------------------
+
+The SRAMs need 50 ps of input hold. Their clock pins hang on an early branch of
+the ``clk`` tree, at least 60 ps ahead of the register tree at the FF corner,
+which covers the hold time and the 10 ps hold uncertainty even with no
+clock-to-output delay. The same branch gives about 110 ps at SS. The advance is
+taken from the SRAM inputs at SS and given to the read data:
+
+=============================================== ===================== ======
+path at SS                                      arithmetic (ps)       budget
+=============================================== ===================== ======
+address, data and enables to SRAM (setup 50 ps) 1000 - 110 - 50 - 30  810 ps
+SRAM data out (218 ps) to lane read data        1000 + 110 - 218 - 30 862 ps
+=============================================== ===================== ======
+
+The SRAM view is typical only (0.7 V, 25 C), so these figures are estimates. If
+the tree cannot hold the advance, one delay cell per SRAM input (1,596 in all)
+is budgeted in the channels and the cell count.
+
+================================= ==============
+figure                            measured
+================================= ==============
+SRAM clock advance at FF          to be measured
+SRAM clock advance at SS          to be measured
+hold buffers after the clock tree to be measured
+================================= ==============
+
+IR drop
+-------
+
+Static drop is held to 3% per rail, 21 mV of the nominal 0.70 V. Each SRAM is
+taken at 3 mW, 18 mW for the six. A flat block keeps the whole 3%, because
+sign-off feeds it at its own M9 supply pins. In a parent the drops add, so the
+parent first finds the drop of its own grid at the block's pins with the
+block's current, and the block is then held to 3% less that figure by
+tightening its own limit.
+
+=========================== ==============
+figure                      measured
+=========================== ==============
+block power on the workload to be measured
+worst static drop, VDD      to be measured
+worst static drop, VSS      to be measured
+=========================== ==============
