@@ -33,6 +33,7 @@ module bfc_control import bfc_pkg::*; #(parameter int NUM_LANES = 3) (
   logic access_ack;
   logic access_error;
   logic [RING_DATA_W-1:0] access_rdata;
+  logic core_reset_hold;
 
   bfc_ring_node u_ring_node (
     .ring_clk(ring_clk),
@@ -56,7 +57,7 @@ module bfc_control import bfc_pkg::*; #(parameter int NUM_LANES = 3) (
     .access_ack(access_ack),
     .access_error(access_error),
     .access_rdata(access_rdata),
-    .core_rst(rst));
+    .core_reset(core_reset_hold));
 
   bfc_core_regs #(.NUM_LANES(NUM_LANES)) u_core_regs (
     .clk(clk),
@@ -68,6 +69,7 @@ module bfc_control import bfc_pkg::*; #(parameter int NUM_LANES = 3) (
     .access_ack(access_ack),
     .access_error(access_error),
     .access_rdata(access_rdata),
+    .core_reset_hold(core_reset_hold),
     .slot_tag(slot_tag),
     .slot_subframe_tag(slot_subframe_tag),
     .lane_apply(lane_apply),

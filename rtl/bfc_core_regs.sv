@@ -11,6 +11,7 @@ module bfc_core_regs import bfc_pkg::*; #(parameter int NUM_LANES = 3) (
   output logic access_ack,
   output logic access_error,
   output logic [RING_DATA_W-1:0] access_rdata,
+  output logic core_reset_hold,
   input  logic slot_tag,
   input  logic slot_subframe_tag,
   output logic [NUM_LANES-1:0] lane_apply,
@@ -42,15 +43,22 @@ module bfc_core_regs import bfc_pkg::*; #(parameter int NUM_LANES = 3) (
   logic refused;
   logic [31:0] read_value;
 
+  // not reset, so req_seen is true in the first cycle after a core reset
   bfc_sync u_req_sync (
     .clk(clk),
-    .rst(rst),
+    .rst(1'b0),
     .d(access_req),
     .q(req_seen));
 
+  // the reset indication for the ring is held after reset until req falls, so a request cut off by
+  // a short core reset is answered with an error and never runs a second time
+  always_ff @(posedge clk) begin
+    core_reset_hold <= rst || (core_reset_hold && req_seen);
+  end
+
   // request capture
   // address, flag and data are held by the ring while req is high, so they are sampled only after req_seen
-  assign capture = req_seen && !access_ack && !command_valid;
+  assign capture = req_seen && !access_ack && !command_valid && !core_reset_hold;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -20,7 +20,7 @@ module bfc_ring_node import bfc_pkg::*; (
   input  logic access_ack,
   input  logic access_error,
   input  logic [RING_DATA_W-1:0] access_rdata,
-  input  logic core_rst);
+  input  logic core_reset);
 
   localparam logic [31:0] NODE_ID = 32'h4246_4331;
 
@@ -62,7 +62,7 @@ module bfc_ring_node import bfc_pkg::*; (
   bfc_sync u_core_reset_sync (
     .clk(ring_clk),
     .rst(1'b0),
-    .d(core_rst),
+    .d(core_reset),
     .q(core_in_reset));
 
   // frame decode
