@@ -154,10 +154,12 @@ readable symbol until its first symbol completes, and samples are discarded
 until the first tag.
 
 A core reset alone leaves the ring node passing frames. ``NODE_STATUS`` bit 0
-follows the core's reset within three ring cycles. While it reads 1, a request
-for a core register gets an error response in its own slot. If the core enters
-reset while the node waits for a core access, the node ends the access with an
-error response.
+rises within three ring cycles after the core reset takes effect and falls
+within three ring cycles after it ends. If the reset cut off a core access, the
+bit stays 1 until the node has given that access up. While the bit reads 1, a
+request for a core register gets an error response in its own slot. If the core
+enters reset while the node waits for a core access, the node ends the access
+with an error response.
 
 Ring reset
 ----------
@@ -195,20 +197,22 @@ Node behaviour
 --------------
 
 Each incoming frame leaves on ``ring_out_*`` one ring cycle later, changed as
-shown. The node is busy from the cycle in which it takes a core-register
-request until it has sent that request's response.
+shown. The node is busy from the edge at which it takes a core-register request
+until it has sent that request's response and its handshake with the core has
+returned to idle. A request sampled two or more edges after the edge that sent
+the response finds the node idle, and one sampled at the next edge may still be
+refused.
 
-================================================ ==================================================
-incoming frame                                   outgoing frame one cycle later
-================================================ ==================================================
-empty                                            the busy node's finished response, else empty
-response (``resp`` not 00)                       the same frame
-request, ``hop`` not 0                           the same frame with ``hop`` - 1
-request, ``hop`` 0, node busy                    error response
-request, ``hop`` 0, ``ID`` or ``NODE_STATUS``    ok response for a read, error response for a write
-request, ``hop`` 0, other address, core in reset error response
-request, ``hop`` 0, other address                empty, and the node starts a core access
-================================================ ==================================================
+============================================================= ===================================================================
+incoming frame                                                outgoing frame one cycle later
+============================================================= ===================================================================
+empty                                                         the node's finished response if one waits, else empty
+response (``resp`` not 00)                                    the same frame
+request, ``hop`` not 0                                        the same frame with ``hop`` - 1
+request, ``hop`` 0, ``ID`` or ``NODE_STATUS``                 ok response for a read, error response for a write, also while busy
+request, ``hop`` 0, other address, node busy or core in reset error response
+request, ``hop`` 0, other address                             empty, and the node starts a core access
+============================================================= ===================================================================
 
 A response frame keeps the request's ``hop`` (0), ``write`` and ``addr``. Its
 ``data`` is the register's value for a read with an ok response, and the
@@ -218,7 +222,7 @@ A core access moves the request to the core and back by a four-phase handshake
 between the clock domains. It ends with an ok or error response from the core,
 which the node sends in the first ring cycle after the access completes whose
 incoming slot is empty. A frame that passes goes first. With empty incoming
-slots the response is sent within 12 ring cycles of the edge at which the
+slots the response is sent within 8 ring cycles of the edge at which the
 request was sampled.
 
 Registers
@@ -304,12 +308,12 @@ read after the next symbol's first word is written                         valid
 read of a word at or above the finished symbol's grid                      valid low, ``READ_DROP_COUNT`` + 1
 read of a lane at or above ``NUM_LANES``                                   valid low, not counted
 read before a lane's first symbol completes                                valid low, ``READ_DROP_COUNT`` + 1
-counter event and a clearing write in the same core cycle                  the counter reads 0 after it, the event is not counted
+counter event and a clearing write in the same core cycle                  the counter restarts at 1, so the event is kept
 counter at 0xFFFF and an event                                             counter stays at 0xFFFF
 shadow write to an armed lane                                              error response, nothing changes
 ``COMMIT`` write in the cycle of the lane's apply                          the apply takes the set first, then the arm bit takes the written value
 shadow write after the apply, while the tagged sample is still in the lane goes to the shadow set only, for the next commit
-request for the node while it is busy                                      error response in its own slot
+core-register request while the node is busy                               error response in its own slot
 finished response and an incoming frame                                    the incoming frame passes first, the response waits for an empty slot
 core-register request while the core is in reset                           error response in its own slot
 core reset while the node waits for the core                               the node ends the access with an error response

@@ -482,8 +482,9 @@ The outline is a 2:1 rectangle with its long side west to east. The SRAMs
 (33.25 x 84 um, pins on one long edge on M4) stand upright in one row along
 the north edge, flush with it and with the east edge, as three facing pairs.
 Each pair has a 15 um channel between its SRAMs that holds the lane's address,
-chip-enable and read data registers. The pairs are ordered lane 0 to lane 2
-from west to east.
+chip-enable and read data registers. SRAM 0 of a pair (words 0 to 255) is
+mirrored so that its pins face east into the channel, and SRAM 1 faces west.
+The pairs stand back to back, ordered lane 0 to lane 2 from west to east.
 
 The west part holds the input register along the west pins, the sequencer, the
 three MAC and requantizer bands, and the ring node under the ring pins in the
@@ -512,16 +513,18 @@ Sizes and margins
 Outline
 -------
 
-The starting utilization of 53% counts standard cells against the core area
-left after the SRAMs. With A_cell the standard-cell area of the first
+The starting utilization of 53% counts the standard cells and the SRAMs
+against the core area. With A_cell the standard-cell area of the first
 synthesis and A_sram = 6 x 33.25 x 84 = 16,758 um^2::
 
-    A_core = A_sram + A_cell / 0.53
+    A_core = (A_cell + A_sram) / 0.53
     height = sqrt(A_core / 2)
     width  = 2 x height
 
-The plan's estimate for about 47,000 cells is 310 x 155 um (48,050 um^2), which
-corresponds to an A_cell of about 16,600 um^2.
+The height is rounded up to the row and M4 track grid so that the SRAMs, flush
+with the north edge, have their pins on tracks, and the die adds a margin of
+1.08 um on each side. The plan's estimate for about 47,000 cells is 310 x 155 um
+(48,050 um^2), which corresponds to an A_cell of about 8,700 um^2.
 
 ======================= ==============
 figure                  value
