@@ -10,6 +10,9 @@ rtl/bfc_lane_config.sv
 rtl/bfc_control.sv
 rtl/bfc_mac.sv
 rtl/bfc_requant.sv
+rtl/bfc_sine_table.sv
+rtl/bfc_nco.sv
+rtl/bfc_halfband.sv
 rtl/bfc_resampler.sv
 rtl/bfc_symbol_timing.sv
 rtl/bfc_word_assembly.sv
