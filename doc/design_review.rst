@@ -1,0 +1,224 @@
+=================
+bfc design review
+=================
+
+The architecture plan was reviewed before design work. The review worked
+concrete cases through the requirements and the plan in three readings, for
+ordinary operation, for limits, errors and mode changes, and for budgets, and
+kept only faults that it could show with a failing case. The plan was corrected
+for each. A second review of the detailed behaviour, once the configuration and
+symbol timing rules were written out, found five more cases (R1 to R5), which
+are fixed in the specification and the interface description.
+
+The last column names the testbench run (``+test=NAME``) or the check that
+covers each row. A row marked "test pending" has no named testbench run yet,
+and the text after it says what the run must show. Results are kept in runs/.
+
+Plan review
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 27 24
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - 1
+     - Eight weight writes take about 0.6 us over the ring. A strobe after the
+       fourth runs a whole slot with antennas 0 to 3 on the new beam and 4 to 7
+       on the old one, and a strobe between a weight and a scale write runs a
+       slot 12 dB hot. Stages that read the registers at different cycles mix
+       two slots.
+     - serious
+     - Per-lane commit. An armed shadow set is copied whole into a pending set
+       at the lane's slot strobe, each stage takes it from the pending set as
+       the tag passes, and the ring never writes the pending set.
+     - test pending: strobe during an update that is not armed (old set stays),
+       armed update then strobe (new set whole), ring write while the tag is
+       in flight, writes refused while armed
+   * - 2
+     - After a change from 30 to 15 kHz, the tagged input falls on the dropped
+       decimation phase half the time. The prefix counters then never see the
+       tag and keep the 30 kHz settings for good, since a slot is an even
+       number of inputs.
+     - serious
+     - The NCO phase and the decimation phase restart on the tag, and the
+       tagged input always produces an output.
+     - test pending: 30 to 15 and 15 to 30 kHz changes at both input parities,
+       bit-exact
+   * - 3
+     - Gated flops see no edge during reset, so ``fft_rd_valid`` and
+       ``fft_sym_ready`` stay unknown. The output gate closes with valid still
+       high, and gating the resampler in bypass stops 30 kHz data and the tag.
+     - serious
+     - Every gate enable includes the local reset. Valid, ready, tag and
+       configuration flops are never gated, and in the resampler only the NCO,
+       table, multipliers and half-band history are gated.
+     - four-state simulation after reset (no control output unknown), and test
+       pending: 30 kHz lane with its resampler gated, read burst followed by
+       idle cycles with ``fft_rd_valid`` low and ``fft_rd_data`` held
+   * - 4
+     - A 4.12 reciprocal cannot scale a 30-bit sum to 16 bits. A full-scale
+       coherent sum of 2^28 gives 2^16 at the smallest non-zero reciprocal and
+       saturates, so only reciprocals 1 to 8 are usable, in 6 dB steps.
+     - serious
+     - Round at bit 23 and shift right by 24, for a gain from 2^-24 to about
+       2^-8.
+     - test pending: full-scale coherent and single-antenna sums, most
+       negative inputs, largest and smallest reciprocal, bit-exact
+   * - 5
+     - A vector dropped for a 7-cycle gap takes its strobe with it, and a
+       strobe one cycle off ``ant_valid`` is lost. That slot is one sample
+       short and its last symbol never completes.
+     - moderate
+     - Minimum spacing of 8 cycles stated. The strobe waits in a pending bit
+       for the next accepted vector.
+     - test pending: overrun on the strobe's vector, strobe one cycle before
+       its vector
+   * - 6
+     - A saturated sample rotated by -45 degrees gives 46,341, and the
+       half-band's tap magnitudes sum to 1.3, so NCO and half-band outputs
+       overflow 16 bits.
+     - moderate
+     - 18-bit I and Q through the NCO and half-band, with one saturation to 16
+       bits at the half-band output.
+     - test pending: full-scale input at a 45 degree NCO phase, alternating
+       full-scale sequence
+   * - 7
+     - A burst started 2,500 cycles after ``fft_sym_ready`` at 30 kHz reads
+       words 0 and 1 already rewritten by the next symbol, with valid high.
+     - moderate
+     - Reads are checked against the lane's ``complete`` flag and write
+       pointer. A rewritten word returns valid low and is counted.
+     - test pending: late read burst, read and write on one SRAM in one cycle
+   * - 8
+     - With lanes at 15 and 30 kHz the strobe comes every 0.5 ms, and a 15 kHz
+       lane would apply new weights in the middle of its 1 ms slot.
+     - moderate
+     - ``slot_subframe`` marks strobes that start a 1 ms subframe. 15 kHz lanes
+       apply only at those, and numerology changes only there.
+     - test pending: lanes of both numerologies over two subframes with a
+       weight update
+   * - 9
+     - The NCO phase starts anywhere after reset and moves by a fixed step per
+       symbol, so the FFT cannot correct it.
+     - moderate
+     - The phase restarts on the tag, and the specification gives the phase at
+       each symbol's first useful sample.
+     - test pending: phase compared with the model at every symbol start
+   * - 10
+     - The band below the SRAMs is about 71 um, 244 to 262 rows after inset
+       and halo, against 256 rows for a one-bit-per-row word-assembly slice.
+     - moderate
+     - The word-assembly slice is folded into 8 sample columns of 32 rows.
+     - slice displacement report after placement and every later stage
+   * - 11
+     - At four lanes the SRAM row (326 um) is wider than the die, and at two
+       lanes the south band is too short.
+     - moderate
+     - The floorplan is redrawn and reviewed again if ``NUM_LANES`` is not 3
+       before the outline is fixed.
+     - floorplan check in CI at the chosen lane count
+   * - 12
+     - Buffers give about 27 ps of a 50 ps SS advance at FF, leaving about
+       -8 ps of hold on 1,596 SRAM inputs.
+     - moderate
+     - An advance of at least 60 ps at FF, or else one delay cell per SRAM
+       input, budgeted.
+     - sign-off hold at the fast corner on the SRAM pins, and the hold buffer
+       count after the clock tree
+   * - 13
+     - An 11-tap half-band rejects about 40 dB only up to about 39 MHz of
+       bandwidth, well short of the 48.6 MHz of a 50 MHz carrier at 15 kHz.
+     - moderate
+     - The tap count is a requirement. The specification states the supported
+       width of 39 MHz.
+     - the frequency response in the specification (Resampler, Half-band
+       decimator)
+   * - 14
+     - With ``scan_en`` held at 1, a clock gate passes no edge in the timer,
+       so shift paths get no hold repair.
+     - minor
+     - The flow's constraints leave ``scan_en`` free, and sign-off's modes set
+       it.
+     - sign-off shift mode at the fast corner
+   * - 15
+     - A 100-sample grid is 12.5 words, and a grid above 4,096 samples wraps
+       into SRAM 0.
+     - minor
+     - The grid is loaded as a word count from 1 to 512.
+     - test pending: smallest and largest grid
+   * - 16
+     - M6 and M8 are both horizontal, so no via joins the M6 straps to the M8
+       mesh.
+     - minor
+     - Sparse M7 straps, with M6 to M7, M7 to M8 and M8 to M9 connections at
+       cut pitches of 0.078 and 0.114 um.
+     - sign-off grid and IR drop checks
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 27 24
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1
+     - Prefix lengths and the symbol count were loaded outside the committed
+       set. When a lane moves from 30 to 15 kHz, ``SYMBOLS`` = 7 written in
+       mid half subframe stops the running 30 kHz half subframe after 7 of its
+       14 symbols, and a first 15 kHz half subframe that still uses the
+       352-sample prefix ends 32 samples short and breaks its last symbol.
+     - serious
+     - Both prefix lengths and the symbol count are part of the committed set
+       and apply with it at the tag.
+     - test pending: numerology change with prefix lengths and symbol count in
+       the set, bit-exact
+   * - R2
+     - A set that moves a lane from 30 to 15 kHz and is armed early in a
+       subframe is applied at the next strobe, which starts only a half
+       subframe. The
+       lane's 15 kHz slots then run 0.5 ms off the subframe, and its next
+       update changes the weights halfway through a 15 kHz slot.
+     - moderate
+     - A set that changes numerology waits, whole, for a strobe with
+       ``slot_subframe``. A lane applies at every strobe only while both its
+       current and its committed numerology are 30 kHz.
+     - test pending: 30 to 15 kHz change armed before a half-subframe strobe
+   * - R3
+     - A dropped vector leaves a half subframe one sample short, so the next
+       tag meets a symbol with N - 1 samples. With the counters restarted but
+       the write pointer and word assembly kept, the next half subframe is
+       packed one slot off at the old pointer, and the short symbol can be
+       flagged ready with a stale last word.
+     - serious
+     - The tag restarts the counters, the write pointer and word assembly. The
+       partial symbol is discarded, ``SHORT_SYMBOLS`` counts it, and it never
+       becomes ready.
+     - test pending: broken symbol after a dropped vector (``SHORT_SYMBOLS``,
+       no ready)
+   * - R4
+     - Software arms a set and then writes the next beam's weights before the
+       strobe. The strobe applies a set with some of the next beam's weights
+       for a whole slot, which the commit was meant to prevent.
+     - serious
+     - While a lane is armed, writes to its shadow registers are refused with
+       the error response and change nothing.
+     - test pending: writes refused while armed
+   * - R5
+     - A core reset arrives while the ring node waits for read data with
+       ``ack`` high. Resetting the core's return register changes the data
+       while the node samples it, so the read returns a mix of the register's
+       value and zeros.
+     - moderate
+     - The return register is not reset and changes only when the core
+       accepts a new request.
+     - test pending: ring read with a core reset during the access
