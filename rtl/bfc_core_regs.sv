@@ -37,11 +37,12 @@ module bfc_core_regs import bfc_pkg::*; #(parameter int NUM_LANES = 3) (
   logic [NUM_LANES-1:0] lane_write;
   logic [NUM_LANES-1:0] lane_write_refused;
   logic [NUM_LANES-1:0] lane_read_refused;
-  logic [31:0] lane_read_data [NUM_LANES];
+  logic [25:0] lane_read_data [NUM_LANES];
   logic [15:0] overrun_count;
   logic [15:0] read_drop_count;
   logic refused;
-  logic [31:0] read_value;
+  logic [25:0] read_value;
+  logic [25:0] return_data;
 
   // not reset, so req_seen is true in the first cycle after a core reset
   bfc_sync u_req_sync (
@@ -137,7 +138,7 @@ module bfc_core_regs import bfc_pkg::*; #(parameter int NUM_LANES = 3) (
         end
         2'd2: begin
           refused = command_write;
-          read_value = 32'(NUM_LANES);
+          read_value = 26'(NUM_LANES);
         end
         default: begin
           refused = 1'b1;
@@ -160,9 +161,10 @@ module bfc_core_regs import bfc_pkg::*; #(parameter int NUM_LANES = 3) (
       access_error <= refused;
     end
     if (command_valid && !command_write) begin
-      access_rdata <= read_value;
+      return_data <= read_value;
     end
   end
+  assign access_rdata = RING_DATA_W'(return_data);
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -6,7 +6,7 @@ module bfc_lane_config import bfc_pkg::*; (
   input  logic [25:0] write_data,
   output logic write_refused,
   output logic read_refused,
-  output logic [31:0] read_data,
+  output logic [25:0] read_data,
   input  logic slot_tag,
   input  logic slot_subframe_tag,
   output logic apply,
