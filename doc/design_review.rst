@@ -6,9 +6,9 @@ The architecture plan was reviewed before design work. The review worked
 concrete cases through the requirements and the plan in three readings, for
 ordinary operation, for limits, errors and mode changes, and for budgets, and
 kept only faults that it could show with a failing case. The plan was corrected
-for each. A second review of the detailed behaviour, once the configuration and
-symbol timing rules were written out, found five more cases (R1 to R5), which
-are fixed in the specification and the interface description.
+for each. A second review, of the detailed behaviour, found five more cases
+(R1 to R5), which are fixed in the specification and the interface
+description.
 
 The last column names the testbench run (``+test=NAME``) or the check that
 covers each row. A row marked "test pending" has no named testbench run yet,

@@ -165,7 +165,7 @@ Ring reset
 ----------
 
 If ``ring_rst_n`` is sampled low at edge m of ``ring_clk``, frames sampled at
-edge m + 1 and later are lost, and ``ring_out_valid`` is 0 from edge m + 2
+edge m + 2 and later are lost, and ``ring_out_valid`` is 0 from edge m + 2
 until the release. If it is sampled high at edge n, a frame sampled at edge
 n + 2 is handled and one at edge n + 1 is not. A ring reset alone leaves the
 core running on its shadow, pending and active sets. A core access in progress

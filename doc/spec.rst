@@ -367,9 +367,10 @@ read is valid are given in the interface description, section Read port.
 
 The FFT reads a finished symbol during the next symbol's prefix. ``complete``
 stays set until the next symbol's first word is written, which is P2 + 8 output
-samples after the last useful sample. With the minimum vector spacing of 8
-cycles this is at least 8 x (288 + 8) = 2,368 cycles at 30 kHz and twice that at
-15 kHz, against the 512 cycles that a burst of one request per cycle needs.
+samples after the last useful sample. With the normal prefix of a full grid and
+the minimum vector spacing of 8 cycles, this is at least 8 x (288 + 8) = 2,368
+cycles at 30 kHz and twice that at 15 kHz, against the 512 cycles that a burst
+of one request per cycle needs.
 
 Configuration
 =============
