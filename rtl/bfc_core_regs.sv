@@ -58,7 +58,6 @@ module bfc_core_regs import bfc_pkg::*; #(parameter int NUM_LANES = 3) (
   end
 
   // request capture
-  // address, flag and data are held by the ring while req is high, so they are sampled only after req_seen
   assign capture = req_seen && !access_ack && !command_valid && !core_reset_hold;
 
   always_ff @(posedge clk) begin
