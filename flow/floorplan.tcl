@@ -1,0 +1,103 @@
+source flow/common.tcl
+set stage floorplan
+
+read_verilog $build/synth/$design.v
+link_design $design
+read_constraints
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# outline from the netlist
+set cell_area 0.0
+set macro_area 0.0
+set srams {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+  if {[$master getName] eq $sram_master} {
+    lappend srams [$inst getName]
+  }
+}
+set srams [lsort -dictionary $srams]
+set lanes [expr {[llength $srams] / 2}]
+
+# The core height is a multiple of 2.16 um less 1.08 um, so that the north edge falls on both the row
+# grid and the M4 track grid and the SRAM pins land on tracks when the SRAMs are flush with it.
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set grid 2.16
+set core_height [expr {$grid * ceil(($die_margin + sqrt($core_area / $aspect_ratio)) / $grid) - $die_margin}]
+set core_width [expr {$site_width * ceil($core_area / $core_height / $site_width)}]
+set die_width [expr {$core_width + 2 * $die_margin}]
+set die_height [expr {$core_height + 2 * $die_margin}]
+set core_left $die_margin
+set core_bottom $die_margin
+set core_right [expr {$die_margin + $core_width}]
+set core_top [expr {$die_margin + $core_height}]
+puts [format "outline: %d lanes, cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
+  $lanes $cell_area $macro_area $core_width $core_height $die_width $die_height]
+
+initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_left $core_bottom $core_right $core_top]
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# SRAM row
+# Each lane owns one facing pair: SRAM 0 (words 0 to 255) is mirrored so that its pins face east into the
+# channel, and SRAM 1 faces west. Pairs stand back to back, lane 0 in the west, the last lane flush east.
+set sram [[ord::get_db] findMaster $sram_master]
+set sram_width [expr {double([$sram getWidth]) / $dbu}]
+set sram_height [expr {double([$sram getHeight]) / $dbu}]
+set pair_width [expr {2 * $sram_width + $sram_channel}]
+set sram_bottom [expr {$core_top - $sram_height}]
+set sram_row_left [expr {$core_right - $lanes * $pair_width}]
+if {$sram_row_left < $core_left + 0.15 * $core_width} {
+  error "the SRAM row ($lanes pairs, [expr {$lanes * $pair_width}] um) leaves too little of the core width for the MAC bands"
+}
+set channels {}
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  set pair_left [expr {$sram_row_left + $lane * $pair_width}]
+  place_macro -macro_name [lindex $srams [expr {2 * $lane}]] -location [list $pair_left $sram_bottom] -orientation MY -exact
+  set channel_left [expr {$pair_left + $sram_width}]
+  set channel_right [expr {$channel_left + $sram_channel}]
+  place_macro -macro_name [lindex $srams [expr {2 * $lane + 1}]] -location [list $channel_right $sram_bottom] -orientation R0 -exact
+  lappend channels [list $channel_left $sram_bottom $channel_right $core_top]
+}
+foreach name $srams {
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+# halos and channel blockages
+# The channels carry the SRAM pin wiring, so general logic is kept out of them during global placement;
+# the lane registers that belong beside the pins can still be legalized into them.
+foreach name $srams {
+  set box [[$block findInst $name] getBBox]
+  set halo [expr {round($macro_halo * $dbu)}]
+  set blockage [odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+foreach channel $channels {
+  lassign $channel left bottom right top
+  set blockage [odb::dbBlockage_create $block [expr {round($left * $dbu)}] [expr {round(($bottom - $macro_halo) * $dbu)}] \
+    [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]]
+  $blockage setSoft
+}
+
+source flow/pins.tcl
+
+# taps
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+source flow/pdn.tcl
+
+source flow/scan_swap.tcl
+
+flow_hook floorplan
+save_stage $stage
+report_stage $stage

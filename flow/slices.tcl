@@ -1,0 +1,152 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set row_step [expr {round($row_height * $dbu)}]
+set site_step [expr {round($site_width * $dbu)}]
+
+# rows and fixed cells, by the row's lower edge
+set rows [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+}
+set taken [dict create]
+foreach inst [$block getInsts] {
+  if {![$inst isFixed] || [[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
+# register bits by name, without the escapes of the netlist
+set flops [dict create]
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    dict set flops [string map {\\ {}} [$inst getName]] $inst
+  }
+}
+
+# Finds the free site nearest to x in the row at y, moving east, then west.
+proc free_site {y x width} {
+  foreach direction {1 -1} {
+    for {set step 0} {$step < 200} {incr step} {
+      set left [expr {$x + $direction * $step * $::site_step}]
+      set right [expr {$left + $width}]
+      set inside 0
+      foreach span [dict get $::rows $y] {
+        lassign $span row_left row_right orient
+        if {$left >= $row_left && $right <= $row_right} {
+          set inside 1
+          break
+        }
+      }
+      if {!$inside} continue
+      set clear 1
+      if {[dict exists $::taken $y]} {
+        foreach span [dict get $::taken $y] {
+          if {$left < [lindex $span 1] && $right > [lindex $span 0]} {
+            set clear 0
+            break
+          }
+        }
+      }
+      if {$clear} {
+        return [list $left $orient]
+      }
+    }
+  }
+  error "slices: no free site near [expr {$x / double($::dbu)}] um in the row at [expr {$y / double($::dbu)}] um"
+}
+
+# Puts one register bit on the free site nearest to a point, in the row that holds the point, and locks it.
+set slots {}
+proc place_bit {inst x_um y_um} {
+  set y [expr {[$::core yMin] + $::row_step * int(round(($y_um * $::dbu - [$::core yMin]) / double($::row_step)))}]
+  set x [expr {[$::core xMin] + $::site_step * int(round(($x_um * $::dbu - [$::core xMin]) / double($::site_step)))}]
+  set width [[$inst getMaster] getWidth]
+  lassign [free_site $y $x $width] x orient
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus LOCKED
+  dict lappend ::taken $y [list $x [expr {$x + $width}]]
+  lappend ::slots [list [$inst getName] $x $y]
+}
+
+proc quote {text} {
+  string map {\[ \\\[ \] \\\] . \\. $ \\$} $text
+}
+
+# Places bit b of every register whose name matches the pattern (with the bit index as its last part)
+# at x, b rows above the bottom, least significant bit to the south.
+proc slice {pattern x_um bottom_um} {
+  set placed 0
+  dict for {name inst} $::flops {
+    if {![regexp "^$pattern\\\[(\[0-9\]+)\\\]\\\$" $name -> bit]} continue
+    place_bit $inst $x_um [expr {$bottom_um + $bit * $::row_height}]
+    incr placed
+  }
+  if {!$placed} {
+    error "slices: no register matches $pattern"
+  }
+}
+
+set srams [lsort -dictionary [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? [$inst getName] : [continue]} }]]
+set srams [lmap name $srams { $block findInst $name }]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_height [expr {([$core yMax] - [$core yMin]) / double($dbu)}]
+set sram_bottom [expr {[[[lindex $srams 0] getBBox] yMin] / double($dbu)}]
+set sram_row_left [expr {[[[lindex $srams 0] getBBox] xMin] / double($dbu)}]
+
+# input vector register
+# Each bit sits at the height of its pin on the west edge, which spreads 256 data and 3 control pins
+# over the core height.
+set pin_step [expr {$core_height / 260.0}]
+dict for {name inst} $flops {
+  if {![regexp {^u_input\.ant_vec\[([0-9]+)\]\$} $name -> bit]} continue
+  set pin [expr {$bit < 128 ? $bit + 1 : $bit + 4}]
+  place_bit $inst [expr {$core_left + 2.0}] [expr {$core_bottom + $pin * $pin_step}]
+}
+
+# MAC and requantizer bands
+# Each lane has a band of 40 rows in the west part, lane 0 to the south. Its registers stand in pipeline
+# order from west to east, and the arithmetic between them is placed around them.
+set band_columns {
+  u_mac.product_ii u_mac.product_iq u_mac.product_qi u_mac.product_qq u_mac.term_i u_mac.term_q
+  u_mac.out_sum_i u_mac.out_sum_q
+  u_requant.partial_low[0] u_requant.partial_high[0] u_requant.partial_low[1] u_requant.partial_high[1]
+  u_requant.scaled[0] u_requant.scaled[1] u_requant.saturated[0] u_requant.saturated[1]
+}
+set band_left [expr {$core_left + 8.0}]
+set column_step [expr {($sram_row_left - $band_left - 4.0) / [llength $band_columns]}]
+set band_rows 48
+set lanes [expr {[llength $srams] / 2}]
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  set bottom [expr {$core_bottom + 4.0 + $lane * $band_rows * $row_height}]
+  set column 0
+  foreach register $band_columns {
+    slice [quote "g_lane\[$lane\].u_lane.$register"] [expr {$band_left + ($column + 0.5) * $column_step}] $bottom
+    incr column
+  }
+}
+
+# word assembly
+# The 256-bit word register is folded into its 8 sample columns of 32 rows, centered under the channel
+# of its lane's SRAM pair and just south of the SRAM halo, so that the write data runs straight up the channel.
+set fold_step 2.4
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  set west_sram [[lindex $srams [expr {2 * $lane}]] getBBox]
+  set channel_middle [expr {([$west_sram xMax] / double($dbu)) + $sram_channel / 2.0}]
+  set bottom [expr {$sram_bottom - $macro_halo - 1.0 - 32 * $row_height}]
+  for {set sample 0} {$sample < 8} {incr sample} {
+    slice [quote "g_lane\[$lane\].u_lane.u_word_assembly.g_slot\[$sample\].slot_data"] [expr {$channel_middle + ($sample - 3.5) * $fold_step}] $bottom
+  }
+}
+
+# slots for the displacement report
+file mkdir $build/place
+set file [open $build/place/slots.txt w]
+foreach slot $slots {
+  puts $file $slot
+}
+close $file
+puts "slices: [llength $slots] registers placed and locked"
