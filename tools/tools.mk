@@ -1,0 +1,9 @@
+SYNTH := gatesyn tools/synth.tcl
+LAYOUT := laypnr -exit
+SIMULATOR := poppy
+EQUIVALENCE := eqcheck
+
+FLOW_HOOKS := tools/hooks
+export FLOW_HOOKS
+
+TOOL_FILES := tools/tools.mk tools/synth.tcl $(wildcard tools/hooks/*.tcl)
