@@ -28,7 +28,7 @@ module bfc_symbol_timing
     USEFUL = 2'd2
   } phase_t;
 
-  logic [9:0]  grid_words;
+  logic [8:0]  last_word;
   logic [11:0] prefix_first;
   logic [11:0] prefix_normal;
   logic [4:0]  symbols;
@@ -39,61 +39,46 @@ module bfc_symbol_timing
 
   // active set, swapped in by the tagged sample that carries apply
   logic        swap;
-  logic [9:0]  grid_words_now;
   logic [11:0] prefix_first_now;
-  logic [11:0] prefix_normal_now;
-  logic [4:0]  symbols_now;
 
-  assign swap              = in_valid & in_tag & in_apply;
-  assign grid_words_now    = swap ? pending_grid_words : grid_words;
-  assign prefix_first_now  = swap ? pending_prefix_first : prefix_first;
-  assign prefix_normal_now = swap ? pending_prefix_normal : prefix_normal;
-  assign symbols_now       = swap ? pending_symbols : symbols;
+  assign swap             = in_valid & in_tag & in_apply;
+  assign prefix_first_now = swap ? pending_prefix_first : prefix_first;
 
   always_ff @(posedge clk)
     if (rst) begin
       numerology_15khz <= LANE_CONFIG_RESET.numerology_15khz;
-      grid_words       <= LANE_CONFIG_RESET.grid_words;
+      last_word        <= 9'(LANE_CONFIG_RESET.grid_words - 10'd1);
       prefix_first     <= LANE_CONFIG_RESET.prefix_first;
       prefix_normal    <= LANE_CONFIG_RESET.prefix_normal;
       symbols          <= LANE_CONFIG_RESET.symbols;
     end else if (swap) begin
       numerology_15khz <= pending_numerology_15khz;
-      grid_words       <= pending_grid_words;
+      last_word        <= 9'(pending_grid_words - 10'd1);
       prefix_first     <= pending_prefix_first;
       prefix_normal    <= pending_prefix_normal;
       symbols          <= pending_symbols;
     end
 
-  // position of the incoming sample
-  // a tag restarts the half subframe at sample 0, in the first prefix
-  // or, with no first prefix, in symbol 0
-  phase_t      phase_in;
-  logic [11:0] count_in;
-  logic [4:0]  symbol_in;
-
-  always_comb
-    if (in_tag) begin
-      phase_in  = prefix_first_now == 12'd0 ? USEFUL : PREFIX;
-      count_in  = 12'd0;
-      symbol_in = 5'd0;
-    end else begin
-      phase_in  = phase;
-      count_in  = count;
-      symbol_in = symbol;
-    end
-
+  // position of an untagged sample
+  logic [11:0] count_next;
   logic [11:0] prefix_length;
-  logic [8:0]  last_word;
   logic        prefix_end;
   logic        symbol_end;
   logic        slot_end;
 
-  assign prefix_length = symbol_in == 5'd0 ? prefix_first_now : prefix_normal_now;
-  assign last_word     = 9'(grid_words_now - 10'd1);
-  assign prefix_end    = count_in + 12'd1 == prefix_length;
-  assign symbol_end    = count_in[11:3] == last_word & count_in[2:0] == 3'd7;
-  assign slot_end      = symbol_in + 5'd1 == symbols_now;
+  assign count_next    = count + 12'd1;
+  assign prefix_length = symbol == 5'd0 ? prefix_first : prefix_normal;
+  assign prefix_end    = count_next == prefix_length;
+  assign symbol_end    = count[11:3] == last_word & count[2:0] == 3'd7;
+  assign slot_end      = symbol + 5'd1 == symbols;
+
+  // a tagged sample is sample 0 of the half subframe, in the first prefix
+  // or, with no first prefix, in symbol 0
+  logic tag_useful;
+  logic tag_prefix_end;
+
+  assign tag_useful     = prefix_first_now == 12'd0;
+  assign tag_prefix_end = prefix_first_now == 12'd1;
 
   // counters
   always_ff @(posedge clk)
@@ -101,27 +86,32 @@ module bfc_symbol_timing
       phase  <= IDLE;
       count  <= 12'd0;
       symbol <= 5'd0;
+    end else if (in_valid & in_tag) begin
+      symbol <= 5'd0;
+      phase  <= tag_useful | tag_prefix_end ? USEFUL : PREFIX;
+      count  <= tag_prefix_end ? 12'd0 : 12'd1;
     end else if (in_valid) begin
-      symbol <= symbol_in;
-      count  <= count_in + 12'd1;
-      phase  <= phase_in;
-      case (phase_in)
+      case (phase)
         PREFIX:
           if (prefix_end) begin
-            count <= 12'd0;
             phase <= USEFUL;
+            count <= 12'd0;
+          end else begin
+            count <= count_next;
           end
         USEFUL:
           if (symbol_end) begin
             count  <= 12'd0;
-            symbol <= symbol_in + 5'd1;
+            symbol <= symbol + 5'd1;
             if (slot_end)
               phase <= IDLE;
-            else if (prefix_normal_now != 12'd0)
+            else if (prefix_normal != 12'd0)
               phase <= PREFIX;
+          end else begin
+            count <= count_next;
           end
         default:
-          count <= 12'd0;
+          phase <= IDLE;
       endcase
     end
 
@@ -132,15 +122,15 @@ module bfc_symbol_timing
       out_last   <= 1'b0;
       out_broken <= 1'b0;
     end else begin
-      out_valid  <= in_valid & phase_in == USEFUL;
-      out_last   <= in_valid & phase_in == USEFUL & symbol_end;
+      out_valid  <= in_valid & (in_tag ? tag_useful : phase == USEFUL);
+      out_last   <= in_valid & ~in_tag & phase == USEFUL & symbol_end;
       out_broken <= in_valid & in_tag & phase == USEFUL & count != 12'd0;
     end
 
   always_ff @(posedge clk) begin
     out_sample <= {in_q, in_i};
-    out_word   <= count_in[11:3];
-    out_slot   <= count_in[2:0];
+    out_word   <= in_tag ? 9'd0 : count[11:3];
+    out_slot   <= in_tag ? 3'd0 : count[2:0];
   end
 
 endmodule
