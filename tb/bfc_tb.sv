@@ -1,0 +1,599 @@
+`timescale 1ns / 1ps
+
+module bfc_tb;
+
+  localparam int LANES = 3;
+  localparam int DEPTH = 20000;
+  localparam int MAX_ERRORS = 10;
+
+  localparam logic [3:0] KIND_END = 4'd0;
+  localparam logic [3:0] KIND_WEST = 4'd1;
+  localparam logic [3:0] KIND_READ = 4'd2;
+  localparam logic [3:0] KIND_READY = 4'd3;
+  localparam logic [3:0] KIND_RING = 4'd4;
+  localparam logic [3:0] KIND_CORE_RESET = 4'd5;
+  localparam logic [3:0] KIND_SYNC = 4'd6;
+  localparam logic [3:0] KIND_MEASURE = 4'd7;
+
+  localparam logic [3:0] ITEM_FRAME = 4'd0;
+  localparam logic [3:0] ITEM_IDLE = 4'd1;
+  localparam logic [3:0] ITEM_RING_RESET = 4'd2;
+
+  localparam logic [3:0] EXPECT_PASS = 4'd0;
+  localparam logic [3:0] EXPECT_LOCAL = 4'd1;
+  localparam logic [3:0] EXPECT_CORE = 4'd2;
+  localparam logic [3:0] EXPECT_DROP = 4'd3;
+  localparam logic [3:0] EXPECT_BUSY = 4'd4;
+  localparam logic [3:0] EXPECT_NONE = 4'd15;
+
+  localparam logic [1:0] RESP_ERROR = 2'b10;
+  localparam logic [1:0] RESP_OK = 2'b01;
+
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+
+  logic ant_valid = 1'b0;
+  logic [255:0] ant_data = '0;
+  logic slot_strobe = 1'b0;
+  logic slot_subframe = 1'b0;
+  logic fft_rd_en = 1'b0;
+  logic [1:0] fft_rd_lane = '0;
+  logic [8:0] fft_rd_addr = '0;
+  logic fft_rd_valid;
+  logic [255:0] fft_rd_data;
+  logic [LANES-1:0] fft_sym_ready;
+
+  logic ring_in_valid = 1'b0;
+  logic [1:0] ring_in_resp = '0;
+  logic [3:0] ring_in_hop = '0;
+  logic ring_in_write = 1'b0;
+  logic [9:0] ring_in_addr = '0;
+  logic [31:0] ring_in_data = '0;
+  logic ring_out_valid;
+  logic [1:0] ring_out_resp;
+  logic [3:0] ring_out_hop;
+  logic ring_out_write;
+  logic [9:0] ring_out_addr;
+  logic [31:0] ring_out_data;
+
+  logic scan_en = 1'b0;
+  logic [10:0] scan_in = '0;
+  logic [10:0] scan_out;
+
+  bfc dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ant_valid(ant_valid),
+    .ant_data(ant_data),
+    .slot_strobe(slot_strobe),
+    .slot_subframe(slot_subframe),
+    .fft_rd_en(fft_rd_en),
+    .fft_rd_lane(fft_rd_lane),
+    .fft_rd_addr(fft_rd_addr),
+    .fft_rd_valid(fft_rd_valid),
+    .fft_rd_data(fft_rd_data),
+    .fft_sym_ready(fft_sym_ready),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_resp(ring_in_resp),
+    .ring_in_hop(ring_in_hop),
+    .ring_in_write(ring_in_write),
+    .ring_in_addr(ring_in_addr),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_resp(ring_out_resp),
+    .ring_out_hop(ring_out_hop),
+    .ring_out_write(ring_out_write),
+    .ring_out_addr(ring_out_addr),
+    .ring_out_data(ring_out_data),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  logic [319:0] program_memory [DEPTH];
+  string test_name;
+  real period_ns = 1.0;
+  int errors = 0;
+  int checked_reads = 0;
+  int checked_valid = 0;
+  int checked_responses = 0;
+  int checked_vectors = 0;
+  bit finished = 1'b0;
+  bit ending = 1'b0;
+
+  int core_edge = 0;
+  int ring_edge = 0;
+
+  task automatic fail(input string message);
+    errors++;
+    $display("ERROR at %0.1f ns, core edge %0d, ring edge %0d: %s", $realtime, core_edge, ring_edge, message);
+    if (errors >= MAX_ERRORS && !ending)
+      finish_run();
+  endtask
+
+  // clocks
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #0.35;
+    forever #5.0 ring_clk = ~ring_clk;
+  end
+
+  logic [2:0] core_reset_history = '0;
+  always @(posedge clk) begin
+    core_edge <= core_edge + 1;
+    core_reset_history <= {core_reset_history[1:0], rst_n};
+  end
+
+  logic [2:0] ring_reset_history = '0;
+  always @(posedge ring_clk) begin
+    ring_edge <= ring_edge + 1;
+    ring_reset_history <= {ring_reset_history[1:0], ring_rst_n};
+  end
+
+  // program
+  int pointer = 0;
+  int base = 0;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      $display("ERROR no +test= given");
+      $display("BENCH FAIL");
+      $finish;
+    end
+    $readmemh({"tests/cases/", test_name, ".hex"}, program_memory);
+    if (program_memory[0] === 'x || program_memory[0] == '0) begin
+      $display("ERROR cannot read tests/cases/%s.hex", test_name);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // a hang in the design must end the run
+  initial begin
+    #2ms;
+    fail("watchdog expired");
+    if (!ending)
+      finish_run();
+  end
+
+  // ring master
+  logic [319:0] ring_items[$];
+  logic [3:0] sent_expect = EXPECT_NONE;
+  logic [49:0] sent_frame;
+  logic [49:0] sent_expected;
+  logic [31:0] sent_mask;
+  bit sent_allow;
+  bit sent_nowait;
+  logic [3:0] sent_capture;
+  bit awaiting = 1'b0;
+  bit awaiting_blocks = 1'b0;
+  logic [49:0] awaiting_expected;
+  logic [31:0] awaiting_mask;
+  bit awaiting_allow;
+  logic [3:0] awaiting_capture;
+  int awaiting_cycles = 0;
+  int idle_count = 0;
+  int quiet_edges = 2;
+
+  // core side expectations
+  typedef struct {
+    int edge_number;
+    bit valid;
+    logic [255:0] data;
+  } read_expect_t;
+
+  typedef struct {
+    int edge_number;
+    logic [LANES-1:0] level;
+  } ready_expect_t;
+
+  read_expect_t read_expects[$];
+  ready_expect_t ready_expects[$];
+  logic [LANES-1:0] expected_ready = '0;
+  logic [LANES-1:0] previous_ready = '0;
+  logic [255:0] held_data = '0;
+
+  // measurements
+  int marker_edge [4] = '{default: -1};
+  bit latency_armed [4] = '{default: 1'b0};
+  int latency_lane [4];
+  int latency_marker [4];
+  int latency_expected [4];
+  string latency_name [4];
+  int read_request_edge = -1;
+  bit read_latency_armed = 1'b0;
+  int read_latency_expected = 0;
+  bit window_open = 1'b0;
+  bit window_done = 1'b0;
+  int window_start = 0;
+  int window_end = 0;
+  int window_vectors = 0;
+  logic [31:0] captured [16];
+  bit captured_valid [16] = '{default: 1'b0};
+
+  task automatic check_core();
+    read_expect_t expect_now;
+    bit valid_now;
+    logic [255:0] data_now;
+
+    while (ready_expects.size() > 0 && ready_expects[0].edge_number <= core_edge) begin
+      expected_ready = ready_expects[0].level;
+      void'(ready_expects.pop_front());
+    end
+    valid_now = 1'b0;
+    data_now = '0;
+    if (read_expects.size() > 0 && read_expects[0].edge_number < core_edge)
+      fail("read expectation left behind");
+    if (read_expects.size() > 0 && read_expects[0].edge_number == core_edge) begin
+      expect_now = read_expects.pop_front();
+      valid_now = expect_now.valid;
+      data_now = expect_now.data;
+      checked_reads++;
+      checked_valid += int'(valid_now);
+    end
+    if (!core_reset_history[2])
+      held_data = '0;
+    else if (valid_now)
+      held_data = data_now;
+
+    if (core_edge < 3)
+      return;
+    if (fft_sym_ready !== expected_ready)
+      fail($sformatf("fft_sym_ready %b, expected %b", fft_sym_ready, expected_ready));
+    if (fft_rd_valid !== valid_now)
+      fail($sformatf("fft_rd_valid %b, expected %b", fft_rd_valid, valid_now));
+    if (fft_rd_data !== held_data)
+      fail($sformatf("fft_rd_data %h, expected %h", fft_rd_data, held_data));
+
+    for (int slot = 0; slot < 4; slot++) begin
+      if (latency_armed[slot] && marker_edge[latency_marker[slot]] >= 0 && core_edge > marker_edge[latency_marker[slot]]
+          && fft_sym_ready[latency_lane[slot]] && !previous_ready[latency_lane[slot]]) begin
+        int latency;
+        latency = core_edge - 2 - marker_edge[latency_marker[slot]];
+        $display("FIGURE %s %0d", latency_name[slot], latency);
+        if (latency != latency_expected[slot])
+          fail($sformatf("%s is %0d, specified %0d", latency_name[slot], latency, latency_expected[slot]));
+        latency_armed[slot] = 1'b0;
+      end
+    end
+    if (read_latency_armed && read_request_edge >= 0 && core_edge > read_request_edge && fft_rd_valid) begin
+      $display("FIGURE read_latency %0d", core_edge - read_request_edge);
+      if (core_edge - read_request_edge != read_latency_expected)
+        fail($sformatf("read latency %0d, specified %0d", core_edge - read_request_edge, read_latency_expected));
+      read_latency_armed = 1'b0;
+    end
+    previous_ready = fft_sym_ready;
+  endtask
+
+  // core side stimulus, for the next edge
+  task automatic drive_core();
+    int target;
+    logic [319:0] record;
+    logic [3:0] kind;
+    int stamp;
+    logic [27:0] misc;
+    logic [255:0] payload;
+
+    ant_valid = 1'b0;
+    ant_data = {8{$urandom()}};
+    slot_strobe = 1'b0;
+    slot_subframe = $urandom_range(0, 1);
+    fft_rd_en = 1'b0;
+    fft_rd_lane = 2'($urandom());
+    fft_rd_addr = 9'($urandom());
+    if (finished)
+      return;
+
+    target = core_edge + 1 - base;
+    forever begin
+      record = program_memory[pointer];
+      kind = record[319:316];
+      stamp = int'(record[315:284]);
+      misc = record[283:256];
+      payload = record[255:0];
+      if (kind == KIND_END) begin
+        if (ring_idle())
+          finished = 1'b1;
+        break;
+      end
+      if (kind == KIND_SYNC) begin
+        if (stamp > target || !ring_idle())
+          break;
+        base = core_edge;
+        target = 1;
+        pointer++;
+        continue;
+      end
+      if (stamp > target)
+        break;
+      if (stamp < target) begin
+        fail($sformatf("record %0d missed its cycle", pointer));
+        pointer++;
+        continue;
+      end
+
+      case (kind)
+        KIND_WEST: begin
+          ant_valid = misc[0];
+          slot_strobe = misc[1];
+          slot_subframe = misc[2];
+          if (misc[0]) begin
+            ant_data = payload;
+            checked_vectors++;
+          end
+          if (misc[3])
+            marker_edge[misc[9:8]] = core_edge + 1;
+          if (window_open && misc[0])
+            window_vectors++;
+        end
+        KIND_READ: begin
+          read_expect_t entry;
+          fft_rd_en = 1'b1;
+          fft_rd_lane = misc[1:0];
+          fft_rd_addr = misc[10:2];
+          entry.edge_number = core_edge + 6;
+          entry.valid = misc[11];
+          entry.data = payload;
+          read_expects.push_back(entry);
+          if (misc[12])
+            read_request_edge = core_edge + 1;
+        end
+        KIND_READY: begin
+          ready_expect_t entry;
+          entry.edge_number = core_edge + 1;
+          entry.level = misc[LANES-1:0];
+          ready_expects.push_back(entry);
+        end
+        KIND_RING:
+          ring_items.push_back(record);
+        KIND_CORE_RESET:
+          rst_n = misc[0];
+        KIND_MEASURE:
+          measure(misc, payload[31:0]);
+        default:
+          fail($sformatf("record %0d has kind %0d", pointer, kind));
+      endcase
+      pointer++;
+    end
+  endtask
+
+  task automatic measure(input logic [27:0] misc, input logic [31:0] expected);
+    int slot;
+    case (misc[3:0])
+      4'd1, 4'd2: begin
+        slot = int'(misc[9:8]);
+        latency_armed[slot] = 1'b1;
+        latency_lane[slot] = int'(misc[7:4]);
+        latency_marker[slot] = slot;
+        latency_expected[slot] = int'(expected);
+        latency_name[slot] = misc[3:0] == 4'd1 ? "sample_latency_15khz" : "sample_latency_30khz";
+      end
+      4'd3: begin
+        read_latency_armed = 1'b1;
+        read_latency_expected = int'(expected);
+      end
+      4'd4: begin
+        window_open = 1'b1;
+        window_start = core_edge + 1;
+        window_vectors = 0;
+      end
+      4'd5: begin
+        window_open = 1'b0;
+        window_done = 1'b1;
+        window_end = core_edge + 1;
+      end
+      default:
+        fail("unknown measurement");
+    endcase
+  endtask
+
+  always @(negedge clk) begin
+    check_core();
+    drive_core();
+  end
+
+  function automatic bit ring_idle();
+    return ring_items.size() == 0 && !awaiting && idle_count == 0 && sent_expect == EXPECT_NONE;
+  endfunction
+
+  function automatic logic [49:0] ring_out_frame();
+    return {ring_out_valid, ring_out_resp, ring_out_hop, ring_out_write, ring_out_addr, ring_out_data};
+  endfunction
+
+  function automatic bit frame_matches(input logic [49:0] seen, input logic [49:0] expected, input logic [31:0] mask,
+                                       input bit allow);
+    if (seen[49:32] !== expected[49:32]) begin
+      if (!(allow && seen[49] === 1'b1 && seen[48:47] === RESP_ERROR && seen[46:32] === expected[46:32]))
+        return 1'b0;
+      return 1'b1;
+    end
+    return ((seen[31:0] ^ expected[31:0]) & mask) === 32'd0;
+  endfunction
+
+  function automatic string frame_text(input logic [49:0] frame);
+    return $sformatf("valid %b resp %b hop %0d write %b addr %h data %h", frame[49], frame[48:47], frame[46:43],
+                     frame[42], frame[41:32], frame[31:0]);
+  endfunction
+
+  task automatic take_response(input logic [3:0] capture);
+    checked_responses++;
+    if (capture != 0) begin
+      captured[capture] = ring_out_data;
+      captured_valid[capture] = 1'b1;
+    end
+  endtask
+
+  task automatic check_ring();
+    logic [49:0] seen;
+    seen = ring_out_frame();
+    if (ring_edge < 3) begin
+      sent_expect = EXPECT_NONE;
+      return;
+    end
+    if (!ring_reset_history[2]) begin
+      if (ring_out_valid !== 1'b0)
+        fail($sformatf("ring output during ring reset: %s", frame_text(seen)));
+      sent_expect = EXPECT_NONE;
+      return;
+    end
+
+    case (sent_expect)
+      EXPECT_NONE: begin
+        if (ring_out_valid !== 1'b0) begin
+          if (awaiting && frame_matches(seen, awaiting_expected, awaiting_mask, awaiting_allow)) begin
+            awaiting = 1'b0;
+            quiet_edges = 0;
+            take_response(awaiting_capture);
+          end else if (awaiting) begin
+            fail($sformatf("response %s, expected %s", frame_text(seen), frame_text(awaiting_expected)));
+            awaiting = 1'b0;
+          end else
+            fail($sformatf("unexpected ring frame %s", frame_text(seen)));
+        end
+      end
+      EXPECT_PASS, EXPECT_LOCAL, EXPECT_BUSY: begin
+        checked_responses++;
+        if (!frame_matches(seen, sent_expected, sent_mask, 1'b0))
+          fail($sformatf("ring out %s, expected %s for %s", frame_text(seen), frame_text(sent_expected),
+                         frame_text(sent_frame)));
+      end
+      EXPECT_CORE: begin
+        if (ring_out_valid !== 1'b0) begin
+          if ((sent_allow || sent_expected[48:47] == RESP_ERROR)
+              && frame_matches(seen, sent_expected, sent_mask, sent_allow)) begin
+            quiet_edges = 0;
+            take_response(sent_capture);
+          end
+          else
+            fail($sformatf("core request %s answered in its own slot with %s", frame_text(sent_frame),
+                           frame_text(seen)));
+        end else begin
+          awaiting = 1'b1;
+          awaiting_blocks = !sent_nowait;
+          awaiting_expected = sent_expected;
+          awaiting_mask = sent_mask;
+          awaiting_allow = sent_allow;
+          awaiting_capture = sent_capture;
+          awaiting_cycles = 0;
+        end
+      end
+      EXPECT_DROP: begin
+        if (ring_out_valid !== 1'b0)
+          fail($sformatf("frame %s should have been dropped, saw %s", frame_text(sent_frame), frame_text(seen)));
+      end
+      default: ;
+    endcase
+    if (sent_expect != EXPECT_NONE && sent_expect != EXPECT_CORE)
+      awaiting_cycles--;
+    sent_expect = EXPECT_NONE;
+    if (quiet_edges < 2)
+      quiet_edges++;
+
+    if (awaiting) begin
+      awaiting_cycles++;
+      if (awaiting_cycles > 8) begin
+        fail($sformatf("no response to a core request, expected %s", frame_text(awaiting_expected)));
+        awaiting = 1'b0;
+      end
+    end
+  endtask
+
+  task automatic drive_ring();
+    logic [319:0] item;
+    logic [27:0] misc;
+    logic [3:0] expect_kind;
+
+    ring_in_valid = 1'b0;
+    ring_in_resp = 2'($urandom());
+    ring_in_hop = 4'($urandom());
+    ring_in_write = 1'($urandom());
+    ring_in_addr = 10'($urandom());
+    ring_in_data = $urandom();
+    if (idle_count > 0) begin
+      idle_count--;
+      return;
+    end
+
+    while (ring_items.size() > 0) begin
+      item = ring_items[0];
+      misc = item[283:256];
+      if (misc[3:0] == ITEM_RING_RESET) begin
+        ring_rst_n = item[160];
+        void'(ring_items.pop_front());
+        continue;
+      end
+      if (misc[3:0] == ITEM_IDLE) begin
+        idle_count = int'(item[191:160]) - 1;
+        void'(ring_items.pop_front());
+        break;
+      end
+      expect_kind = misc[7:4];
+      if (awaiting && (awaiting_blocks || expect_kind == EXPECT_CORE || expect_kind == EXPECT_LOCAL))
+        break;
+
+      // the node may still refuse a request sampled at the edge after its last response
+      if (expect_kind == EXPECT_CORE && quiet_edges < 2)
+        break;
+      {ring_in_valid, ring_in_resp, ring_in_hop, ring_in_write, ring_in_addr, ring_in_data} = item[49:0];
+      sent_frame = item[49:0];
+      sent_expect = expect_kind;
+      sent_expected = item[113:64];
+      sent_mask = item[159:128];
+      sent_nowait = misc[8];
+      sent_capture = misc[12:9];
+      sent_allow = misc[13];
+      void'(ring_items.pop_front());
+      break;
+    end
+  endtask
+
+  always @(negedge ring_clk) begin
+    check_ring();
+    drive_ring();
+  end
+
+  // end of run
+  task automatic finish_run();
+    ending = 1'b1;
+    if (window_done) begin
+      real msps;
+      int counted;
+      if (!captured_valid[1])
+        fail("overrun count was not read back");
+      counted = window_vectors - captured[1];
+      msps = real'(counted) * 1000.0 / (real'(window_end - window_start) * period_ns);
+      $display("FIGURE antenna_msps %0.2f", msps);
+      if (msps < 122.88)
+        fail($sformatf("antenna rate %0.2f Msps below 122.88", msps));
+    end
+    for (int slot = 0; slot < 4; slot++)
+      if (latency_armed[slot])
+        fail($sformatf("%s was never measured", latency_name[slot]));
+    if (read_latency_armed)
+      fail("read latency was never measured");
+    $display("%0d vectors, %0d reads (%0d valid), %0d ring frames checked", checked_vectors, checked_reads,
+             checked_valid, checked_responses);
+    if (errors == 0 && finished)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  always @(posedge clk) begin
+    if (finished && read_expects.size() == 0) begin
+      repeat (10) @(posedge clk);
+      finish_run();
+    end
+  end
+
+endmodule

@@ -1,0 +1,229 @@
+"""Test programs for tb/bfc_tb.sv: stimulus and the model's expectations as records for $readmemh."""
+
+from collections import deque
+
+from bfc_model import (Bfc, RESP_ERROR, RESP_OK, RESP_REQUEST, lane_address, REG_COMMIT, REG_GRID, REG_NCO,
+                       REG_NUMEROLOGY, REG_PREFIX_FIRST, REG_PREFIX_NORMAL, REG_SCALE, REG_SYMBOLS, pack_weight,
+                       ring_pass)
+
+KIND_END = 0
+KIND_WEST = 1
+KIND_READ = 2
+KIND_READY = 3
+KIND_RING = 4
+KIND_CORE_RESET = 5
+KIND_SYNC = 6
+KIND_MEASURE = 7
+
+ITEM_FRAME = 0
+ITEM_IDLE = 1
+ITEM_RING_RESET = 2
+
+EXPECT_PASS = 0
+EXPECT_LOCAL = 1
+EXPECT_CORE = 2
+EXPECT_DROP = 3
+EXPECT_BUSY = 4
+
+MEASURE_LATENCY_15KHZ = 1
+MEASURE_LATENCY_30KHZ = 2
+MEASURE_READ_LATENCY = 3
+MEASURE_WINDOW_START = 4
+MEASURE_WINDOW_END = 5
+
+CAPTURE_OVERRUN = 1
+
+
+def frame_bits(valid, resp, hop, write, address, data):
+    return ((data & 0xFFFFFFFF) | ((address & 0x3FF) << 32) | ((write & 1) << 42) | ((hop & 0xF) << 43)
+            | ((resp & 3) << 47) | ((valid & 1) << 49))
+
+
+class Program:
+    def __init__(self, lanes=3):
+        self.model = Bfc(lanes)
+        self.lanes = lanes
+        self.records = []
+        self.base = 0
+        self.rst_n = 0
+        self.ready = [0] * lanes
+        self.reads = [deque() for _ in range(lanes)]
+        self.read_turn = 0
+        self.autoread = True
+        self.ring_edge = 0
+        self.ring_level = [(0, 0)]
+        self.vectors_sent = 0
+
+    # records
+
+    def emit(self, kind, stamp, misc=0, payload=0):
+        assert stamp >= 0
+        if self.records and self.records[-1][0] != KIND_SYNC:
+            assert stamp >= self.records[-1][1], "records out of order"
+        self.records.append((kind, stamp, misc, payload))
+
+    def stamp(self, edge=None):
+        return (self.model.edge if edge is None else edge) - self.base
+
+    def write(self, path):
+        with open(path, "w") as handle:
+            for kind, stamp, misc, payload in self.records + [(KIND_END, 0, 0, 0)]:
+                value = (kind << 316) | ((stamp & 0xFFFFFFFF) << 284) | ((misc & 0xFFFFFFF) << 256) | payload
+                handle.write("%080x\n" % value)
+
+    # one clk edge
+
+    def edge(self, ant_valid=0, ant_data=0, slot_strobe=0, slot_subframe=0, read=None, marker=None, rst_n=None):
+        if rst_n is not None and rst_n != self.rst_n:
+            self.rst_n = rst_n
+            self.emit(KIND_CORE_RESET, self.stamp(self.model.edge + 1), rst_n)
+        if read is None:
+            read = self.next_read()
+        rd_en = 0 if read is None else 1
+        rd_lane, rd_addr = (0, 0) if read is None else read[:2]
+        outcome = self.model.step(self.rst_n, ant_valid, ant_data, slot_strobe, slot_subframe, rd_en, rd_lane, rd_addr)
+        stamp = self.stamp()
+
+        if ant_valid or slot_strobe:
+            misc = ant_valid | (slot_strobe << 1) | (slot_subframe << 2)
+            if marker is not None:
+                misc |= (1 << 3) | (marker << 8)
+            self.emit(KIND_WEST, stamp, misc, ant_data if ant_valid else 0)
+            self.vectors_sent += ant_valid
+        if rd_en:
+            valid = 0 if outcome is None else outcome["valid"]
+            data = 0 if outcome is None else outcome["data"]
+            misc = (rd_lane & 3) | ((rd_addr & 0x1FF) << 2) | (valid << 11)
+            if len(read) > 2 and read[2]:
+                misc |= 1 << 12
+            self.emit(KIND_READ, stamp, misc, data)
+
+        ready = list(self.model.ready)
+        if ready != self.ready:
+            if self.autoread:
+                for lane in range(self.lanes):
+                    if ready[lane] and not self.ready[lane]:
+                        grid = self.model.lanes[lane].completed_grid
+                        self.reads[lane].extend((lane, address) for address in range(grid))
+            self.ready = ready
+            self.emit(KIND_READY, stamp, sum(bit << lane for lane, bit in enumerate(ready)))
+        return outcome
+
+    def next_read(self):
+        for offset in range(self.lanes):
+            lane = (self.read_turn + offset) % self.lanes
+            if self.reads[lane]:
+                self.read_turn = lane + 1
+                return self.reads[lane].popleft()
+        return None
+
+    def clear_reads(self):
+        for queue in self.reads:
+            queue.clear()
+
+    def idle(self, count):
+        for _ in range(count):
+            self.edge()
+
+    def settle(self):
+        """Idle until nothing is in flight in the core."""
+        while self.model.events or self.model.responses or any(self.reads):
+            self.edge()
+        self.idle(8)
+
+    def sync(self):
+        """Let the ring engine finish; the next records count from here."""
+        self.settle()
+        self.emit(KIND_SYNC, self.stamp(self.model.edge + 1))
+        self.base = self.model.edge
+
+    def measure(self, code, lane=0, marker=0, expected=0):
+        misc = code | (lane << 4) | (marker << 8)
+        self.emit(KIND_MEASURE, self.stamp(self.model.edge + 1), misc, expected)
+
+    # ring engine items
+
+    def ring_reset_active(self, edge):
+        level = 0
+        for start, value in self.ring_level:
+            if start <= edge - 2:
+                level = value
+        return level == 0
+
+    def ring_item(self, item, expect=0, nowait=0, capture=0, sent=0, expected=0, mask=0, count=0, allow=0):
+        misc = item | (expect << 4) | (nowait << 8) | (capture << 9) | (allow << 13)
+        payload = sent | (expected << 64) | ((mask & 0xFFFFFFFF) << 128) | ((count & 0xFFFFFFFF) << 160)
+        self.emit(KIND_RING, self.stamp(self.model.edge + 1), misc, payload)
+
+    def ring_idle(self, count):
+        self.ring_item(ITEM_IDLE, count=count)
+        self.ring_edge += count
+
+    def ring_reset(self, level):
+        self.ring_item(ITEM_RING_RESET, count=level)
+        self.ring_level.append((self.ring_edge + 1, level))
+
+    def frame(self, write=0, address=0, data=0, hop=0, resp=RESP_REQUEST, valid=1, nowait=0, busy=False,
+              capture=0, allow_error=False):
+        self.ring_edge += 1
+        sent = frame_bits(valid, resp, hop, write, address, data)
+        if self.ring_reset_active(self.ring_edge):
+            self.ring_item(ITEM_FRAME, EXPECT_DROP, sent=sent)
+            return None
+        if not valid:
+            self.ring_item(ITEM_FRAME, EXPECT_DROP, sent=sent)
+            return None
+        passed = ring_pass({"resp": resp, "hop": hop, "write": write, "addr": address, "data": data})
+        if passed is not None:
+            expected = frame_bits(1, passed["resp"], passed["hop"], passed["write"], passed["addr"], passed["data"])
+            self.ring_item(ITEM_FRAME, EXPECT_PASS, sent=sent, expected=expected, mask=0xFFFFFFFF)
+            return None
+        if busy:
+            answer, value = RESP_ERROR, data
+            kind = EXPECT_BUSY
+        elif address in (0x000, 0x001):
+            answer, value = self.model.local_access(write, address, data)
+            kind = EXPECT_LOCAL
+        else:
+            answer, value = self.model.core_access(write, address, data)
+            kind = EXPECT_CORE
+            self.ring_edge += 3
+        mask = 0 if value is None else 0xFFFFFFFF
+        expected = frame_bits(1, answer, 0, write, address, 0 if value is None else value)
+        self.ring_item(ITEM_FRAME, kind, nowait=nowait, capture=capture, sent=sent, expected=expected, mask=mask,
+                       allow=int(allow_error))
+        return answer, value
+
+    # register helpers
+
+    def ring_write(self, address, data, **options):
+        return self.frame(write=1, address=address, data=data, **options)
+
+    def ring_read(self, address, **options):
+        options.setdefault("data", 0xD0000000 | (self.ring_edge & 0xFFFF) << 10 | address)
+        return self.frame(write=0, address=address, **options)
+
+    def configure(self, lane, weights=None, scale=None, nco=None, numerology=None, grid=None, prefix_first=None,
+                  prefix_normal=None, symbols=None, commit=True):
+        if weights is not None:
+            for k, (weight_i, weight_q) in enumerate(weights):
+                self.ring_write(lane_address(lane, k), pack_weight(weight_i, weight_q))
+        fields = [(REG_SCALE, scale), (REG_NCO, nco), (REG_NUMEROLOGY, numerology), (REG_GRID, grid),
+                  (REG_PREFIX_FIRST, prefix_first), (REG_PREFIX_NORMAL, prefix_normal), (REG_SYMBOLS, symbols)]
+        for offset, value in fields:
+            if value is not None:
+                self.ring_write(lane_address(lane, offset), value)
+        if commit:
+            self.ring_write(lane_address(lane, REG_COMMIT), 1)
+
+    # vector streams
+
+    def send(self, vectors, spacing=8, strobes=None, markers=None, drops=None):
+        """strobes: {index: subframe}; drops: indices sent 7 cycles after the vector before them."""
+        strobes = strobes or {}
+        markers = markers or {}
+        drops = drops or set()
+        for index, data in enumerate(vectors):
+            gap = 7 if index in drops else (spacing(index) if callable(spacing) else spacing)
+            self.idle(gap - 1)
+            self.edge(1, data, int(index in strobes), strobes.get(index, 0), marker=markers.get(index))
