@@ -1,0 +1,237 @@
+source flow/common.tcl
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
+read_db $build/$stage/$design.odb
+read_constraints
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set failures 0
+
+proc check {condition text} {
+  if {[uplevel 1 [list expr $condition]]} {
+    puts "pass: $text"
+  } else {
+    puts "FAIL: $text"
+    incr ::failures
+  }
+}
+
+proc um {value} {
+  expr {$value / double($::dbu)}
+}
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+
+# outline
+set ratio [expr {double([$core dx]) / [$core dy]}]
+check {abs($ratio - $aspect_ratio) < 0.06} [format "core aspect %.3f, west to east" $ratio]
+
+# utilization
+set cell_area 0.0
+set srams {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master getName] eq $sram_master} {
+    lappend srams [$inst getName]
+  }
+}
+set used [expr {$cell_area / $core_area}]
+check {$used <= $utilization + 0.10} [format "utilization %.1f%% (start %.0f%%)" [expr {100 * $used}] [expr {100 * $utilization}]]
+
+# SRAM row
+set srams [lsort -dictionary $srams]
+set lanes [expr {[llength $srams] / 2}]
+check {[llength $srams] == 2 * $lanes && $lanes >= 2} "[llength $srams] SRAMs, $lanes pairs"
+set east_edge [$core xMax]
+for {set lane [expr {$lanes - 1}]} {$lane >= 0} {incr lane -1} {
+  set west [$block findInst [lindex $srams [expr {2 * $lane}]]]
+  set east [$block findInst [lindex $srams [expr {2 * $lane + 1}]]]
+  set west_box [$west getBBox]
+  set east_box [$east getBBox]
+  check {[$west getOrient] eq "MY" && [$east getOrient] eq "R0"} "lane $lane SRAMs face each other ([$west getOrient], [$east getOrient])"
+  check {[$west isFixed] && [$east isFixed]} "lane $lane SRAMs are fixed"
+  check {[$west_box yMax] == [$core yMax] && [$east_box yMax] == [$core yMax]} "lane $lane SRAMs flush with the north edge"
+  check {[$east_box xMax] == $east_edge} "lane $lane pair in order from the east edge"
+  check {abs([um [expr {[$east_box xMin] - [$west_box xMax]}]] - $sram_channel) < 0.01} "lane $lane channel [um [expr {[$east_box xMin] - [$west_box xMax]}]] um"
+  set east_edge [$west_box xMin]
+}
+set sram_bottom [[[$block findInst [lindex $srams 0]] getBBox] yMin]
+set sram_row_left $east_edge
+
+# legal macros and keep-outs
+foreach name $srams {
+  set box [[$block findInst $name] getBBox]
+  check {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]} "$name inside the core"
+}
+set halo [expr {round($macro_halo * $dbu)}]
+set intruders 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} continue
+  set box [$inst getBBox]
+  foreach name $srams {
+    set macro [[$block findInst $name] getBBox]
+    if {[$box xMax] > [$macro xMin] - $halo && [$box xMin] < [$macro xMax] + $halo &&
+        [$box yMax] > [$macro yMin] - $halo && [$box yMin] < [$macro yMax] + $halo} {
+      incr intruders
+    }
+  }
+}
+check {$intruders == 0} "no cell within the $macro_halo um halo of an SRAM ($intruders)"
+set soft 0
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    incr soft
+  }
+}
+check {$soft == $lanes} "$soft soft blockages over the lane channels"
+
+# supplies
+set open 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open
+    }
+  }
+}
+check {$open == 0} "every supply pin on VDD or VSS ($open open)"
+foreach net {VDD VSS} {
+  set supply [$block findNet $net]
+  check {$supply ne "NULL" && [$supply isSpecial] && [llength [$supply getBTerms]] > 0} "$net has block pins"
+}
+
+# pin sides
+proc side {term} {
+  set box [[lindex [$term getBPins] 0] getBBox]
+  set die [$::block getDieArea]
+  if {[$box xMin] == [$die xMin]} { return west }
+  if {[$box xMax] == [$die xMax]} { return east }
+  if {[$box yMin] == [$die yMin]} { return south }
+  if {[$box yMax] == [$die yMax]} { return north }
+  return inside
+}
+set misplaced {}
+foreach term [$block getBTerms] {
+  if {[$term getSigType] in {POWER GROUND}} continue
+  set name [$term getName]
+  set where [side $term]
+  set box [[lindex [$term getBPins] 0] getBBox]
+  switch -glob $name {
+    ant_* - slot_* { set good [expr {$where eq "west"}] }
+    fft_* { set good [expr {$where eq "east" && [$box yMax] < $sram_bottom}] }
+    ring_* { set good [expr {$where eq "north" && [$box xMax] < $sram_row_left}] }
+    default { set good [expr {$where eq "south"}] }
+  }
+  if {!$good} {
+    lappend misplaced "$name ($where)"
+  }
+}
+check {[llength $misplaced] == 0} "pins on their edges [lrange $misplaced 0 5]"
+
+# routing layers
+set top [lindex [split $signal_layers -] end]
+check {[[[ord::get_db] getTech] findLayer $top] ne "NULL" && [[[[ord::get_db] getTech] findLayer $top] getRoutingLevel] <= 7} "signals on $signal_layers"
+
+# scan chains
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# The net that a chain of buffers and inverters (at most six) starts from.
+proc source_net {net} {
+  for {set depth 0} {$depth < 6} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} break
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return $net
+}
+
+# The scan input that a net reaches, directly or through buffers and inverters that layout added.
+proc next_in_chain {net} {
+  set nets [list $net]
+  for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
+    set further {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          return $inst
+        }
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend further [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $further
+  }
+  return NULL
+}
+
+proc domain_of {inst} {
+  expr {[dict exists $::ring_flops [string map {\\ {}} [$inst getName]]] ? "ring" : "core"}
+}
+
+set ring_flops [dict create]
+foreach cell [all_registers -clock ring_clk -cells] {
+  dict set ring_flops [get_full_name $cell] 1
+}
+set flops 0
+set plain 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master]} {
+    incr flops
+  } elseif {[string match DFF* $master]} {
+    incr plain
+  }
+}
+check {$plain == 0} "every flop is a scan flop ($plain plain)"
+set chained 0
+for {set chain 0} {$chain <= $core_chains} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  set domains {}
+  set last NULL
+  while {$length <= $flops} {
+    set next [next_in_chain $net]
+    if {$next eq "NULL"} break
+    incr length
+    set last $next
+    dict set domains [domain_of $next] 1
+    set net [[$next findITerm QN] getNet]
+  }
+  set expected [expr {$chain == $ring_chain ? "ring" : "core"}]
+  check {$length > 0 && $length <= 1000} "chain $chain holds $length flops"
+  check {[dict keys $domains] eq $expected} "chain $chain stays in the $expected domain"
+  set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  check {$last ne "NULL" && [source_net $port_net] eq $net} "chain $chain ends on scan_out\[$chain\]"
+  if {$last ne "NULL"} {
+    set source [driver_of [source_net [[$last findITerm D] getNet]]]
+    set crossing [expr {$source ne "NULL" && [string match SDFH* [[$source getMaster] getName]] && [domain_of $source] ne $expected}]
+    check {!$crossing} "chain $chain does not end on a synchronizer's first stage"
+  }
+  incr chained $length
+}
+check {$chained == $flops} "$chained of $flops scan flops on chains"
+
+puts "$failures failed"
+if {$failures} {
+  exit 1
+}
