@@ -47,7 +47,7 @@ check: place
 
 # cell counts of the first synthesis for each lane count
 counts:
-	for lanes in 2 3 4; do \
+	@for lanes in 2 3 4; do \
 	  $(MAKE) synth NUM_LANES=$$lanes BUILD_DIR=build/lanes$$lanes || exit 1; \
 	  grep -m1 cells build/lanes$$lanes/synth/cells.rpt | sed "s/^/NUM_LANES=$$lanes /"; \
 	done
