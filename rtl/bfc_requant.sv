@@ -19,8 +19,6 @@ module bfc_requant (
   logic [15:0] scale;
 
   logic signed [29:0] sum [2];
-  logic signed [29:0] partial_low [2];
-  logic signed [37:0] partial_high [2];
   logic signed [21:0] scaled [2];
   logic signed [15:0] saturated [2];
 
@@ -45,19 +43,25 @@ module bfc_requant (
   assign sum[1] = in_q;
 
   for (genvar c = 0; c < 2; c++) begin : g_channel
-    logic signed [37:0] low_product;
+    logic signed [35:0] product_low;
+    logic signed [35:0] product_middle;
+    logic signed [33:0] product_high;
+    logic signed [29:0] low_part;
+    logic signed [35:0] middle_part;
+    logic signed [33:0] high_part;
 
-    // scale split in two bytes
-    assign low_product = sum[c] * $signed({1'b0, scale[7:0]});
+    assign product_low = sum[c] * $signed({1'b0, scale[5:0]});
+    assign product_middle = sum[c] * $signed({1'b0, scale[11:6]});
+    assign product_high = sum[c] * $signed({1'b0, scale[15:12]});
 
     always_ff @(posedge clk) begin
-      partial_low[c] <= 30'(low_product >>> 8);
-      partial_high[c] <= sum[c] * $signed({1'b0, scale[15:8]});
+      low_part <= 30'(product_low >>> 6);
+      middle_part <= product_middle;
+      high_part <= product_high;
     end
 
-    // round half up at bit 23 of the full product
     always_ff @(posedge clk) begin
-      scaled[c] <= 22'((39'(partial_high[c]) + 39'(partial_low[c]) + 39'sd32768) >>> 16);
+      scaled[c] <= 22'((40'(low_part) + 40'(middle_part) + (40'(high_part) <<< 6) + 40'sd131072) >>> 18);
     end
 
     // saturate
