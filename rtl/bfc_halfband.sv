@@ -69,8 +69,8 @@ module bfc_halfband (
       near <= 29'(near_pair) * 29'sd1249;
     end
 
-    // The centre tap is read from the delay line after its shift, where it holds until
-    // the next input at 15 kHz, at least eight cycles later.
+    // the center tap is read from the delay line after its shift, where it holds until
+    // the next input at 15 kHz, at least eight cycles later
     assign total = 32'(outer) - 32'(inner) + (32'(near) <<< 1) + (32'(history[5]) <<< 12) + 32'sd4096;
     assign shifted = 19'(total >>> 13);
 

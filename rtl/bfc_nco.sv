@@ -99,8 +99,8 @@ module bfc_nco (
     product_qc <= sample_q * $signed({1'b0, cosine_magnitude});
   end
 
-  // The signs are read from the table registers a cycle late. They hold until the next
-  // input at 15 kHz, which comes at least eight cycles after this one.
+  // the signs are read from the table registers a cycle late, which is safe because
+  // the next input at 15 kHz comes at least eight cycles after this one
   assign term_ic = cosine_negative ? ~product_ic : product_ic;
   assign term_qs = sine_negative ? product_qs : ~product_qs;
   assign term_is = sine_negative ? ~product_is : product_is;

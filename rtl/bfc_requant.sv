@@ -37,7 +37,9 @@ module bfc_requant (
     end
   end
 
-  assign scale = load ? pending_scale : active_scale;
+  // the select leaves out valid and tag to shorten the multiply stage, since an apply
+  // only comes with a tag and the product of an idle cycle is never used
+  assign scale = in_apply ? pending_scale : active_scale;
 
   assign sum[0] = in_i;
   assign sum[1] = in_q;
@@ -50,6 +52,7 @@ module bfc_requant (
     logic signed [35:0] middle_part;
     logic signed [33:0] high_part;
 
+    // scale in parts of 6, 6 and 4 bits
     assign product_low = sum[c] * $signed({1'b0, scale[5:0]});
     assign product_middle = sum[c] * $signed({1'b0, scale[11:6]});
     assign product_high = sum[c] * $signed({1'b0, scale[15:12]});
@@ -60,6 +63,7 @@ module bfc_requant (
       high_part <= product_high;
     end
 
+    // sum of the parts, rounded half up at bit 23 of the full product
     always_ff @(posedge clk) begin
       scaled[c] <= 22'((40'(low_part) + 40'(middle_part) + (40'(high_part) <<< 6) + 40'sd131072) >>> 18);
     end
@@ -86,8 +90,8 @@ module bfc_requant (
       apply_pipe <= '0;
     end else begin
       valid_pipe <= {valid_pipe[1:0], in_valid};
-      tag_pipe <= {tag_pipe[1:0], in_tag};
-      apply_pipe <= {apply_pipe[1:0], in_apply};
+      tag_pipe <= {tag_pipe[1:0], in_valid & in_tag};
+      apply_pipe <= {apply_pipe[1:0], in_valid & in_apply};
     end
   end
 
