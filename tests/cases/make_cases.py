@@ -339,7 +339,7 @@ def test_numerology(path):
     program.write(path)
 
 
-def test_reads(path):
+def test_reads(path, plan=None):
     rng = random.Random(6)
     program = Program()
     start(program)
@@ -383,7 +383,55 @@ def test_reads(path):
     drops = program.model.read_drop_count
     check_counters(program, read_drop=drops)
     program.sync()
+
+    # back-to-back symbols with reads aimed at the SRAM edges of word writes
+    program.configure(0, None, grid=257, prefix_first=0, prefix_normal=0, symbols=3)
+    program.configure(2, None, grid=1, prefix_first=0, prefix_normal=0, symbols=31)
+    program.sync()
+    program.autoread = False
+    writes = []
+    model_write = program.model.write_word
+
+    def logged_write(lane, address, word, first, last, grid):
+        writes.append((program.model.edge, program.model.lanes.index(lane), address))
+        model_write(lane, address, word, first, last, grid)
+
+    if plan is None:
+        program.model.write_word = logged_write
+    plan = plan or {}
+    for index in range(3 * 2056 + 4):
+        for cycle in range(8):
+            read = plan.get(program.model.edge + 1)
+            if cycle == 7:
+                program.edge(1, vectors[index % len(vectors)], slot_strobe=int(index == 0), slot_subframe=1, read=read)
+            else:
+                program.edge(read=read)
+    program.settle()
+    program.model.write_word = model_write
+    drops = program.model.read_drop_count
+    check_counters(program, read_drop=drops)
+    program.sync()
     program.write(path)
+    return writes
+
+
+def aimed_reads(writes):
+    """Reads sampled two edges before word writes: same SRAM, other SRAM, another lane, same word."""
+    plan = {}
+    for number, (edge, lane, address) in enumerate(writes):
+        if lane == 0 and not (address < 4 or address > 252):
+            continue
+        choice = number % 4
+        if choice == 0:
+            read = (lane, address ^ 1 if lane == 0 else 0)
+        elif choice == 1:
+            read = (lane, 256 if address < 256 else 0)
+        elif choice == 2:
+            read = (1 if lane != 1 else 0, 0)
+        else:
+            read = (lane, address)
+        plan[edge - 2] = read
+    return plan
 
 
 def test_arith(path):
@@ -582,7 +630,7 @@ TESTS = {
     "reset": test_reset,
     "commit": test_commit,
     "numerology": test_numerology,
-    "reads": test_reads,
+    "reads": lambda path: test_reads(path, aimed_reads(test_reads(path))),
     "arith": test_arith,
     "strobe": test_strobe,
     "ring": test_ring,
