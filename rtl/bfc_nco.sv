@@ -3,6 +3,7 @@ module bfc_nco (
   input  logic               rst,
   input  logic               scan_en,
   input  logic               in_valid,
+  input  logic               in_narrow,
   input  logic               in_restart,
   input  logic [15:0]        increment,
   input  logic signed [15:0] in_i,
@@ -15,6 +16,7 @@ module bfc_nco (
   output logic signed [16:0] out_q
 );
 
+  logic sample_clk;
   logic phase_clk;
   logic product_clk;
   logic sum_clk;
@@ -42,9 +44,16 @@ module bfc_nco (
   logic signed [31:0] sum_i;
   logic signed [31:0] sum_q;
 
-  bfc_clock_gate u_phase_gate (
+  bfc_clock_gate u_sample_gate (
     .clk(clk),
     .enable(in_valid | rst),
+    .scan_en(scan_en),
+    .gated_clk(sample_clk)
+  );
+
+  bfc_clock_gate u_phase_gate (
+    .clk(clk),
+    .enable((in_valid & in_narrow) | rst),
     .scan_en(scan_en),
     .gated_clk(phase_clk)
   );
@@ -86,7 +95,8 @@ module bfc_nco (
     cosine_negative <= angle[9] ^ angle[8];
   end
 
-  always_ff @(posedge clk) begin
+  // input sample, held until the next input
+  always_ff @(posedge sample_clk) begin
     sample_i <= in_i;
     sample_q <= in_q;
   end

@@ -35,8 +35,6 @@ module bfc_resampler (
   logic signed [16:0] rotated_q;
   logic signed [15:0] filtered_i;
   logic signed [15:0] filtered_q;
-  logic signed [15:0] bypass_i [3];
-  logic signed [15:0] bypass_q [3];
 
   // settings taken with the applied tag
   assign load = in_valid & in_tag & in_apply;
@@ -90,7 +88,8 @@ module bfc_resampler (
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
-    .in_valid(in_valid & narrow),
+    .in_valid(in_valid),
+    .in_narrow(narrow),
     .in_restart(in_tag),
     .increment(increment),
     .in_i(in_i),
@@ -116,19 +115,11 @@ module bfc_resampler (
     .out_q(filtered_q)
   );
 
-  // bypass delay, matching the rotator and filter stages
+  // the bypass reads the rotator's input register four cycles after it loaded, which
+  // needs no delay line because inputs come at least eight cycles apart
   always_ff @(posedge clk) begin
-    bypass_i[0] <= sample_i;
-    bypass_q[0] <= sample_q;
-    for (int s = 1; s < 3; s++) begin
-      bypass_i[s] <= bypass_i[s-1];
-      bypass_q[s] <= bypass_q[s-1];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    out_i <= rotate_pipe[3] ? filtered_i : bypass_i[2];
-    out_q <= rotate_pipe[3] ? filtered_q : bypass_q[2];
+    out_i <= rotate_pipe[3] ? filtered_i : sample_i;
+    out_q <= rotate_pipe[3] ? filtered_q : sample_q;
   end
 
 endmodule
