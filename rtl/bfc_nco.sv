@@ -6,6 +6,7 @@ module bfc_nco (
   input  logic               in_narrow,
   input  logic               in_restart,
   input  logic [15:0]        increment,
+  input  logic [15:0]        restart_increment,
   input  logic signed [15:0] in_i,
   input  logic signed [15:0] in_q,
   input  logic               product_enable,
@@ -22,10 +23,11 @@ module bfc_nco (
   logic sum_clk;
 
   logic [15:0] phase;
-  logic [15:0] phase_used;
   logic [9:0]  angle;
   logic [14:0] table_sine;
   logic [14:0] table_cosine;
+  logic [14:0] start_sine;
+  logic [14:0] start_cosine;
 
   logic [14:0] sine_magnitude;
   logic [14:0] cosine_magnitude;
@@ -73,14 +75,12 @@ module bfc_nco (
   );
 
   // phase accumulator, holding the phase of the next input
-  assign phase_used = in_restart ? 16'd0 : phase;
-
   always_ff @(posedge phase_clk) begin
-    phase <= phase_used + increment;
+    phase <= in_restart ? restart_increment : phase + increment;
   end
 
   // quarter-wave table
-  assign angle = phase_used[15:6];
+  assign angle = phase[15:6];
 
   bfc_sine_table u_table (
     .index(angle[7:0]),
@@ -88,11 +88,25 @@ module bfc_nco (
     .cosine(table_cosine)
   );
 
+  // the restart takes the phase 0 entry last, so that the tag drives no table input
+  bfc_sine_table u_start (
+    .index(8'd0),
+    .sine(start_sine),
+    .cosine(start_cosine)
+  );
+
   always_ff @(posedge phase_clk) begin
-    sine_magnitude <= angle[8] ? table_cosine : table_sine;
-    cosine_magnitude <= angle[8] ? table_sine : table_cosine;
-    sine_negative <= angle[9];
-    cosine_negative <= angle[9] ^ angle[8];
+    if (in_restart) begin
+      sine_magnitude <= start_sine;
+      cosine_magnitude <= start_cosine;
+      sine_negative <= 1'b0;
+      cosine_negative <= 1'b0;
+    end else begin
+      sine_magnitude <= angle[8] ? table_cosine : table_sine;
+      cosine_magnitude <= angle[8] ? table_sine : table_cosine;
+      sine_negative <= angle[9];
+      cosine_negative <= angle[9] ^ angle[8];
+    end
   end
 
   // input sample, held until the next input
