@@ -3,7 +3,7 @@ module bfc_nco (
   input  logic               rst,
   input  logic               scan_en,
   input  logic               in_valid,
-  input  logic               in_narrow,
+  input  logic               in_15khz,
   input  logic               in_restart,
   input  logic [15:0]        increment,
   input  logic [15:0]        restart_increment,
@@ -55,7 +55,7 @@ module bfc_nco (
 
   bfc_clock_gate u_phase_gate (
     .clk(clk),
-    .enable((in_valid & in_narrow) | rst),
+    .enable((in_valid & in_15khz) | rst),
     .scan_en(scan_en),
     .gated_clk(phase_clk)
   );

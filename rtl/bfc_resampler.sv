@@ -19,8 +19,8 @@ module bfc_resampler (
   logic        load;
   logic [15:0] active_increment;
   logic        active_15khz;
-  logic [15:0] increment;
-  logic        narrow;
+  logic [15:0] restart_increment;
+  logic        at_15khz;
   logic        skip;
   logic        produce;
 
@@ -49,16 +49,16 @@ module bfc_resampler (
     end
   end
 
-  assign increment = load ? pending_nco_increment : active_increment;
-  assign narrow = load ? pending_numerology_15khz : active_15khz;
+  assign restart_increment = load ? pending_nco_increment : active_increment;
+  assign at_15khz = load ? pending_numerology_15khz : active_15khz;
 
   // decimation phase, restarted by the tag
-  assign produce = !narrow | in_tag | !skip;
+  assign produce = !at_15khz | in_tag | !skip;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       skip <= 1'b0;
-    end else if (in_valid & narrow) begin
+    end else if (in_valid & at_15khz) begin
       skip <= produce;
     end
   end
@@ -73,7 +73,7 @@ module bfc_resampler (
       out_tag <= 1'b0;
       out_apply <= 1'b0;
     end else begin
-      rotate_pipe <= {rotate_pipe[2:0], in_valid & narrow};
+      rotate_pipe <= {rotate_pipe[2:0], in_valid & at_15khz};
       emit_pipe <= {emit_pipe[2:0], in_valid & produce};
       tag_pipe <= {tag_pipe[2:0], in_valid & in_tag};
       apply_pipe <= {apply_pipe[2:0], in_valid & in_apply};
@@ -89,10 +89,10 @@ module bfc_resampler (
     .rst(rst),
     .scan_en(scan_en),
     .in_valid(in_valid),
-    .in_narrow(narrow),
+    .in_15khz(at_15khz),
     .in_restart(in_tag),
     .increment(active_increment),
-    .restart_increment(increment),
+    .restart_increment(restart_increment),
     .in_i(in_i),
     .in_q(in_q),
     .product_enable(rotate_pipe[0]),
