@@ -16,6 +16,7 @@ module bfc_word_assembly (
 );
 
   logic write_last;
+  logic write_first;
 
   // word register, one clock gate per sample slot
   for (genvar slot = 0; slot < 8; slot++) begin : g_slot
@@ -40,21 +41,24 @@ module bfc_word_assembly (
     if (rst) begin
       write_valid <= 1'b0;
       write_last  <= 1'b0;
+      write_first <= 1'b0;
     end else begin
       write_valid <= in_valid & in_slot == 3'd7;
       write_last  <= in_valid & in_slot == 3'd7 & in_last;
+      write_first <= in_valid & in_slot == 3'd7 & in_word == 9'd0;
     end
 
   always_ff @(posedge clk)
     write_address <= in_word;
 
   // symbol complete
+  // word 0 is flagged a cycle early, because write_address also drives the far sram pins
   always_ff @(posedge clk)
     if (rst | in_broken)
       complete <= 1'b0;
     else if (write_valid & write_last)
       complete <= 1'b1;
-    else if (write_valid & write_address == 9'd0)
+    else if (write_first)
       complete <= 1'b0;
 
   always_ff @(posedge clk)
