@@ -14,6 +14,7 @@ module bfc_tb;
   localparam logic [3:0] KIND_CORE_RESET = 4'd5;
   localparam logic [3:0] KIND_SYNC = 4'd6;
   localparam logic [3:0] KIND_MEASURE = 4'd7;
+  localparam logic [3:0] KIND_HOLD = 4'd8;
 
   localparam logic [3:0] ITEM_FRAME = 4'd0;
   localparam logic [3:0] ITEM_IDLE = 4'd1;
@@ -107,10 +108,14 @@ module bfc_tb;
 
   int core_edge = 0;
   int ring_edge = 0;
+  int pointer = 0;
+  int base = 0;
+  int last_sync = 0;
 
   task automatic fail(input string message);
     errors++;
-    $display("ERROR at %0.1f ns, core edge %0d, ring edge %0d: %s", $realtime, core_edge, ring_edge, message);
+    $display("ERROR at %0.1f ns, core edge %0d (cycle %0d after record %0d), ring edge %0d: %s", $realtime, core_edge,
+             core_edge - base, last_sync, ring_edge, message);
     if (errors >= MAX_ERRORS && !ending)
       finish_run();
   endtask
@@ -140,8 +145,9 @@ module bfc_tb;
   end
 
   // program
-  int pointer = 0;
-  int base = 0;
+  int hold_remaining = 0;
+  logic [27:0] hold_misc;
+  logic [255:0] hold_data;
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -290,6 +296,14 @@ module bfc_tb;
     fft_rd_en = 1'b0;
     fft_rd_lane = 2'($urandom());
     fft_rd_addr = 9'($urandom());
+    if (hold_remaining > 0) begin
+      ant_valid = hold_misc[0];
+      ant_data = hold_data;
+      fft_rd_en = hold_misc[1];
+      fft_rd_lane = hold_misc[3:2];
+      fft_rd_addr = hold_misc[12:4];
+      hold_remaining--;
+    end
     if (finished)
       return;
 
@@ -309,6 +323,7 @@ module bfc_tb;
         if (stamp > target || !ring_idle())
           break;
         base = core_edge;
+        last_sync = pointer;
         target = 1;
         pointer++;
         continue;
@@ -323,6 +338,8 @@ module bfc_tb;
 
       case (kind)
         KIND_WEST: begin
+          if (misc[5] && !ring_idle())
+            fail($sformatf("ring accesses still open at the strobe of record %0d", pointer));
           ant_valid = misc[0];
           slot_strobe = misc[1];
           slot_subframe = misc[2];
@@ -359,6 +376,16 @@ module bfc_tb;
           rst_n = misc[0];
         KIND_MEASURE:
           measure(misc, payload[31:0]);
+        KIND_HOLD: begin
+          hold_misc = misc;
+          hold_data = payload;
+          hold_remaining = 8 * int'(misc[27:13]) - 1;
+          ant_valid = misc[0];
+          ant_data = payload;
+          fft_rd_en = misc[1];
+          fft_rd_lane = misc[3:2];
+          fft_rd_addr = misc[12:4];
+        end
         default:
           fail($sformatf("record %0d has kind %0d", pointer, kind));
       endcase

@@ -9,8 +9,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
 
 from bfc_model import (REG_COMMIT, REG_GRID, REG_NCO, REG_NUMEROLOGY, REG_PREFIX_FIRST, REG_PREFIX_NORMAL,  # noqa: E402
-                       REG_SCALE, REG_SHORT, REG_STATUS, REG_SYMBOLS, RESP_ERROR, RESP_OK, lane_address, pack_vector,
-                       pack_weight)
+                       REG_SCALE, REG_SHORT, REG_STATUS, REG_SYMBOLS, lane_address, pack_vector, pack_weight, sine)
 from program import (CAPTURE_OVERRUN, MEASURE_LATENCY_15KHZ, MEASURE_LATENCY_30KHZ, MEASURE_READ_LATENCY,  # noqa: E402
                      MEASURE_WINDOW_END, MEASURE_WINDOW_START, Program)
 
@@ -336,6 +335,30 @@ def test_numerology(path):
         program.sync()
     check_counters(program, overrun=0, read_drop=0, short=[0, 0, 0])
     program.sync()
+
+    # slots of exactly 199 vectors in every set, so the sample before each tag is still in the lane at the apply
+    sets = [
+        dict(numerology=0, prefix_first=7, grid=8, symbols=3, prefix_normal=0),
+        dict(numerology=1, prefix_first=4, grid=4, symbols=3, prefix_normal=0),
+        dict(numerology=0, prefix_first=71, grid=16, symbols=1, prefix_normal=0),
+        dict(numerology=1, prefix_first=36, grid=8, symbols=1, prefix_normal=0),
+    ]
+    choice = [0, 1, 2]
+    for lane in range(3):
+        program.configure(lane, random_weights(rng), scale=4096, nco=rng.randint(0, 0xFFFF), **sets[choice[lane]])
+    program.sync()
+    for number in range(10):
+        vectors = [random_vector(rng) for _ in range(199)]
+        program.send(vectors[:4], strobes={0: 1})
+        if number < 9:
+            lane = number % 3
+            choice[lane] = (choice[lane] + 1) % 4
+            program.configure(lane, random_weights(rng) if number % 2 else None, scale=rng.randint(2000, 8000),
+                              nco=rng.randint(0, 0xFFFF), **sets[choice[lane]])
+        program.send(vectors[4:])
+    program.settle()
+    check_counters(program, overrun=0, read_drop=0, short=[0, 0, 0])
+    program.sync()
     program.write(path)
 
 
@@ -477,7 +500,44 @@ def test_arith(path):
         program.settle()
     check_counters(program, overrun=0, read_drop=0)
     program.sync()
+
+    # inputs that put both rotator sums on a rounding boundary, so an error of one in any product shows
+    for increment in (0x0D40, 0x3A7C, 0xF00D):
+        for lane in range(3):
+            program.configure(lane, [(-512, 0)] + [(0, 0)] * 7, scale=32768, nco=increment, numerology=1, **short)
+        program.sync()
+        vectors = [pack_vector([(-value_i, -value_q)] + [(0, 0)] * 7)
+                   for value_i, value_q in rotator_boundaries(rng, increment, 40)]
+        program.send(vectors, strobes={0: 1})
+        program.settle()
+    check_counters(program, overrun=0, read_drop=0)
+    program.sync()
     program.write(path)
+
+
+def rotator_boundaries(rng, increment, count):
+    """Requantizer outputs (the bench drives their negatives) whose rotated sums sit on a rounding boundary."""
+    values = []
+    for n in range(count):
+        phase = n * increment & 0xFFFF
+        angle = phase >> 6
+        s = sine(angle)
+        c = sine((angle + 256) & 0x3FF)
+        det = (c * c + s * s) % (1 << 15)
+        if det % 2 == 0:
+            values.append((rng.randint(-32767, 32767), rng.randint(-32767, 32767)))
+            continue
+        target_i = 0x3FFF if n % 4 in (0, 1) else 0x4000
+        target_q = 0x3FFF if n % 4 in (0, 2) else 0x4000
+        inverse = pow(det, -1, 1 << 15)
+        value_i = inverse * (c * target_i + s * target_q) % (1 << 15)
+        value_q = inverse * (-s * target_i + c * target_q) % (1 << 15)
+        value_i -= rng.choice((0, 1 << 15))
+        value_q -= rng.choice((0, 1 << 15))
+        assert (value_i * c - value_q * s) % (1 << 15) == target_i
+        assert (value_i * s + value_q * c) % (1 << 15) == target_q
+        values.append((value_i if value_i != -32768 else 0, value_q if value_q != -32768 else 0))
+    return values
 
 
 def test_strobe(path):
@@ -532,6 +592,22 @@ def test_strobe(path):
     program.send(vectors(38), strobes={0: 1, 1: 0}, drops={1})
     program.settle()
     check_counters(program, overrun=1, short=[lane.short_symbols for lane in program.model.lanes], read_drop=0)
+    program.sync()
+
+    # a tag every second vector breaks every symbol
+    for lane in range(3):
+        program.configure(lane, None, grid=4, prefix_first=0, prefix_normal=0, symbols=2)
+    program.sync()
+    program.send(vectors(82), strobes={index: 1 for index in range(0, 82, 2)})
+    program.settle()
+    assert all(lane.short_symbols >= 40 for lane in program.model.lanes)
+    check_counters(program, overrun=0, short=[lane.short_symbols for lane in program.model.lanes], read_drop=0)
+    program.sync()
+
+    # counters stop at 0xFFFF
+    program.hold(75000, random_vector(rng), read=(0, 511))
+    program.settle()
+    check_counters(program, overrun=0xFFFF, read_drop=0xFFFF)
     program.sync()
     program.write(path)
 

@@ -14,6 +14,7 @@ KIND_RING = 4
 KIND_CORE_RESET = 5
 KIND_SYNC = 6
 KIND_MEASURE = 7
+KIND_HOLD = 8
 
 ITEM_FRAME = 0
 ITEM_IDLE = 1
@@ -53,6 +54,7 @@ class Program:
         self.ring_edge = 0
         self.ring_level = [(0, 0)]
         self.vectors_sent = 0
+        self.ring_open = False
 
     # records
 
@@ -86,6 +88,9 @@ class Program:
 
         if ant_valid or slot_strobe:
             misc = ant_valid | (slot_strobe << 1) | (slot_subframe << 2)
+            if slot_strobe and self.ring_open:
+                misc |= 1 << 5
+                self.ring_open = False
             if marker is not None:
                 misc |= (1 << 3) | (marker << 8)
             self.emit(KIND_WEST, stamp, misc, ant_data if ant_valid else 0)
@@ -121,6 +126,24 @@ class Program:
         for queue in self.reads:
             queue.clear()
 
+    def hold(self, cycles, ant_data=0, ant_valid=1, read=None):
+        """Inputs held for many cycles in one record; every read in it must be refused."""
+        assert cycles % 8 == 0 and cycles // 8 < (1 << 15)
+        rd_en = int(read is not None)
+        lane, address = read if read else (0, 0)
+        misc = ant_valid | (rd_en << 1) | (lane << 2) | (address << 4) | ((cycles // 8) << 13)
+        self.emit(KIND_HOLD, self.stamp(self.model.edge + 1), misc, ant_data)
+        autoread = self.autoread
+        self.autoread = False
+        for _ in range(cycles):
+            outcome = self.model.step(self.rst_n, ant_valid, ant_data, 0, 0, rd_en, lane, address)
+            assert outcome is None or not outcome["valid"]
+            ready = list(self.model.ready)
+            if ready != self.ready:
+                self.ready = ready
+                self.emit(KIND_READY, self.stamp(), sum(bit << index for index, bit in enumerate(ready)))
+        self.autoread = autoread
+
     def idle(self, count):
         for _ in range(count):
             self.edge()
@@ -136,6 +159,7 @@ class Program:
         self.settle()
         self.emit(KIND_SYNC, self.stamp(self.model.edge + 1))
         self.base = self.model.edge
+        self.ring_open = False
 
     def measure(self, code, lane=0, marker=0, expected=0):
         misc = code | (lane << 4) | (marker << 8)
@@ -153,6 +177,7 @@ class Program:
     def ring_item(self, item, expect=0, nowait=0, capture=0, sent=0, expected=0, mask=0, count=0, allow=0):
         misc = item | (expect << 4) | (nowait << 8) | (capture << 9) | (allow << 13)
         payload = sent | (expected << 64) | ((mask & 0xFFFFFFFF) << 128) | ((count & 0xFFFFFFFF) << 160)
+        self.ring_open = True
         self.emit(KIND_RING, self.stamp(self.model.edge + 1), misc, payload)
 
     def ring_idle(self, count):
