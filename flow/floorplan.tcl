@@ -27,20 +27,18 @@ foreach inst [$block getInsts] {
 set srams [lsort -dictionary $srams]
 set lanes [expr {[llength $srams] / 2}]
 
-# The core height is a multiple of 2.16 um less 1.08 um, so that the north edge falls on both the row
-# grid and the M4 track grid and the SRAM pins land on tracks when the SRAMs are flush with it.
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set grid 2.16
-set core_height [expr {$grid * ceil(($die_margin + sqrt($core_area / $aspect_ratio)) / $grid) - $die_margin}]
-set core_width [expr {$site_width * ceil($core_area / $core_height / $site_width)}]
+set core_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {$core_utilization > $utilization + 0.03} {
+  error [format "the netlist fills %.1f%% of the frozen core, against %.0f%% planned" [expr {100 * $core_utilization}] [expr {100 * $utilization}]]
+}
 set die_width [expr {$core_width + 2 * $die_margin}]
 set die_height [expr {$core_height + 2 * $die_margin}]
 set core_left $die_margin
 set core_bottom $die_margin
 set core_right [expr {$die_margin + $core_width}]
 set core_top [expr {$die_margin + $core_height}]
-puts [format "outline: %d lanes, cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-  $lanes $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "outline: %d lanes, cells %.1f um2, macros %.1f um2, core %.2f x %.2f um (%.1f%%), die %.2f x %.2f um" \
+  $lanes $cell_area $macro_area $core_width $core_height [expr {100 * $core_utilization}] $die_width $die_height]
 
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_left $core_bottom $core_right $core_top]
@@ -91,8 +89,10 @@ foreach channel $channels {
 source flow/pins.tcl
 
 # taps
+# Rows stop one row farther south of the SRAMs than their grid's halo. The rail of a row that ends inside
+# that halo gets no via up to the M5 straps, which the SRAM grid cuts back.
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
-  -halo_width_x $macro_halo -halo_width_y $macro_halo
+  -halo_width_x $macro_halo -halo_width_y [expr {$macro_halo + $row_height}]
 
 source flow/pdn.tcl
 

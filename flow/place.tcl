@@ -22,3 +22,4 @@ estimate_parasitics -placement
 save_stage $stage
 report_stage $stage
 source flow/slice_report.tcl
+source flow/design_checks.tcl

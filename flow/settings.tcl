@@ -6,9 +6,13 @@ set row_height 0.27
 set site_width 0.054
 
 # floorplan
-set utilization 0.53
-set aspect_ratio 2.0
+# The outline is frozen from the three-lane netlist before the grid, taps and scan flops: 6,936.0 um2 of
+# cells and 16,758.0 um2 of SRAMs at 53% give 44,705 um2. At 2:1 the core height rounds up to 70 times
+# 2.16 um less 1.08 um, so that the SRAM tops land on the M4 tracks, and the width to whole sites.
+set core_width 297.81
+set core_height 150.12
 set die_margin 1.08
+set utilization 0.53
 set sram_channel 15.0
 set macro_halo 1.0
 set tap_master TAPCELL_ASAP7_75t_L
@@ -27,6 +31,30 @@ set slice_limit 1.0
 set core_chains 10
 set ring_chain 10
 
+# clock tree
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter 50
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
+set sram_trunk_heights {45 95}
+set sram_branch_setback 4.0
+set sram_clock_advance 75
+set root_delay_buffer BUFx4_ASAP7_75t_L
+set root_delay_limit 8
+set setup_margin 10
+set hold_margin 5
+
 # routing
 set signal_layers M2-M7
 set clock_layers M4-M7
+set bottom_routing_layer M2
+set top_routing_layer M7
+set layer_adjustment 0.25
+
+# routed repair
+set eco_setup_margin 5
+set eco_hold_margin 3
+
+# fill
+set filler_masters {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}

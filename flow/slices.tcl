@@ -113,7 +113,8 @@ dict for {name inst} $flops {
 set band_columns {
   u_mac.product_ii u_mac.product_iq u_mac.product_qi u_mac.product_qq u_mac.term_i u_mac.term_q
   u_mac.out_sum_i u_mac.out_sum_q
-  u_requant.partial_low[0] u_requant.partial_high[0] u_requant.partial_low[1] u_requant.partial_high[1]
+  u_requant.g_channel[0].low_part u_requant.g_channel[0].middle_part u_requant.g_channel[0].high_part
+  u_requant.g_channel[1].low_part u_requant.g_channel[1].middle_part u_requant.g_channel[1].high_part
   u_requant.scaled[0] u_requant.scaled[1] u_requant.saturated[0] u_requant.saturated[1]
 }
 set band_left [expr {$core_left + 8.0}]

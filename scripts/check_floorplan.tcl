@@ -26,7 +26,9 @@ set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 
 # outline
 set ratio [expr {double([$core dx]) / [$core dy]}]
-check {abs($ratio - $aspect_ratio) < 0.06} [format "core aspect %.3f, west to east" $ratio]
+check {abs([um [$core dx]] - $core_width) < 0.01 && abs([um [$core dy]] - $core_height) < 0.01} \
+  [format "core %.2f x %.2f um, as frozen" [um [$core dx]] [um [$core dy]]]
+check {abs($ratio - 2.0) < 0.06} [format "core aspect %.3f, west to east" $ratio]
 
 # utilization
 set cell_area 0.0
