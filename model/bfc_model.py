@@ -113,12 +113,6 @@ def pack_weight(weight_i, weight_q):
 
 class LaneState:
     def __init__(self):
-        self.shadow = dict(CONFIG_RESET)
-        self.shadow_weights = [(0, 0)] * 8
-        self.armed = False
-        self.pending = dict(CONFIG_RESET)
-        self.weights = [(0, 0)] * 8
-        self.short_symbols = 0
         self.reset_core()
 
     def reset_core(self):

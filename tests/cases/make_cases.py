@@ -8,7 +8,7 @@ import sys
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
 
-from bfc_model import (REG_COMMIT, REG_GRID, REG_NCO, REG_NUMEROLOGY, REG_PREFIX_FIRST, REG_PREFIX_NORMAL,  # noqa: E402
+from bfc_model import (REG_COMMIT, REG_GRID, REG_NCO, REG_PREFIX_FIRST, REG_PREFIX_NORMAL,  # noqa: E402
                        REG_SCALE, REG_SHORT, REG_STATUS, REG_SYMBOLS, lane_address, pack_vector, pack_weight, sine)
 from program import (CAPTURE_OVERRUN, MEASURE_LATENCY_15KHZ, MEASURE_LATENCY_30KHZ, MEASURE_READ_LATENCY,  # noqa: E402
                      MEASURE_WINDOW_END, MEASURE_WINDOW_START, Program)

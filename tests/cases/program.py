@@ -2,7 +2,7 @@
 
 from collections import deque
 
-from bfc_model import (Bfc, RESP_ERROR, RESP_OK, RESP_REQUEST, lane_address, REG_COMMIT, REG_GRID, REG_NCO,
+from bfc_model import (Bfc, RESP_ERROR, RESP_REQUEST, lane_address, REG_COMMIT, REG_GRID, REG_NCO,
                        REG_NUMEROLOGY, REG_PREFIX_FIRST, REG_PREFIX_NORMAL, REG_SCALE, REG_SYMBOLS, pack_weight,
                        ring_pass)
 
