@@ -8,7 +8,7 @@ SYNTH_DIR = $(BUILD_DIR)/synth
 export NUM_LANES THREADS BUILD_DIR FLOW_HOME SYNTH_DIR
 
 RTL := design.json $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
-SDC := $(wildcard constraints/*.sdc)
+SDC := constraints/bfc_flow.sdc constraints/bfc_func.sdc
 COMMON := flow/common.tcl flow/settings.tcl $(SDC) $(TOOL_FILES)
 
 # A stage runs again only when the content of its inputs, or the lane count, has changed since it last
@@ -26,9 +26,9 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan place early check counts ci clean
+.PHONY: all synth floorplan place cts grt route eco final gds views picture signoff slack early check counts ci clean
 
-all: place
+all: views
 
 synth:
 	$(call stage,synth,$(RTL) $(SDC) $(TOOL_FILES),$(SYNTH))
@@ -37,7 +37,48 @@ floorplan: synth
 	$(call stage,floorplan,$(SYNTH_DIR)/bfc.v $(COMMON) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl,$(LAYOUT) flow/floorplan.tcl)
 
 place: floorplan
-	$(call stage,place,$(BUILD_DIR)/floorplan/bfc.odb $(COMMON) flow/place.tcl flow/slices.tcl flow/scan_stitch.tcl flow/slice_report.tcl,$(LAYOUT) flow/place.tcl)
+	$(call stage,place,$(BUILD_DIR)/floorplan/bfc.odb $(COMMON) flow/place.tcl flow/slices.tcl flow/scan_stitch.tcl flow/slice_report.tcl flow/design_checks.tcl,$(LAYOUT) flow/place.tcl)
+
+cts: place
+	$(call stage,cts,$(BUILD_DIR)/place/bfc.odb $(COMMON) flow/cts.tcl flow/slice_report.tcl,$(LAYOUT) flow/cts.tcl)
+
+grt: cts
+	$(call stage,grt,$(BUILD_DIR)/cts/bfc.odb $(COMMON) flow/grt.tcl flow/slice_report.tcl,$(LAYOUT) flow/grt.tcl)
+
+route: grt
+	$(call stage,route,$(BUILD_DIR)/grt/bfc.odb $(COMMON) flow/route.tcl flow/slice_report.tcl,$(LAYOUT) flow/route.tcl)
+
+eco: route
+	$(call stage,eco,$(BUILD_DIR)/route/bfc.odb $(COMMON) flow/eco.tcl flow/slice_report.tcl,$(LAYOUT) flow/eco.tcl)
+
+final: eco
+	$(call stage,final,$(BUILD_DIR)/eco/bfc.odb $(COMMON) flow/final.tcl flow/slice_report.tcl,$(LAYOUT) flow/final.tcl)
+
+gds: final
+	$(call stage,gds,$(BUILD_DIR)/final/bfc.def flow/gds.py,python3 flow/gds.py $(BUILD_DIR)/final/bfc.def $(BUILD_DIR)/final/bfc.gds)
+
+# hand-off views, each timing view in a session with its own corner alone
+VIEWS = $(BUILD_DIR)/views
+views: gds
+	$(call stage,views,$(BUILD_DIR)/final/bfc.odb $(COMMON) flow/views.tcl constraints/bfc_views.sdc,$(LAYOUT) flow/views.tcl)
+	$(call stage,views_ss,$(BUILD_DIR)/final/bfc.odb $(COMMON) flow/timing_view.tcl constraints/bfc_views.sdc,CORNER=ss $(LAYOUT) flow/timing_view.tcl)
+	$(call stage,views_ff,$(BUILD_DIR)/final/bfc.odb $(COMMON) flow/timing_view.tcl constraints/bfc_views.sdc,CORNER=ff $(LAYOUT) flow/timing_view.tcl)
+	cp $(BUILD_DIR)/final/bfc.gds $(BUILD_DIR)/final/bfc.v $(BUILD_DIR)/final/bfc.spef $(VIEWS)/
+
+# layout picture for the documents
+picture: final
+	QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(BUILD_DIR)/picture.log 2>&1
+	convert $(BUILD_DIR)/layout.png -colors 48 PNG8:doc/layout.png
+
+# the whole build from a clean tree, sign-off and the project's own checks
+signoff:
+	$(MAKE) clean
+	$(MAKE) views
+	signoff run signoff/bfc.toml --out build/signoff/full
+	$(MAKE) checks
+
+slack:
+	signoff run signoff/bfc.toml --only slack,electrical --out build/signoff/slack
 
 early: place
 	signoff run signoff/bfc.toml --early $(BUILD_DIR)/place/bfc.def --out build/flow/early
@@ -54,5 +95,7 @@ counts:
 
 ci: early check
 
+-include scripts/checks.mk
+
 clean:
-	rm -rf $(BUILD_DIR) build/flow
+	rm -rf $(BUILD_DIR) build/flow build/signoff/full build/signoff/slack

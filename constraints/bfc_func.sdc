@@ -23,7 +23,9 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_256x256]
 set_case_analysis 0 [get_ports scan_en]
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+if {![info exists views_without_drivers]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [get_ports {ant_* slot_*}]
 set_load 10 [get_ports {clk rst_n fft_* ring_* scan_*}]
 
