@@ -1,0 +1,12 @@
+run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
+place-1,place,-14.01,-14.01,5.38,,,24730,place_requantizer.rst
+place-2,place,0.31,0.00,5.46,,,24813,place_requantizer.rst
+cts-1,cts,-80.44,-10146.89,5.16,,,25270,cts_scan_enable.rst
+cts-2,cts,24.61,0.00,5.20,,,25009,cts_sram_branch.rst
+cts-3,cts,26.36,0.00,5.57,,,24893,cts_sram_branch.rst
+cts-4,cts,29.30,0.00,5.06,,,24881,cts_sram_branch.rst
+fault-1,place,,,,,,,place_faults.rst
+cts-5,cts,27.54,0.00,5.31,,,24886,floorplan_rails.rst
+grt-1,grt,21.92,0.00,7.01,67,,25036,route_first.rst
+route-1,route,25.48,0.00,7.02,,0,25036,route_first.rst
+final-1,final,25.48,0.00,7.73,,0,25042,route_first.rst
