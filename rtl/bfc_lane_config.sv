@@ -73,8 +73,11 @@ module bfc_lane_config import bfc_pkg::*; (
         PREFIX_NORMAL: shadow.prefix_normal <= write_data[11:0];
         SYMBOLS: shadow.symbols <= write_data[4:0];
         default: begin
-          if (offset < SCALE) begin
-            shadow_weights[offset[2:0]*2*WEIGHT_W +: 2*WEIGHT_W] <= {write_data[16 +: WEIGHT_W], write_data[0 +: WEIGHT_W]};
+          // constant slices: a variable part-select comes out of netlist writers with a negative base, which one simulator gets wrong
+          for (int weight = 0; weight < 8; weight++) begin
+            if (offset == 5'(weight)) begin
+              shadow_weights[weight*2*WEIGHT_W +: 2*WEIGHT_W] <= {write_data[16 +: WEIGHT_W], write_data[0 +: WEIGHT_W]};
+            end
           end
         end
       endcase
