@@ -1,0 +1,141 @@
+CHECKS_MK := $(lastword $(MAKEFILE_LIST))
+
+include tools/sim.mk tools/equiv.mk
+
+NUM_LANES ?= 3
+BUILD_DIR ?= build/bfc
+FLOW_HOME ?= /opt/orfs/flow
+SYNTH_DIR ?= $(BUILD_DIR)/synth
+export NUM_LANES FLOW_HOME
+
+CHECK_DIR ?= build/checks
+FAULT_DIR ?= $(CHECK_DIR)/faults
+CHECKS := xprop scan layout clock cells equiv
+CHECK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+LIBERTY_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# inputs, each replaceable on the command line
+# The scan and clock checks take the routed design once it exists.
+XPROP_RTL ?= $(CHECK_RTL)
+XPROP_DIR ?= $(CHECK_DIR)/xprop
+SCAN_NETLIST ?= $(firstword $(wildcard $(BUILD_DIR)/final/bfc.v) $(BUILD_DIR)/place/bfc.v)
+SCAN_DIR ?= $(CHECK_DIR)/scan
+LAYOUT_DEF ?= $(BUILD_DIR)/place/bfc.def
+CLOCK_DEF ?= $(firstword $(wildcard $(BUILD_DIR)/final/bfc.def) $(BUILD_DIR)/cts/bfc.def)
+CELLS_NETLIST ?= $(SYNTH_DIR)/bfc.v
+EQUIV_NETLIST ?= $(BUILD_DIR)/place/bfc.v
+EQUIV_DIR ?= $(realpath build)/checks/equiv
+
+.PHONY: checks faults $(addprefix check-,$(CHECKS)) $(addprefix fault-,$(CHECKS))
+
+# every check, with a count at the end
+checks:
+	@passed=0; failed=0; \
+	for check in $(CHECKS); do \
+	  if $(MAKE) --no-print-directory -f $(CHECKS_MK) check-$$check; then \
+	    passed=$$((passed + 1)); echo "pass: check-$$check"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL: check-$$check"; \
+	  fi; \
+	done; \
+	echo "checks: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# four-state simulation of the RTL after reset
+check-xprop:
+	@mkdir -p $(XPROP_DIR)
+	@for file in $(XPROP_RTL) tests/xprop/fakeram7_256x256.sv tests/xprop/ICGx1_ASAP7_75t_R.sv tests/xprop/clock_gate_watch.sv tests/xprop/xprop_tb.sv; do \
+	  [ -f $$file ] || { echo "xprop: FAIL, $$file is missing"; exit 1; }; echo $$file; \
+	done > $(XPROP_DIR)/files.f
+	@echo "xprop: $(words $(XPROP_RTL)) RTL files, log in $(XPROP_DIR)/sim.log"
+	@$(call simulate,xprop_tb,$(XPROP_DIR)/files.f,tests/xprop,$(XPROP_DIR)/sim.log); status=$$?; \
+	grep -h "^xprop:\|ERROR" $(XPROP_DIR)/sim.log | head -40; \
+	grep -q "^xprop: PASS" $(XPROP_DIR)/sim.log && [ $$status -eq 0 ]
+
+# scan shift through every chain of the stitched netlist
+check-scan:
+	@mkdir -p $(SCAN_DIR)
+	@[ -f $(SCAN_NETLIST) ] || { echo "scan: FAIL, $(SCAN_NETLIST) is missing"; exit 1; }
+	@cp $(SCAN_NETLIST) $(SCAN_DIR)/bfc.v
+	@python3 scripts/check_scan.py $(SCAN_DIR)/bfc.v $(SCAN_DIR)
+	@TMPDIR=/tmp yosys -q -p "read_liberty -ignore_miss_func -ignore_miss_dir \
+	  $(foreach flavor,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(firstword $(sort $(wildcard $(LIBERTY_DIR)/asap7sc7p5t_$(group)_$(flavor)_SS_nldm_*.lib*))))); \
+	  write_verilog -noattr $(SCAN_DIR)/cells.v" > $(SCAN_DIR)/cells.log 2>&1 || { echo "scan: FAIL, no cell models"; exit 1; }
+	@printf '%s\n' $(SCAN_DIR)/cells.v tests/xprop/ICGx1_ASAP7_75t_R.sv tests/xprop/fakeram7_256x256.sv \
+	  $(SCAN_DIR)/extra_cells.v $(SCAN_DIR)/bfc.v tests/scan/scan_tb.sv > $(SCAN_DIR)/files.f
+	@echo "scan: $(SCAN_NETLIST), cells from the SS Liberty files, log in $(SCAN_DIR)/sim.log"
+	@$(call simulate,scan_tb,$(SCAN_DIR)/files.f,$(SCAN_DIR),$(SCAN_DIR)/sim.log); status=$$?; \
+	grep -h "^scan:\|ERROR" $(SCAN_DIR)/sim.log | head -40; \
+	grep -q "^scan: PASS" $(SCAN_DIR)/sim.log && [ $$status -eq 0 ]
+
+# utilization, threshold voltage mix, pin sides and order of the placed design
+check-layout:
+	@mkdir -p $(CHECK_DIR)/layout
+	@CHECK_DEF=$(LAYOUT_DEF) CHECK_SYNTH=$(SYNTH_DIR)/bfc.v openroad -no_init -threads 1 -exit scripts/check_layout.tcl \
+	  > $(CHECK_DIR)/layout/check.log 2>&1; status=$$?; \
+	grep -h "^pass\|^FAIL\|^read\|^placed\|^not checked\|failed$$\|^Error" $(CHECK_DIR)/layout/check.log; \
+	exit $$status
+
+# clock skew, insertion delay and SRAM clock advance, once a tree exists
+check-clock:
+	@mkdir -p $(CHECK_DIR)/clock
+	@status=0; \
+	for corner in ss ff; do \
+	  CHECK_DEF=$(CLOCK_DEF) CHECK_CORNER=$$corner openroad -no_init -threads 1 -exit scripts/check_clock.tcl \
+	    > $(CHECK_DIR)/clock/$$corner.log 2>&1 || status=1; \
+	  grep -h "^pass\|^FAIL\|^read\|^info\|^clk\|^ring_clk\|skew$$\|failed$$\|^Error" $(CHECK_DIR)/clock/$$corner.log; \
+	done; \
+	exit $$status
+
+# cell count of synthesis against the plan
+check-cells:
+	@python3 scripts/check_cells.py $(CELLS_NETLIST)
+
+# equivalence of the last netlist through global placement to the RTL
+check-equiv:
+	@[ -n "$(EQUIV_DIR)" ] || { echo "equiv: FAIL, no build folder"; exit 1; }
+	@mkdir -p $(EQUIV_DIR)
+	@$(call equivalence,$(EQUIV_NETLIST),$(SYNTH_DIR)/stages,$(EQUIV_DIR))
+
+# Each check runs once on a damaged copy of its input and must fail there.
+faults:
+	@passed=0; failed=0; \
+	for check in $(CHECKS); do \
+	  if $(MAKE) --no-print-directory -f $(CHECKS_MK) fault-$$check > $(FAULT_DIR)/$$check.log 2>&1; then \
+	    failed=$$((failed + 1)); echo "FAIL: check-$$check passed on its fault"; \
+	  else \
+	    passed=$$((passed + 1)); echo "pass: check-$$check failed on its fault"; \
+	  fi; \
+	  grep -h "^make_faults:\|^FAIL\|FAIL,\|Verdict\|equiv: exit" $(FAULT_DIR)/$$check.log | head -8 | sed 's/^/  /'; \
+	done; \
+	echo "faults: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+$(FAULT_DIR):
+	@mkdir -p $@
+
+faults: | $(FAULT_DIR)
+
+fault-xprop:
+	@python3 tests/faults/make_faults.py xprop $(FAULT_DIR)/xprop
+	@$(MAKE) --no-print-directory -f $(CHECKS_MK) check-xprop XPROP_DIR=$(FAULT_DIR)/xprop XPROP_RTL="$$(cat $(FAULT_DIR)/xprop/rtl.txt)"
+
+fault-scan:
+	@python3 tests/faults/make_faults.py scan $(FAULT_DIR)/scan --source $(SCAN_NETLIST)
+	@$(MAKE) --no-print-directory -f $(CHECKS_MK) check-scan SCAN_NETLIST=$(FAULT_DIR)/scan/bfc.v SCAN_DIR=$(FAULT_DIR)/scan/run
+
+fault-layout:
+	@python3 tests/faults/make_faults.py layout $(FAULT_DIR)/layout --source $(LAYOUT_DEF)
+	@$(MAKE) --no-print-directory -f $(CHECKS_MK) check-layout LAYOUT_DEF=$(FAULT_DIR)/layout/bfc.def CHECK_DIR=$(FAULT_DIR)/layout
+
+fault-clock:
+	@python3 tests/faults/make_faults.py clock $(FAULT_DIR)/clock --source $(CLOCK_DEF)
+	@$(MAKE) --no-print-directory -f $(CHECKS_MK) check-clock CLOCK_DEF=$(FAULT_DIR)/clock/bfc.def CHECK_DIR=$(FAULT_DIR)/clock
+
+fault-cells:
+	@python3 tests/faults/make_faults.py cells $(FAULT_DIR)/cells --source $(CELLS_NETLIST)
+	@$(MAKE) --no-print-directory -f $(CHECKS_MK) check-cells CELLS_NETLIST=$(FAULT_DIR)/cells/bfc.v
+
+fault-equiv:
+	@python3 tests/faults/make_faults.py equiv $(FAULT_DIR)/equiv --source $(EQUIV_NETLIST)
+	@$(MAKE) --no-print-directory -f $(CHECKS_MK) check-equiv EQUIV_NETLIST=$(FAULT_DIR)/equiv/bfc.v EQUIV_DIR=$(realpath build)/checks/faults/equiv/run
