@@ -57,7 +57,7 @@ def main():
     parser.add_argument("--stages", type=Path, required=True)
     parser.add_argument("--folder", type=Path, required=True)
     parser.add_argument("--lanes", default="3")
-    parser.add_argument("--budget", type=int, default=1800)
+    parser.add_argument("--budget", type=int, default=600)
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
 
