@@ -54,6 +54,7 @@ def main():
     print(f"check_cells: read {args.netlist}: {cells} cells, {macros} macros, {physical} physical-only cells not counted")
     print(f"check_cells: {args.limits} holds cells = {locked}, which sign-off's size check allows 1.5 times over")
     print(f"check_cells: planned {PLANNED_CELLS}, held here to {limit} ({cells / PLANNED_CELLS:.2f} of the plan)")
+    print("check_cells: cells added by layout (buffers, hold and clock tree cells) are not held here")
     if cells > limit:
         fail(f"{cells} cells exceed {limit}")
     print("check_cells: PASS")

@@ -13,7 +13,7 @@ INVERTER = re.compile(r"^INV")
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 CLOCK_GATE = re.compile(r"^ICGx")
 GATE_MODEL = "ICGx1_ASAP7_75t_R"
-OUTPUT_PINS = {"Y", "QN", "GCLK", "H", "L", "rd_out"}
+OUTPUT_PINS = {"Y", "QN", "GCLK", "H", "L", "CON", "SN", "rd_out"}
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)")

@@ -130,6 +130,7 @@ module scan_tb;
       if (mismatches[chain] != 0 || compared[chain] < EXTRA_BITS)
         failed_chains++;
     end
+    $display("scan: not checked: capture with scan_en low and the timing of the shift paths");
     if (failed_chains == 0)
       $display("scan: PASS, every chain shifts its pattern through");
     else
