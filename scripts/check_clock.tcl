@@ -43,10 +43,18 @@ read_liberty $lib_dir/$sram_master.lib
 read_def $def_file
 puts "read $def_file at the $corner corner"
 read_sdc constraints/bfc_func.sdc
-source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-puts "wire parasitics are estimated from placement"
+
+# parasitics of the routed design where they lie beside the DEF
+set spef_file [file rootname $def_file].spef
+if {[file exists $spef_file]} {
+  read_spef $spef_file
+  puts "read $spef_file"
+} else {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+  puts "wire parasitics are estimated from placement, no $spef_file"
+}
 
 set block [ord::get_db_block]
 

@@ -79,6 +79,7 @@ check-layout:
 # clock skew, insertion delay and SRAM clock advance, once a tree exists
 check-clock:
 	@mkdir -p $(CHECK_DIR)/clock
+	@[ -f $(CLOCK_DEF) ] || { echo "clock: FAIL, $(CLOCK_DEF) is missing, so skew, insertion delay and the SRAM clock advance are not checked"; exit 1; }
 	@status=0; \
 	for corner in ss ff; do \
 	  CHECK_DEF=$(CLOCK_DEF) CHECK_CORNER=$$corner openroad -no_init -threads 1 -exit scripts/check_clock.tcl \
