@@ -10,3 +10,9 @@ cts-5,cts,27.54,0.00,5.31,,,24886,floorplan_rails.rst
 grt-1,grt,21.92,0.00,7.01,67,,25036,route_first.rst
 route-1,route,25.48,0.00,7.02,,0,25036,route_first.rst
 final-1,final,25.48,0.00,7.73,,0,25042,route_first.rst
+signoff-1,final,37.28,0.00,7.63,,0,25042,route_first.rst
+hold-1,final,25.29,0.00,7.53,,0,25029,hold_margin.rst
+hold-2-cts,cts,29.12,0.00,1.91,,,24883,hold_margin.rst
+hold-2-grt,grt,23.14,0.00,1.85,88,,24925,hold_margin.rst
+hold-2-route,route,24.70,0.00,1.08,,0,24925,hold_margin.rst
+hold-2,final,24.69,0.00,7.41,,0,24955,hold_margin.rst
