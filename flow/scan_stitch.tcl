@@ -26,6 +26,11 @@ proc driver_of {net} {
 # A flop whose D input comes from a flop of the other domain, through buffers and inverters only,
 # is the first stage of a synchronizer. No chain may end on one.
 proc first_stage {inst} {
+  # Every synchronizer is a bfc_sync, whose first flop is named first. Its D input can pass the
+  # synchronizer's own reset gate, which the trace below does not follow.
+  if {[string match {*sync.first*} [$inst getName]]} {
+    return 1
+  }
   set net [[$inst findITerm D] getNet]
   for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
     set driver [driver_of $net]

@@ -226,7 +226,9 @@ for {set chain 0} {$chain <= $core_chains} {incr chain} {
   check {$last ne "NULL" && [source_net $port_net] eq $net} "chain $chain ends on scan_out\[$chain\]"
   if {$last ne "NULL"} {
     set source [driver_of [source_net [[$last findITerm D] getNet]]]
-    set crossing [expr {$source ne "NULL" && [string match SDFH* [[$source getMaster] getName]] && [domain_of $source] ne $expected}]
+    # A bfc_sync's first flop counts by name too, because its reset gate hides the foreign flop.
+    set crossing [expr {[string match {*sync.first*} [$last getName]] ||
+      ($source ne "NULL" && [string match SDFH* [[$source getMaster] getName]] && [domain_of $source] ne $expected)}]
     check {!$crossing} "chain $chain does not end on a synchronizer's first stage"
   }
   incr chained $length

@@ -10,6 +10,27 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after global placement, so functional mode holds scan_en low"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_ring_node.access_req", "u_control.u_core_regs.core_reset_hold"]
+reason = "the ring request and the core's reset status each cross through a two-flop bfc_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_core_regs.access_ack"]
+gated_by = ["u_control.u_ring_node.ring_rst_stage"]
+reason = "the core's acknowledge crosses through a two-flop bfc_sync that the ring's own synchronized reset clears"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_ring_node.access_addr", "u_control.u_ring_node.access_write", "u_control.u_ring_node.access_data"]
+reason = "address, write flag and data are held while the request is high and are taken in the core only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_core_regs.return_data", "u_control.u_core_regs.access_error"]
+reason = "read data and the error flag are held while the acknowledge is high and are taken in the ring node only after the synchronized acknowledge"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/bfc_func.sdc"]
