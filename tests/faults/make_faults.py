@@ -3,6 +3,7 @@
 import argparse
 import json
 import re
+import shutil
 import sys
 from pathlib import Path
 
@@ -79,6 +80,9 @@ def clock(folder, source):
     text = replace_once(text, " " + sram, "", source)
     text = replace_once(text, register, register + " " + sram, source)
     (folder / "bfc.def").write_text(text)
+    parasitics = source.with_suffix(".spef")
+    if parasitics.is_file():
+        shutil.copyfile(parasitics, folder / "bfc.spef")
     return "lane 2 SRAM 0 clock on the leaf net of ant_vec[255]"
 
 
