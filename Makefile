@@ -74,8 +74,10 @@ picture: final
 signoff:
 	$(MAKE) clean
 	$(MAKE) views
-	signoff run signoff/bfc.toml --out build/signoff/full
-	$(MAKE) checks
+	@status=0; \
+	signoff run signoff/bfc.toml --out build/signoff/full || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
 
 slack:
 	signoff run signoff/bfc.toml --only slack,electrical --out build/signoff/slack
