@@ -23,5 +23,9 @@ Run        Crossings                        Chain 10 ends on
 ========== ================================ ==============================
 signoff-1  99 crossings unlisted            ``u_ack_sync.first``
 crossings  5 of 6 items, ack synchronizer   ``u_ack_sync.first``
-signoff-2  see the run table                another ring flop
+signoff-2  6 of 6 items                     another ring flop
 ========== ================================ ==============================
+
+Run signoff-2 read the layout of final-2 (RTL of the shadow weight change, scan fix, hold margins of
+hold-2) and gave SIGNOFF PASS with 28 checks passed: setup slack +38.4 ps at SS, hold +7.5 ps at FF,
+no router or DRC violation, 51.8 mW. It was run with ``--record`` and wrote ``runs/signoff.csv``.

@@ -16,3 +16,5 @@ hold-2-cts,cts,29.12,0.00,1.91,,,24883,hold_margin.rst
 hold-2-grt,grt,23.14,0.00,1.85,88,,24925,hold_margin.rst
 hold-2-route,route,24.70,0.00,1.08,,0,24925,hold_margin.rst
 hold-2,final,24.69,0.00,7.41,,0,24955,hold_margin.rst
+final-2,final,30.25,0.00,7.70,,0,25000,crossings_scan_end.rst
+signoff-2,final,38.41,0.00,7.49,,0,25000,crossings_scan_end.rst
