@@ -18,3 +18,4 @@ hold-2-route,route,24.70,0.00,1.08,,0,24925,hold_margin.rst
 hold-2,final,24.69,0.00,7.41,,0,24955,hold_margin.rst
 final-2,final,30.25,0.00,7.70,,0,25000,crossings_scan_end.rst
 signoff-2,final,38.41,0.00,7.49,,0,25000,crossings_scan_end.rst
+clean-1,final,30.25,0.00,7.70,,0,25000,clean_checkout.rst
