@@ -26,7 +26,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan place cts grt route eco final gds views picture signoff slack early check counts ci clean
+.PHONY: all synth floorplan place cts grt route eco final gds views picture signoff slack early check counts test clean
 
 all: views
 
@@ -95,7 +95,9 @@ counts:
 	  grep -m1 cells build/lanes$$lanes/synth/cells.rpt | sed "s/^/NUM_LANES=$$lanes /"; \
 	done
 
-ci: early check
+# the test command that CI runs
+test:
+	bash scripts/test.sh
 
 -include scripts/checks.mk
 

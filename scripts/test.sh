@@ -1,0 +1,36 @@
+#!/bin/bash
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+step() {
+  local name=$1
+  shift
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "pass: $name"
+  else
+    failed=$((failed + 1))
+    echo "FAIL: $name"
+  fi
+}
+
+# testbench, coverage and mutants on the frozen RTL
+step "lock, design, bench, coverage and mutants" \
+  signoff run signoff/bfc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+
+# flow through global placement, which stops on open constraints, illegal macros and open supplies
+step "flow through placement" make place THREADS=8
+step "floorplan and scan targets" make check
+step "placed netlist equal to the RTL" make check-equiv
+step "early sign-off on the placed design" make early
+
+# own checks that need no clock tree
+step "four-state simulation after reset" make check-xprop
+step "scan shift through every chain" make check-scan
+step "utilization, threshold mix and pins" make check-layout
+step "synthesized cell count" make check-cells
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
