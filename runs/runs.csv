@@ -19,3 +19,6 @@ hold-2,final,24.69,0.00,7.41,,0,24955,hold_margin.rst
 final-2,final,30.25,0.00,7.70,,0,25000,crossings_scan_end.rst
 signoff-2,final,38.41,0.00,7.49,,0,25000,crossings_scan_end.rst
 clean-1,final,30.25,0.00,7.70,,0,25000,clean_checkout.rst
+lanes-2,synth,-102.27,-15169.75,,,,15678,synth_lanes.rst
+lanes-3,synth,-101.21,-12160.06,,,,23365,synth_lanes.rst
+lanes-4,synth,-97.60,-19434.41,,,,30981,synth_lanes.rst
