@@ -32,8 +32,10 @@ item          value                            note
 ``shift``     both clocks at 10 ns             scan shift mode
 ============= ================================ =====================
 
-If the first synthesis sets ``NUM_LANES`` to 2 or 4, the floorplan is redrawn
-for that count and reviewed again before the outline is fixed.
+Synthesis of 2, 3 and 4 lanes gives 31,878, 47,633 and 61,490 cells (``make
+counts`` at commit 7996f44, record runs/synth_lanes.rst). Only 3 lanes come
+near the planned 47,000 cells, so the floorplan and outline are drawn for 3
+lanes. Another lane count needs a new floorplan and a new review.
 
 Units
 =====
@@ -83,7 +85,7 @@ k+5    MAC               accumulator                       30-bit I and Q, clear
 15     requantizer       round and saturate                16-bit I and Q
 16     resampler         NCO table                         sine and cosine
 17     resampler         rotate products                   products of sample and table
-18     resampler         rotate sum and round              18-bit I and Q
+18     resampler         rotate sum and round              17-bit I and Q
 19     resampler         half-band tap sums                partial sums
 20     resampler         half-band sum, round and saturate 16-bit I and Q
 21     symbol timing     tagged sample                     sample, useful flag, word and slot index
@@ -92,11 +94,13 @@ k+5    MAC               accumulator                       30-bit I and Q, clear
 24     read path         ``fft_sym_ready``                 east-edge register, after the last word
 ====== ================= ================================= =============================================
 
-In bypass (30 kHz) the resampler passes the sample through edges 16 to 20
-unchanged, sign-extended to 18 bits at edges 16 to 18, so its delay equals that
-of the 15 kHz path. A sample therefore enters word assembly 22 cycles after the
-capture of its vector in both numerologies. The decimator's group delay of five
-input samples is counted in samples, not in these cycles.
+In bypass (30 kHz) the resampler output register at edge 20 takes the sample
+unchanged from the rotator's input register, which was loaded at edge 16. The
+sample is still there because vectors are at least 8 cycles apart, so the
+bypass needs no delay line and its delay equals that of the 15 kHz path. A
+sample therefore enters word assembly 22 cycles after the capture of its vector
+in both numerologies. The decimator's group delay of five input samples is
+counted in samples, not in these cycles.
 
 A valid bit, a tag bit and an apply bit travel with the sample through every
 stage. The accumulate (30-bit add and its clear mux) is a single-cycle loop.
@@ -118,7 +122,7 @@ scale r                 16   no     gain r / 2^24
 requantized sample      16   yes
 NCO phase and increment 16   no     a full turn is 2^16
 sine table entry        16   yes    full scale 32767
-rotated sample          18   yes
+rotated sample          17   yes    largest magnitude 46,341
 half-band tap           17   yes    Q16, 32768 is one half
 lane output sample      16   yes    written to the word
 ======================= ==== ====== =======================
@@ -132,9 +136,15 @@ vector is accepted only if no vector was accepted in the seven cycles before
 it, so the sequencer never restarts mid-vector. Vectors arrive on average every
 8.138 cycles (384 vectors every 3,125 cycles) against the 8 that a lane needs,
 which keeps the lanes busy 98% of the time. A slot strobe is held in a pending
-bit until it rides the next accepted vector as its tag. The acceptance and
-strobe rules seen at the port are in the interface description, section
-Antenna port.
+bit until it rides the next accepted vector as its tag. The pending subframe
+bit is set only by ``slot_subframe`` together with ``slot_strobe`` in the same
+cycle. The acceptance and strobe rules seen at the port are in the interface
+description, section Antenna port.
+
+A dropped vector raises a registered overrun event, so ``OVERRUN_COUNT``
+increments one cycle after the edge at which the vector was sampled. A clearing
+write that meets the event in that later cycle keeps it (the count restarts at
+1).
 
 The tag reaches the shared sample register with antenna 0, between edges 1 and
 2. In that cycle the control unit decides for each lane whether its armed set
@@ -215,8 +225,9 @@ Then s = sinv(a) and c = sinv((a + 256) mod 1024), and the rotation is::
     uI = (xI * c - xQ * s + 2^14) >>> 15
     uQ = (xI * s + xQ * c + 2^14) >>> 15
 
-The result is 18 bits signed and cannot overflow (a full-scale sample at 45
-degrees gives 46,341). The rotation multiplies by exp(+j 2 pi phase / 2^16), so
+The result cannot overflow 17 bits signed, because a full-scale sample at 45
+degrees gives at most 46,341, and the rotator and half-band history carry 17
+bits. The rotation multiplies by exp(+j 2 pi phase / 2^16), so
 a tone at frequency f leaves at f + inc x 1,875 Hz, modulo 122.88 MHz. A
 bandwidth part centred at fc is brought to zero with inc = (-fc / 1,875 Hz) mod
 2^16. A 15 kHz subcarrier is 8 steps of the increment, so every subcarrier
@@ -235,10 +246,13 @@ They sum to 65536. With u[n] the newest rotated sample::
     y   = sat16((acc + 2^15) >>> 16)
 
 The history starts at zero after reset and is not cleared by a tag, so it runs
-across slot boundaries. The tagged input always produces an output, and after
-it every second input does (inputs 0, 2, 4 and so on after the tag). The output
-rate at 15 kHz is therefore one sample per two accepted vectors. Before the
-first tag after reset, the decimation phase is undefined.
+across slot boundaries. It shifts only with a valid input at 15 kHz and holds
+while the lane runs at 30 kHz. The first outputs after a change from 30 to 15
+kHz therefore use the samples held from the lane's last 15 kHz period, or zeros
+if the lane has not run at 15 kHz since reset. The tagged input always produces
+an output, and after it every second input does (inputs 0, 2, 4 and so on after
+the tag). The output rate at 15 kHz is therefore one sample per two accepted
+vectors. Before the first tag after reset, the decimation phase is undefined.
 
 The response below is computed from the taps at 122.88 Msps. For an occupied
 bandwidth B centred at zero, the passband runs to B/2 and the band that aliases
@@ -267,7 +281,7 @@ unit        operation          rounding            saturation
 MAC         products and sum   none                none
 requantizer s * r, shift 24    add 2^23, floor     16 bits
 NCO table   S[i]               half away from zero none
-rotator     products, shift 15 add 2^14, floor     none (18 bits)
+rotator     products, shift 15 add 2^14, floor     none (17 bits)
 half-band   tap sum, shift 16  add 2^15, floor     16 bits
 bypass      none               none                none
 =========== ================== =================== ==============
@@ -363,7 +377,10 @@ t+5  ``fft_rd_valid``, ``fft_rd_data``                  east edge
 
 Only the addressed SRAM is enabled. A lane's SRAM pins are driven from a mux in
 which a write from word assembly wins over a read. The conditions under which a
-read is valid are given in the interface description, section Read port.
+read is valid are given in the interface description, section Read port. The
+request decode has one select per existing lane, so a request for a lane at or
+above ``NUM_LANES`` enables no SRAM and raises no drop event. It returns
+``fft_rd_valid`` low and is not counted in ``READ_DROP_COUNT``.
 
 The FFT reads a finished symbol during the next symbol's prefix. ``complete``
 stays set until the next symbol's first word is written, which is P2 + 8 output
@@ -411,6 +428,35 @@ A set is therefore applied whole, to whole slots, and settings never mix within
 one sample. The outcomes of ring writes that meet an armed lane or its apply
 cycle are in the interface description, section Outcomes.
 
+Ring node and register block
+============================
+
+The ring node decodes each frame on ``ring_clk`` and answers ``ID`` and
+``NODE_STATUS`` itself. Every other request for the node becomes a core access
+through the crossing below. A core-register request is refused with an
+error in its own slot while the core is in reset, and while the node is busy.
+The node is busy while any of these holds:
+
+* ``req`` is high.
+* The response waits for an empty slot.
+* The synchronized ``ack`` is still high.
+* One of the two ring cycles after ``req`` falls has not yet passed.
+
+The last two make sure that an ``ack`` still in the synchronizer is seen before
+the next access starts. A request sampled at the edge after the response has
+been sent can therefore still be refused, and one sampled two edges later finds
+the node idle.
+
+Every error response carries the request's own ``data``, as does the ok
+response to a write. Only an ok read returns register data. The core's return
+register holds 26 bits, the widest field (``WEIGHT_k``), and the node extends
+it with zeros.
+
+The register block checks a value only in the bits of the register's field.
+``GRID_WORDS`` is checked on bits [9:0] and ``SYMBOLS`` on bits [4:0], so a
+write of 0x401 to ``GRID_WORDS`` stores 1, while 0x400 is refused as 0 and
+0x20 written to ``SYMBOLS`` is refused.
+
 Clock domain crossings
 ======================
 
@@ -443,6 +489,24 @@ A ring reset alone stops the ring node and leaves the core running on its
 shadow, pending and active sets. A core reset alone leaves the ring node
 passing frames and answering core-register requests with an error. The timing
 of each reset at the ports is in the interface description, section Resets.
+
+Clock tree
+==========
+
+``clk`` has two trees from its port. The register tree is built first, with
+the six SRAM clock pins taken off the net. The SRAM pins then get a branch of
+their own, made of two trunk buffers up the middle of the core and one buffer
+in each lane channel, which drives that lane's two SRAMs. Because the SRAMs sit
+at the north edge, far from the register tree's mean sink, this branch alone
+is not early enough. Delay buffers (BUFx4) are therefore put ahead of the
+register tree's root, one at a time, until the SRAM advance at FF reaches
+75 ps on estimated wires. The signed-off layout has four. The delay is common
+to every register path, so it costs no register-to-register slack, and port
+budgets count from the registers' mean arrival. ``ring_clk`` has a tree of its
+own for the 136 ring-domain registers.
+
+The advance on routed wires is measured by ``make check-clock``. Its limit and
+the resulting budgets are given under Sizes and margins, SRAM clock advance.
 
 Clock gating
 ============
@@ -519,30 +583,38 @@ against the core area. With A_cell the standard-cell area of the first
 synthesis and A_sram = 6 x 33.25 x 84 = 16,758 um^2::
 
     A_core = (A_cell + A_sram) / 0.53
-    height = sqrt(A_core / 2)
-    width  = 2 x height
+    height = sqrt(A_core / 2), rounded up to 2.16 n - 1.08 um
+    width  = A_core / height, rounded up to whole sites of 0.054 um
 
-The height is rounded up to the row and M4 track grid so that the SRAMs, flush
-with the north edge, have their pins on tracks, and the die adds a margin of
-1.08 um on each side. The plan's estimate for about 47,000 cells is 310 x 155 um
-(48,050 um^2), which corresponds to an A_cell of about 8,700 um^2.
+The height rounding puts the tops of the SRAMs, flush with the north edge, on
+the M4 tracks. The die adds a margin of 1.08 um on each side. The plan's
+estimate for about 47,000 cells was 310 x 155 um (48,050 um^2), which
+corresponds to an A_cell of about 8,700 um^2.
 
-======================= ==============
-figure                  value
-======================= ==============
-A_cell, first synthesis to be measured
-outline, width x height to be measured
-======================= ==============
+The outline was fixed from the three-lane netlist at the freeze, with an A_cell
+of 6,936.0 um^2. That gives an A_core of 44,705 um^2 and a height of 149.5 um,
+which rounds up to 150.12 um (n = 70).
+
+============================================= ==============================================
+figure                                        value
+============================================= ==============================================
+A_cell at the freeze                          6,936.0 um^2
+A_cell at commit 8f204b5                      6,853.3 um^2, 47,633 cells (``make counts``)
+core, width x height                          297.81 x 150.12 um, 44,707.2 um^2
+die, width x height                           299.97 x 152.28 um, 45,679.4 um^2
+starting utilization at commit 8f204b5        52.8% (``make check-layout``)
+utilization of the signed-off layout          55.9% (signoff-2)
+============================================= ==============================================
 
 SRAM row and south band
 -----------------------
 
 The SRAM row is 6 x 33.25 um of SRAMs plus three 15 um channels, 244.5 um in
-all. At a width of 310 um this leaves 65.5 um west of the row for the input
+all. The core width of 297.81 um leaves 53.3 um west of the row for the input
 register, the MAC and requantizer bands and the ring node. At four lanes the
 row would be 326 um, wider than the die, and at two lanes 163 um.
 
-The south band under the row is 155 - 84 = 71 um high, about 262 rows of
+The south band under the row is 150.12 - 84 = 66.12 um high, 244 rows of
 0.27 um before insets and halos. Each lane's share is 81.5 um wide (two SRAMs
 and the channel). The folded word-assembly register needs 32 rows.
 
@@ -562,14 +634,14 @@ multipliers. The read path keeps one spare cycle, which a further register
 stage between the lane channels and the east edge could take if that wire
 needs it.
 
-================================== ==============
-testbench figure                   measured
-================================== ==============
-``sample_latency_15khz``           to be measured
-``sample_latency_30khz``           to be measured
-``read_latency``                   to be measured
-``antenna_msps`` (at least 122.88) to be measured
-================================== ==============
+================================== ==================================
+testbench figure                   measured in signoff-2
+================================== ==================================
+``sample_latency_15khz``           22 cycles (``+test=latency``)
+``sample_latency_30khz``           22 cycles (``+test=latency``)
+``read_latency``                   5 cycles (``+test=latency``)
+``antenna_msps`` (at least 122.88) 122.88 Msps (``+test=workload``)
+================================== ==================================
 
 Port budgets
 ------------
@@ -596,44 +668,68 @@ SRAM clock advance
 ------------------
 
 The SRAMs need 50 ps of input hold. Their clock pins hang on an early branch of
-the ``clk`` tree, at least 60 ps ahead of the register tree at the FF corner,
-which covers the hold time and the 10 ps hold uncertainty even with no
-clock-to-output delay. The same branch gives about 110 ps at SS. The advance is
-taken from the SRAM inputs at SS and given to the read data:
+the ``clk`` tree (see Clock tree), which must be at least 60 ps ahead of the
+register tree's mean arrival at the FF corner. This covers the hold time and
+the 10 ps hold uncertainty even with no clock-to-output delay. The plan
+expected about 110 ps at SS from the same branch. The advance is taken from the
+SRAM inputs at SS and given to the read data:
 
 =============================================== ===================== ======
-path at SS                                      arithmetic (ps)       budget
+path at SS, planned advance                     arithmetic (ps)       budget
 =============================================== ===================== ======
 address, data and enables to SRAM (setup 50 ps) 1000 - 110 - 50 - 30  810 ps
 SRAM data out (218 ps) to lane read data        1000 + 110 - 218 - 30 862 ps
 =============================================== ===================== ======
 
-The SRAM view is typical only (0.7 V, 25 C), so these figures are estimates. If
-the tree cannot hold the advance, one delay cell per SRAM input (1,596 in all)
-is budgeted in the channels and the cell count.
+With the smallest advance measured at SS, 178.5 ps, the budgets become
+741.5 ps into the SRAM and 930.5 ps out of it. The SRAM view is typical only
+(0.7 V, 25 C), so these budgets are estimates. The tree holds the advance, so
+the delay cell per SRAM input (1,596 in all) that was budgeted as a fallback
+was not put in.
 
-================================= ==============
+The advance below is the SRAM clock pin's lead over the mean arrival at the
+registers, on the routed wires and parasitics of the signed-off layout,
+measured by ``make check-clock`` on the layout of signoff-2. The figure in
+parentheses includes the 5% on-chip variation. The hold buffers are those that
+the repair after the clock tree put in.
+
+================================= =============================================
 figure                            measured
-================================= ==============
-SRAM clock advance at FF          to be measured
-SRAM clock advance at SS          to be measured
-hold buffers after the clock tree to be measured
-================================= ==============
+================================= =============================================
+SRAM clock advance at FF          98.6 to 105.2 ps (75.7 to 82.6 ps)
+SRAM clock advance at SS          178.5 to 185.8 ps (136.6 to 144.3 ps)
+hold buffers after the clock tree 1,567
+worst hold at FF, signoff-2       +7.5 ps, on a scan path, not an SRAM pin
+================================= =============================================
 
 IR drop
 -------
 
-Static drop is held to 3% per rail, 21 mV of the nominal 0.70 V. Each SRAM is
-taken at 3 mW, 18 mW for the six. A flat block keeps the whole 3%, because
+Static drop is held to 3% per rail, 21 mV of the nominal 0.70 V. Each SRAM was
+planned at 3 mW, 18 mW for the six. A flat block keeps the whole 3%, because
 sign-off feeds it at its own M9 supply pins. In a parent the drops add, so the
 parent first finds the drop of its own grid at the block's pins with the
 block's current, and the block is then held to 3% less that figure by
 tightening its own limit.
 
-=========================== ==============
-figure                      measured
-=========================== ==============
-block power on the workload to be measured
-worst static drop, VDD      to be measured
-worst static drop, VSS      to be measured
-=========================== ==============
+Sign-off takes the SRAM power from the SRAM's Liberty view, which gives more
+than planned. Since that view is typical only, the power and the drop below are
+estimates. They were measured in signoff-2 at the typical corner on the
+``+test=workload`` run.
+
+=========================== =========================================
+figure                      measured in signoff-2
+=========================== =========================================
+block power on the workload 51.8 mW, of which the six SRAMs 34.9 mW
+worst static drop, VDD      6.59 mV (0.94%)
+worst static drop, VSS      6.17 mV (0.88%)
+=========================== =========================================
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 8f204b5, from which the signed-off layout was
+built. The outline is frozen with it, as a core of 297.81 x 150.12 um in a die
+of 299.97 x 152.28 um (see Sizes and margins, Outline). A change to the RTL
+after the freeze needs a reason from a report, a review or a failing test, and
+that reason is given with the change.
