@@ -61,13 +61,16 @@ balances its tree against it. ``ring_clk`` (10 ns) has no phase relation to
 ``clk`` and is only taken by the ring node. In ``shift`` mode both clocks run at
 10 ns.
 
-======================================= ==============
+The figures below are the mean clock arrival at the port registers of the
+signed-off layout, measured in signoff-2.
+
+======================================= ========
 figure                                  value
-======================================= ==============
-clock insertion delay, ``clk``, SS      to be measured
-clock insertion delay, ``clk``, FF      to be measured
-clock insertion delay, ``ring_clk``, SS to be measured
-======================================= ==============
+======================================= ========
+clock insertion delay, ``clk``, SS      347.1 ps
+clock insertion delay, ``clk``, FF      200.8 ps
+clock insertion delay, ``ring_clk``, SS 86.7 ps
+======================================= ========
 
 Resets
 ======
@@ -99,15 +102,20 @@ Power
 
 The block has one supply pair, VDD and VSS, with its supply pins on M9. Signals
 use M1 to M7 only, and M8 and M9 hold the block's mesh, so the parent routes no
-signal over the block and connects its M9 mesh to the block's pins. The SRAMs
-are taken at the power stated in the specification, section IR drop.
+signal over the block and connects its M9 mesh to the block's pins. The SRAM
+power used for the figures below is discussed in the specification, section IR
+drop.
 
-========================================== ==============
+The figures below were measured in signoff-2 at the typical corner on the
+testbench's workload run. The SRAM power in them comes from the SRAM's typical
+Liberty view, so they are estimates.
+
+========================================== ================================
 figure                                     value
-========================================== ==============
-block power on the workload, both supplies to be measured
-worst static drop inside the block         to be measured
-========================================== ==============
+========================================== ================================
+block power on the workload, both supplies 51.8 mW
+worst static drop inside the block         6.59 mV on VDD (0.94%)
+========================================== ================================
 
 The static drop limit of the specification is shared between the parent and
 the block, because the drop of the parent's grid at the block's pins adds to
@@ -126,12 +134,16 @@ clocks run at 10 ns. Inside the block ``scan_en`` reaches every scan flop and
 every clock gate's test pin through its own buffer tree, so the parent drives
 one pin.
 
-====== ============ ==============
+The chain lengths are those of the signed-off netlist, as traced by ``make
+check-scan``.
+
+====== ============ =====
 chain  domain       flops
-====== ============ ==============
-0 to 9 ``clk``      to be measured
-10     ``ring_clk`` to be measured
-====== ============ ==============
+====== ============ =====
+0 to 8 ``clk``      855
+9      ``clk``      854
+10     ``ring_clk`` 136
+====== ============ =====
 
 Abutment
 ========
