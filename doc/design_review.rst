@@ -10,9 +10,12 @@ for each. A second review, of the detailed behaviour, found five more cases
 (R1 to R5), which are fixed in the specification and the interface
 description.
 
-The last column names the testbench run (``+test=NAME``) or the check that
-covers each row. A row marked "test pending" has no named testbench run yet,
-and the text after it says what the run must show. Results are kept in runs/.
+The last column names the testbench run (``+test=NAME``) and the case in it
+that covers each row, quoted from the labels of the case generator
+(tests/cases/make_cases.py), or the check that covers the row. Every run
+compares each read response, each ``fft_sym_ready`` level and each ring
+response with the reference model, bit for bit, and all nine passed in
+signoff-2. Results are kept in runs/.
 
 Plan review
 ===========
@@ -36,9 +39,10 @@ Plan review
      - Per-lane commit. An armed shadow set is copied whole into a pending set
        at the lane's slot strobe, each stage takes it from the pending set as
        the tag passes, and the ring never writes the pending set.
-     - test pending: strobe during an update that is not armed (old set stays),
-       armed update then strobe (new set whole), ring write while the tag is
-       in flight, writes refused while armed
+     - ``+test=commit``: "update split by a strobe" (old set stays), "the
+       rest of the update, armed" (new set whole, writes refused while armed)
+       and "ring write while the tag is in flight". ``+test=ring``: "commit
+       arms and disarms, writes refused while armed".
    * - 2
      - After a change from 30 to 15 kHz, the tagged input falls on the dropped
        decimation phase half the time. The prefix counters then never see the
@@ -47,8 +51,9 @@ Plan review
      - serious
      - The NCO phase and the decimation phase restart on the tag, and the
        tagged input always produces an output.
-     - test pending: 30 to 15 and 15 to 30 kHz changes at both input parities,
-       bit-exact
+     - ``+test=numerology``, first part: lanes 0 and 1 change between 30 and
+       15 kHz in both directions, in slots of 110 to 121 vectors, odd and even,
+       so tags fall on both decimation phases.
    * - 3
      - Gated flops see no edge during reset, so ``fft_rd_valid`` and
        ``fft_sym_ready`` stay unknown. The output gate closes with valid still
@@ -57,9 +62,11 @@ Plan review
      - Every gate enable includes the local reset. Valid, ready, tag and
        configuration flops are never gated, and in the resampler only the NCO,
        table, multipliers and half-band history are gated.
-     - four-state simulation after reset (no control output unknown), and test
-       pending: 30 kHz lane with its resampler gated, read burst followed by
-       idle cycles with ``fft_rd_valid`` low and ``fft_rd_data`` held
+     - ``make check-xprop`` (no unknown output after reset). Every run checks
+       ``fft_rd_valid`` and the held ``fft_rd_data`` in every cycle between
+       read bursts, and ``+test=workload`` runs lanes 0 and 2 at 30 kHz with
+       their resamplers gated. Sign-off's gate simulation repeats the nine
+       runs on the synthesis and final netlists from four starting states.
    * - 4
      - A 4.12 reciprocal cannot scale a 30-bit sum to 16 bits. A full-scale
        coherent sum of 2^28 gives 2^16 at the smallest non-zero reciprocal and
@@ -67,8 +74,9 @@ Plan review
      - serious
      - Round at bit 23 and shift right by 24, for a gain from 2^-24 to about
        2^-8.
-     - test pending: full-scale coherent and single-antenna sums, most
-       negative inputs, largest and smallest reciprocal, bit-exact
+     - ``+test=arith``, first five cases: full-scale coherent sums on the
+       most negative and most positive vectors, a single-antenna sum, scales
+       1, 2,047 to 2,049, 16,384, 0x8000 and 0xFFFF.
    * - 5
      - A vector dropped for a 7-cycle gap takes its strobe with it, and a
        strobe one cycle off ``ant_valid`` is lost. That slot is one sample
@@ -76,88 +84,110 @@ Plan review
      - moderate
      - Minimum spacing of 8 cycles stated. The strobe waits in a pending bit
        for the next accepted vector.
-     - test pending: overrun on the strobe's vector, strobe one cycle before
-       its vector
+     - ``+test=strobe``: "overrun on the strobe's vector", "strobe a cycle
+       before its vector, and a strobe held over idle cycles" and "strobe on a
+       vector that is itself dropped".
    * - 6
      - A saturated sample rotated by -45 degrees gives 46,341, and the
        half-band's tap magnitudes sum to 1.3, so NCO and half-band outputs
        overflow 16 bits.
      - moderate
-     - 18-bit I and Q through the NCO and half-band, with one saturation to 16
-       bits at the half-band output.
-     - test pending: full-scale input at a 45 degree NCO phase, alternating
-       full-scale sequence
+     - Wider I and Q through the NCO and half-band, with one saturation to 16
+       bits at the half-band output. The plan gave 18 bits, and the RTL
+       carries the 17 bits that are enough.
+     - ``+test=arith``: "full scale at 45 degrees and alternating full scale
+       through the half-band", and inputs that put both rotator sums on a
+       rounding boundary.
    * - 7
      - A burst started 2,500 cycles after ``fft_sym_ready`` at 30 kHz reads
        words 0 and 1 already rewritten by the next symbol, with valid high.
      - moderate
      - Reads are checked against the lane's ``complete`` flag and write
        pointer. A rewritten word returns valid low and is counted.
-     - test pending: late read burst, read and write on one SRAM in one cycle
+     - ``+test=reads``: "late burst on lane 0 over the next symbol's first
+       words, with collisions" and "back-to-back symbols with reads aimed at
+       the SRAM edges of word writes", with ``READ_DROP_COUNT`` read back.
    * - 8
      - With lanes at 15 and 30 kHz the strobe comes every 0.5 ms, and a 15 kHz
        lane would apply new weights in the middle of its 1 ms slot.
      - moderate
      - ``slot_subframe`` marks strobes that start a 1 ms subframe. 15 kHz lanes
        apply only at those, and numerology changes only there.
-     - test pending: lanes of both numerologies over two subframes with a
-       weight update
+     - ``+test=commit``: "15 kHz lane and a set that changes numerology wait
+       for a subframe strobe", beside a 30 kHz lane. ``+test=numerology``,
+       first part: both numerologies over six strobes, with and without the
+       subframe flag, and a weight update on a 15 kHz lane.
    * - 9
      - The NCO phase starts anywhere after reset and moves by a fixed step per
        symbol, so the FFT cannot correct it.
      - moderate
      - The phase restarts on the tag, and the specification gives the phase at
        each symbol's first useful sample.
-     - test pending: phase compared with the model at every symbol start
+     - Not compared on its own. Every 15 kHz symbol is compared bit for bit
+       with the model, whose phase restarts at the tag (``+test=numerology``,
+       ``+test=workload``, ``+test=arith``), so a wrong phase shows in the
+       data. The formula for the phase at a symbol start is not checked
+       separately.
    * - 10
      - The band below the SRAMs is about 71 um, 244 to 262 rows after inset
        and halo, against 256 rows for a one-bit-per-row word-assembly slice.
      - moderate
      - The word-assembly slice is folded into 8 sample columns of 32 rows.
-     - slice displacement report after placement and every later stage
+     - Slice displacement report after placement and every later stage. The
+       layout of signoff-2 has 2,506 slice registers, the worst 0.000 um from
+       its slot.
    * - 11
      - At four lanes the SRAM row (326 um) is wider than the die, and at two
        lanes the south band is too short.
      - moderate
      - The floorplan is redrawn and reviewed again if ``NUM_LANES`` is not 3
        before the outline is fixed.
-     - floorplan check in CI at the chosen lane count
+     - ``make check`` (floorplan check, in CI) and ``make check-layout`` at 3
+       lanes, the count chosen from ``make counts`` (runs/synth_lanes.rst).
+       Two and four lanes were synthesized but not laid out.
    * - 12
      - Buffers give about 27 ps of a 50 ps SS advance at FF, leaving about
        -8 ps of hold on 1,596 SRAM inputs.
      - moderate
      - An advance of at least 60 ps at FF, or else one delay cell per SRAM
        input, budgeted.
-     - sign-off hold at the fast corner on the SRAM pins, and the hold buffer
-       count after the clock tree
+     - ``make check-clock``: SRAM advance at FF 98.6 to 105.2 ps on the
+       routed layout of signoff-2. Sign-off's slack check holds at FF with
+       +7.5 ps worst, an estimate on SRAM pins (typical SRAM view). The repair
+       after the clock tree put in 1,567 hold buffers, and no delay cell per
+       SRAM input was needed.
    * - 13
      - An 11-tap half-band rejects about 40 dB only up to about 39 MHz of
        bandwidth, well short of the 48.6 MHz of a 50 MHz carrier at 15 kHz.
      - moderate
      - The tap count is a requirement. The specification states the supported
        width of 39 MHz.
-     - the frequency response in the specification (Resampler, Half-band
-       decimator)
+     - The frequency response in the specification (Resampler, Half-band
+       decimator), computed from the taps by model/halfband_response.py.
    * - 14
      - With ``scan_en`` held at 1, a clock gate passes no edge in the timer,
        so shift paths get no hold repair.
      - minor
      - The flow's constraints leave ``scan_en`` free, and sign-off's modes set
        it.
-     - sign-off shift mode at the fast corner
+     - Sign-off's slack check in the shift mode of signoff-2: hold +7.5 ps at
+       FF, +20.1 ps at SS.
    * - 15
      - A 100-sample grid is 12.5 words, and a grid above 4,096 samples wraps
        into SRAM 0.
      - minor
      - The grid is loaded as a word count from 1 to 512.
-     - test pending: smallest and largest grid
+     - ``+test=latency`` (1 word), ``+test=workload`` (512 words) and
+       ``+test=reads`` (257 words, over both SRAMs). ``+test=ring``, "field
+       limits": 0, 513 and 1,023 are refused, and 1 and 512 are taken.
    * - 16
      - M6 and M8 are both horizontal, so no via joins the M6 straps to the M8
        mesh.
      - minor
      - Sparse M7 straps, with M6 to M7, M7 to M8 and M8 to M9 connections at
        cut pitches of 0.078 and 0.114 um.
-     - sign-off grid and IR drop checks
+     - Sign-off's grid check (VDD and VSS fed, nothing cut off) and static
+       drop check in signoff-2, 0.94% on VDD and 0.88% on VSS.
 
 Second review
 =============
@@ -180,8 +210,11 @@ Second review
      - serious
      - Both prefix lengths and the symbol count are part of the committed set
        and apply with it at the tag.
-     - test pending: numerology change with prefix lengths and symbol count in
-       the set, bit-exact
+     - ``+test=numerology``, second part ("slots of exactly 199 vectors in
+       every set"): sets that change numerology, first prefix, grid and symbol
+       count are committed under traffic and apply at each tag. No symbol is
+       broken and ``SHORT_SYMBOLS`` stays 0. The second prefix is 0 in all of
+       these sets, and its change is covered in ``+test=commit`` instead.
    * - R2
      - A set that moves a lane from 30 to 15 kHz and is armed early in a
        subframe is applied at the next strobe, which starts only a half
@@ -192,7 +225,10 @@ Second review
      - A set that changes numerology waits, whole, for a strobe with
        ``slot_subframe``. A lane applies at every strobe only while both its
        current and its committed numerology are 30 kHz.
-     - test pending: 30 to 15 kHz change armed before a half-subframe strobe
+     - ``+test=commit``, "15 kHz lane and a set that changes numerology wait
+       for a subframe strobe": lane 2 is armed to go from 30 to 15 kHz, stays
+       armed and at 30 kHz through a half-subframe strobe (``COMMIT`` and
+       ``LANE_STATUS`` read back), and applies at the next subframe strobe.
    * - R3
      - A dropped vector leaves a half subframe one sample short, so the next
        tag meets a symbol with N - 1 samples. With the counters restarted but
@@ -203,8 +239,10 @@ Second review
      - The tag restarts the counters, the write pointer and word assembly. The
        partial symbol is discarded, ``SHORT_SYMBOLS`` counts it, and it never
        becomes ready.
-     - test pending: broken symbol after a dropped vector (``SHORT_SYMBOLS``,
-       no ready)
+     - ``+test=strobe``, "a vector dropped in the slot breaks its last
+       symbol": lane 0 counts one short symbol, that symbol never raises
+       ``fft_sym_ready``, and the next half subframe is packed and read
+       correctly.
    * - R4
      - Software arms a set and then writes the next beam's weights before the
        strobe. The strobe applies a set with some of the next beam's weights
@@ -212,7 +250,11 @@ Second review
      - serious
      - While a lane is armed, writes to its shadow registers are refused with
        the error response and change nothing.
-     - test pending: writes refused while armed
+     - ``+test=commit``, "the rest of the update, armed": writes to
+       ``SCALE``, a weight, ``GRID_WORDS`` and ``SYMBOLS`` after the commit are
+       refused, ``SCALE`` and the weight read back unchanged, and the strobe
+       applies the set as armed. ``+test=ring``, "commit arms and disarms, writes refused while
+       armed".
    * - R5
      - A core reset arrives while the ring node waits for read data with
        ``ack`` high. Resetting the core's return register changes the data
@@ -221,4 +263,7 @@ Second review
      - moderate
      - The return register is not reset and changes only when the core
        accepts a new request.
-     - test pending: ring read with a core reset during the access
+     - ``+test=reset``, "core reset while a ring read waits for the core":
+       the bench takes an error response, or an ok response with the value
+       written before the reset, and then checks a fresh read of the reset
+       value. The bench does not record which of the two responses came.
