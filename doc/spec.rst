@@ -519,6 +519,7 @@ SE pin.
 gated registers                                                          enable, besides reset
 ======================================================================== =======================
 NCO phase, sine table output, rotator and half-band products and history valid input at 15 kHz
+resampler input sample, which the bypass also reads                      any valid input
 word-assembly data register                                              a useful sample arrives
 read data registers (lane channel and east)                              a read is in flight
 ======================================================================== =======================
