@@ -268,7 +268,8 @@ A request gets an error response, and changes nothing, in these cases:
 
 * Its address is none of the above, or names a lane at or above ``NUM_LANES``.
 * It writes a read-only register.
-* It writes ``GRID_WORDS`` with a value outside 1 to 512, or ``SYMBOLS`` with 0.
+* It writes ``GRID_WORDS`` with bits [9:0] outside 1 to 512, or ``SYMBOLS``
+  with bits [4:0] at 0. Higher data bits are not checked.
 * It writes a shadow register (``WEIGHT_k`` to ``SYMBOLS``) of an armed lane.
 
 ``COMMIT`` can be written at any time. A write sets the arm bit to data bit 0.
