@@ -74,9 +74,10 @@ drop rest on that figure. The one surviving mutant inverts bit 3 of a constant i
 Own checks
 ----------
 
-``make checks`` ran on the same layout from the clean-checkout build and passed all six, and
-``make faults`` saw each of them fail on its damaged input. The SRAM clock advance below is from a
-later run of ``make check-clock`` on the same DEF and parasitics.
+``make checks`` passed all six on the layout of the clean-checkout build, and ``make faults`` saw
+each of them fail on its damaged input. The clock check in that log read the parasitics before the
+build had rewritten them, and gave an SRAM advance at FF of 95.7 to 102.3 ps. A later run of
+``make check-clock`` on the signed-off DEF and its parasitics gave the figures in the table.
 
 =============== =========================================================================
 check           result
