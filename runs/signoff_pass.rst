@@ -75,8 +75,8 @@ Own checks
 ----------
 
 ``make checks`` passed all six on the layout of the clean-checkout build, and ``make faults`` saw
-each of them fail on its damaged input. The clock check in that log read the parasitics before the
-build had rewritten them, and gave an SRAM advance at FF of 95.7 to 102.3 ps. A later run of
+each of them fail on its damaged input. The clock check in that log ran while the build was still
+rewriting the final DEF and parasitics, and gave an SRAM advance at FF of 95.7 to 102.3 ps. A later run of
 ``make check-clock`` on the signed-off DEF and its parasitics gave the figures in the table.
 
 =============== =========================================================================
