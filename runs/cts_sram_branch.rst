@@ -24,7 +24,7 @@ north edge, 150 um from the clock port, while the register tree's mean sink is n
 Shorter legs (cts-3) added buffer delay faster than they removed wire delay, and the outer lanes got
 later. The branch of cts-2 was kept, and the step now puts BUFx4 delay buffers ahead of the register
 tree's root, one at a time, until the FF advance reaches 75 ps on the estimated wires. Five were
-needed. Port budgets count from the registers' mean arrival, and the delay is common to every
+needed in cts-4, and four in the layout that was signed off (signoff-2, ``cts.log``). Port budgets count from the registers' mean arrival, and the delay is common to every
 register path, so it costs no register-to-register or port slack. The SRAM read data gains the
 same time.
 
