@@ -23,3 +23,4 @@ lanes-2,synth,-102.27,-15169.75,,,,15678,synth_lanes.rst
 lanes-3,synth,-101.21,-12160.06,,,,23365,synth_lanes.rst
 lanes-4,synth,-97.60,-19434.41,,,,30981,synth_lanes.rst
 signoff-2,signoff,38.41,0.00,7.49,,0,25000,signoff_pass.rst
+signoff-3,signoff,38.41,0.00,7.49,,0,25000,signoff_pass.rst

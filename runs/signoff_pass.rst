@@ -109,3 +109,17 @@ Not run or not checked
 * Power was taken from activity without cell delays, so glitch power is left out.
 * ``make signoff`` was not run as one command. Its clean build, sign-off and own checks were run one
   after the other.
+
+Clean-checkout sign-off
+-----------------------
+
+Run signoff-3 was ``make signoff`` in a fresh clone at commit 7996f44, which holds the RTL of
+8f204b5: a clean rebuild of every stage to GDS and the views, the whole sign-off run and
+``make checks``. It repeated signoff-2's figures exactly (setup +38.4 ps at SS, hold +7.5 ps at FF,
+0.941% drop, 51.78 mW, 47,633 cells) and passed the record check against ``runs/signoff.csv``::
+
+    SIGNOFF PASS bfc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    checks: 6 passed, 0 failed
+
+The lock check was not applicable there only because the clone had no locked limits folder beside
+it. In the working checkout the lock check passed.
