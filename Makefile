@@ -26,7 +26,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan place cts grt route eco final gds views picture signoff slack early check counts test clean
+.PHONY: all synth floorplan place cts grt route eco final gds views picture signoff slack early check fault-floorplan fault-slices counts test clean
 
 all: views
 
@@ -87,6 +87,38 @@ early: place
 
 check: place
 	$(LAYOUT) scripts/check_floorplan.tcl
+
+# floorplan check and slice report on damaged copies
+FAULT_BUILD = build/faults
+SRAM_FAULT_LINE = FAIL: lane 1 SRAMs face each other (R0, R0)
+SCAN_FAULT_LINE = FAIL: chain 10 does not end on a synchronizer's first stage
+SLICE_FAULT_LINE = slices: worst displacement 2.000 um, 1 over 1.0 um, 0 missing
+
+# Copies the placed design to $(FAULT_BUILD)/$(1), damages it with $(2) and runs $(3) on the copy. It
+# passes when the run fails with the line named by $(4) and with no other failed item, because a crash
+# or a second failure would hide whether the item under test caught the damage.
+define fault
+	@rm -rf $(FAULT_BUILD)/$(1)
+	@mkdir -p $(FAULT_BUILD)/$(1)/place
+	@cp $(BUILD_DIR)/place/bfc.odb $(BUILD_DIR)/place/slots.txt $(FAULT_BUILD)/$(1)/place/
+	@BUILD_DIR=$(FAULT_BUILD)/$(1) $(LAYOUT) $(2) > $(FAULT_BUILD)/$(1)/damage.log 2>&1 || { tail -20 $(FAULT_BUILD)/$(1)/damage.log; exit 1; }
+	@grep -h "^damage:" $(FAULT_BUILD)/$(1)/damage.log
+	@BUILD_DIR=$(FAULT_BUILD)/$(1) $(LAYOUT) $(3) > $(FAULT_BUILD)/$(1)/check.log 2>&1; status=$$?; \
+	grep -h "^FAIL\|^Error\|^slices:\|failed$$" $(FAULT_BUILD)/$(1)/check.log; \
+	if [ $$status -ne 0 ] && grep -qxF "$($(4))" $(FAULT_BUILD)/$(1)/check.log && \
+	  ! grep "^FAIL" $(FAULT_BUILD)/$(1)/check.log | grep -qvxF "$($(4))"; then \
+	  echo "$(1): failed as expected"; \
+	else \
+	  echo "$(1): FAIL, exit $$status, expected only the line: $($(4))"; exit 1; \
+	fi
+endef
+
+fault-floorplan: place
+	$(call fault,floorplan/sram,tests/faults/floorplan/sram_turned.tcl,scripts/check_floorplan.tcl,SRAM_FAULT_LINE)
+	$(call fault,floorplan/scan,tests/faults/floorplan/scan_end.tcl,scripts/check_floorplan.tcl,SCAN_FAULT_LINE)
+
+fault-slices: place
+	$(call fault,slices,tests/faults/slices/slot_moved.tcl,tests/faults/slices/report.tcl,SLICE_FAULT_LINE)
 
 # cell counts of the first synthesis for each lane count
 counts:

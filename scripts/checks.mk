@@ -11,6 +11,7 @@ export NUM_LANES FLOW_HOME
 CHECK_DIR ?= build/checks
 FAULT_DIR ?= $(CHECK_DIR)/faults
 CHECKS := xprop scan layout clock cells equiv
+STAGE_FAULTS := floorplan slices
 CHECK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 LIBERTY_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
@@ -108,6 +109,14 @@ faults:
 	    passed=$$((passed + 1)); echo "pass: check-$$check failed on its fault"; \
 	  fi; \
 	  grep -h "^make_faults:\|^FAIL\|FAIL,\|Verdict\|equiv: exit" $(FAULT_DIR)/$$check.log | head -8 | sed 's/^/  /'; \
+	done; \
+	for fault in $(STAGE_FAULTS); do \
+	  if $(MAKE) --no-print-directory fault-$$fault > $(FAULT_DIR)/$$fault.log 2>&1; then \
+	    passed=$$((passed + 1)); echo "pass: fault-$$fault"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL: fault-$$fault"; \
+	  fi; \
+	  grep -h "^damage:\|as expected$$\|FAIL," $(FAULT_DIR)/$$fault.log | head -8 | sed 's/^/  /'; \
 	done; \
 	echo "faults: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]

@@ -1,0 +1,74 @@
+source flow/settings.tcl
+set build $::env(BUILD_DIR)
+read_db $build/place/$design.odb
+set block [ord::get_db_block]
+
+proc next_flop {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# synchronizer first stage and its neighbours
+set sync NULL
+foreach inst [$block getInsts] {
+  if {[string match {u_control.u_ring_node.u_ack_sync.first*} [$inst getName]]} {
+    set sync $inst
+  }
+}
+if {$sync eq "NULL"} {
+  error "no first stage of the ring node's ack synchronizer"
+}
+set before [[$sync findITerm SI] getNet]
+set after [[$sync findITerm QN] getNet]
+set next [next_flop $after]
+if {$next eq "NULL"} {
+  error "[$sync getName] already ends its chain"
+}
+
+# last flop of the chain
+set last $next
+while {[set further [next_flop [[$last findITerm QN] getNet]]] ne "NULL"} {
+  set last $further
+}
+set tail [[$last findITerm QN] getNet]
+
+# Layout buffers the chain's end on its way to scan_out, so the input of the first buffer behind the
+# last flop is the pin to move.
+set port_input NULL
+foreach term [$block getBTerms] {
+  if {![string match scan_out* [$term getName]]} continue
+  set net [$term getNet]
+  for {set depth 0} {$depth < 6 && $net ne "NULL" && $port_input eq "NULL"} {incr depth} {
+    set input NULL
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal] && [regexp {^(BUF|HB)} [$master getName]]} {
+        set input [[$iterm getInst] findITerm A]
+      }
+    }
+    if {$input eq "NULL"} break
+    if {[$input getNet] eq $tail} {
+      set port_input $input
+      set port [$term getName]
+    }
+    set net [$input getNet]
+  }
+}
+if {$port_input eq "NULL"} {
+  error "no buffer from [$last getName] to scan_out"
+}
+
+# take the first stage out of the chain and hang it after the last flop
+[$next findITerm SI] disconnect
+[$next findITerm SI] connect $before
+[$sync findITerm SI] disconnect
+[$sync findITerm SI] connect $tail
+$port_input disconnect
+$port_input connect $after
+puts "damage: [$sync getName] moved behind [$last getName], so it drives $port"
+
+write_db $build/place/$design.odb
