@@ -91,3 +91,8 @@ max = 28
 [[goal]]
 figure = "bench_read_latency"
 max = 6
+
+# outline frozen at RTL freeze: die 299.97 x 152.28 um
+[[goal]]
+figure = "die_area_um2"
+max = 45680
