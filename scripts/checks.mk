@@ -10,7 +10,7 @@ export NUM_LANES FLOW_HOME
 
 CHECK_DIR ?= build/checks
 FAULT_DIR ?= $(CHECK_DIR)/faults
-CHECKS := xprop scan layout clock cells equiv
+CHECKS := xprop scan layout clock equiv
 STAGE_FAULTS := floorplan slices
 CHECK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 LIBERTY_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -23,7 +23,6 @@ SCAN_NETLIST ?= $(firstword $(wildcard $(BUILD_DIR)/final/bfc.v) $(BUILD_DIR)/pl
 SCAN_DIR ?= $(CHECK_DIR)/scan
 LAYOUT_DEF ?= $(BUILD_DIR)/place/bfc.def
 CLOCK_DEF ?= $(firstword $(wildcard $(BUILD_DIR)/final/bfc.def) $(BUILD_DIR)/cts/bfc.def)
-CELLS_NETLIST ?= $(SYNTH_DIR)/bfc.v
 EQUIV_NETLIST ?= $(BUILD_DIR)/place/bfc.v
 EQUIV_DIR ?= $(realpath build)/checks/equiv
 
@@ -89,10 +88,6 @@ check-clock:
 	done; \
 	exit $$status
 
-# cell count of synthesis against the plan
-check-cells:
-	@python3 scripts/check_cells.py $(CELLS_NETLIST)
-
 # equivalence of the last netlist through global placement to the RTL
 check-equiv:
 	@[ -n "$(EQUIV_DIR)" ] || { echo "equiv: FAIL, no build folder"; exit 1; }
@@ -141,10 +136,6 @@ fault-layout:
 fault-clock:
 	@python3 tests/faults/make_faults.py clock $(FAULT_DIR)/clock --source $(CLOCK_DEF)
 	@$(MAKE) --no-print-directory -f $(CHECKS_MK) check-clock CLOCK_DEF=$(FAULT_DIR)/clock/bfc.def CHECK_DIR=$(FAULT_DIR)/clock
-
-fault-cells:
-	@python3 tests/faults/make_faults.py cells $(FAULT_DIR)/cells --source $(CELLS_NETLIST)
-	@$(MAKE) --no-print-directory -f $(CHECKS_MK) check-cells CELLS_NETLIST=$(FAULT_DIR)/cells/bfc.v
 
 fault-equiv:
 	@python3 tests/faults/make_faults.py equiv $(FAULT_DIR)/equiv --source $(EQUIV_NETLIST)

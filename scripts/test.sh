@@ -30,7 +30,6 @@ step "early sign-off on the placed design" make early
 step "four-state simulation after reset" make check-xprop
 step "scan shift through every chain" make check-scan
 step "utilization, threshold mix and pins" make check-layout
-step "synthesized cell count" make check-cells
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,6 +1,11 @@
 include = "signoff/bfc.limits.toml"
 design = "design.json"
 
+# The locked planned size is twice the requirements' estimate of about 47,000 cells, so the size bar is
+# tightened to hold the netlist to 1.5 times the estimate (70,500 cells).
+[limits]
+size_ratio = 0.75
+
 [[macro]]
 name = "fakeram7_256x256"
 

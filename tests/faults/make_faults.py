@@ -86,15 +86,6 @@ def clock(folder, source):
     return "lane 2 SRAM 0 clock on the leaf net of ant_vec[255]"
 
 
-# Twenty-four thousand unused buffers are added.
-def cells(folder, source):
-    text = read(source)
-    extra = "".join(f" BUFx2_ASAP7_75t_R fault_buffer_{index} (.A(clk));\n" for index in range(24000))
-    text = replace_once(text, "endmodule", extra + "endmodule", source)
-    (folder / "bfc.v").write_text(text)
-    return "24,000 buffers added"
-
-
 # The output buffer of fft_rd_valid becomes an inverter.
 def equiv(folder, source):
     text = read(source)
@@ -106,7 +97,7 @@ def equiv(folder, source):
     return f"{match.group(1)} on fft_rd_valid made an inverter"
 
 
-FAULTS = {"xprop": xprop, "scan": scan, "layout": layout, "clock": clock, "cells": cells, "equiv": equiv}
+FAULTS = {"xprop": xprop, "scan": scan, "layout": layout, "clock": clock, "equiv": equiv}
 
 
 def main():
