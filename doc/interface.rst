@@ -155,11 +155,29 @@ until the first tag.
 
 A core reset alone leaves the ring node passing frames. ``NODE_STATUS`` bit 0
 rises within three ring cycles after the core reset takes effect and falls
-within three ring cycles after it ends. If the reset cut off a core access, the
-bit stays 1 until the node has given that access up. While the bit reads 1, a
-request for a core register gets an error response in its own slot. If the core
-enters reset while the node waits for a core access, the node ends the access
-with an error response.
+within three ring cycles after it ends. A reset shorter than one ring cycle may
+not show in the bit. If the reset cut off a core access, the bit stays 1 until
+the node has ended that access. While the bit reads 1, a request for a core
+register gets an error response in its own slot.
+
+A core access that the reset meets ends with an error or an ok response. Which
+one comes is set by t, the time from the ``ring_clk`` edge at which the node
+sampled the request to edge m + 2, at which the reset takes effect:
+
+=========== ==============================================================
+t (ns)      response
+=========== ==============================================================
+0 <= t < 8  error, with the request's own data
+8 <= t < 11 either response
+t >= 11     ok, which for a read carries the value read before the reset
+=========== ==============================================================
+
+The two clocks have no fixed phase, and either response may come in the 3 ns
+window. A reset of the minimum 4 cycles with t below 2 ns can end before the
+request reaches the core. The core then runs the access after the reset and
+the node answers ok, with the reset value for a read, and a write takes effect.
+In every other case the registers hold their reset values after the reset,
+whichever response came, and a write that the reset met must be repeated.
 
 Ring reset
 ----------
@@ -317,7 +335,6 @@ shadow write after the apply, while the tagged sample is still in the lane goes 
 core-register request while the node is busy                               error response in its own slot
 finished response and an incoming frame                                    the incoming frame passes first, the response waits for an empty slot
 core-register request while the core is in reset                           error response in its own slot
-core reset while the node waits for the core                               the node ends the access with an error response
-core reset during a read access                                            an ok response carries the value as read, never one changed by the reset, otherwise an error response
+core reset during a core access                                            error or ok response by the time from the request to the reset (see Resets, Core reset)
 ring reset during a core access                                            no response, a write may or may not take effect
 ========================================================================== =====================================================================================================

@@ -476,6 +476,15 @@ is not reset and changes only when the core accepts a new request, because a
 reset during a handshake would otherwise change the data while the node samples
 it. All other signals stay in one domain.
 
+A core reset clears ``ack`` and sets the core's reset indication at the same
+core edge. The indication stays set while the synchronized ``req`` is high, so
+the core does not take a cut-off request again. The ring edge after the one
+that sampled the request is the first that can see ``ack``. If the node's
+synchronizers take ``ack`` at that edge, the access completes with the core's
+response, and if they take the reset indication, the node gives the access up
+with an error. The resulting windows at the ports are given in the interface
+description, section Resets.
+
 Resets
 ======
 
