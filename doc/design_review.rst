@@ -262,8 +262,14 @@ Second review
        value and zeros.
      - moderate
      - The return register is not reset and changes only when the core
-       accepts a new request.
-     - ``+test=reset``, "core reset while a ring read waits for the core":
-       the bench takes an error response, or an ok response with the value
-       written before the reset, and then checks a fresh read of the reset
-       value. The bench does not record which of the two responses came.
+       accepts a new request. A read whose access the reset meets gets an
+       error response if the reset takes effect less than 8 ns after the node
+       sampled the request, an ok response with the value read before the
+       reset from 11 ns on, and either response between.
+     - ``+test=reset``: "core reset while a ring read waits for the core"
+       (reset before the node samples the read, error), "core reset before
+       the core takes the read" (2.15 ns, error), "core reset after the core
+       acknowledges, before the node sees it" (7.15 ns, error) and "core
+       reset after the node has seen the acknowledge" (11.15 ns, ok). The
+       bench checks the code and data of each response, then reads the
+       register back at its reset value. No case falls between 8 and 11 ns.

@@ -11,6 +11,11 @@ RESP_ERROR = 2
 
 ID_VALUE = 0x42464331
 
+# core reset that meets a core access: ns from the ring edge at which the node samples the request to
+# the core edge at which the reset takes effect. Between the two bounds either response may come.
+CUT_ERROR_BEFORE_NS = 8.0
+CUT_OK_FROM_NS = 11.0
+
 HALFBAND = [1320, 0, -4920, 0, 19984, 32768, 19984, 0, -4920, 0, 1320]
 
 CONFIG_RESET = {
@@ -414,12 +419,29 @@ class Bfc:
             return RESP_OK, lane.timing_config["numerology_15khz"] | (lane.complete << 1)
         return RESP_ERROR, data
 
+    def cut_access(self, write, address, data, reset_after_ns):
+        """Returns (resp, data) for a core access that a core reset meets, or None where either may come."""
+        response = cut_response(reset_after_ns)
+        if response == RESP_OK:
+            return self.core_access(write, address, data)
+        if response == RESP_ERROR:
+            return RESP_ERROR, data
+        return None
+
     def local_access(self, write, address, data):
         if write:
             return RESP_ERROR, data
         if address == 0x000:
             return RESP_OK, ID_VALUE
         return RESP_OK, 1 if self.in_reset() else 0
+
+
+def cut_response(reset_after_ns):
+    if reset_after_ns < CUT_ERROR_BEFORE_NS:
+        return RESP_ERROR
+    if reset_after_ns >= CUT_OK_FROM_NS:
+        return RESP_OK
+    return None
 
 
 def ring_pass(frame):

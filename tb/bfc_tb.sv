@@ -177,18 +177,17 @@ module bfc_tb;
   logic [49:0] sent_frame;
   logic [49:0] sent_expected;
   logic [31:0] sent_mask;
-  bit sent_allow;
   bit sent_nowait;
   logic [3:0] sent_capture;
   bit awaiting = 1'b0;
   bit awaiting_blocks = 1'b0;
   logic [49:0] awaiting_expected;
   logic [31:0] awaiting_mask;
-  bit awaiting_allow;
   logic [3:0] awaiting_capture;
   int awaiting_cycles = 0;
   int idle_count = 0;
   int quiet_edges = 2;
+  realtime ring_fall_time = 0.0;
 
   // core side expectations
   typedef struct {
@@ -322,6 +321,13 @@ module bfc_tb;
       if (kind == KIND_SYNC) begin
         if (stamp > target || !ring_idle())
           break;
+
+        // an aligned sync waits for a quiet ring and the first core cycle after a fall of ring_clk, so that
+        // the program knows the ring edge at which the node samples its next core request.
+        if (misc[0] && ($realtime - ring_fall_time >= period_ns || quiet_edges < 2))
+          break;
+        if (misc[0] && period_ns != 1.0)
+          fail("an aligned sync needs the 1 ns core clock");
         base = core_edge;
         last_sync = pointer;
         target = 1;
@@ -436,13 +442,9 @@ module bfc_tb;
     return {ring_out_valid, ring_out_resp, ring_out_hop, ring_out_write, ring_out_addr, ring_out_data};
   endfunction
 
-  function automatic bit frame_matches(input logic [49:0] seen, input logic [49:0] expected, input logic [31:0] mask,
-                                       input bit allow);
-    if (seen[49:32] !== expected[49:32]) begin
-      if (!(allow && seen[49] === 1'b1 && seen[48:47] === RESP_ERROR && seen[46:32] === expected[46:32]))
-        return 1'b0;
-      return 1'b1;
-    end
+  function automatic bit frame_matches(input logic [49:0] seen, input logic [49:0] expected, input logic [31:0] mask);
+    if (seen[49:32] !== expected[49:32])
+      return 1'b0;
     return ((seen[31:0] ^ expected[31:0]) & mask) === 32'd0;
   endfunction
 
@@ -476,7 +478,7 @@ module bfc_tb;
     case (sent_expect)
       EXPECT_NONE: begin
         if (ring_out_valid !== 1'b0) begin
-          if (awaiting && frame_matches(seen, awaiting_expected, awaiting_mask, awaiting_allow)) begin
+          if (awaiting && frame_matches(seen, awaiting_expected, awaiting_mask)) begin
             awaiting = 1'b0;
             quiet_edges = 0;
             take_response(awaiting_capture);
@@ -489,14 +491,13 @@ module bfc_tb;
       end
       EXPECT_PASS, EXPECT_LOCAL, EXPECT_BUSY: begin
         checked_responses++;
-        if (!frame_matches(seen, sent_expected, sent_mask, 1'b0))
+        if (!frame_matches(seen, sent_expected, sent_mask))
           fail($sformatf("ring out %s, expected %s for %s", frame_text(seen), frame_text(sent_expected),
                          frame_text(sent_frame)));
       end
       EXPECT_CORE: begin
         if (ring_out_valid !== 1'b0) begin
-          if ((sent_allow || sent_expected[48:47] == RESP_ERROR)
-              && frame_matches(seen, sent_expected, sent_mask, sent_allow)) begin
+          if (sent_expected[48:47] == RESP_ERROR && frame_matches(seen, sent_expected, sent_mask)) begin
             quiet_edges = 0;
             take_response(sent_capture);
           end
@@ -508,7 +509,6 @@ module bfc_tb;
           awaiting_blocks = !sent_nowait;
           awaiting_expected = sent_expected;
           awaiting_mask = sent_mask;
-          awaiting_allow = sent_allow;
           awaiting_capture = sent_capture;
           awaiting_cycles = 0;
         end
@@ -577,13 +577,13 @@ module bfc_tb;
       sent_mask = item[159:128];
       sent_nowait = misc[8];
       sent_capture = misc[12:9];
-      sent_allow = misc[13];
       void'(ring_items.pop_front());
       break;
     end
   endtask
 
   always @(negedge ring_clk) begin
+    ring_fall_time = $realtime;
     check_ring();
     drive_ring();
   end

@@ -208,7 +208,7 @@ def test_reset(path):
     # core reset while a ring read waits for the core
     program.ring_write(lane_address(0, REG_SCALE), 0x4321)
     program.sync()
-    program.ring_read(lane_address(0, REG_SCALE), allow_error=True)
+    program.ring_read(lane_address(0, REG_SCALE), reset_at=2)
     program.idle(1)
     for _ in range(60):
         program.edge(rst_n=0)
@@ -219,7 +219,34 @@ def test_reset(path):
     program.ring_read(lane_address(0, REG_PREFIX_FIRST))
     program.ring_read(LANES)
     program.sync()
+
+    # core reset before the core takes the read
+    read_cut_by_reset(program, 0x1357, reset_at=15, cycles=60)
+
+    # core reset after the core acknowledges, before the node sees it
+    read_cut_by_reset(program, 0x2468, reset_at=20, cycles=4)
+
+    # core reset after the node has seen the acknowledge
+    read_cut_by_reset(program, 0x0ACE, reset_at=24, cycles=4)
     program.write(path)
+
+
+def read_cut_by_reset(program, value, reset_at, cycles):
+    """A read of lane 0's SCALE at a known ring phase, a core reset sampled at stamp reset_at, then a read-back."""
+    address = lane_address(0, REG_SCALE)
+    program.ring_write(address, value)
+    program.sync(aligned=True)
+    program.ring_read(address, reset_at=reset_at)
+    program.idle(reset_at - 1)
+    for _ in range(cycles):
+        program.edge(rst_n=0)
+    program.edge(rst_n=1)
+
+    # NODE_STATUS may read 1 for three ring cycles after the release
+    program.idle(40)
+    program.sync()
+    program.ring_read(address)
+    program.sync()
 
 
 def test_commit(path):

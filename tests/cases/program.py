@@ -1,10 +1,11 @@
 """Test programs for tb/bfc_tb.sv: stimulus and the model's expectations as records for $readmemh."""
 
+import math
 from collections import deque
 
 from bfc_model import (Bfc, RESP_ERROR, RESP_REQUEST, lane_address, REG_COMMIT, REG_GRID, REG_NCO,
-                       REG_NUMEROLOGY, REG_PREFIX_FIRST, REG_PREFIX_NORMAL, REG_SCALE, REG_SYMBOLS, pack_weight,
-                       ring_pass)
+                       REG_NUMEROLOGY, REG_PREFIX_FIRST, REG_PREFIX_NORMAL, REG_SCALE, REG_SYMBOLS, cut_response,
+                       pack_weight, ring_pass)
 
 KIND_END = 0
 KIND_WEST = 1
@@ -34,6 +35,14 @@ MEASURE_WINDOW_END = 5
 
 CAPTURE_OVERRUN = 1
 
+# the bench's clk rises at 0.5 + k ns and ring_clk at 5.35 + 10 j ns, and a frame goes out at the next fall
+# of ring_clk. The node therefore samples a core request queued for stamp s at least 4.85 ns after edge s.
+# An aligned sync starts the count in the first core cycle after a fall of ring_clk, and a request queued
+# for stamp 1 to 10 after it is sampled exactly 14.85 ns after edge 0.
+REQUEST_SAMPLE_MIN_NS = 4.85
+ALIGNED_REQUEST_NS = 14.85
+ALIGNED_STAMPS = 10
+
 
 def frame_bits(valid, resp, hop, write, address, data):
     return ((data & 0xFFFFFFFF) | ((address & 0x3FF) << 32) | ((write & 1) << 42) | ((hop & 0xF) << 43)
@@ -55,6 +64,7 @@ class Program:
         self.ring_level = [(0, 0)]
         self.vectors_sent = 0
         self.ring_open = False
+        self.aligned = False
 
     # records
 
@@ -154,12 +164,13 @@ class Program:
             self.edge()
         self.idle(8)
 
-    def sync(self):
+    def sync(self, aligned=False):
         """Let the ring engine finish; the next records count from here."""
         self.settle()
-        self.emit(KIND_SYNC, self.stamp(self.model.edge + 1))
+        self.emit(KIND_SYNC, self.stamp(self.model.edge + 1), int(aligned))
         self.base = self.model.edge
         self.ring_open = False
+        self.aligned = aligned
 
     def measure(self, code, lane=0, marker=0, expected=0):
         misc = code | (lane << 4) | (marker << 8)
@@ -174,10 +185,11 @@ class Program:
                 level = value
         return level == 0
 
-    def ring_item(self, item, expect=0, nowait=0, capture=0, sent=0, expected=0, mask=0, count=0, allow=0):
-        misc = item | (expect << 4) | (nowait << 8) | (capture << 9) | (allow << 13)
+    def ring_item(self, item, expect=0, nowait=0, capture=0, sent=0, expected=0, mask=0, count=0):
+        misc = item | (expect << 4) | (nowait << 8) | (capture << 9)
         payload = sent | (expected << 64) | ((mask & 0xFFFFFFFF) << 128) | ((count & 0xFFFFFFFF) << 160)
         self.ring_open = True
+        self.aligned = False
         self.emit(KIND_RING, self.stamp(self.model.edge + 1), misc, payload)
 
     def ring_idle(self, count):
@@ -189,7 +201,9 @@ class Program:
         self.ring_level.append((self.ring_edge + 1, level))
 
     def frame(self, write=0, address=0, data=0, hop=0, resp=RESP_REQUEST, valid=1, nowait=0, busy=False,
-              capture=0, allow_error=False):
+              capture=0, reset_at=None):
+        """reset_at: stamp of the edge at which the core reset that meets this core request is sampled."""
+        aligned = self.aligned
         self.ring_edge += 1
         sent = frame_bits(valid, resp, hop, write, address, data)
         if self.ring_reset_active(self.ring_edge):
@@ -209,15 +223,31 @@ class Program:
         elif address in (0x000, 0x001):
             answer, value = self.model.local_access(write, address, data)
             kind = EXPECT_LOCAL
+        elif reset_at is not None:
+            answer, value = self.cut_access(write, address, data, reset_at, aligned)
+            kind = EXPECT_CORE
+            self.ring_edge += 3
         else:
             answer, value = self.model.core_access(write, address, data)
             kind = EXPECT_CORE
             self.ring_edge += 3
         mask = 0 if value is None else 0xFFFFFFFF
         expected = frame_bits(1, answer, 0, write, address, 0 if value is None else value)
-        self.ring_item(ITEM_FRAME, kind, nowait=nowait, capture=capture, sent=sent, expected=expected, mask=mask,
-                       allow=int(allow_error))
+        self.ring_item(ITEM_FRAME, kind, nowait=nowait, capture=capture, sent=sent, expected=expected, mask=mask)
         return answer, value
+
+    def cut_access(self, write, address, data, reset_at, aligned):
+        """The response must be the same wherever in the ring cycle the node samples the request."""
+        queued = self.stamp(self.model.edge + 1)
+        effect = reset_at + 2
+        latest = effect - queued - REQUEST_SAMPLE_MIN_NS
+        earliest = -math.inf
+        if aligned and queued <= ALIGNED_STAMPS:
+            latest = earliest = effect - ALIGNED_REQUEST_NS
+        responses = {cut_response(earliest), cut_response(latest)}
+        assert len(responses) == 1 and None not in responses, ("core reset where either response may come",
+                                                               earliest, latest)
+        return self.model.cut_access(write, address, data, latest)
 
     # register helpers
 
