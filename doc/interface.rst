@@ -81,6 +81,11 @@ and the subframe flag, and both pending bits clear. Several strobes before the
 next accepted vector give one tag, with the subframe flag set if any of them
 had it.
 
+The strobe is meant as a one-cycle pulse at the start of each half subframe.
+A strobe that is high at two edges counts as two strobes. If a vector is
+accepted at the first edge, the next accepted vector carries a second tag, and
+the lane restarts there (see Outcomes).
+
 The tagged vector starts a half subframe in every lane. The lane's samples,
 prefixes and symbols are then counted as the specification describes under
 Symbol timing, and an armed lane may apply its new settings (see Configuration
@@ -149,16 +154,23 @@ Responses due at edge m + 2 or later are not given, so a read request sampled
 at edge m - 3 or later gets none. Counters, shadow, pending and active sets
 return to their reset values and every arm bit clears. If ``rst_n`` is sampled
 high at edge n and stays high, a vector or request sampled at edge n + 1 is
-ignored and one sampled at edge n + 2 is accepted. After reset no lane has a
-readable symbol until its first symbol completes, and samples are discarded
-until the first tag.
+ignored and one sampled at edge n + 2 is accepted. The reset clears the
+acceptance history and the pending strobe, so the vector sampled at edge n + 2
+is accepted whatever was accepted before the reset, and it carries a tag only
+if ``slot_strobe`` is high at that edge. A vector dropped at edge m + 1 is not
+counted. After reset no lane has a readable symbol until its first symbol
+completes, and samples are discarded until the first tag.
 
-A core reset alone leaves the ring node passing frames. ``NODE_STATUS`` bit 0
-rises within three ring cycles after the core reset takes effect and falls
-within three ring cycles after it ends. A reset shorter than one ring cycle may
-not show in the bit. If the reset cut off a core access, the bit stays 1 until
-the node has ended that access. While the bit reads 1, a request for a core
-register gets an error response in its own slot.
+A core reset alone leaves the ring node passing frames. The core holds its
+reset indication to the node for 32 core cycles after the reset ends, and
+longer if the reset cut off a core access, until the node has ended that
+access. ``NODE_STATUS`` bit 0 follows the indication within three ring cycles,
+so every core reset, however short, shows in it for at least one ring cycle.
+While the bit reads 1, a request for a core register gets an error response in
+its own slot. ``NODE_STATUS`` bit 1 is set while bit 0 is 1 and stays set until
+a read of ``NODE_STATUS`` returns it. A core reset returns every lane's set to
+its reset values, so a controller that reads bit 1 as 1 must write the lane
+sets again.
 
 A core access that the reset meets ends with an error or an ok response. Which
 one comes is set by t, the time from the ``ring_clk`` edge at which the node
@@ -173,11 +185,11 @@ t >= 11     ok, which for a read carries the value read before the reset
 =========== ==============================================================
 
 The two clocks have no fixed phase, and either response may come in the 3 ns
-window. A reset of the minimum 4 cycles with t below 2 ns can end before the
-request reaches the core. The core then runs the access after the reset and
-the node answers ok, with the reset value for a read, and a write takes effect.
-In every other case the registers hold their reset values after the reset,
-whichever response came, and a write that the reset met must be repeated.
+window. A request that the node samples after the reset has taken effect but
+before bit 0 reads 1 also gets an error, because the core takes no request
+while it holds its reset indication. The registers hold their reset values
+after the reset, whichever response came, and a write that the reset met must
+be repeated.
 
 Ring reset
 ----------
@@ -188,7 +200,9 @@ until the release. If it is sampled high at edge n, a frame sampled at edge
 n + 2 is handled and one at edge n + 1 is not. A ring reset alone leaves the
 core running on its shadow, pending and active sets. A core access in progress
 when the ring reset takes effect gives no response, and a write may or may not
-have taken effect, so it must be read back.
+have taken effect, so it must be read back. ``NODE_STATUS`` bit 1 reads 1
+after a ring reset, because the node cannot tell whether the core was reset
+while the ring was.
 
 Configuration ring
 ==================
@@ -256,7 +270,7 @@ outside the fields. Counters saturate at 0xFFFF, and any write clears them.
 address name                access             reset         fields
 ======= =================== ================== ============= =======================================
 0x000   ``ID``              read               0x42464331    [31:0] identifier
-0x001   ``NODE_STATUS``     read                             [0] core in reset
+0x001   ``NODE_STATUS``     read, read clears                [0] core in reset, [1] core reset since the last read, 1 after a ring reset
 0x010   ``OVERRUN_COUNT``   read, write clears 0             [15:0] dropped vectors
 0x011   ``READ_DROP_COUNT`` read, write clears 0             [15:0] invalid read requests, all lanes
 0x012   ``LANES``           read               ``NUM_LANES`` [2:0] number of lanes
@@ -279,7 +293,7 @@ offset   name                      access             reset fields
 0x0E     ``SYMBOLS``               read, write        14    [4:0] symbols per half subframe, 1 to 31
 0x0F     ``COMMIT``                read, write        0     [0] write 1 to arm, 0 to disarm, reads armed
 0x10     ``SHORT_SYMBOLS``         read, write clears 0     [15:0] broken symbols
-0x11     ``LANE_STATUS``           read               0     [0] active numerology of symbol timing, [1] ``complete``
+0x11     ``LANE_STATUS``           read               0     [0] active numerology of symbol timing, [1] ``complete``, [15:8] applies, modulo 256
 ======== ========================= ================== ===== ========================================================
 
 A request gets an error response, and changes nothing, in these cases:
@@ -302,10 +316,23 @@ A committed set applies at the next tag for which the lane is eligible:
 * Every other lane is eligible only at a tag with the subframe flag.
 
 At the apply, the whole shadow set becomes the lane's set from the tagged
-vector on, and ``COMMIT`` reads 0 again. The tagged vector's samples are the
-first processed with the new set, and no sample is processed with a mix of
-sets. An armed lane that is not eligible stays armed, and keeps refusing
-shadow writes, until an eligible tag.
+vector on, ``COMMIT`` reads 0 again and the apply count in ``LANE_STATUS``
+increments. The tagged vector's samples are the first processed with the new
+set, and no stage processes a sample with a mix of sets. The half-band history
+is not cleared by a tag, so at 15 kHz the first five outputs after an apply
+also draw on inputs from before the tag, which the previous set weighted and
+rotated. With the prefixes of a full grid these outputs fall in the first
+prefix, and with ``PREFIX_FIRST`` below 5 they reach symbol 0. An armed lane
+that is not eligible stays armed, and keeps refusing shadow writes, until an
+eligible tag.
+
+The core carries out a ``COMMIT`` write at a core edge between the ring edge
+that samples the request and the ring edge that sends its response, so its
+order against a tag is fixed only at a distance. A tag whose vector is
+captured before the request is sampled never takes the committed set. A tag
+whose vector is captured after the response has been sent takes it, if the
+lane is eligible. For a tag in between the order is free. The apply count
+shows which came first, here and where a ``COMMIT`` write of 0 meets the apply.
 
 Outcomes
 ========
@@ -320,6 +347,7 @@ vector within 7 cycles of an accepted vector                               dropp
 strobe at the edge of a dropped vector, or with ``ant_valid`` low          tag held for the next accepted vector
 strobe at the edge of an accepted vector                                   the vector carries the tag
 several strobes before one accepted vector                                 one tag, subframe flag ORed
+strobe high at two edges, a vector accepted at the first                   two tags, the second on the next accepted vector
 tag while a symbol has 1 to N - 1 useful samples                           symbol discarded, ``SHORT_SYMBOLS`` + 1, no ready for it, lane restarts
 tag during a prefix or after the last symbol                               lane restarts, nothing counted
 read and word write on the same SRAM at edge t + 2                         write done, read valid low, ``READ_DROP_COUNT`` + 1
@@ -331,10 +359,12 @@ counter event and a clearing write in the same core cycle                  the c
 counter at 0xFFFF and an event                                             counter stays at 0xFFFF
 shadow write to an armed lane                                              error response, nothing changes
 ``COMMIT`` write in the cycle of the lane's apply                          the apply takes the set first, then the arm bit takes the written value
+``COMMIT`` write and a tag captured before its response                    order free, the apply count shows which came first
 shadow write after the apply, while the tagged sample is still in the lane goes to the shadow set only, for the next commit
 core-register request while the node is busy                               error response in its own slot
 finished response and an incoming frame                                    the incoming frame passes first, the response waits for an empty slot
 core-register request while the core is in reset                           error response in its own slot
+core reset and a read of ``NODE_STATUS`` in the same ring cycle            bit 1 stays set
 core reset during a core access                                            error or ok response by the time from the request to the reset (see Resets, Core reset)
 ring reset during a core access                                            no response, a write may or may not take effect
 ========================================================================== =====================================================================================================

@@ -409,6 +409,10 @@ a set that changes numerology in either direction, waits whole for a strobe
 that starts a 1 ms subframe, where the slots of both numerologies align. At
 edge 2, if ``lane_apply`` is set, the pending set is loaded from the shadow
 set, the MAC's active weights from the shadow weights, and the arm bit clears.
+The lane's apply count, an 8-bit counter read in ``LANE_STATUS``, increments at
+the same edge and wraps from 255 to 0. It lets the ring tell whether a set was
+applied where a ``COMMIT`` write and a tag meet, or where a ring reset cut off
+the ``COMMIT`` response.
 
 The apply bit travels with the tagged sample. Each stage loads its active copy
 from the pending set at the edge where the tagged sample with the apply bit
@@ -424,8 +428,9 @@ resampler     ``nco_increment``, ``numerology_15khz``
 symbol timing ``numerology_15khz``, ``grid_words``, ``prefix_first``, ``prefix_normal``, ``symbols``
 ============= ======================================================================================
 
-A set is therefore applied whole, to whole slots, and settings never mix within
-one sample. The outcomes of ring writes that meet an armed lane or its apply
+A set is therefore applied whole, to whole slots, and no stage mixes settings
+within one sample. The half-band history is the exception that the interface
+description states under Configuration rules. The outcomes of ring writes that meet an armed lane or its apply
 cycle are in the interface description, section Outcomes.
 
 Ring node and register block
@@ -446,6 +451,11 @@ The last two make sure that an ``ack`` still in the synchronizer is seen before
 the next access starts. A request sampled at the edge after the response has
 been sent can therefore still be refused, and one sampled two edges later finds
 the node idle.
+
+``NODE_STATUS`` bit 1 is a sticky flag in the ring domain. It is set in every
+ring cycle in which the synchronized core reset indication is 1, is cleared by
+a read of ``NODE_STATUS`` in a cycle in which the indication is 0, and is set
+by a ring reset.
 
 Every error response carries the request's own ``data``, as does the ok
 response to a write. Only an ok read returns register data. The core's return
@@ -477,8 +487,11 @@ reset during a handshake would otherwise change the data while the node samples
 it. All other signals stay in one domain.
 
 A core reset clears ``ack`` and sets the core's reset indication at the same
-core edge. The indication stays set while the synchronized ``req`` is high, so
-the core does not take a cut-off request again. The ring edge after the one
+core edge. The indication stays set for 32 core cycles after the reset ends,
+which is more than three ring cycles, so the node's two-flop synchronizer takes
+it for every reset however short. It stays set longer while the synchronized
+``req`` is high, so the core does not take a cut-off request again, and the
+core takes no request while it is set. The ring edge after the one
 that sampled the request is the first that can see ``ack``. If the node's
 synchronizers take ``ack`` at that edge, the access completes with the core's
 response, and if they take the reset indication, the node gives the access up
