@@ -24,6 +24,7 @@ module bfc_core_regs import bfc_pkg::*; #(parameter int NUM_LANES = 3) (
   input  logic [NUM_LANES-1:0] lane_complete);
 
   logic req_seen;
+  logic [4:0] reset_stretch;
   logic capture;
   logic command_valid;
   logic command_write;
@@ -51,10 +52,19 @@ module bfc_core_regs import bfc_pkg::*; #(parameter int NUM_LANES = 3) (
     .d(access_req),
     .q(req_seen));
 
-  // the reset indication for the ring is held after reset until req falls, so a request cut off by
-  // a short core reset is answered with an error and never runs a second time
+  // The reset indication for the ring is held 32 cycles after reset, longer than three ring cycles,
+  // so the ring sees every reset however short. It is then held until req falls, so a request cut
+  // off by the reset is answered with an error and never runs a second time.
   always_ff @(posedge clk) begin
-    core_reset_hold <= rst || (core_reset_hold && req_seen);
+    if (rst) begin
+      reset_stretch <= '1;
+    end else if (reset_stretch != '0) begin
+      reset_stretch <= reset_stretch - 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    core_reset_hold <= rst || reset_stretch != '0 || (core_reset_hold && req_seen);
   end
 
   // request capture

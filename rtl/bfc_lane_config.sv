@@ -30,6 +30,7 @@ module bfc_lane_config import bfc_pkg::*; (
   lane_config_t shadow;
   logic armed;
   logic [15:0] short_symbols;
+  logic [7:0] apply_count;
   logic shadow_offset;
   logic bad_grid_words;
   logic bad_symbols;
@@ -114,6 +115,14 @@ module bfc_lane_config import bfc_pkg::*; (
     .count(short_symbol_event),
     .value(short_symbols));
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      apply_count <= '0;
+    end else if (apply) begin
+      apply_count <= apply_count + 8'd1;
+    end
+  end
+
   // read back
   always_comb begin
     read_data = '0;
@@ -127,7 +136,10 @@ module bfc_lane_config import bfc_pkg::*; (
       SYMBOLS: read_data[4:0] = shadow.symbols;
       COMMIT: read_data[0] = armed;
       SHORT_SYMBOLS: read_data[15:0] = short_symbols;
-      LANE_STATUS: read_data[1:0] = {complete, numerology_active};
+      LANE_STATUS: begin
+        read_data[1:0] = {complete, numerology_active};
+        read_data[15:8] = apply_count;
+      end
       default: begin
         if (offset < SCALE) begin
           read_data[0 +: WEIGHT_W] = shadow_weights[offset[2:0]*2*WEIGHT_W +: WEIGHT_W];

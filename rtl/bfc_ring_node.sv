@@ -29,6 +29,8 @@ module bfc_ring_node import bfc_pkg::*; (
   logic ring_rst;
   logic ack_seen;
   logic core_in_reset;
+  logic core_reset_seen;
+  logic status_read;
   logic request;
   logic for_node;
   logic local_access;
@@ -71,7 +73,20 @@ module bfc_ring_node import bfc_pkg::*; (
   assign local_access = for_node && ring_in_addr[RING_ADDR_W-1:1] == '0;
   assign core_access = for_node && !local_access;
   assign passing = ring_in_valid && !for_node;
-  assign local_data = ring_in_addr[0] ? {31'd0, core_in_reset} : NODE_ID;
+  assign local_data = ring_in_addr[0] ? {30'd0, core_reset_seen, core_in_reset} : NODE_ID;
+  assign status_read = local_access && ring_in_addr[0] && !ring_in_write;
+
+  // sticky core reset flag, set by a ring reset because the node can't tell whether the core was
+  // reset meanwhile
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      core_reset_seen <= 1'b1;
+    end else if (core_in_reset) begin
+      core_reset_seen <= 1'b1;
+    end else if (status_read) begin
+      core_reset_seen <= 1'b0;
+    end
+  end
 
   // core access
   assign busy = access_req || response_pending || ack_seen || release_wait != 2'd0;
