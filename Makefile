@@ -57,13 +57,17 @@ final: eco
 gds: final
 	$(call stage,gds,$(BUILD_DIR)/final/bfc.def flow/gds.py,python3 flow/gds.py $(BUILD_DIR)/final/bfc.def $(BUILD_DIR)/final/bfc.gds)
 
-# hand-off views, each timing view in a session with its own corner alone
+# hand-off views in one folder, each timing view in a session with its own corner alone
+# The stages keep their logs and stamps in folders of their own, so the views folder holds only what
+# is handed off.
 VIEWS = $(BUILD_DIR)/views
+VIEW_INPUTS = $(BUILD_DIR)/final/bfc.odb $(BUILD_DIR)/final/bfc.spef $(COMMON)
 views: gds
-	$(call stage,views,$(BUILD_DIR)/final/bfc.odb $(COMMON) flow/views.tcl constraints/bfc_views.sdc,$(LAYOUT) flow/views.tcl)
-	$(call stage,views_ss,$(BUILD_DIR)/final/bfc.odb $(COMMON) flow/timing_view.tcl constraints/bfc_views.sdc,CORNER=ss $(LAYOUT) flow/timing_view.tcl)
-	$(call stage,views_ff,$(BUILD_DIR)/final/bfc.odb $(COMMON) flow/timing_view.tcl constraints/bfc_views.sdc,CORNER=ff $(LAYOUT) flow/timing_view.tcl)
-	cp $(BUILD_DIR)/final/bfc.gds $(BUILD_DIR)/final/bfc.v $(BUILD_DIR)/final/bfc.spef $(VIEWS)/
+	$(call stage,views_layout,$(VIEW_INPUTS) constraints/bfc_shift.sdc flow/views.tcl flow/pin_order.tcl,$(LAYOUT) flow/views.tcl)
+	$(call stage,views_ss,$(VIEW_INPUTS) flow/timing_view.tcl constraints/bfc_views.sdc,CORNER=ss $(LAYOUT) flow/timing_view.tcl)
+	$(call stage,views_ff,$(VIEW_INPUTS) flow/timing_view.tcl constraints/bfc_views.sdc,CORNER=ff $(LAYOUT) flow/timing_view.tcl)
+	cp $(BUILD_DIR)/final/bfc.gds $(BUILD_DIR)/final/bfc.v $(BUILD_DIR)/final/bfc.spef $(BUILD_DIR)/final/slices.rpt \
+	  flow/slices.tcl $(VIEWS)/
 
 # layout picture for the documents
 picture: final
