@@ -10,8 +10,9 @@ export NUM_LANES FLOW_HOME
 
 CHECK_DIR ?= build/checks
 FAULT_DIR ?= $(CHECK_DIR)/faults
-CHECKS := xprop scan layout clock equiv
-STAGE_FAULTS := floorplan slices
+CHECKS := xprop scan layout clock equiv views
+# These fault targets look for their own expected lines and pass when they see them.
+STAGE_FAULTS := floorplan slices views
 CHECK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 LIBERTY_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
@@ -25,6 +26,8 @@ LAYOUT_DEF ?= $(BUILD_DIR)/place/bfc.def
 CLOCK_DEF ?= $(firstword $(wildcard $(BUILD_DIR)/final/bfc.def) $(BUILD_DIR)/cts/bfc.def)
 EQUIV_NETLIST ?= $(BUILD_DIR)/place/bfc.v
 EQUIV_DIR ?= $(realpath build)/checks/equiv
+VIEWS_DIR ?= $(BUILD_DIR)/views
+VIEWS_DEF ?= $(BUILD_DIR)/final/bfc.def
 
 .PHONY: checks faults $(addprefix check-,$(CHECKS)) $(addprefix fault-,$(CHECKS))
 
@@ -94,10 +97,14 @@ check-equiv:
 	@mkdir -p $(EQUIV_DIR)
 	@$(call equivalence,$(EQUIV_NETLIST),$(SYNTH_DIR)/stages,$(EQUIV_DIR))
 
+# hand-off views against the final layout and the mode constraints
+check-views:
+	@python3 scripts/check_views.py $(VIEWS_DIR) $(VIEWS_DEF)
+
 # Each check runs once on a damaged copy of its input and must fail there.
 faults:
 	@passed=0; failed=0; \
-	for check in $(CHECKS); do \
+	for check in $(filter-out $(STAGE_FAULTS),$(CHECKS)); do \
 	  if $(MAKE) --no-print-directory -f $(CHECKS_MK) fault-$$check > $(FAULT_DIR)/$$check.log 2>&1; then \
 	    failed=$$((failed + 1)); echo "FAIL: check-$$check passed on its fault"; \
 	  else \
@@ -140,3 +147,26 @@ fault-clock:
 fault-equiv:
 	@python3 tests/faults/make_faults.py equiv $(FAULT_DIR)/equiv --source $(EQUIV_NETLIST)
 	@$(MAKE) --no-print-directory -f $(CHECKS_MK) check-equiv EQUIV_NETLIST=$(FAULT_DIR)/equiv/bfc.v EQUIV_DIR=$(realpath build)/checks/faults/equiv/run
+
+# Each damage gets its own copy of the views and must make the check fail with the one line that it
+# names and no other, because a crash or a second fault would hide whether the item under test saw it.
+# The copy links the unchanged files, and every damage replaces the file that it changes.
+VIEW_DAMAGES := missing_file lef_pin lef_size lef_pin_shape lef_obstruction netlist_port model_port model_arc model_period sdc_source pin_order
+
+fault-views:
+	@mkdir -p $(FAULT_DIR)/views
+	@failed=0; \
+	for damage in $(VIEW_DAMAGES); do \
+	  copy=$(FAULT_DIR)/views/$$damage; \
+	  rm -rf $$copy; cp -rl $(VIEWS_DIR) $$copy || exit 1; \
+	  python3 tests/faults/views/damage.py $$damage $$copy > $$copy.damage || { cat $$copy.damage; failed=1; continue; }; \
+	  grep "^damage:" $$copy.damage; \
+	  expected=$$(sed -n 's/^expect: //p' $$copy.damage); \
+	  python3 scripts/check_views.py $$copy $(VIEWS_DEF) > $$copy.log 2>&1; status=$$?; \
+	  if [ $$status -eq 1 ] && [ -n "$$expected" ] && grep -qxF "$$expected" $$copy.log && [ $$(grep -c "^FAIL" $$copy.log) -eq 1 ]; then \
+	    echo "$$damage: failed as expected"; rm -rf $$copy; \
+	  else \
+	    echo "$$damage: FAIL, exit $$status, expected only the line: $$expected"; grep "^FAIL\|^Traceback" $$copy.log; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
