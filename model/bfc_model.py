@@ -16,6 +16,12 @@ ID_VALUE = 0x42464331
 CUT_ERROR_BEFORE_NS = 8.0
 CUT_OK_FROM_NS = 11.0
 
+# the core holds its reset indication 32 cycles after the reset ends, and NODE_STATUS bit 0 follows it
+# within three ring cycles
+INDICATION_HOLD = 32
+NODE_LAG_NS = 30.0
+NODE_MARGIN_NS = 3.0
+
 HALFBAND = [1320, 0, -4920, 0, 19984, 32768, 19984, 0, -4920, 0, 1320]
 
 CONFIG_RESET = {
@@ -127,6 +133,7 @@ class LaneState:
         self.pending = dict(CONFIG_RESET)
         self.weights = [(0, 0)] * 8
         self.short_symbols = 0
+        self.apply_count = 0
         self.requant_config = dict(CONFIG_RESET)
         self.resampler_config = dict(CONFIG_RESET)
         self.timing_config = dict(CONFIG_RESET)
@@ -152,6 +159,9 @@ class Bfc:
         self.lanes = [LaneState() for _ in range(lanes)]
         self.edge = 0
         self.rst_n_history = [0]
+        self.indication_end = None
+        self.access_open_until = 0
+        self.node_reset_seen = 1
         self.reset_core()
 
     def reset_core(self):
@@ -173,11 +183,25 @@ class Bfc:
             return 0
         return self.rst_n_history[min(edge, len(self.rst_n_history) - 1)]
 
-    def in_reset(self, edge=None):
+    def in_reset(self, edge):
         """Region reset as seen by the logic that acts at this edge (pin flop, then region flop)."""
-        if edge is None:
-            edge = self.edge
         return self.rst_n_at(edge - 2) == 0
+
+    def reset_indication(self, sampled):
+        """The core's reset indication as the node takes it for a request sampled at this time (ns from
+        edge 0): 1, 0, or None where either may come. While the reset lasts the caller keeps its requests
+        inside it."""
+        if self.indication_end is None:
+            return 1
+        if sampled >= self.indication_end + NODE_LAG_NS + NODE_MARGIN_NS:
+            return 0
+        return None
+
+    def node_quiet(self, sampled):
+        return self.reset_indication(sampled) == 0
+
+    def ring_reset(self):
+        self.node_reset_seen = 1
 
     def schedule(self, edge, event):
         self.events.setdefault(edge, []).append(event)
@@ -193,7 +217,11 @@ class Bfc:
 
         if self.in_reset(edge):
             self.reset_core()
+            self.indication_end = None
+            self.node_reset_seen = 1
             return None
+        if self.indication_end is None:
+            self.indication_end = max(edge + INDICATION_HOLD + 1, self.access_open_until)
 
         previous_complete = [lane.complete for lane in self.lanes]
         for event in self.events.pop(edge, []):
@@ -242,6 +270,7 @@ class Bfc:
                     lane.pending = dict(lane.shadow)
                     lane.weights = list(lane.shadow_weights)
                     lane.armed = False
+                    lane.apply_count = (lane.apply_count + 1) & 0xFF
                     lane.requant_config = dict(lane.pending)
                     lane.resampler_config = dict(lane.pending)
                     config = dict(lane.pending)
@@ -359,9 +388,12 @@ class Bfc:
 
     # register block, from the ring
 
-    def core_access(self, write, address, data):
-        """Returns (resp, data) as the core answers a ring request; refusals echo the request's data."""
-        if self.in_reset(self.edge + 1) or self.in_reset(self.edge):
+    def core_access(self, write, address, data, sampled):
+        """Returns (resp, data) as the core answers a ring request sampled at that time (ns from edge 0);
+        refusals echo the request's data."""
+        indication = self.reset_indication(sampled)
+        assert indication is not None, "core request may meet the end of the reset indication"
+        if indication:
             return RESP_ERROR, data
         if address == 0x010:
             if write:
@@ -416,24 +448,36 @@ class Bfc:
         if offset == REG_STATUS:
             if write:
                 return RESP_ERROR, data
-            return RESP_OK, lane.timing_config["numerology_15khz"] | (lane.complete << 1)
+            return RESP_OK, (lane.timing_config["numerology_15khz"] | (lane.complete << 1)
+                             | (lane.apply_count << 8))
         return RESP_ERROR, data
 
-    def cut_access(self, write, address, data, reset_after_ns):
-        """Returns (resp, data) for a core access that a core reset meets, or None where either may come."""
+    def cut_access(self, write, address, data, reset_after_ns, sampled, effect):
+        """Returns (resp, data) for a core access that a core reset meets, or None where either may come.
+        effect: the edge at which the reset takes effect."""
         response = cut_response(reset_after_ns)
+
+        # the indication also lasts until the node has given the access up, which it does once it sees bit 0
+        self.access_open_until = effect + NODE_LAG_NS + 10
         if response == RESP_OK:
-            return self.core_access(write, address, data)
+            return self.core_access(write, address, data, sampled)
         if response == RESP_ERROR:
             return RESP_ERROR, data
         return None
 
-    def local_access(self, write, address, data):
+    def local_access(self, write, address, data, sampled):
         if write:
             return RESP_ERROR, data
         if address == 0x000:
             return RESP_OK, ID_VALUE
-        return RESP_OK, 1 if self.in_reset() else 0
+
+        # bit 1 is sticky until a read that finds bit 0 low
+        in_reset = self.reset_indication(sampled)
+        assert in_reset is not None, "NODE_STATUS read may meet the end of the reset indication"
+        value = in_reset | ((self.node_reset_seen | in_reset) << 1)
+        if not in_reset:
+            self.node_reset_seen = 0
+        return RESP_OK, value
 
 
 def cut_response(reset_after_ns):

@@ -25,6 +25,7 @@ module bfc_tb;
   localparam logic [3:0] EXPECT_CORE = 4'd2;
   localparam logic [3:0] EXPECT_DROP = 4'd3;
   localparam logic [3:0] EXPECT_BUSY = 4'd4;
+  localparam logic [3:0] EXPECT_CUT = 4'd5;
   localparam logic [3:0] EXPECT_NONE = 4'd15;
 
   localparam logic [1:0] RESP_ERROR = 2'b10;
@@ -517,6 +518,13 @@ module bfc_tb;
         if (ring_out_valid !== 1'b0)
           fail($sformatf("frame %s should have been dropped, saw %s", frame_text(sent_frame), frame_text(seen)));
       end
+
+      // a ring reset follows, and no response may come for this request
+      EXPECT_CUT: begin
+        if (ring_out_valid !== 1'b0)
+          fail($sformatf("core request %s before a ring reset answered in its own slot with %s",
+                         frame_text(sent_frame), frame_text(seen)));
+      end
       default: ;
     endcase
     if (sent_expect != EXPECT_NONE && sent_expect != EXPECT_CORE)
@@ -564,11 +572,11 @@ module bfc_tb;
         break;
       end
       expect_kind = misc[7:4];
-      if (awaiting && (awaiting_blocks || expect_kind == EXPECT_CORE || expect_kind == EXPECT_LOCAL))
+      if (awaiting && (awaiting_blocks || expect_kind inside {EXPECT_CORE, EXPECT_LOCAL, EXPECT_CUT}))
         break;
 
       // the node may still refuse a request sampled at the edge after its last response
-      if (expect_kind == EXPECT_CORE && quiet_edges < 2)
+      if (expect_kind inside {EXPECT_CORE, EXPECT_CUT} && quiet_edges < 2)
         break;
       {ring_in_valid, ring_in_resp, ring_in_hop, ring_in_write, ring_in_addr, ring_in_data} = item[49:0];
       sent_frame = item[49:0];

@@ -10,9 +10,11 @@ sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
 
 from bfc_model import (REG_COMMIT, REG_GRID, REG_NCO, REG_PREFIX_FIRST, REG_PREFIX_NORMAL,  # noqa: E402
                        REG_SCALE, REG_SHORT, REG_STATUS, REG_SYMBOLS, lane_address, pack_vector, pack_weight, sine)
-from program import (CAPTURE_OVERRUN, MEASURE_LATENCY_15KHZ, MEASURE_LATENCY_30KHZ, MEASURE_READ_LATENCY,  # noqa: E402
-                     MEASURE_WINDOW_END, MEASURE_WINDOW_START, Program)
+from program import (ALIGNED_STAMPS, CAPTURE_OVERRUN, MEASURE_LATENCY_15KHZ, MEASURE_LATENCY_30KHZ,  # noqa: E402
+                     MEASURE_READ_LATENCY, MEASURE_WINDOW_END, MEASURE_WINDOW_START, Program)
 
+NODE_ID = 0x000
+NODE_STATUS = 0x001
 OVERRUN_COUNT = 0x010
 READ_DROP_COUNT = 0x011
 LANES = 0x012
@@ -156,10 +158,10 @@ def test_reset(path):
         program.edge(1, vectors[index], rst_n=0 if index >= 125 else 1)
         if index == 133:
             program.ring_read(lane_address(0, REG_SCALE))
-            program.ring_read(0x001)
+            program.ring_read(NODE_STATUS)
             program.frame(write=1, address=0x155, data=0x1234, hop=3)
             program.ring_write(lane_address(1, REG_GRID), 7)
-            program.ring_read(0x000)
+            program.ring_read(NODE_ID)
     program.clear_reads()
 
     # the first cycles after release
@@ -173,26 +175,29 @@ def test_reset(path):
     program.ring_read(lane_address(1, REG_GRID))
     program.ring_read(lane_address(2, REG_COMMIT))
     program.ring_read(lane_address(0, REG_STATUS))
-    program.ring_read(0x001)
+    program.ring_read(NODE_STATUS)
     program.sync()
 
     # ring reset alone, with core traffic running
     configure_short(program, rng)
     program.sync()
     program.send(vectors[:30], strobes={0: 1})
-    program.ring_read(0x000)
+    program.ring_read(NODE_ID)
     program.ring_reset(0)
-    program.ring_read(0x000)
+    program.ring_read(NODE_ID)
     program.ring_idle(1)
-    program.ring_read(0x000)
+    program.ring_read(NODE_ID)
     program.frame(write=0, address=0x010, hop=2)
     program.ring_idle(3)
     program.ring_read(lane_address(0, REG_SCALE))
     program.ring_idle(2)
     program.ring_reset(1)
-    program.ring_read(0x000)
-    program.ring_read(0x001)
-    program.ring_read(0x000)
+    program.ring_read(NODE_ID)
+
+    # NODE_STATUS bit 1 set by the ring reset, then cleared by its read
+    program.ring_read(NODE_STATUS)
+    program.ring_read(NODE_STATUS)
+    program.ring_read(NODE_ID)
     program.frame(write=1, address=0x2A, data=0xCAFE, hop=1)
     program.send(vectors[30:120])
     program.settle()
@@ -205,46 +210,125 @@ def test_reset(path):
     check_counters(program, overrun=0, read_drop=0)
     program.sync()
 
+    # short core resets at five phases of ring_clk, the ring idle
+    for phase in (1, 3, 5, 7, 9):
+        short_reset_at_phase(program, phase)
+
+    # vector accepted at m + 1, then one at n + 2, which the reset lets through
+    program.edge(rst_n=0)
+    program.edge(1, vectors[200], rst_n=0)
+    core_reset(program, cycles=2)
+    program.edge()
+    program.edge(1, vectors[201])
+    program.settle()
+    check_counters(program, overrun=0)
+    program.sync()
+
+    # strobe at m + 1, cleared by the reset, so the lanes start only at the next strobe. With the reset
+    # values (P1 = 352) a tag on the first vector would put vectors 352 to 359 into symbol 0, and the
+    # strobe after them would break it.
+    untagged = [random_vector(rng) for _ in range(360)]
+    program.edge(rst_n=0)
+    program.edge(slot_strobe=1, slot_subframe=1, rst_n=0)
+    core_reset(program, cycles=2)
+    program.edge()
+    program.edge(1, untagged[0])
+    program.send(untagged[1:])
+    program.send(vectors[200:210], strobes={0: 1})
+    program.settle()
+    check_counters(program, short=[0, 0, 0])
+    program.sync()
+
+    # vector dropped at m + 1, not counted
+    program.edge(1, vectors[202])
+    program.idle(2)
+    program.edge(rst_n=0)
+    program.edge(1, vectors[203], rst_n=0)
+    core_reset(program, cycles=2)
+    program.settle()
+    check_counters(program, overrun=0)
+    program.sync()
+
     # core reset while a ring read waits for the core
     program.ring_write(lane_address(0, REG_SCALE), 0x4321)
+    program.ring_read(NODE_STATUS)
     program.sync()
     program.ring_read(lane_address(0, REG_SCALE), reset_at=2)
     program.idle(1)
-    for _ in range(60):
-        program.edge(rst_n=0)
-    program.edge(rst_n=1)
+    core_reset(program, cycles=60)
     program.idle(4)
     program.sync()
+    program.ring_read(NODE_STATUS)
     program.ring_read(lane_address(0, REG_SCALE))
     program.ring_read(lane_address(0, REG_PREFIX_FIRST))
     program.ring_read(LANES)
     program.sync()
 
     # core reset before the core takes the read
-    read_cut_by_reset(program, 0x1357, reset_at=15, cycles=60)
+    access_cut_by_reset(program, 0x1357, reset_at=15, cycles=60)
 
     # core reset after the core acknowledges, before the node sees it
-    read_cut_by_reset(program, 0x2468, reset_at=20, cycles=4)
+    access_cut_by_reset(program, 0x2468, reset_at=20, cycles=4)
 
     # core reset after the node has seen the acknowledge
-    read_cut_by_reset(program, 0x0ACE, reset_at=24, cycles=4)
+    access_cut_by_reset(program, 0x0ACE, reset_at=24, cycles=4)
+
+    # short core reset in effect when the node samples a write
+    access_cut_by_reset(program, 0x3579, reset_at=10, cycles=4, write=True)
+
+    # short core reset 1.15 ns after the node samples a write
+    access_cut_by_reset(program, 0x468A, reset_at=14, cycles=4, write=True)
+
+    # core reset after the core acknowledges a write, before the node sees it
+    access_cut_by_reset(program, 0x5BCD, reset_at=20, cycles=4, write=True)
+
+    # core reset after the node has seen the acknowledge of a write
+    access_cut_by_reset(program, 0x6DEF, reset_at=24, cycles=4, write=True)
     program.write(path)
 
 
-def read_cut_by_reset(program, value, reset_at, cycles):
-    """A read of lane 0's SCALE at a known ring phase, a core reset sampled at stamp reset_at, then a read-back."""
-    address = lane_address(0, REG_SCALE)
-    program.ring_write(address, value)
-    program.sync(aligned=True)
-    program.ring_read(address, reset_at=reset_at)
-    program.idle(reset_at - 1)
+def core_reset(program, cycles):
     for _ in range(cycles):
         program.edge(rst_n=0)
     program.edge(rst_n=1)
 
-    # NODE_STATUS may read 1 for three ring cycles after the release
-    program.idle(40)
+
+def short_reset_at_phase(program, phase):
+    """A 4-cycle core reset sampled from stamp phase on after an aligned sync, then NODE_STATUS and a lane register.
+
+    The node samples at 4.85 + 10 k ns after the sync, so a reset from stamp 3 to 8 ends between two ring
+    edges and shows in NODE_STATUS only through the core's hold of its reset indication.
+    """
+    address = lane_address(0, REG_SCALE)
+    program.ring_write(address, 0x1000 + phase)
+    program.ring_read(NODE_STATUS)
+    program.sync(aligned=True)
+    program.idle(phase - 1)
+    core_reset(program, cycles=4)
     program.sync()
+    program.ring_read(NODE_STATUS)
+    program.ring_read(NODE_STATUS)
+    program.ring_read(address)
+    program.sync()
+
+
+def access_cut_by_reset(program, value, reset_at, cycles, write=False):
+    """A read or write of lane 0's SCALE at a known ring phase, a core reset sampled low from stamp reset_at,
+    then NODE_STATUS and a read-back."""
+    address = lane_address(0, REG_SCALE)
+    if write:
+        program.ring_read(NODE_STATUS)
+        program.sync(aligned=True)
+        program.ring_write(address, value, reset_at=reset_at)
+    else:
+        program.ring_write(address, value)
+        program.ring_read(NODE_STATUS)
+        program.sync(aligned=True)
+        program.ring_read(address, reset_at=reset_at)
+    program.idle(reset_at - 1)
+    core_reset(program, cycles)
+    program.sync()
+    program.ring_read(NODE_STATUS)
     program.ring_read(address)
     program.sync()
 
@@ -327,7 +411,80 @@ def test_commit(path):
     program.ring_read(lane_address(2, REG_STATUS))
     check_counters(program, overrun=0, read_drop=0)
     program.sync()
+
+    # 15 kHz lanes apply sets with PREFIX_FIRST below 5, so symbol 0 draws on the old set's half-band history
+    program.configure(1, random_weights(rng), scale=5000, nco=0x2A00, prefix_first=0)
+    program.configure(2, random_weights(rng), scale=3500, nco=0xD400, prefix_first=3)
+    program.sync()
+    slot(program, rng, 80, subframe=1)
+    program.sync()
+
+    # COMMIT against a tag on lane 0, which is eligible at every tag. The order is free from the edge that
+    # samples the request to the one that sends the response, so each tag below lies outside that window:
+    # after an aligned sync the request is sampled at 14.85 ns and answered by 94.85 ns.
+    commit_against_tag(program, rng, scale=1500, commit=1, armed=False, tag_first=True)
+    commit_against_tag(program, rng, scale=2500, commit=1, armed=False, tag_first=False)
+    commit_against_tag(program, rng, scale=3500, commit=0, armed=True, tag_first=True)
+    commit_against_tag(program, rng, scale=4500, commit=0, armed=True, tag_first=False)
+
+    # ring reset cuts off a COMMIT response. The request is high for three ring cycles before the reset
+    # takes effect, and the core takes a request within 11 ns of its sample (see the core reset windows),
+    # so the write is certain here although the interface leaves it open in general.
+    lane = program.model.lanes[0]
+    applies = lane.apply_count
+    program.ring_write(lane_address(0, REG_SCALE), 5500)
+    program.sync(aligned=True)
+    program.ring_write(lane_address(0, REG_COMMIT), 1, cut=True)
+    program.ring_reset(0)
+    program.ring_idle(4)
+    program.ring_reset(1)
+    program.ring_idle(2)
+
+    # tag at stamp 60, while the ring is still in reset and no access is open
+    program.ring_open = False
+    program.idle(52)
+    slot(program, rng, 80, subframe=0)
+    assert lane.apply_count == (applies + 1) & 0xFF and not lane.armed
+    program.ring_read(lane_address(0, REG_COMMIT))
+    program.ring_read(lane_address(0, REG_STATUS))
+    program.ring_read(NODE_STATUS)
+    check_counters(program, overrun=0, read_drop=0)
+    program.sync()
     program.write(path)
+
+
+def commit_against_tag(program, rng, scale, commit, armed, tag_first):
+    """Lane 0's COMMIT written with its request sampled after the tag's capture (tag_first) or answered
+    before it, then COMMIT, SCALE and the apply count read back after the slot."""
+    lane = program.model.lanes[0]
+    program.ring_write(lane_address(0, REG_SCALE), scale)
+    if armed:
+        program.ring_write(lane_address(0, REG_COMMIT), 1)
+    applies = lane.apply_count
+    program.sync(aligned=True)
+    vectors = [random_vector(rng) for _ in range(80)]
+    if tag_first:
+        program.edge(1, vectors[0], slot_strobe=1)
+        program.idle(2)
+        assert program.stamp() < ALIGNED_STAMPS
+        program.ring_write(lane_address(0, REG_COMMIT), commit)
+        program.send(vectors[1:])
+    else:
+        program.ring_write(lane_address(0, REG_COMMIT), commit)
+        program.idle(110)
+        program.send(vectors, strobes={0: 0})
+    program.settle()
+    taken = armed if tag_first else commit
+    assert lane.apply_count == (applies + taken) & 0xFF
+    assert lane.armed == bool(tag_first and commit)
+    program.ring_read(lane_address(0, REG_COMMIT))
+    program.ring_read(lane_address(0, REG_SCALE))
+    program.ring_read(lane_address(0, REG_STATUS))
+    program.sync()
+    if lane.armed:
+        slot(program, rng, 80, subframe=0)
+        program.ring_read(lane_address(0, REG_STATUS))
+        program.sync()
 
 
 def test_numerology(path):
@@ -621,6 +778,21 @@ def test_strobe(path):
     check_counters(program, overrun=1, short=[lane.short_symbols for lane in program.model.lanes], read_drop=0)
     program.sync()
 
+    # strobe high at two edges, a vector accepted at the first: the next vector carries a second tag. It
+    # breaks lane 2's symbol 0 (no prefix), and lane 0's half subframe of exactly 38 samples runs one short.
+    program.send(vectors(38), strobes={0: 1})
+    program.settle()
+    check_counters(program, short=[lane.short_symbols for lane in program.model.lanes])
+    program.sync()
+    program.idle(7)
+    program.edge(1, random_vector(rng), slot_strobe=1, slot_subframe=1)
+    program.edge(slot_strobe=1, slot_subframe=1)
+    program.send(vectors(37))
+    program.send(vectors(38), strobes={0: 1})
+    program.settle()
+    check_counters(program, overrun=0, short=[1, 0, 1])
+    program.sync()
+
     # a tag every second vector breaks every symbol
     for lane in range(3):
         program.configure(lane, None, grid=4, prefix_first=0, prefix_normal=0, symbols=2)
@@ -643,11 +815,12 @@ def test_ring(path):
     program = Program()
     start(program)
 
-    # node registers
-    program.ring_read(0x000)
-    program.ring_read(0x001)
-    program.ring_write(0x000, 0xFFFFFFFF)
-    program.ring_write(0x001, 0x1)
+    # node registers, with NODE_STATUS bit 1 kept through a write and cleared by the read that returns it
+    program.ring_read(NODE_ID)
+    program.ring_write(NODE_ID, 0xFFFFFFFF)
+    program.ring_write(NODE_STATUS, 0x3)
+    program.ring_read(NODE_STATUS)
+    program.ring_read(NODE_STATUS)
 
     # reset values, then every field written with all ones
     for lane in range(3):
@@ -706,8 +879,8 @@ def test_ring(path):
     for resp in (1, 2, 3):
         for hop in (0, 5, 15):
             program.frame(write=1, address=0x011, data=0xA5A50000 | hop, hop=hop, resp=resp)
-    program.frame(valid=0, write=1, address=0x000, hop=0)
-    program.ring_read(0x000)
+    program.frame(valid=0, write=1, address=NODE_ID, hop=0)
+    program.ring_read(NODE_ID)
     program.sync()
 
     # a second request while the node waits gets an error in its own slot

@@ -26,6 +26,7 @@ EXPECT_LOCAL = 1
 EXPECT_CORE = 2
 EXPECT_DROP = 3
 EXPECT_BUSY = 4
+EXPECT_CUT = 5
 
 MEASURE_LATENCY_15KHZ = 1
 MEASURE_LATENCY_30KHZ = 2
@@ -159,10 +160,14 @@ class Program:
             self.edge()
 
     def settle(self):
-        """Idle until nothing is in flight in the core."""
-        while self.model.events or self.model.responses or any(self.reads):
+        """Idle until nothing is in flight in the core and the node has seen the end of any core reset."""
+        while (self.model.events or self.model.responses or any(self.reads)
+               or (self.rst_n and not self.model.node_quiet(self.earliest_sample()))):
             self.edge()
         self.idle(8)
+
+    def earliest_sample(self):
+        return self.model.edge + 1 + REQUEST_SAMPLE_MIN_NS
 
     def sync(self, aligned=False):
         """Let the ring engine finish; the next records count from here."""
@@ -199,10 +204,13 @@ class Program:
     def ring_reset(self, level):
         self.ring_item(ITEM_RING_RESET, count=level)
         self.ring_level.append((self.ring_edge + 1, level))
+        if not level:
+            self.model.ring_reset()
 
     def frame(self, write=0, address=0, data=0, hop=0, resp=RESP_REQUEST, valid=1, nowait=0, busy=False,
-              capture=0, reset_at=None):
-        """reset_at: stamp of the edge at which the core reset that meets this core request is sampled."""
+              capture=0, reset_at=None, cut=False):
+        """reset_at: stamp of the edge at which the core reset that meets this core request is sampled.
+        cut: a ring reset that the caller queues next takes effect before the response."""
         aligned = self.aligned
         self.ring_edge += 1
         sent = frame_bits(valid, resp, hop, write, address, data)
@@ -221,14 +229,18 @@ class Program:
             answer, value = RESP_ERROR, data
             kind = EXPECT_BUSY
         elif address in (0x000, 0x001):
-            answer, value = self.model.local_access(write, address, data)
+            answer, value = self.model.local_access(write, address, data, self.earliest_sample())
             kind = EXPECT_LOCAL
         elif reset_at is not None:
             answer, value = self.cut_access(write, address, data, reset_at, aligned)
             kind = EXPECT_CORE
             self.ring_edge += 3
+        elif cut:
+            answer, value = self.model.core_access(write, address, data, self.earliest_sample())
+            self.ring_item(ITEM_FRAME, EXPECT_CUT, sent=sent)
+            return answer, value
         else:
-            answer, value = self.model.core_access(write, address, data)
+            answer, value = self.model.core_access(write, address, data, self.earliest_sample())
             kind = EXPECT_CORE
             self.ring_edge += 3
         mask = 0 if value is None else 0xFFFFFFFF
@@ -247,7 +259,7 @@ class Program:
         responses = {cut_response(earliest), cut_response(latest)}
         assert len(responses) == 1 and None not in responses, ("core reset where either response may come",
                                                                earliest, latest)
-        return self.model.cut_access(write, address, data, latest)
+        return self.model.cut_access(write, address, data, latest, self.earliest_sample(), self.base + effect)
 
     # register helpers
 
