@@ -8,14 +8,18 @@ ordinary operation, for limits, errors and mode changes, and for budgets, and
 kept only faults that it could show with a failing case. The plan was corrected
 for each. A second review, of the detailed behaviour, found five more cases
 (R1 to R5), which are fixed in the specification and the interface
-description.
+description. A third review, of the changed text on configuration commit,
+symbol timing, the ring node and resets, was made by a reviewer with no part in
+the design and found eight cases (C1 to C8). Seven are fixed in the
+specification, the interface description and the RTL, and one is left open.
 
 The last column names the testbench run (``+test=NAME``) and the case in it
 that covers each row, quoted from the labels of the case generator
 (tests/cases/make_cases.py), or the check that covers the row. Every run
 compares each read response, each ``fft_sym_ready`` level and each ring
-response with the reference model, bit for bit, and all nine passed in
-signoff-2. Results are kept in runs/.
+response with the reference model, bit for bit. All nine passed in
+signoff-2, and again with the cases added for the third review on the RTL of
+commit cf436ed. Results are kept in runs/.
 
 Plan review
 ===========
@@ -265,11 +269,141 @@ Second review
        accepts a new request. A read whose access the reset meets gets an
        error response if the reset takes effect less than 8 ns after the node
        sampled the request, an ok response with the value read before the
-       reset from 11 ns on, and either response between.
+       reset from 11 ns on, and either response between. Since the fix of C1
+       the core takes no request while it holds its reset indication, so a
+       request sampled after the reset has taken effect, before
+       ``NODE_STATUS`` bit 0 reads 1, also gets an error, and a reset of the
+       minimum length no longer lets a cut-off access run after it.
      - ``+test=reset``: "core reset while a ring read waits for the core"
        (reset before the node samples the read, error), "core reset before
        the core takes the read" (2.15 ns, error), "core reset after the core
        acknowledges, before the node sees it" (7.15 ns, error) and "core
-       reset after the node has seen the acknowledge" (11.15 ns, ok). The
-       bench checks the code and data of each response, then reads the
-       register back at its reset value. No case falls between 8 and 11 ns.
+       reset after the node has seen the acknowledge" (11.15 ns, ok). For the
+       4-cycle reset, "short core reset in effect when the node samples a
+       write" (effect 2.85 ns before the sample, error) and "short core reset
+       1.15 ns after the node samples a write" (error, where the old text let
+       the write run after the reset). The bench checks the code and data of
+       each response, then reads ``NODE_STATUS`` (bit 1 set) and the register
+       at its reset value. No case falls between 8 and 11 ns.
+
+Review of the changed plan
+==========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 27 24
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - C1
+     - A 4-cycle core reset that falls between two ring edges never reaches
+       the node's two-flop synchronizer. ``NODE_STATUS`` then reads 0 and every
+       access is answered ok, although the reset has returned every lane set
+       to its reset values (``SCALE`` 0), and a write in flight can run on the
+       reset core.
+     - serious
+     - The core holds its reset indication 32 core cycles after the reset
+       ends, so ``NODE_STATUS`` bit 0 shows every reset for at least one ring
+       cycle. ``NODE_STATUS`` bit 1 is set while bit 0 is 1 and by a ring
+       reset, and is cleared by the read that returns it.
+     - ``+test=reset``: "short core resets at five phases of ring_clk, the
+       ring idle" (resets sampled low from 1, 3, 5, 7 and 9 ns after an
+       aligned sync, each followed by ``NODE_STATUS`` reading 2, then 0, and
+       ``SCALE`` at its reset value) and "NODE_STATUS bit 1 set by the ring
+       reset, then cleared by its read". ``+test=ring``, "node registers": bit
+       1 is kept through a write. The resets sampled from 3, 5 and 7 ns end
+       between two ring edges, so they show only through the hold.
+   * - C2
+     - A ``COMMIT`` of 0 that cancels an armed set lands just after the tag.
+       ``COMMIT`` reads 0 and ``SCALE`` the shadow value, as for a cancel a
+       cycle earlier, while the lane runs on the new set. After a ring reset
+       cuts off a ``COMMIT`` response, the read-back cannot tell an applied
+       set from a lost write.
+     - serious
+     - ``LANE_STATUS`` [15:8] counts applies modulo 256 from 0 after reset, so
+       the ring compares the count before and after a commit or a cancel.
+     - ``+test=commit``: "COMMIT against a tag on lane 0" (a ``COMMIT`` of 0
+       sampled 13.85 ns after the tag's capture raises the count by one, and
+       one answered before the tag leaves it, while ``COMMIT`` and ``SCALE``
+       read the same in both) and "ring reset cuts off a COMMIT response"
+       (count raised by one after the release). Every ``LANE_STATUS`` read of
+       the commit, numerology, reset and workload runs includes the count. The
+       apply cycle itself lies in the window where the order is free (C4), so
+       no case aims a ``COMMIT`` at it.
+   * - C3
+     - A dropped vector breaks symbol 13, so the next rise of
+       ``fft_sym_ready`` belongs to symbol 0 of the next half subframe, and an
+       FFT that counts rises stays one symbol off. A change of numerology is
+       not marked at the east edge either.
+     - serious
+     - Open. The requirements fix the east edge as the read port and the
+       symbol-ready flags, and a symbol index there would change the FFT
+       interface. ``SHORT_SYMBOLS`` counts broken symbols on the ring.
+     - Not covered, since nothing was changed.
+   * - C4
+     - A ``COMMIT`` of 1 for a lane that is not armed meets a tag captured
+       while the access is in flight. The set may apply at this tag or at the
+       next eligible one, 0.5 or 1 ms later, and no outcome was given.
+     - minor
+     - A tag captured before the request is sampled never takes the set, one
+       captured after the response takes it if the lane is eligible, and the
+       order is free in between. The apply count shows which came first.
+     - ``+test=commit``, "COMMIT against a tag on lane 0": a request sampled
+       13.85 ns after the tag's capture leaves the lane armed until the next
+       tag, and one answered by 94.85 ns applies at a tag captured at 118 ns.
+       No case falls in the free window.
+   * - C5
+     - A vector accepted at m + 1 and one at n + 2 after a 4-cycle reset are
+       five edges apart. The reset text accepts the second and the acceptance
+       rule drops and counts it. A strobe or a dropped vector at m + 1 had no
+       outcome.
+     - minor
+     - The reset clears the acceptance history and the pending strobe. The
+       vector at n + 2 is accepted and carries a tag only with its own strobe,
+       and a vector dropped at m + 1 is not counted.
+     - ``+test=reset``: "vector accepted at m + 1, then one at n + 2, which
+       the reset lets through" (``OVERRUN_COUNT`` 0), "strobe at m + 1,
+       cleared by the reset, so the lanes start only at the next strobe"
+       (``SHORT_SYMBOLS`` 0 in every lane after 360 untagged vectors) and
+       "vector dropped at m + 1, not counted".
+   * - C6
+     - ``slot_strobe`` is high at edges 0 and 1 with a vector accepted at 0.
+       The next vector carries a second tag, and at 30 kHz with a full grid
+       every half subframe then breaks symbol 13, which nothing warned of.
+     - minor
+     - The strobe is stated as a one-cycle pulse. A strobe high at two edges
+       is two strobes, and the Outcomes table gives the second tag.
+     - ``+test=strobe``, "strobe high at two edges, a vector accepted at the
+       first": the second tag breaks symbol 0 of lane 2 and the last symbol
+       of lane 0, each counted once in ``SHORT_SYMBOLS``.
+   * - C7
+     - A 15 kHz lane applies a set with ``PREFIX_FIRST`` = 2. The first five
+       outputs after the tag draw on half-band history that the old set
+       weighted and rotated, and three of them are useful samples of symbol 0,
+       against the rule that no sample mixes sets.
+     - minor
+     - The half-band history is stated as the exception to that rule, with
+       its reach into symbol 0 for ``PREFIX_FIRST`` below 5. Such values stay
+       allowed.
+     - ``+test=commit``, "15 kHz lanes apply sets with PREFIX_FIRST below 5":
+       lanes 1 and 2 take new weights, scale and NCO increment with
+       ``PREFIX_FIRST`` 0 and 3, and symbol 0 matches the model, which keeps
+       the history, bit for bit. "15 kHz lane and a set that changes
+       numerology wait for a subframe strobe" applies lane 1 at
+       ``PREFIX_FIRST`` 2.
+   * - C8
+     - A core reset takes effect about 12 ns after a write's request is
+       sampled. The node sees ``ack`` before the reset and answers ok, and the
+       reset then undoes the write, against the Outcomes row that promised an
+       error.
+     - minor
+     - A write that a core reset meets gets the same windows as a read (see
+       R5), the registers hold their reset values whichever response came,
+       and ``NODE_STATUS`` bit 1 tells the ring to repeat the write.
+     - ``+test=reset``: "core reset after the core acknowledges a write,
+       before the node sees it" (7.15 ns, error) and "core reset after the
+       node has seen the acknowledge of a write" (11.15 ns, ok), each followed
+       by ``NODE_STATUS`` (bit 1 set) and ``SCALE`` at its reset value.
