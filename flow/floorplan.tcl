@@ -71,8 +71,16 @@ foreach name $srams {
 }
 
 # halos and channel blockages
-# The channels carry the SRAM pin wiring, so general logic is kept out of them during global placement;
-# the lane registers that belong beside the pins can still be legalized into them.
+# The channels carry the SRAM pin wiring, so general logic is kept out of them during global placement.
+# The read data registers stand beside their rd_out pins in the south part of each channel, so the
+# blockage starts above the highest of those pins, and their muxes and buffers can be placed with them.
+set read_pins_top 0
+foreach iterm [[$block findInst [lindex $srams 0]] getITerms] {
+  if {[string match rd_out* [[$iterm getMTerm] getName]]} {
+    set read_pins_top [expr {max($read_pins_top, [[$iterm getBBox] yMax])}]
+  }
+}
+set read_pins_top [expr {$read_pins_top / double($dbu)}]
 foreach name $srams {
   set box [[$block findInst $name] getBBox]
   set halo [expr {round($macro_halo * $dbu)}]
@@ -81,7 +89,7 @@ foreach name $srams {
 }
 foreach channel $channels {
   lassign $channel left bottom right top
-  set blockage [odb::dbBlockage_create $block [expr {round($left * $dbu)}] [expr {round(($bottom - $macro_halo) * $dbu)}] \
+  set blockage [odb::dbBlockage_create $block [expr {round($left * $dbu)}] [expr {round(($read_pins_top + $macro_halo) * $dbu)}] \
     [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]]
   $blockage setSoft
 }

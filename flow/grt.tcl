@@ -8,7 +8,9 @@ set_propagated_clock [all_clocks]
 
 # global route
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -congestion_iterations 50 -congestion_report_file $build/$stage/congestion.rpt -verbose
 
 # repair on global routes

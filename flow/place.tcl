@@ -7,7 +7,7 @@ flow_hook place
 
 source flow/slices.tcl
 
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density
 
 source flow/scan_stitch.tcl
 

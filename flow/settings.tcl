@@ -26,6 +26,9 @@ set pin_edge_margin 2.0
 # placement
 set place_density 0.62
 set slice_limit 1.0
+# The word-assembly fold stands this far below the SRAM halo. The rows above it carry the read data of
+# lanes 0 and 1 east to the output stage, and the fold's flops block most of M2 with their own shapes.
+set fold_setback 14.0
 
 # scan
 set core_chains 10
@@ -52,7 +55,10 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set bottom_routing_layer M2
 set top_routing_layer M7
-set layer_adjustment 0.25
+# Share of each layer held back from the global route. M2 and M3 carry the cells' pin access and keep 25%.
+# On M4 to M7 the detailed router has filled single gcell rows to every track without a violation, and
+# 15% is held back there.
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 
 # routed repair
 set eco_setup_margin 5

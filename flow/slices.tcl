@@ -132,14 +132,37 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 
 # word assembly
 # The 256-bit word register is folded into its 8 sample columns of 32 rows, centered under the channel
-# of its lane's SRAM pair and just south of the SRAM halo, so that the write data runs straight up the channel.
+# of its lane's SRAM pair, so that the write data runs straight up the channel. The fold stands back from
+# the SRAM halo and leaves the rows beneath the SRAM row to the read data that runs east to the output stage.
 set fold_step 2.4
 for {set lane 0} {$lane < $lanes} {incr lane} {
   set west_sram [[lindex $srams [expr {2 * $lane}]] getBBox]
   set channel_middle [expr {([$west_sram xMax] / double($dbu)) + $sram_channel / 2.0}]
-  set bottom [expr {$sram_bottom - $macro_halo - 1.0 - 32 * $row_height}]
+  set bottom [expr {$sram_bottom - $macro_halo - $fold_setback - 32 * $row_height}]
   for {set sample 0} {$sample < 8} {incr sample} {
     slice [quote "g_lane\[$lane\].u_lane.u_word_assembly.g_slot\[$sample\].slot_data"] [expr {$channel_middle + ($sample - 3.5) * $fold_step}] $bottom
+  }
+}
+
+# lane read data
+# Each bit of a lane's read data register sits in its channel beside the two rd_out pins that feed it, so
+# the SRAM outputs end inside the channel and only the registered data leaves through its south end.
+# Two pins share a row (0.144 um apart), and of each pair the even bit goes west of the channel's middle.
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  set west_sram [lindex $srams [expr {2 * $lane}]]
+  set channel_middle [expr {([[$west_sram getBBox] xMax] / double($dbu)) + $sram_channel / 2.0}]
+  set pattern [quote "g_lane\[$lane\].u_lane.u_channel.read_data"]
+  set placed 0
+  dict for {name inst} $flops {
+    if {![regexp "^$pattern\\\[(\[0-9\]+)\\\]\\\$" $name -> bit]} continue
+    lassign [[$west_sram findITerm "rd_out\[$bit\]"] getAvgXY] found pin_x pin_y
+    set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+    set x [expr {$bit % 2 ? $channel_middle + 0.2 : $channel_middle - 0.2 - $width}]
+    place_bit $inst $x [expr {$pin_y / double($dbu) - $row_height / 2.0}]
+    incr placed
+  }
+  if {!$placed} {
+    error "slices: no read data register in lane $lane"
   }
 }
 

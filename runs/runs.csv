@@ -24,3 +24,13 @@ lanes-3,synth,-101.21,-12160.06,,,,23365,synth_lanes.rst
 lanes-4,synth,-97.60,-19434.41,,,,30981,synth_lanes.rst
 signoff-2,signoff,38.41,0.00,7.49,,0,25000,signoff_pass.rst
 signoff-3,signoff,38.41,0.00,7.49,,0,25000,signoff_pass.rst
+grt-channel-0,grt,21.94,0.00,2.02,88,,24954,grt_channel.rst
+grt-channel-0,final,28.26,0.00,7.25,,0,24996,grt_channel.rst
+grt-channel-0,signoff,38.29,,7.00,,,,grt_channel.rst
+grt-channel-1,grt,22.11,0.00,2.09,67,,25005,grt_channel.rst
+grt-channel-2,grt,21.49,0.00,1.86,40,,24991,grt_channel.rst
+grt-channel-3,grt,20.82,0.00,3.49,3,,24973,grt_channel.rst
+grt-channel-4,grt,20.77,0.00,3.51,1,,24972,grt_channel.rst
+grt-channel-4,route,22.55,0.00,2.70,,0,24972,grt_channel.rst
+grt-channel-4,final,22.56,0.00,7.36,,0,24997,grt_channel.rst
+grt-channel-4,signoff,31.12,,7.10,,,,grt_channel.rst
