@@ -585,9 +585,14 @@ bit-ordered slices running west to east, one bit per row and the least
 significant bit to the south. The slices cover the input vector register, each
 lane's product, accumulator and requantizer registers and the word-assembly
 registers. The 256-bit word-assembly register is folded into eight sample
-columns of 32 rows (8.64 um), so it fits under its SRAM pair. The slices are
-locked, and a script reports each register's distance from its slot after every
-later stage, which must be at most 1 um.
+columns of 32 rows (8.64 um), so it fits under its SRAM pair. The fold stands
+14 um below the SRAM row, because the rows just beneath the SRAMs carry the
+read data of lanes 0 and 1 east to the output stage, some 400 horizontal
+tracks. Each bit of a lane's read data register is placed in its channel beside
+the two ``rd_out`` pins that feed it, so that the SRAM outputs end inside the
+channel, and the channel's soft placement blockage starts above those pins. The
+slices are locked, and a script reports each register's distance from its slot
+after every later stage, which must be at most 1 um.
 
 Signals route on M1 to M7. The power grid has M1 and M2 rails, M5 and M6
 straps, sparse M7 straps to join M6 to M8 (both horizontal), and an M8 and M9
