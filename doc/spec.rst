@@ -756,8 +756,14 @@ worst static drop, VSS      6.17 mV (0.88%)
 RTL freeze
 ==========
 
-The RTL is frozen at commit 8f204b5, from which the signed-off layout was
-built. The outline is frozen with it, as a core of 297.81 x 150.12 um in a die
-of 299.97 x 152.28 um (see Sizes and margins, Outline). A change to the RTL
-after the freeze needs a reason from a report, a review or a failing test, and
-that reason is given with the change.
+The RTL was frozen at commit 8f204b5, and the outline with it, as a core of
+297.81 x 150.12 um in a die of 299.97 x 152.28 um (see Sizes and margins,
+Outline). A change to the RTL after the freeze needs a reason from a report, a
+review or a failing test, and that reason is given with the change.
+
+One change followed, at commit cf436ed. The review of the changed plan (design
+review, section Review of the changed plan, rows C1, C2 and C8) found that a
+short core reset could pass unseen by the ring and that the ring could not
+tell whether a set had been applied. The core's reset indication is now held
+32 cycles, ``NODE_STATUS`` has a sticky bit 1, and ``LANE_STATUS`` counts
+applies. The change adds 30 registers and leaves the outline as it was.
