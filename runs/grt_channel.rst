@@ -125,6 +125,20 @@ The SRAM to read data paths are now short. At SS the SRAM's fixed clock-to-outpu
 only just covers the 165 ps clock advance, and these paths need hold buffers (588 were added at global
 route in grt-channel-3). The final layout holds 2,349 hold buffers, against 2,640 in grt-channel-0.
 
+A fifth run (grt-channel-5, same placement as grt-channel-4) held back 10% on M6 instead of 15%, since
+the last edge was on M6. The M6 edge cleared, but two others went over by one track each, on M2 at
+(130.5, 62.1) and on M4 at (152.2, 63.8) um, with the same lane 0 read data buffer chains among their
+nets::
+
+    [INFO GRT-9010] 2 gcell edges exceed the adjusted capacity by 2 tracks; all have free tracks.
+
+The overflow only moved along the chains, so the change was not kept, and the flow stays at
+grt-channel-4. The remaining edge comes from the buffers that timing repair strings along the lane 0
+read data, 256 nets of about 170 um from the lane 0 channel to the output stage, in the first rows
+under the SRAM row. A register stage between the lane channels and the east edge, which the read
+latency's spare cycle allows (specification, section Sizes and margins), would remove these chains but
+changes the RTL and the read latency, and was not tried.
+
 Not checked
 -----------
 
@@ -133,5 +147,4 @@ LVS, antennas, the grid and static drop were not checked by sign-off, and no GDS
 project's own checks, the floorplan check, the layout check and the clock check passed on
 grt-channel-4. The scan shift simulation, the four-state simulation and the equivalence check were not
 run. The timing loss was not traced to one of the four changes, since each would need a run of its
-own. The specification's floorplan section does not yet list the read data registers among the placed
-slices.
+own. The whole sign-off of the resulting layout is recorded with the release run.

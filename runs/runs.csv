@@ -34,3 +34,5 @@ grt-channel-4,grt,20.77,0.00,3.51,1,,24972,grt_channel.rst
 grt-channel-4,route,22.55,0.00,2.70,,0,24972,grt_channel.rst
 grt-channel-4,final,22.56,0.00,7.36,,0,24997,grt_channel.rst
 grt-channel-4,signoff,31.12,,7.10,,,,grt_channel.rst
+grt-channel-5,grt,29.76,0.00,3.51,2,,24972,grt_channel.rst
+grt-channel-5,final,33.05,0.00,7.38,,0,24997,grt_channel.rst
