@@ -48,3 +48,15 @@ sdc = ["constraints/bfc_shift.sdc"]
 synth = "build/bfc/synth/bfc.v"
 def = "build/bfc/final/bfc.def"
 gds = "build/bfc/final/bfc.gds"
+
+[[fault]]
+patch = "tests/faults/rtl/reset_hold.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/rtl/ring_reset_flag.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/rtl/apply_count.patch"
+fails = "bench"
