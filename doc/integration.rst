@@ -10,83 +10,104 @@ east edge, and joins the configuration ring on its north edge. Its function,
 ports and registers are described in the specification (doc/spec.rst) and the
 interface description (doc/interface.rst).
 
+Figures on this page come from the release layout, sign-off run signoff-4
+(runs/signoff_release.rst), unless another run is named.
+
 Views
 =====
 
-======================= =========================================================================== ======================
-view                    content                                                                     corners or modes
-======================= =========================================================================== ======================
-GDS                     the merged layout, cells and SRAMs included
-abstract LEF            outline, pins, obstructions on M1 to M7, supply pins on M9
-Liberty                 timing model of the block                                                   SS and FF, ``func``
-netlist                 Verilog after routing, with scan flops and chains
-SPEF                    parasitics of the routed block                                              SS and FF
-SDC                     the block's constraints                                                     ``func`` and ``shift``
-slice script and report placement of the datapath slices and each register's distance from its slot
-======================= =========================================================================== ======================
+``make views`` writes every view from the final layout into
+``build/bfc/views``, and ``make check-views`` holds them to the layout and the
+constraints.
 
-The views are built from the routed layout by the project's Makefile. Each
-timing view is written in a session with one corner loaded, from constraints
-without a driving cell on the clock pins, so no clock-port drive delay is
-counted into its arcs. The SRAM model is typical only, so every arc through an
-SRAM is an estimate at SS and FF.
+=================== ============================================================================================
+file                content and how it is made
+=================== ============================================================================================
+``bfc.gds``         the layout with the cells merged in, streamed from the final DEF
+``bfc.lef``         abstract of the die (299.97 x 152.28 um), with the signal pins, the supply pins on M9 and
+                    obstructions over the whole die on M1 to M8, written by the layout tool
+``bfc_ss.lib``      timing model at SS, from the routed netlist and its parasitics with only SS loaded
+``bfc_ff.lib``      timing model at FF, the same at FF, in a session of its own
+``bfc.v``           the routed netlist, with scan flops, chains, taps and fill
+``bfc.spef``        parasitics of the routed netlist
+``bfc_func.sdc``    the ``func`` constraints, written out by the layout tool so that they read no other file
+``bfc_shift.sdc``   the ``shift`` constraints, written out the same way
+``bfc_pins.csv``    the pin order, one line per pin: name, edge, place along the edge, layer and centre
+``slices.tcl``      the script that places the datapath slices
+``slices.rpt``      each sliced register's distance from its slot in the final layout
+=================== ============================================================================================
+
+Each timing model is written in a session with one corner loaded, because
+with both corners loaded the FF model took the SS clock-to-output delays.
+The models are written from constraints without driving cells on the inputs,
+so the parent's own drivers are not counted twice. Both models carry the
+``func`` clocks and port budgets. The kit's extraction rules hold one process
+corner, so there is one SPEF, and both models use it with their own cell
+delays. The SRAM has a typical timing view only, so every arc through an SRAM
+is an estimate at SS and FF. The netlist contains tap and filler cells, which a
+reader without their LEF takes as empty modules.
 
 Pins
 ====
 
 Pins sit on M4 on the west and east edges and on M5 on the north and south
-edges, spread evenly on the track grid over the span given below. The abstract
-LEF gives every position. Buses run in bit order, bit 0 first.
-
-===== ==================== ===========================================================================================================================================================================================
-edge  span                 order, first to last
-===== ==================== ===========================================================================================================================================================================================
-west  the core height      ``ant_data[0]`` to ``ant_data[127]``, ``ant_valid``, ``slot_strobe``, ``slot_subframe``, ``ant_data[128]`` to ``ant_data[255]``
-east  below the SRAM row   ``fft_rd_data``, ``fft_rd_valid``, ``fft_sym_ready``, ``fft_rd_en``, ``fft_rd_lane``, ``fft_rd_addr``
-north west of the SRAM row ``ring_in_addr``, ``ring_in_data``, ``ring_in_hop``, ``ring_in_resp``, ``ring_in_valid``, ``ring_in_write``, ``ring_clk``, ``ring_rst_n``, then the ``ring_out_*`` fields in the same order
-south the core width       ``scan_in[10]``, ``scan_out[10]``, chains 0 to 4, ``rst_n``, ``clk``, ``scan_en``, chains 5 to 9
-===== ==================== ===========================================================================================================================================================================================
-
+edges, on the track grid. ``bfc_pins.csv`` and the LEF give every position.
 West and east pins are counted from the south, north and south pins from the
-west. On the south edge each chain's ``scan_in`` and ``scan_out`` pins stand
-together, in chain order.
+west, and buses run in bit order, bit 0 first.
+
+===== ===== ===== ==================== ==========================================================================================================================
+edge  pins  layer span                 order, first to last
+===== ===== ===== ==================== ==========================================================================================================================
+west  259   M4    the core height      ``ant_data[0]`` to ``ant_data[127]``, ``ant_valid``, ``slot_strobe``, ``slot_subframe``, ``ant_data[128]`` to ``ant_data[255]``
+east  272   M4    below the SRAM row   ``fft_rd_data``, ``fft_rd_valid``, ``fft_sym_ready``, ``fft_rd_en``, ``fft_rd_lane``, ``fft_rd_addr``
+north 102   M5    west of the SRAM row ``ring_in_addr``, ``ring_in_data``, ``ring_in_hop``, ``ring_in_resp``, ``ring_in_valid``, ``ring_in_write``, ``ring_clk``,
+                                       ``ring_rst_n``, then the ``ring_out_*`` fields in the same order
+south 25    M5    the core width       ``scan_in[10]``, ``scan_out[10]``, chains 0 to 4, ``rst_n``, ``clk``, ``scan_en``, chains 5 to 9
+===== ===== ===== ==================== ==========================================================================================================================
+
+On the south edge each chain's ``scan_in`` and ``scan_out`` pins stand
+together, in chain order. The east pins stay below the SRAM row, whose lower
+edge is at y = 67.2 um, and the north pins west of it, at x < 54.4 um.
 
 Clocks
 ======
 
 ``clk`` (1.0 ns) must come from the same tree as the DFE's and the FFT's
-clocks. The block's port registers are clocked near the block's mean clock
-arrival, and the Liberty view gives that insertion delay, so the parent
-balances its tree against it. ``ring_clk`` (10 ns) has no phase relation to
+clocks. The port budgets count from the mean clock arrival at the block's
+registers, which the timing models give as the insertion delay, so the parent
+balances its tree to that figure. ``ring_clk`` (10 ns) has no phase relation to
 ``clk`` and is only taken by the ring node. In ``shift`` mode both clocks run at
 10 ns.
 
-The figures below are the mean clock arrival at the port registers of the
-signed-off layout, measured in signoff-2.
+============================================ ======== ========
+figure                                       SS       FF
+============================================ ======== ========
+``clk`` insertion delay, mean                338.4 ps 195.4 ps
+``clk`` port registers' skew about the mean  14.3 ps  9.9 ps
+``ring_clk`` insertion delay, mean           87.6 ps  47.2 ps
+``ring_clk`` port registers' skew            0.9 ps   1.1 ps
+============================================ ======== ========
 
-======================================= ========
-figure                                  value
-======================================= ========
-clock insertion delay, ``clk``, SS      347.1 ps
-clock insertion delay, ``clk``, FF      200.8 ps
-clock insertion delay, ``ring_clk``, SS 86.7 ps
-======================================= ========
-
-Resets
-======
-
-Both resets are synchronous and active low. The parent must deliver ``rst_n``
-already synchronized to ``clk`` and ``ring_rst_n`` to ``ring_clk``, because the
-block registers each only in its own domain. Either can be asserted alone. The
-block's behaviour in each case, and the minimum pulse, are given in the
-interface description, section Resets.
+The SRAM clock pins are fed ahead of the registers by 95 to 101 ps at FF and
+172 to 179 ps at SS (``make check-clock``), as the specification describes
+under Clock tree. The parent sees only the ``clk`` pin.
 
 Port budgets
 ============
 
-The block's constraints assume the external delays of the specification's
-Port budgets table, with a minimum of 0 on every port. The neighbours must meet
-them:
+The constraints assume the external delays below, with a minimum of 0 on
+every port, taken from the clock edge at the block's boundary. The neighbours
+must meet them.
+
+========================== ============ ====== ================= =================
+ports                      clock        period external delay    mode
+========================== ============ ====== ================= =================
+``ant_*``, ``slot_*``      ``clk``      1 ns   400 ps            ``func``
+``fft_*``, in and out      ``clk``      1 ns   450 ps            ``func``
+``rst_n``, ``scan_*``      ``clk``      1 ns   500 ps            ``func``
+``ring_*``                 ``ring_clk`` 10 ns  5 ns              ``func``
+every port                 both         10 ns  5 ns              ``shift``
+========================== ============ ====== ================= =================
 
 * The DFE abuts the west edge. Its launch flop and the wire to the block's pin
   must fit within the west input delay, and its clock must not lag the block's
@@ -97,62 +118,105 @@ them:
   directions.
 * The ring pins have half of the ring period on each side of the block.
 
-Power
-=====
+``scan_en`` is held at 0 in ``func`` and at 1 in ``shift`` by case analysis.
 
-The block has one supply pair, VDD and VSS, with its supply pins on M9. Signals
-use M1 to M7 only, and M8 and M9 hold the block's mesh, so the parent routes no
-signal over the block and connects its M9 mesh to the block's pins. The SRAM
-power used for the figures below is discussed in the specification, section IR
-drop.
+Resets
+======
 
-The figures below were measured in signoff-2 at the typical corner on the
-testbench's workload run. The SRAM power in them comes from the SRAM's typical
-Liberty view, so they are estimates.
+Both resets are synchronous and active low, and each must be held for at least
+4 cycles of its clock. The parent must deliver ``rst_n`` already synchronized
+to ``clk`` and ``ring_rst_n`` to ``ring_clk``, because the block registers each
+only in its own domain. Either can be asserted alone. The interface
+description, section Resets, gives the cycle-exact behaviour.
 
-========================================== ================================
-figure                                     value
-========================================== ================================
-block power on the workload, both supplies 51.8 mW
-worst static drop inside the block         6.59 mV on VDD (0.94%)
-========================================== ================================
-
-The static drop limit of the specification is shared between the parent and
-the block, because the drop of the parent's grid at the block's pins adds to
-the block's own. The parent finds its own drop at the block's pins with the
-block's current and gives the block the rest of the limit, which the block then
-holds as a tightened limit in its own sign-off.
+=============== ====================================================================================
+reset alone     what is seen at the ports
+=============== ====================================================================================
+``rst_n``       ``fft_rd_valid``, ``fft_rd_data`` and ``fft_sym_ready`` are 0 from two cycles after it
+                is sampled. Vectors and read requests are ignored. The ring keeps passing frames, and
+                ``NODE_STATUS`` shows the reset (bit 0 while it lasts and 32 cycles after, bit 1 until
+                read). Core-register requests get an error response meanwhile. Every lane set returns
+                to its reset values, so the ring controller must write them again.
+``ring_rst_n``  ``ring_out_valid`` is 0 from two ring cycles after it is sampled, and frames are lost.
+                The core keeps running on its sets. A core access that the reset cuts off gives no
+                response and must be read back. ``NODE_STATUS`` bit 1 reads 1 afterwards.
+=============== ====================================================================================
 
 Scan
 ====
 
 Every flop of the block is on one of 11 chains. Chains 0 to 9 are in the
 ``clk`` domain and chain 10 in the ``ring_clk`` domain, and no chain crosses
-domains. ``scan_in[i]`` and ``scan_out[i]`` are the ends of chain i.
-``scan_en`` must be held low in function and driven high for shift, when both
-clocks run at 10 ns. Inside the block ``scan_en`` reaches every scan flop and
-every clock gate's test pin through its own buffer tree, so the parent drives
-one pin.
-
-The chain lengths are those of the signed-off netlist, as traced by ``make
-check-scan``.
+domains. ``scan_in[i]`` and ``scan_out[i]`` are the ends of chain i. Chains 0
+to 9 shift without inversion from pin to pin, and chain 10 inverts. ``scan_en`` must be held low in
+function and driven high for shift, when both clocks run at 10 ns with 5 ns
+of external delay on every port (``bfc_shift.sdc``). Inside the block
+``scan_en`` reaches every scan flop and every clock gate's test pin through its
+own buffer tree, so the parent drives one pin. The chains were traced and
+shifted by ``make check-scan`` on the final netlist.
 
 ====== ============ =====
 chain  domain       flops
 ====== ============ =====
-0 to 8 ``clk``      855
-9      ``clk``      854
-10     ``ring_clk`` 136
+0 to 8 ``clk``      858
+9      ``clk``      856
+10     ``ring_clk`` 137
 ====== ============ =====
 
-Abutment
-========
+Power and supply
+================
 
-The DFE abuts the west edge with no channel, so its output pins must follow
-the west pin order and positions of the block's LEF. The FFT is across a
-channel on the east side, level with the block's south band, because the east
-pins sit below the SRAM row. The ring pins are in the north-west corner, west
-of the SRAM row. When both instances of the die share one ring, the ring output
-of the first feeds the ring input of the second, and each is addressed by its
-hop count. A core reset of one instance leaves its ring node passing frames
-to the other, while a ring reset of that instance drops them.
+The block has one supply pair, VDD and VSS, with 14 supply pin shapes each on
+M9. Signals use M2 to M7, and M8 and M9 hold the block's mesh, so the parent
+routes no signal over the block and joins its M9 mesh to the block's pins. The
+figures below were measured at the typical corner on the testbench's workload
+run. The SRAM share is the SRAM's typical Liberty power plus the 3 mW per SRAM
+that the specification takes, so the power and the drop are estimates.
+
+=========================================== ==================================
+figure                                      value
+=========================================== ==================================
+block power on the workload                 51.3 mW
+of which the six SRAMs                      34.9 mW
+of which leakage                            0.9 mW
+worst static drop inside the block, VDD     6.45 mV (0.92%)
+worst static drop inside the block, VSS     6.03 mV (0.86%)
+=========================================== ==================================
+
+The specification allows 3% of static drop per rail, 21 mV at 0.70 V. The
+figures above are the block's own drop with ideal supplies at its M9 pins. In
+the parent the drop of the parent's grid at the block's pins adds to them, so
+the parent may use at most 3% less the block's figure, about 14.5 mV on VDD,
+or must give the block the figure it finds so that the block can hold a
+tightened limit in its own sign-off.
+
+Keep-outs and abutment
+======================
+
+The die includes a margin of 1.08 um around the core, and the parent needs no
+further halo for placement. The parent must leave M1 to M8 free over the block
+and route to the pins from outside the die on their own layers. The DFE abuts
+the west edge with no channel, so its output pins must follow the west pin
+order and positions of ``bfc_pins.csv``. The FFT is across a channel on the
+east side, level with the block's south band, because the east pins sit below
+the SRAM row. The ring pins are in the north-west corner, west of the SRAM row.
+When both instances of the die share one ring, the ring output of the first
+feeds the ring input of the second, and each is addressed by its hop count. A
+core reset of one instance leaves its ring node passing frames to the other,
+while a ring reset of that instance drops them.
+
+Not checked
+===========
+
+* The timing models were not read back into a parent, and no flat timing of a
+  parent with the block was run. The written SDC files were read once by the
+  static timer with the view netlist and SPEF, without errors, as a trial
+  outside the project's checks.
+* The SRAM figures rest on a typical-only view, so the setup and hold on SRAM
+  paths, the power and the drop are estimates.
+* The drop figures assume ideal supplies at the block's pins. No parent grid or
+  bump plan was analysed.
+* Capture-mode scan at speed and ATPG were not run. The chains were shifted in
+  simulation only.
+* The FFT cannot tell from the east edge which symbol of a half subframe a
+  ready flag belongs to after a broken symbol (design review, row C3).
