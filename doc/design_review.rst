@@ -9,8 +9,9 @@ kept only faults that it could show with a failing case. The plan was corrected
 for each. A second review, of the detailed behaviour, found five more cases
 (R1 to R5), which are fixed in the specification and the interface
 description. A third review, of the changed text on configuration commit,
-symbol timing, the ring node and resets, was made by a reviewer with no part in
-the design and found eight cases (C1 to C8). Seven are fixed in the
+symbol timing, the ring node and resets, was made apart from the design work,
+from the requirements and those sections alone, and found eight cases (C1 to
+C8). Seven are fixed in the
 specification, the interface description and the RTL, and one is left open.
 
 The last column names the testbench run (``+test=NAME``) and the case in it
