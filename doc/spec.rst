@@ -631,7 +631,7 @@ A_cell at commit 8f204b5                      6,853.3 um^2, 47,633 cells (``make
 core, width x height                          297.81 x 150.12 um, 44,707.2 um^2
 die, width x height                           299.97 x 152.28 um, 45,679.4 um^2
 starting utilization at commit 8f204b5        52.8% (``make check-layout``)
-utilization of the signed-off layout          55.9% (signoff-2)
+utilization of the signed-off layout          55.9% (signoff-4)
 ============================================= ==============================================
 
 SRAM row and south band
@@ -663,7 +663,7 @@ stage between the lane channels and the east edge could take if that wire
 needs it.
 
 ================================== ==================================
-testbench figure                   measured in signoff-2
+testbench figure                   measured in signoff-4
 ================================== ==================================
 ``sample_latency_15khz``           22 cycles (``+test=latency``)
 ``sample_latency_30khz``           22 cycles (``+test=latency``)
@@ -709,25 +709,26 @@ address, data and enables to SRAM (setup 50 ps) 1000 - 110 - 50 - 30  810 ps
 SRAM data out (218 ps) to lane read data        1000 + 110 - 218 - 30 862 ps
 =============================================== ===================== ======
 
-With the smallest advance measured at SS, 178.5 ps, the budgets become
-741.5 ps into the SRAM and 930.5 ps out of it. The SRAM view is typical only
+With the smallest advance measured at SS, 172.2 ps, the budgets become
+747.8 ps into the SRAM and 924.2 ps out of it. The SRAM view is typical only
 (0.7 V, 25 C), so these budgets are estimates. The tree holds the advance, so
 the delay cell per SRAM input (1,596 in all) that was budgeted as a fallback
 was not put in.
 
 The advance below is the SRAM clock pin's lead over the mean arrival at the
 registers, on the routed wires and parasitics of the signed-off layout,
-measured by ``make check-clock`` on the layout of signoff-2. The figure in
-parentheses includes the 5% on-chip variation. The hold buffers are those that
-the repair after the clock tree put in.
+measured by ``make check-clock`` on the layout of signoff-4. The figure in
+parentheses includes the 5% on-chip variation. The hold buffers are all those
+of the final layout, counted in run grt-channel-4, which built the same
+layout.
 
 ================================= =============================================
 figure                            measured
 ================================= =============================================
-SRAM clock advance at FF          98.6 to 105.2 ps (75.7 to 82.6 ps)
-SRAM clock advance at SS          178.5 to 185.8 ps (136.6 to 144.3 ps)
-hold buffers after the clock tree 1,567
-worst hold at FF, signoff-2       +7.5 ps, on a scan path, not an SRAM pin
+SRAM clock advance at FF          94.7 to 101.3 ps (72.2 to 79.1 ps)
+SRAM clock advance at SS          172.2 to 179.4 ps (131.0 to 138.6 ps)
+hold buffers in the final layout  2,349
+worst hold at FF, signoff-4       +7.1 ps, on a scan path, not an SRAM pin
 ================================= =============================================
 
 IR drop
@@ -742,15 +743,15 @@ tightening its own limit.
 
 Sign-off takes the SRAM power from the SRAM's Liberty view, which gives more
 than planned. Since that view is typical only, the power and the drop below are
-estimates. They were measured in signoff-2 at the typical corner on the
+estimates. They were measured in signoff-4 at the typical corner on the
 ``+test=workload`` run.
 
 =========================== =========================================
-figure                      measured in signoff-2
+figure                      measured in signoff-4
 =========================== =========================================
-block power on the workload 51.8 mW, of which the six SRAMs 34.9 mW
-worst static drop, VDD      6.59 mV (0.94%)
-worst static drop, VSS      6.17 mV (0.88%)
+block power on the workload 51.3 mW, of which the six SRAMs 34.9 mW
+worst static drop, VDD      6.45 mV (0.92%)
+worst static drop, VSS      6.03 mV (0.86%)
 =========================== =========================================
 
 RTL freeze

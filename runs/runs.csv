@@ -37,3 +37,4 @@ grt-channel-4,signoff,31.12,,7.10,,,,grt_channel.rst
 grt-channel-5,grt,29.76,0.00,3.51,2,,24972,grt_channel.rst
 grt-channel-5,final,33.05,0.00,7.38,,0,24997,grt_channel.rst
 signoff-4,signoff,31.12,0.00,7.10,1,0,24997,signoff_release.rst
+release-1,signoff,31.12,0.00,7.10,1,0,24997,signoff_release.rst

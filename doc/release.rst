@@ -1,0 +1,112 @@
+=================
+bfc release 1.0
+=================
+
+Release 1.0 hands over the ``bfc`` block at three lanes, built from commit
+af81874 with the RTL as changed at commit cf436ed. Its figures come from
+sign-off run signoff-4, and run release-1 rebuilt the same layout in a fresh
+clone and signed it off with the release bars (runs/signoff_release.rst).
+
+Verdict
+=======
+
+The release run gave::
+
+    SIGNOFF PASS bfc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The whole sign-off run of signoff-4 passed every check that applies, and the
+own checks (``make checks``) and their damaged inputs (``make faults``) passed
+on the same layout.
+
+Views
+=====
+
+``make views`` writes the hand-off views from the final layout into
+``build/bfc/views``, and ``make check-views`` holds them to the layout and the
+constraints. The integration notes (doc/integration.rst, section Views) say how
+each is made.
+
+=================== ===========================================================
+file                content
+=================== ===========================================================
+``bfc.gds``         merged layout
+``bfc.lef``         abstract, die 299.97 x 152.28 um, supply pins on M9
+``bfc_ss.lib``      timing model at SS, ``func`` clocks and port budgets
+``bfc_ff.lib``      timing model at FF, the same
+``bfc.v``           routed netlist with scan chains
+``bfc.spef``        parasitics of the routed netlist
+``bfc_func.sdc``    ``func`` constraints, reading no other file
+``bfc_shift.sdc``   ``shift`` constraints, reading no other file
+``bfc_pins.csv``    pin order with edge, place, layer and centre
+``slices.tcl``      slice placement script
+``slices.rpt``      slice displacement of the final layout
+=================== ===========================================================
+
+Targets and results
+===================
+
+================================ ============================ ===========================
+target                           limit                        signoff-4
+================================ ============================ ===========================
+``clk`` setup, ``func``, SS      1.0 ns                       +31.1 ps
+``clk`` setup, ``func``, TT, FF                               +277.9 ps, +348.2 ps
+hold, ``func`` and ``shift``     no negative slack            +7.1 ps (FF), +13.6 ps (TT),
+                                                              +24.0 ps (SS)
+``shift`` setup, SS              10 ns                        +4.27 ns
+antenna rate                     at least 122.88 Msps         122.88 Msps
+sample latency, 15 and 30 kHz    at most 28 cycles            22 and 22 cycles
+read latency                     at most 6 cycles             5 cycles
+die area                         at most 45,680 um2           45,679 um2
+synthesized cells                about 47,000                 47,415
+SLVT share                       at most 35% of cells         7.1% placed
+static drop, VDD and VSS         at most 3%                   0.92% and 0.86%
+power on the workload            none                         51.3 mW, SRAMs 34.9 mW
+DRC, LVS                         clean                        0 markers, clean
+coverage, lines and branches     at least 90%                 100% and 100%
+mutants, all and control         85% and 70%                  29 of 30, 20 of 20
+slice displacement               at most 1 um                 0.000 um, 3,274 registers
+================================ ============================ ===========================
+
+Power and drop rest on the SRAM's typical-only view plus 3 mW for each SRAM,
+so they are estimates, as are the setup and hold figures on SRAM paths.
+
+Changes since the first sign-off
+================================
+
+* A review of the changed plan, made apart from the design work, found eight
+  cases (design review, rows C1 to C8). Seven are fixed. The core now holds
+  its reset indication 32 cycles so that every core reset shows in
+  ``NODE_STATUS``, ``NODE_STATUS`` bit 1 keeps a core reset until read, and
+  ``LANE_STATUS`` counts applies.
+* The response of a core access that a core reset meets is specified by the
+  time from the request to the reset, and the bench checks both windows.
+* Each lane's read data registers stand in its channel beside their SRAM pins,
+  which took the global route overflow from 88 gcell edges to one.
+* The hand-off views gained the SDC of each mode, the pin order and the slice
+  script with its report, and an own check of the views.
+* The cell count is held by sign-off's own size check, tightened to 70,500
+  cells.
+
+Known weaknesses and listed misses
+==================================
+
+* ``signoff/pending`` lists the locked planned size of 94,000 cells, twice the
+  requirements' estimate of about 47,000 cells. It is the project's own row, and
+  the locked file is left as it is.
+* The FFT cannot tell from the east edge which symbol a ready flag belongs to
+  after a broken symbol or a change of numerology (design review, row C3).
+* Global route ends with one gcell edge one track over the adjusted capacity.
+  It has free tracks, and detailed routing ends clean.
+* One mutant survives, a reset value of a half-band history entry that no test
+  at the ports can reach.
+* No case aims a ring write at the apply cycle itself, or a core reset at the
+  3 ns window in which either response may come.
+
+Not run
+=======
+
+* No timing of a parent with the block's views, and no flat timing.
+* No drop analysis with a parent grid or bumps.
+* No capture-mode scan or ATPG, and no gate-level simulation with SDF delays.
+* The sign-off DRC deck ran on a sample of the die's windows, as sign-off
+  chooses.
