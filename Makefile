@@ -26,7 +26,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan place cts grt route eco final gds views picture signoff slack early check fault-floorplan fault-slices counts test clean
+.PHONY: all synth floorplan place cts grt route eco final gds views picture signoff slack power early check fault-floorplan fault-slices counts test clean
 
 all: views
 
@@ -79,15 +79,21 @@ signoff:
 	$(MAKE) clean
 	$(MAKE) views
 	@status=0; \
-	signoff run signoff/bfc.toml --out build/signoff/full || status=1; \
+	signoff run signoff/bfc.toml -D build=$(BUILD_DIR) --out build/signoff/full || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
 
 slack:
-	signoff run signoff/bfc.toml --only slack,electrical --out build/signoff/slack
+	signoff run signoff/bfc.toml -D build=$(BUILD_DIR) --only slack,electrical --out build/signoff/slack-$(notdir $(BUILD_DIR))
+
+# power of the final netlist on the workload, with the static drop at that power
+power:
+	signoff run signoff/bfc.toml -D build=$(BUILD_DIR) --only power,ir --out build/signoff/power-$(notdir $(BUILD_DIR))
+	python3 scripts/power_groups.py build/signoff/power-$(notdir $(BUILD_DIR))/power/instances.tsv \
+	  --macro-mw fakeram7_256x256=3.0
 
 early: place
-	signoff run signoff/bfc.toml --early $(BUILD_DIR)/place/bfc.def --out build/flow/early
+	signoff run signoff/bfc.toml -D build=$(BUILD_DIR) --early $(BUILD_DIR)/place/bfc.def --out build/flow/early
 
 check: place
 	$(LAYOUT) scripts/check_floorplan.tcl

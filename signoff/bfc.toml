@@ -6,6 +6,10 @@ design = "design.json"
 [limits]
 size_ratio = 0.75
 
+# the build folder that the flow wrote (make's BUILD_DIR); another is judged with -D build=FOLDER
+[vars]
+build = "build/bfc"
+
 [[macro]]
 name = "fakeram7_256x256"
 
@@ -45,9 +49,9 @@ name = "shift"
 sdc = ["constraints/bfc_shift.sdc"]
 
 [files]
-synth = "build/bfc/synth/bfc.v"
-def = "build/bfc/final/bfc.def"
-gds = "build/bfc/final/bfc.gds"
+synth = "$build/synth/bfc.v"
+def = "$build/final/bfc.def"
+gds = "$build/final/bfc.gds"
 
 [[fault]]
 patch = "tests/faults/rtl/reset_hold.patch"
