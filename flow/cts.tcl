@@ -7,35 +7,52 @@ read_constraints
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# SRAM clock pins off the tree
-# The tree builder would give the SRAMs a macro tree of their own, balanced to the registers. They are
-# taken off the clock net here and hung on an early branch once the register tree stands.
+# SRAM clock gates off the tree
+# Each SRAM is clocked through a clock gate of its own, which passes an edge only in cycles with a read
+# or a write. The tree builder would give the gates and their SRAMs a branch balanced to the registers,
+# so the gates' clock pins are taken off the clock net here, the gates are moved beside their SRAMs'
+# clock pins in the channel, and the gates are hung on an early branch once the register tree stands.
 set srams [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq $sram_master ? [$inst getName] : [continue]} }]
-set sram_clock_pins {}
+set gate_clock_pins {}
 foreach name [lsort -dictionary $srams] {
-  set pin [[$block findInst $name] findITerm clk]
+  set sram [$block findInst $name]
+  set sram_pin [$sram findITerm clk]
+  set gate [[[$sram_pin getNet] getFirstOutput] getInst]
+  if {![string match $clock_gate_master [[$gate getMaster] getName]]} {
+    error "cts: the clock pin of $name is driven by [$gate getName], not by a clock gate"
+  }
+  set pin [$gate findITerm CLK]
   set clock_net [$pin getNet]
-  lappend sram_clock_pins $pin
+  lappend gate_clock_pins $pin
   $pin disconnect
+  # beside the SRAM's clock pin, inside the channel
+  lassign [$sram_pin getAvgXY] found pin_x pin_y
+  set box [$sram getBBox]
+  set side [expr {$pin_x > ([$box xMin] + [$box xMax]) / 2 ? 1 : -1}]
+  set gate_x [expr {$pin_x + $side * round($sram_gate_offset * $dbu) - ($side < 0 ? [[$gate getMaster] getWidth] : 0)}]
+  set gate_y [expr {$pin_y - round($sram_gate_drop * $dbu)}]
+  $gate setLocation $gate_x $gate_y
+  $gate setPlacementStatus PLACED
 }
+detailed_placement
 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 
 # early SRAM branch
 # The branch leaves the clock port beside the register tree's root, runs through two trunk buffers up
-# the middle of the core and ends in one buffer in each lane's channel, beside that lane's two SRAM
-# clock pins. It skips the levels of the register tree.
+# the middle of the core and ends in one buffer in each lane's channel, which drives the clock gates of
+# that lane's two SRAMs. It skips the levels of the register tree.
 set port_box [[$block findBTerm clk] getBBox]
 set trunk_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
 set lane_inputs {}
-foreach {west east} $sram_clock_pins {
+foreach {west east} $gate_clock_pins {
   $west connect $clock_net
   $east connect $clock_net
   lassign [$west getAvgXY] found west_x pin_y
   lassign [$east getAvgXY] found east_x
   set location [list [expr {($west_x + $east_x) / 2.0 / $dbu}] [expr {$pin_y / double($dbu) - $sram_branch_setback}]]
-  set pins [lmap pin [list $west $east] { get_pins [string map {\\ {}} [[$pin getInst] getName]]/clk }]
+  set pins [lmap pin [list $west $east] { get_pins [string map {\\ {}} [[$pin getInst] getName]]/CLK }]
   set buffer [insert_buffer -buffer_cell $sram_clock_buffer -load_pins $pins -location $location \
     -buffer_name sram_clock_lane -net_name sram_clock_lane]
   lappend lane_inputs [get_pins [get_full_name $buffer]/A]

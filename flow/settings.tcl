@@ -42,6 +42,10 @@ set clock_cluster_diameter 50
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set sram_trunk_heights {45 95}
 set sram_branch_setback 4.0
+set clock_gate_master ICGx*_ASAP7_75t_*
+# Each SRAM's clock gate stands this far into the channel from its SRAM's clock pin, and this far below it.
+set sram_gate_offset 1.5
+set sram_gate_drop 1.0
 set sram_clock_advance 75
 set root_delay_buffer BUFx4_ASAP7_75t_L
 set root_delay_limit 8

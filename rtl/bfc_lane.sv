@@ -173,6 +173,7 @@ module bfc_lane
   for (genvar index = 0; index < 2; index++) begin : g_sram
     bfc_sram u_sram (
       .clk        (clk),
+      .scan_en    (scan_en),
       .enable     (sram_enable[index]),
       .write      (sram_write[index]),
       .address    (sram_address[index]),
