@@ -14,6 +14,10 @@ set dbu [$block getDbUnitsPerMicron]
 # clock pins in the channel, and the gates are hung on an early branch once the register tree stands.
 set srams [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq $sram_master ? [$inst getName] : [continue]} }]
 set gate_clock_pins {}
+set sram_gate_master [[ord::get_db] findMaster $sram_gate_cell]
+if {$sram_gate_master eq "NULL"} {
+  error "cts: no master $sram_gate_cell for the SRAM clock gates"
+}
 foreach name [lsort -dictionary $srams] {
   set sram [$block findInst $name]
   set sram_pin [$sram findITerm clk]
@@ -21,6 +25,8 @@ foreach name [lsort -dictionary $srams] {
   if {![string match $clock_gate_master [[$gate getMaster] getName]]} {
     error "cts: the clock pin of $name is driven by [$gate getName], not by a clock gate"
   }
+  # the wrapper's one-finger gate drives the 25 fF clock pin with a slew over the clock limit
+  $gate swapMaster $sram_gate_master
   set pin [$gate findITerm CLK]
   set clock_net [$pin getNet]
   lappend gate_clock_pins $pin

@@ -43,6 +43,7 @@ set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set sram_trunk_heights {45 95}
 set sram_branch_setback 4.0
 set clock_gate_master ICGx*_ASAP7_75t_*
+set sram_gate_cell ICGx4_ASAP7_75t_L
 # Each SRAM's clock gate stands this far into the channel from its SRAM's clock pin, and this far below it.
 set sram_gate_offset 1.5
 set sram_gate_drop 1.0
