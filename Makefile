@@ -26,7 +26,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan place cts grt route eco final gds views picture signoff slack power early check fault-floorplan fault-slices counts test clean
+.PHONY: all synth floorplan place cts grt route eco final gds views picture signoff slack power sram-paths early check fault-floorplan fault-slices counts test clean
 
 all: views
 
@@ -85,6 +85,11 @@ signoff:
 
 slack:
 	signoff run signoff/bfc.toml -D build=$(BUILD_DIR) --only slack,electrical --out build/signoff/slack-$(notdir $(BUILD_DIR))
+
+# paths around the SRAMs and their clock gates on the final layout
+sram-paths: final
+	$(LAYOUT) flow/sram_paths.tcl > $(BUILD_DIR)/final/sram_paths.log 2>&1 || { tail -20 $(BUILD_DIR)/final/sram_paths.log; exit 1; }
+	@cat $(BUILD_DIR)/final/sram_paths.rpt
 
 # power of the final netlist on the workload, with the static drop at that power
 power:
