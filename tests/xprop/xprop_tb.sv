@@ -239,9 +239,11 @@ module xprop_tb;
   logic [255:0] vector;
   int ready_wait;
 
+  // the first core reset is as short as the interface allows, so that every gate latch must be known
+  // from a reset of that width
   initial begin
     fork
-      core_reset(8);
+      core_reset(4);
       ring_reset(8);
     join
 
