@@ -51,7 +51,7 @@ requantizer        ``bfc_requant``       ``clk``      reciprocal scale, round, s
 resampler          ``bfc_resampler``     ``clk``      NCO, half-band decimator, bypass
 symbol timing      ``bfc_symbol_timing`` ``clk``      prefix removal, symbol and slot counting
 word assembly      ``bfc_word_assembly`` ``clk``      eight samples to one 256-bit word
-SRAM               ``bfc_sram``          ``clk``      wrapper of ``fakeram7_256x256``
+SRAM               ``bfc_sram``          ``clk``      ``fakeram7_256x256`` and its clock gate
 read path          ``bfc_read_path``     ``clk``      FFT read requests and responses
 control            ``bfc_control``       both         ring node, register block, lane sets
 ring node          ``bfc_ring_node``     ``ring_clk`` frame decode, pass and response
@@ -515,17 +515,23 @@ of each reset at the ports is in the interface description, section Resets.
 Clock tree
 ==========
 
-``clk`` has two trees from its port. The register tree is built first, with
-the six SRAM clock pins taken off the net. The SRAM pins then get a branch of
-their own, made of two trunk buffers up the middle of the core and one buffer
-in each lane channel, which drives that lane's two SRAMs. Because the SRAMs sit
-at the north edge, far from the register tree's mean sink, this branch alone
-is not early enough. Delay buffers (BUFx4) are therefore put ahead of the
-register tree's root, one at a time, until the SRAM advance at FF reaches
-75 ps on estimated wires. The signed-off layout has four. The delay is common
-to every register path, so it costs no register-to-register slack, and port
-budgets count from the registers' mean arrival. ``ring_clk`` has a tree of its
-own for the 136 ring-domain registers.
+``clk`` has two trees from its port. Each SRAM is clocked through a clock gate
+of its own inside ``bfc_sram`` (see Clock gating), and the flow places that
+gate in the lane channel, 1.5 um from the SRAM's clock pin, so that the gated
+clock runs about 2 um. The register tree is built first, with the six SRAM
+clock gates taken off the net. The gates then get a branch of their own, made
+of two trunk buffers up the middle of the core and one buffer in each lane
+channel, which drives that lane's two gates. Because the SRAMs sit at the north
+edge, far from the register tree's mean sink, this branch alone is not early
+enough. Delay buffers (BUFx4) are therefore put ahead of the register tree's
+root, one at a time, until the SRAM advance at FF reaches 75 ps on estimated
+wires, at most eight. The flow sizes each SRAM gate up to a four-finger cell
+(ICGx4), which drives the 25 fF clock pin within the clock slew limit and keeps
+the branch short, so release 1.1 needs four, as release 1.0 did. The delay is
+common to every register path, so
+it costs no register-to-register slack, and port budgets count from the
+registers' mean arrival. ``ring_clk`` has a tree of its own for the 136
+ring-domain registers.
 
 The advance on routed wires is measured by ``make check-clock``. Its limit and
 the resulting budgets are given under Sizes and margins, SRAM clock advance.
@@ -533,22 +539,55 @@ the resulting budgets are given under Sizes and margins, SRAM clock advance.
 Clock gating
 ============
 
-Clock gates are ``bfc_clock_gate`` instances. Every enable includes the local
-reset, so reset reaches every gated flop, and ``scan_en`` drives every gate's
-SE pin.
+Clock gates are ``bfc_clock_gate`` instances. Every enable of a gate in front
+of registers includes the local reset, so reset reaches every gated flop, and
+``scan_en`` drives every gate's SE pin, so every gate is open in shift.
 
-======================================================================== =======================
+======================================================================== ========================================
 gated registers                                                          enable, besides reset
-======================================================================== =======================
+======================================================================== ========================================
 NCO phase, sine table output, rotator and half-band products and history valid input at 15 kHz
 resampler input sample, which the bypass also reads                      any valid input
 word-assembly data register                                              a useful sample arrives
 read data registers (lane channel and east)                              a read is in flight
-======================================================================== =======================
+MAC active weights                                                       the weight load (antenna 0 of the
+                                                                         applied tag)
+requantizer scale parts, rounded sum, saturated output (one gate each)   the stage's valid: the beam sum's valid,
+                                                                         then its first and second delay
+symbol timing active set                                                 the swap (a valid tagged sample with
+                                                                         apply)
+symbol timing counters and sample, word and slot registers               a valid input sample
+lane shadow set (weights and the configuration registers)                a write to the lane that is accepted
+lane pending set                                                         the apply
+======================================================================== ========================================
 
-Valid, tag, apply, ready, configuration and counter flops are never gated, so
-no flag can freeze. A 30 kHz lane gates its NCO and half-band, and the bypass
-still passes data and tag.
+Each SRAM's clock pin has a gate of its own, whose enable is the macro's chip
+enable, the same net as ``ce_in``: a read or a write of that macro in that
+cycle. The macro is clocked only in those cycles. Its view charges the same
+energy on every clock edge whether ``ce_in`` is high or not, and a macro is
+accessed in a few percent of cycles: a lane writes one word in about 65 cycles
+at 30 kHz and 130 at 15 kHz, and the FFT reads 512 words a symbol. The macro
+holds no state that a reset clears, so this enable leaves out the reset. The
+macro's behaviour is unchanged, since it acts only on an edge with ``ce_in``
+high. Without an edge its ``rd_out`` holds the last word read, where a free
+clock with ``ce_in`` low gives an undefined word in the kit's model; the lane
+takes ``rd_out`` only in the cycle after a read.
+
+The gate's latch takes the enable while its clock is low and passes the next
+rising edge. The enable comes from registers on the register tree, and the gate
+sits on the early SRAM branch, so the enable must settle within the period less
+the SRAM clock advance, at SS, and hold past the advanced edge, at FF, where
+the later register clock gives it the advance as margin.
+
+Valid, tag, apply, ready and armed flags and the status counters stay on the
+free clock, and so do all registers from which a gate's enable is made, so no
+flag can freeze and every enable changes on the free clock. A gated register
+loads only in the cycles that its enable selects and holds otherwise, which is
+what it did on the free clock except for the requantizer stages, the symbol
+timing's sample, word and slot registers and the SRAM's ``rd_out``: between
+their valid cycles these now hold their last value where they followed their
+inputs before, and nothing reads them in those cycles. A 30 kHz lane gates its
+NCO and half-band, and the bypass still passes data and tag.
 
 Scan
 ====
@@ -730,6 +769,28 @@ SRAM clock advance at SS          172.2 to 179.4 ps (131.0 to 138.6 ps)
 hold buffers in the final layout  2,349
 worst hold at FF, signoff-4       +7.1 ps, on a scan path, not an SRAM pin
 ================================= =============================================
+
+Power
+-----
+
+Sign-off measures the block's power on the final netlist with extracted wires,
+at the typical corner, with the activity of the ``+test=workload`` run. Each
+SRAM counts with its Liberty view's power and, on top, the 3 mW per SRAM that
+the requirements give. Release 1.1 holds the block to at most 38.0 mW on that
+run, against 51.3 mW in release 1.0 (signoff-4), without giving up any other
+target.
+
+In release 1.0 the six SRAMs' views took 16.9 mW, almost all of it on the clock
+pin, which the view charges on every edge whether ``ce_in`` is high or not.
+Ungated registers took about 1.25 uW each on the clock pin alone, against
+0.13 to 0.2 uW for gated ones. The recovery therefore gates, in this order:
+each SRAM's clock with its access (see Clock gating), then the register groups
+that the power report shows clocked every cycle while they load once in eight
+cycles or less: the requantizer stages, the lane sets (shadow, pending, MAC
+active weights, symbol timing active set) and the symbol timing counters and
+sample registers. Registers that load in most cycles (the MAC's lane copy,
+products and accumulator, the input vector) and the flags stay on the free
+clock. The figures by group are in the run records of the power recovery.
 
 IR drop
 -------

@@ -106,6 +106,7 @@ module bfc
     .ring_out_data          (ring_out_data),
     .clk                    (clk),
     .rst                    (rst[REGION_REGS]),
+    .scan_en                (scan_en),
     .slot_tag               (slot_tag),
     .slot_subframe_tag      (slot_subframe_tag),
     .lane_apply             (lane_apply),

@@ -15,6 +15,7 @@ module bfc_control import bfc_pkg::*; #(parameter int NUM_LANES = 3) (
   output logic [31:0] ring_out_data,
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
   input  logic slot_tag,
   input  logic slot_subframe_tag,
   output logic [NUM_LANES-1:0] lane_apply,
@@ -62,6 +63,7 @@ module bfc_control import bfc_pkg::*; #(parameter int NUM_LANES = 3) (
   bfc_core_regs #(.NUM_LANES(NUM_LANES)) u_core_regs (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .access_req(access_req),
     .access_write(access_write),
     .access_addr(access_addr),

@@ -1,6 +1,7 @@
 module bfc_core_regs import bfc_pkg::*; #(parameter int NUM_LANES = 3) (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
   input  logic access_req,
   input  logic access_write,
   input  logic [RING_ADDR_W-1:0] access_addr,
@@ -100,6 +101,7 @@ module bfc_core_regs import bfc_pkg::*; #(parameter int NUM_LANES = 3) (
     bfc_lane_config u_lane_config (
       .clk(clk),
       .rst(rst),
+      .scan_en(scan_en),
       .write_enable(lane_write[lane]),
       .offset(lane_offset),
       .write_data(command_data),

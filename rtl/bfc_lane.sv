@@ -32,6 +32,7 @@ module bfc_lane
   ) u_mac (
     .clk            (clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .in_valid       (sample_valid),
     .in_antenna     (sample_antenna),
     .in_tag         (sample_tag),
@@ -55,6 +56,7 @@ module bfc_lane
   bfc_requant u_requant (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .in_valid      (mac_valid),
     .in_tag        (mac_tag),
     .in_apply      (mac_apply),
@@ -103,6 +105,7 @@ module bfc_lane
   bfc_symbol_timing u_symbol_timing (
     .clk                      (clk),
     .rst                      (rst),
+    .scan_en                  (scan_en),
     .in_valid                 (resampler_valid),
     .in_tag                   (resampler_tag),
     .in_apply                 (resampler_apply),

@@ -1,6 +1,7 @@
 module bfc_lane_config import bfc_pkg::*; (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
   input  logic write_enable,
   input  logic [4:0] offset,
   input  logic [25:0] write_data,
@@ -59,8 +60,26 @@ module bfc_lane_config import bfc_pkg::*; (
   end
   assign write_accepted = write_enable && !write_refused;
 
+  // set clocks
+  // The shadow set changes only with an accepted write and the pending set only with an apply, so each
+  // is clocked only then (or in the reset). The armed flag and the counters stay on the free clock.
+  logic shadow_clk;
+  logic pending_clk;
+
+  bfc_clock_gate u_shadow_gate (
+    .clk(clk),
+    .enable(write_accepted | rst),
+    .scan_en(scan_en),
+    .gated_clk(shadow_clk));
+
+  bfc_clock_gate u_pending_gate (
+    .clk(clk),
+    .enable(apply | rst),
+    .scan_en(scan_en),
+    .gated_clk(pending_clk));
+
   // shadow set
-  always_ff @(posedge clk) begin
+  always_ff @(posedge shadow_clk) begin
     if (rst) begin
       shadow_weights <= '0;
       shadow <= LANE_CONFIG_RESET;
@@ -100,7 +119,7 @@ module bfc_lane_config import bfc_pkg::*; (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pending_clk) begin
     if (rst) begin
       pending <= LANE_CONFIG_RESET;
     end else if (apply) begin

@@ -3,6 +3,7 @@ module bfc_mac #(
 ) (
   input  logic                      clk,
   input  logic                      rst,
+  input  logic                      scan_en,
   input  logic                      in_valid,
   input  logic [2:0]                in_antenna,
   input  logic                      in_tag,
@@ -52,9 +53,18 @@ module bfc_mac #(
   logic held_apply;
 
   // active weights
+  // They change only with an applied tag, so their clock passes only then (or in the reset).
   assign load = in_valid & (in_antenna == 3'd0) & in_tag & in_apply;
 
-  always_ff @(posedge clk) begin
+  logic weight_clk;
+
+  bfc_clock_gate u_weight_gate (
+    .clk(clk),
+    .enable(load | rst),
+    .scan_en(scan_en),
+    .gated_clk(weight_clk));
+
+  always_ff @(posedge weight_clk) begin
     if (rst) begin
       for (int k = 0; k < 8; k++) begin
         active_weight[k] <= '0;

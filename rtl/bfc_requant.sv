@@ -1,6 +1,7 @@
 module bfc_requant (
   input  logic               clk,
   input  logic               rst,
+  input  logic               scan_en,
   input  logic               in_valid,
   input  logic               in_tag,
   input  logic               in_apply,
@@ -25,6 +26,31 @@ module bfc_requant (
   logic [2:0] valid_pipe;
   logic [2:0] tag_pipe;
   logic [2:0] apply_pipe;
+
+  // stage clocks
+  // The beam sum is valid once in eight cycles, and each stage is used only in the cycle after its
+  // valid, so each stage loads only with its valid (or the reset).
+  logic product_clk;
+  logic scaled_clk;
+  logic saturated_clk;
+
+  bfc_clock_gate u_product_gate (
+    .clk(clk),
+    .enable(in_valid | rst),
+    .scan_en(scan_en),
+    .gated_clk(product_clk));
+
+  bfc_clock_gate u_scaled_gate (
+    .clk(clk),
+    .enable(valid_pipe[0] | rst),
+    .scan_en(scan_en),
+    .gated_clk(scaled_clk));
+
+  bfc_clock_gate u_saturated_gate (
+    .clk(clk),
+    .enable(valid_pipe[1] | rst),
+    .scan_en(scan_en),
+    .gated_clk(saturated_clk));
 
   // scale taken with the applied tag
   assign load = in_valid & in_tag & in_apply;
@@ -57,19 +83,19 @@ module bfc_requant (
     assign product_middle = sum[c] * $signed({1'b0, scale[11:6]});
     assign product_high = sum[c] * $signed({1'b0, scale[15:12]});
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge product_clk) begin
       low_part <= 30'(product_low >>> 6);
       middle_part <= product_middle;
       high_part <= product_high;
     end
 
     // sum of the parts, rounded half up at bit 23 of the full product
-    always_ff @(posedge clk) begin
+    always_ff @(posedge scaled_clk) begin
       scaled[c] <= 22'((40'(low_part) + 40'(middle_part) + (40'(high_part) <<< 6) + 40'sd131072) >>> 18);
     end
 
     // saturate
-    always_ff @(posedge clk) begin
+    always_ff @(posedge saturated_clk) begin
       if (scaled[c] > 22'sd32767) begin
         saturated[c] <= 16'sd32767;
       end else if (scaled[c] < -22'sd32768) begin

@@ -3,6 +3,7 @@ module bfc_symbol_timing
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        in_valid,
   input  logic        in_tag,
   input  logic        in_apply,
@@ -44,7 +45,25 @@ module bfc_symbol_timing
   assign swap             = in_valid & in_tag & in_apply;
   assign prefix_first_now = swap ? pending_prefix_first : prefix_first;
 
-  always_ff @(posedge clk)
+  // The active set changes only with a swap, and the counters and the sample registers only with an
+  // input sample, which comes once in 8 cycles at 30 kHz and once in 16 at 15 kHz: each group is
+  // clocked only then (or in the reset). The output flags stay on the free clock.
+  logic set_clk;
+  logic sample_clk;
+
+  bfc_clock_gate u_set_gate (
+    .clk(clk),
+    .enable(swap | rst),
+    .scan_en(scan_en),
+    .gated_clk(set_clk));
+
+  bfc_clock_gate u_sample_gate (
+    .clk(clk),
+    .enable(in_valid | rst),
+    .scan_en(scan_en),
+    .gated_clk(sample_clk));
+
+  always_ff @(posedge set_clk)
     if (rst) begin
       numerology_15khz <= LANE_CONFIG_RESET.numerology_15khz;
       last_word        <= 9'(LANE_CONFIG_RESET.grid_words - 10'd1);
@@ -81,7 +100,7 @@ module bfc_symbol_timing
   assign tag_prefix_end = prefix_first_now == 12'd1;
 
   // counters
-  always_ff @(posedge clk)
+  always_ff @(posedge sample_clk)
     if (rst) begin
       phase  <= IDLE;
       count  <= 12'd0;
@@ -127,7 +146,7 @@ module bfc_symbol_timing
       out_broken <= in_valid & in_tag & phase == USEFUL & count != 12'd0;
     end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sample_clk) begin
     out_sample <= {in_q, in_i};
     out_word   <= in_tag ? 9'd0 : count[11:3];
     out_slot   <= in_tag ? 3'd0 : count[2:0];
