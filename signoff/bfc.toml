@@ -64,3 +64,8 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/rtl/apply_count.patch"
 fails = "bench"
+
+# release 1.1: power on the workload run, against 51.3 mW in release 1.0
+[[goal]]
+figure = "power_mw"
+max = 38.0
