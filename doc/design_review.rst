@@ -13,6 +13,10 @@ symbol timing, the ring node and resets, was made apart from the design work,
 from the requirements and those sections alone, and found eight cases (C1 to
 C8). Seven are fixed in the
 specification, the interface description and the RTL, and one is left open.
+A fourth review, of the changed clocking of release 1.1, was made the same way
+and found five faults and one open question (P1 to P6), which are answered by
+the layout's own figures, the specification and one change to the four-state
+check.
 
 The last column names the testbench run (``+test=NAME``) and the case in it
 that covers each row, quoted from the labels of the case generator
@@ -408,3 +412,119 @@ Review of the changed plan
        before the node sees it" (7.15 ns, error) and "core reset after the
        node has seen the acknowledge of a write" (11.15 ns, ok), each followed
        by ``NODE_STATUS`` (bit 1 set) and ``SCALE`` at its reset value.
+
+Review of the changed clocking
+==============================
+
+Release 1.1 gates each SRAM's clock with its access and moves the MAC active
+weights, the requantizer stages, the symbol timing active set and counters and
+the lane shadow and pending sets onto clock gates. This review was made apart
+from that work, from the requirements and the specification's changed clocking
+and power sections alone. It worked the first access after each reset, a read
+and a write of one macro in neighbouring cycles, the last read of a symbol
+against the first write of the next, the end of scan shift, and the gate
+enable against the advanced clock at SS and FF. The figures of the last column
+come from the layout of signoff-5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 27 24
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - P1
+     - The SRAM advance, the hold buffers and the worst hold in the
+       specification were measured on the release 1.0 layout, which had no
+       gate in the SRAM branch. The flow stops adding delay buffers at 75 ps
+       of advance at FF on estimated wires, and 5% on-chip variation takes
+       about 22 ps of that, so a layout that routes at the target could leave
+       an SRAM input under its 50 ps hold plus 10 ps uncertainty. The first
+       gated layout used all eight delay buffers, so no step was left.
+     - serious
+     - The SRAM gates are sized to ICGx4 by the flow, which brought the
+       branch back to four of the eight delay buffers. The 60 ps advance is
+       the plan's figure. The hold of every SRAM input is judged by sign-off
+       with 5% on-chip variation, on the routed layout of each release, and
+       the specification now gives the figures of release 1.1. The delay
+       cell per SRAM input stays in the plan as the next step.
+     - signoff-5, hold in ``func`` at FF (every SRAM input); ``make
+       check-clock`` (advance at FF, with and without the variation); ``make
+       sram-paths`` (worst hold into the SRAM inputs at FF, +68.7 ps).
+   * - P2
+     - The SS budgets into and out of the SRAM took the smallest advance for
+       both. Into the SRAM the largest is worst, out of it the smallest, and
+       with the variation the stated budgets were 48 and 41 ps too large. The
+       gate enable had no row, although its latch closes at the gate's own
+       clock pin, ahead of the SRAM pin. An enable that came too late would
+       close the gate while ``ce_in`` is high and drop a write unseen.
+     - moderate
+     - The table in Sizes and margins, SRAM clock advance, now takes each
+       budget at its worst end of the measured range and has a row for the
+       enable. The enable is the chip enable itself, one gate level after
+       the word-assembly write flags and the channel's read enables, all
+       registers.
+     - ``make sram-paths``: enable setup at SS +221.3 ps and hold at FF
+       +174.2 ps on the worst of the six gates; signoff-5, setup in ``func``
+       at SS, which includes the gates' enable pins.
+   * - P3
+     - On the specification's figures, the read data of one access would
+       miss hold at the lane's read data register at SS when the same macro
+       is accessed in the next cycle (218 ps access against up to 220 ps of
+       derated advance).
+     - moderate
+     - None needed on the layout. The view's access time with its load and
+       the wire to the read data registers beside the pins leave positive
+       hold at both corners, and sign-off checks every ``rd_out`` bit. The
+       SRAM view is typical only, so the FF margin rests on its typical
+       access time, as it did in release 1.0.
+     - ``make sram-paths``: worst hold from ``rd_out`` +38.7 ps at SS and
+       +94.9 ps at FF; signoff-5, hold in ``func`` at SS and FF.
+   * - P4
+     - Sign-off holds ``scan_en`` by case analysis in both modes, so its fall
+       before the first functional edge after shift, with every gate latch
+       open, is timed in neither. Timed at the ``func`` port budget it would
+       ask for an at-speed ``scan_en`` tree.
+     - moderate
+     - No change. The flow's constraints leave ``scan_en`` free and bound
+       every path from it to 10 ns, one shift period, so the flow times the
+       fall at every SE pin, the gates' among them, against the shift clock.
+       Sign-off does not time it, which the specification's Scan section and
+       the integration notes state.
+     - Timing of every flow stage (the 10 ns bound from ``scan_en`` in the
+       flow's constraints); not in sign-off.
+   * - P5
+     - The sections did not give the shortest ``rst_n`` low time. After
+       power-up, the SRAM gate latches are known only once the registers of
+       ``ce_in`` have reset, so a shorter pulse would leave them unknown.
+     - minor
+     - The interface description already requires at least 4 cycles. With
+       ``rst`` in every register gate's enable, the latch takes it in the low
+       phase before the edge at which the free flops reset, so gated flops
+       reset at the same edge, and the SRAM gates are known one cycle later.
+     - ``make check-xprop``: the first core reset from the unknown state now
+       lasts 4 cycles, and every gate latch, the six SRAM gates' among them,
+       must be known at every clock edge after it (passed).
+   * - P6
+     - The sections did not say which request wins when a read and a word
+       write meet on one macro.
+     - none
+     - The interface description gives it (Outcomes: the write is done, the
+       read returns valid low and ``READ_DROP_COUNT`` counts it), and the SRAM
+       gate passes the edge for either access.
+     - ``+test=reads``: "reads sampled two edges before word writes: same
+       SRAM, other SRAM, another lane, same word" and the late burst over the
+       next symbol's first words.
+
+Cases that were worked and hold: the first access after a core reset (the
+enables reset with ``rst`` and the latch opens in the low phase before the
+access), a ring reset (no ring-domain signal reaches a gate enable), a write
+then a read and a read then a write of one macro (both edges pass, and the lane
+takes ``rd_out`` only in the cycle after a read), the last read of a symbol
+against the first write of the next (the reads of one symbol fit in the next
+prefix, so they never meet on one macro at the workload's timing), scan shift
+(every gate open on ``scan_en``), the enable's hold at FF, the load cycles of
+each gated group (each enable is the group's former load condition), reset of
+every gated flop, and the flags (every enable is made from free-clock flops).

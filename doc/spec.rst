@@ -599,8 +599,10 @@ synchronizer. ``scan_in`` and ``scan_out`` are declared in the RTL with
 ``scan_out`` tied to 0. The flow swaps in scan flops after the floorplan and
 stitches the chains by location after global placement. In ``shift`` mode both
 clocks run at 10 ns. The flow's constraints leave ``scan_en`` free so that
-shift paths get hold repair, and sign-off holds it in each mode by case
-analysis.
+shift paths get hold repair, and bound every path from ``scan_en`` to 10 ns,
+one shift period, so the flow times its fall at every SE pin, the clock gates'
+among them, before the first functional edge. Sign-off holds ``scan_en`` in
+each mode by case analysis and does not time that fall.
 
 Floorplan
 =========
@@ -748,27 +750,54 @@ address, data and enables to SRAM (setup 50 ps) 1000 - 110 - 50 - 30  810 ps
 SRAM data out (218 ps) to lane read data        1000 + 110 - 218 - 30 862 ps
 =============================================== ===================== ======
 
-With the smallest advance measured at SS, 172.2 ps, the budgets become
-747.8 ps into the SRAM and 924.2 ps out of it. The SRAM view is typical only
-(0.7 V, 25 C), so these budgets are estimates. The tree holds the advance, so
-the delay cell per SRAM input (1,596 in all) that was budgeted as a fallback
-was not put in.
+On the layout, the advance counts against each path at its worst end. Into
+the SRAM the largest advance is worst, with the 5% variation adding to it, and
+out of the SRAM the smallest, with the variation taken off. At SS in release 1.1
+the advance is 150.7 to 158.3 ps, and with the variation 106.5 ps at the least
+and about 202 ps at the most, so the budgets become 1000 - 202 - 50 - 30 = 718 ps
+into the SRAM and 1000 + 106.5 - 218 - 30 = 858.5 ps out of it. The SRAM view is
+typical only (0.7 V, 25 C), so these budgets are estimates.
+
+Each SRAM's clock gate sits on the same branch, one gate delay ahead of its
+SRAM's clock pin, and its latch closes at its own clock pin. Its enable is the
+chip enable, one gate level after the word-assembly write flags and the
+channel's read enables, so it has the budget into the SRAM less the gate's
+delay and setup. A late enable would close the gate while ``ce_in`` is high
+and lose the access unseen, so the enable is timed at the gate, as every
+clock gate's enable is.
+
+The tree holds the advance, so the delay cell per SRAM input (1,596 in all)
+that was budgeted as a fallback was not put in. It stays the next step if a
+layout leaves an SRAM input short of hold.
 
 The advance below is the SRAM clock pin's lead over the mean arrival at the
 registers, on the routed wires and parasitics of the signed-off layout,
-measured by ``make check-clock`` on the layout of signoff-4. The figure in
-parentheses includes the 5% on-chip variation. The hold buffers are all those
-of the final layout, counted in run grt-channel-4, which built the same
-layout.
+measured by ``make check-clock`` on the layout of signoff-5. The figure in
+parentheses includes the 5% on-chip variation. The 60 ps at FF is the plan's
+figure for the tree. Sign-off judges the hold of every SRAM input with the
+variation, and ``make sram-paths`` picks out the worst paths around the SRAMs
+on the flow's own extraction.
 
-================================= =============================================
-figure                            measured
-================================= =============================================
-SRAM clock advance at FF          94.7 to 101.3 ps (72.2 to 79.1 ps)
-SRAM clock advance at SS          172.2 to 179.4 ps (131.0 to 138.6 ps)
-hold buffers in the final layout  2,349
-worst hold at FF, signoff-4       +7.1 ps, on a scan path, not an SRAM pin
-================================= =============================================
+======================================== ==========================================
+figure                                   measured (release 1.0: signoff-4)
+======================================== ==========================================
+SRAM clock advance at FF                 84.5 to 91.4 ps (60.0 to 67.3 ps)
+                                         (1.0: 94.7 to 101.3 ps, 72.2 to 79.1 ps)
+SRAM clock advance at SS                 150.7 to 158.3 ps (106.5 to 114.5 ps)
+                                         (1.0: 172.2 to 179.4 ps)
+worst hold into an SRAM input, FF        +68.7 ps (``make sram-paths``)
+worst setup into an SRAM input, SS       +275.1 ps (``make sram-paths``)
+worst setup of an SRAM gate enable, SS   +221.3 ps (``make sram-paths``)
+worst hold of an SRAM gate enable, FF    +174.2 ps (``make sram-paths``)
+worst hold out of ``rd_out``, SS and FF  +38.7 ps and +94.9 ps (``make sram-paths``)
+hold buffers in the final layout         3,593 (1.0: 2,349)
+worst hold at FF, signoff-5              +7.7 ps
+======================================== ==========================================
+
+The hold buffers rose by 1,244 with the register gates. Most of them sit on
+scan shift paths between flops behind different gates, whose branches differ
+by the gates' delay: 1,598 hold buffer chains end on a scan input, against 883
+in release 1.0, and 1,195 on a data input, against 1,012.
 
 Power
 -----
@@ -804,16 +833,23 @@ tightening its own limit.
 
 Sign-off takes the SRAM power from the SRAM's Liberty view, which gives more
 than planned. Since that view is typical only, the power and the drop below are
-estimates. They were measured in signoff-4 at the typical corner on the
-``+test=workload`` run.
+estimates. They were measured at the typical corner on the ``+test=workload``
+run.
 
-=========================== =========================================
-figure                      measured in signoff-4
-=========================== =========================================
-block power on the workload 51.3 mW, of which the six SRAMs 34.9 mW
-worst static drop, VDD      6.45 mV (0.92%)
-worst static drop, VSS      6.03 mV (0.86%)
-=========================== =========================================
+=========================== ================================= =========================
+figure                      measured in signoff-5 (1.1)       signoff-4 (1.0)
+=========================== ================================= =========================
+block power on the workload 31.1 mW                           51.3 mW
+of which the six SRAMs      19.0 mW (0.96 mW from their view) 34.9 mW (16.9 mW)
+of which registers          3.9 mW                            7.3 mW
+of which clock buffers      1.9 mW                            3.0 mW
+of which leakage            0.9 mW                            0.9 mW
+worst static drop, VDD      6.47 mV (0.92%)                   6.45 mV (0.92%)
+worst static drop, VSS      6.05 mV (0.86%)                   6.03 mV (0.86%)
+=========================== ================================= =========================
+
+The drop hardly moves, because its worst points lie among the MAC's
+registers in the west part, which still load every cycle.
 
 RTL freeze
 ==========

@@ -1,40 +1,48 @@
-run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
-place-1,place,-14.01,-14.01,5.38,,,24730,place_requantizer.rst
-place-2,place,0.31,0.00,5.46,,,24813,place_requantizer.rst
-cts-1,cts,-80.44,-10146.89,5.16,,,25270,cts_scan_enable.rst
-cts-2,cts,24.61,0.00,5.20,,,25009,cts_sram_branch.rst
-cts-3,cts,26.36,0.00,5.57,,,24893,cts_sram_branch.rst
-cts-4,cts,29.30,0.00,5.06,,,24881,cts_sram_branch.rst
-fault-1,place,,,,,,,place_faults.rst
-cts-5,cts,27.54,0.00,5.31,,,24886,floorplan_rails.rst
-grt-1,grt,21.92,0.00,7.01,67,,25036,route_first.rst
-route-1,route,25.48,0.00,7.02,,0,25036,route_first.rst
-final-1,final,25.48,0.00,7.73,,0,25042,route_first.rst
-signoff-1,final,37.28,0.00,7.63,,0,25042,route_first.rst
-hold-1,final,25.29,0.00,7.53,,0,25029,hold_margin.rst
-hold-2-cts,cts,29.12,0.00,1.91,,,24883,hold_margin.rst
-hold-2-grt,grt,23.14,0.00,1.85,88,,24925,hold_margin.rst
-hold-2-route,route,24.70,0.00,1.08,,0,24925,hold_margin.rst
-hold-2,final,24.69,0.00,7.41,,0,24955,hold_margin.rst
-final-2,final,30.25,0.00,7.70,,0,25000,crossings_scan_end.rst
-signoff-2,final,38.41,0.00,7.49,,0,25000,crossings_scan_end.rst
-clean-1,final,30.25,0.00,7.70,,0,25000,clean_checkout.rst
-lanes-2,synth,-102.27,-15169.75,,,,15678,synth_lanes.rst
-lanes-3,synth,-101.21,-12160.06,,,,23365,synth_lanes.rst
-lanes-4,synth,-97.60,-19434.41,,,,30981,synth_lanes.rst
-signoff-2,signoff,38.41,0.00,7.49,,0,25000,signoff_pass.rst
-signoff-3,signoff,38.41,0.00,7.49,,0,25000,signoff_pass.rst
-grt-channel-0,grt,21.94,0.00,2.02,88,,24954,grt_channel.rst
-grt-channel-0,final,28.26,0.00,7.25,,0,24996,grt_channel.rst
-grt-channel-0,signoff,38.29,,7.00,,,,grt_channel.rst
-grt-channel-1,grt,22.11,0.00,2.09,67,,25005,grt_channel.rst
-grt-channel-2,grt,21.49,0.00,1.86,40,,24991,grt_channel.rst
-grt-channel-3,grt,20.82,0.00,3.49,3,,24973,grt_channel.rst
-grt-channel-4,grt,20.77,0.00,3.51,1,,24972,grt_channel.rst
-grt-channel-4,route,22.55,0.00,2.70,,0,24972,grt_channel.rst
-grt-channel-4,final,22.56,0.00,7.36,,0,24997,grt_channel.rst
-grt-channel-4,signoff,31.12,,7.10,,,,grt_channel.rst
-grt-channel-5,grt,29.76,0.00,3.51,2,,24972,grt_channel.rst
-grt-channel-5,final,33.05,0.00,7.38,,0,24997,grt_channel.rst
-signoff-4,signoff,31.12,0.00,7.10,1,0,24997,signoff_release.rst
-release-1,signoff,31.12,0.00,7.10,1,0,24997,signoff_release.rst
+run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,power_mw,record
+place-1,place,-14.01,-14.01,5.38,,,24730,,place_requantizer.rst
+place-2,place,0.31,0.00,5.46,,,24813,,place_requantizer.rst
+cts-1,cts,-80.44,-10146.89,5.16,,,25270,,cts_scan_enable.rst
+cts-2,cts,24.61,0.00,5.20,,,25009,,cts_sram_branch.rst
+cts-3,cts,26.36,0.00,5.57,,,24893,,cts_sram_branch.rst
+cts-4,cts,29.30,0.00,5.06,,,24881,,cts_sram_branch.rst
+fault-1,place,,,,,,,,place_faults.rst
+cts-5,cts,27.54,0.00,5.31,,,24886,,floorplan_rails.rst
+grt-1,grt,21.92,0.00,7.01,67,,25036,,route_first.rst
+route-1,route,25.48,0.00,7.02,,0,25036,,route_first.rst
+final-1,final,25.48,0.00,7.73,,0,25042,,route_first.rst
+signoff-1,final,37.28,0.00,7.63,,0,25042,,route_first.rst
+hold-1,final,25.29,0.00,7.53,,0,25029,,hold_margin.rst
+hold-2-cts,cts,29.12,0.00,1.91,,,24883,,hold_margin.rst
+hold-2-grt,grt,23.14,0.00,1.85,88,,24925,,hold_margin.rst
+hold-2-route,route,24.70,0.00,1.08,,0,24925,,hold_margin.rst
+hold-2,final,24.69,0.00,7.41,,0,24955,,hold_margin.rst
+final-2,final,30.25,0.00,7.70,,0,25000,,crossings_scan_end.rst
+signoff-2,final,38.41,0.00,7.49,,0,25000,,crossings_scan_end.rst
+clean-1,final,30.25,0.00,7.70,,0,25000,,clean_checkout.rst
+lanes-2,synth,-102.27,-15169.75,,,,15678,,synth_lanes.rst
+lanes-3,synth,-101.21,-12160.06,,,,23365,,synth_lanes.rst
+lanes-4,synth,-97.60,-19434.41,,,,30981,,synth_lanes.rst
+signoff-2,signoff,38.41,0.00,7.49,,0,25000,,signoff_pass.rst
+signoff-3,signoff,38.41,0.00,7.49,,0,25000,,signoff_pass.rst
+grt-channel-0,grt,21.94,0.00,2.02,88,,24954,,grt_channel.rst
+grt-channel-0,final,28.26,0.00,7.25,,0,24996,,grt_channel.rst
+grt-channel-0,signoff,38.29,,7.00,,,,,grt_channel.rst
+grt-channel-1,grt,22.11,0.00,2.09,67,,25005,,grt_channel.rst
+grt-channel-2,grt,21.49,0.00,1.86,40,,24991,,grt_channel.rst
+grt-channel-3,grt,20.82,0.00,3.49,3,,24973,,grt_channel.rst
+grt-channel-4,grt,20.77,0.00,3.51,1,,24972,,grt_channel.rst
+grt-channel-4,route,22.55,0.00,2.70,,0,24972,,grt_channel.rst
+grt-channel-4,final,22.56,0.00,7.36,,0,24997,,grt_channel.rst
+grt-channel-4,signoff,31.12,,7.10,,,,,grt_channel.rst
+grt-channel-5,grt,29.76,0.00,3.51,2,,24972,,grt_channel.rst
+grt-channel-5,final,33.05,0.00,7.38,,0,24997,,grt_channel.rst
+signoff-4,signoff,31.12,0.00,7.10,1,0,24997,51.28,signoff_release.rst
+release-1,signoff,31.12,0.00,7.10,1,0,24997,51.28,signoff_release.rst
+power-1,grt,23.89,0.00,6.07,4,,25027,,power_recovery.rst
+power-1,final,39.45,0.00,6.43,,0,25048,,power_recovery.rst
+power-1,signoff,46.19,,6.21,,,,35.53,power_recovery.rst
+power-2,grt,22.42,0.00,3.71,7,,24965,,power_recovery.rst
+power-2,final,29.65,0.00,7.77,,0,25031,30.73,power_recovery.rst
+power-3,grt,26.35,0.00,3.34,5,,25069,,power_recovery.rst
+power-3,final,36.41,0.00,7.96,,0,25161,,power_recovery.rst
+signoff-5,signoff,40.96,0.00,7.74,5,0,25161,31.13,power_recovery.rst

@@ -1,0 +1,139 @@
+Power recovery
+==============
+
+Release 1.0 drew 51.3 mW on the ``+test=workload`` run (signoff-4), and release
+1.1 is held to at most 38.0 mW on the same run and window, with every other
+target of release 1.0 kept. Power here is sign-off's power check: the final
+netlist with extracted wires at the typical corner, the activity of the
+workload's 80,431.5 ns, and 3 mW per SRAM from the limits on top of each SRAM's
+Liberty view. ``make power`` runs that check with the drop check on a build
+folder, and ``scripts/power_groups.py`` splits its table of instances by group
+and the registers by unit.
+
+Three layouts were built and measured: power-1 with the SRAM clock gates
+(build p1), power-2 with the register gates as well (build p2), and power-3,
+which also sizes the SRAM gates (build p4, the layout of signoff-5).
+
+==================== ========= ======= ======= =========
+group (mW)           signoff-4 power-1 power-2 signoff-5
+==================== ========= ======= ======= =========
+SRAMs, timing view   16.92     0.96    0.96    0.96
+SRAMs, fixed share   18.00     18.00   18.00   18.00
+registers            7.25      7.22    3.86    3.88
+combinational cells  5.89      6.00    5.66    6.10
+clock buffers        3.03      3.13    1.93    1.92
+clock gates          0.07      0.06    0.12    0.12
+hold buffers         0.11      0.16    0.21    0.16
+total (power_mw)     51.28     35.53   30.73   31.13
+==================== ========= ======= ======= =========
+
+SRAM clocks
+-----------
+
+The largest cause was the SRAMs' clock pins. Each view charges 1.345 pJ on
+each clock edge, whatever ``ce_in`` is, so each macro took 2.69 mW of internal
+power on a free 1 GHz clock::
+
+    g_lane[2].u_lane.g_sram[0].u_sram.u_ram  fakeram7_256x256  internal 2.6907 mW  leakage 0.1289 mW
+
+A lane writes one word in about 65 cycles at 30 kHz and the FFT reads 512 words
+a symbol, so a macro is accessed in a few percent of cycles. ``bfc_sram`` now
+clocks its macro through a clock gate whose enable is the chip enable, and the
+clock tree step places each gate in the channel beside its SRAM's clock pin
+and hangs the gates on the early SRAM branch. The views fell from 16.92 to
+0.96 mW (power-1). The wrapper's ICGx1 then drove the 25 fF clock pin with a
+384 ps slew at SS, over the 320 ps clock limit, and the branch needed all eight
+delay buffers ahead of the register tree to reach the 75 ps advance at FF. The
+flow now sizes the six SRAM gates to ICGx4 (LVT), which cleared the slew and
+brought the branch back to four delay buffers (power-3).
+
+Registers that load rarely
+--------------------------
+
+After the SRAMs, the report showed about 1.25 uW on the clock pin of each free
+register against 0.13 to 0.2 uW for gated ones, and these units clocked every
+cycle while they load once in eight cycles or less:
+
+============================== ===== ========== ==========
+unit (power-1)                 flops mW         uW each
+============================== ===== ========== ==========
+requantizer, three lanes       903   1.620      1.794
+lane configuration sets        984   1.234      1.254
+symbol timing                  315   0.401      1.272
+============================== ===== ========== ==========
+
+The MAC active weights (480 flops) sit in the MAC's 1,335, whose other flops
+load every cycle. The requantizer's three stages now load with their valids,
+the active weights with the weight load, the symbol timing active set with the
+swap and its counters and sample registers with the input valid, and each
+lane's shadow and pending sets with an accepted write and the apply. The
+registers fell from 7.22 to 3.86 mW and, since the gated branches now idle,
+the clock buffers from 3.13 to 1.93 mW (power-2). The cost was 717 more hold
+buffers in power-2 and 1,244 in power-3 against release 1.0, mostly on scan
+shift paths between flops behind different gates, and 164 um2 of cells
+(utilization 56.3% against 55.9%).
+
+Not taken
+---------
+
+The MAC's lane copy, products and accumulator and the input vector register
+load in nearly every cycle at the workload's 122.88 Msps, so a gate would save
+nothing there. The clock tree's own power (1.92 mW) was not worked further:
+its buffers already sit mostly behind gates, and a shallower tree would move
+the SRAM advance and the port timing that the release holds. The combinational
+power follows the MAC accumulator, which changes every cycle, and an operand
+isolation in front of the requantizer's multipliers would add a gate to its
+critical stage.
+
+Results
+-------
+
+``signoff run signoff/bfc.toml --record`` on the layout of power-3 (run
+signoff-5) gave ``SIGNOFF PASS bfc: 29 passed``, with the power goal of at
+most 38.0 mW met at 31.13 mW::
+
+    PASS  power        4 of 4 items passed, 1196 s
+    PASS  goals        6 of 6 items passed, 0 s
+    figures: ... power_mw=31.132 period_ns=1 setup_slack_ns=0.040956 hold_slack_ns=0.007744 ...
+    SIGNOFF PASS bfc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+====================================== ============== ==============
+figure                                 signoff-4      signoff-5
+====================================== ============== ==============
+setup slack, func, SS / TT / FF        +31.1 / +277.9 +41.0 / +253.8
+                                       / +348.2 ps    / +331.9 ps
+hold slack, func, FF / TT / SS         +7.1 / +13.6   +7.7 / +14.5
+                                       / +24.0 ps     / +22.2 ps
+setup slack, shift, SS                 +4.27 ns       +4.28 ns
+``clk`` insertion, mean, SS / FF       338.4 / 195.4  348.6 / 201.4
+port registers' skew, ``clk``, SS      14.3 ps        7.3 ps
+SRAM clock advance, FF                 94.7 to 101.3  84.5 to 91.4
+SRAM clock advance, SS                 172.2 to 179.4 150.7 to 158.3
+static drop, VDD / VSS                 0.92% / 0.86%  0.92% / 0.86%
+synthesized cells                      47,415         47,187
+utilization                            55.9%          56.3%
+hold buffers                           2,349          3,593
+branch coverage                        100%           99.0%
+mutants, all / control                 29/30, 20/20   29/30, 20/20
+====================================== ============== ==============
+
+The SRAM advance fell by about 10 ps at FF and 21 ps at SS, the gate's delay
+in the branch, and stays above the 60 ps of the plan at FF (60.0 ps at the
+least with the 5% variation, ``make check-clock``). The worst paths around
+the SRAMs, from ``make sram-paths`` on the flow's extraction, are +221.3 ps of
+setup at SS into a gate enable, +174.2 ps of hold at FF there, +68.7 ps of hold
+at FF into an SRAM input and +38.7 ps of hold at SS out of ``rd_out``.
+
+Branch coverage fell to 99.0% (the bar is 90%). The five arms not reached are
+the implicit else of ``if (rst) ... else if (ENABLE)`` in the gated lane sets,
+MAC weights and symbol timing, which can no longer be reached, since their
+clock only passes when the reset or the enable is high. The enable tests stay
+in the RTL and keep a load multiplexer behind each of those gates.
+
+Not run
+-------
+
+The SRAM view is typical only, so the SRAM figures, the power and the drop are
+estimates. Power is at the typical corner only, on the one workload run. The
+power of power-1 and power-2 was measured with the drop check, not with the
+whole sign-off; only the final layout (signoff-5) went through every check.
