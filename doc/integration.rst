@@ -10,8 +10,9 @@ east edge, and joins the configuration ring on its north edge. Its function,
 ports and registers are described in the specification (doc/spec.rst) and the
 interface description (doc/interface.rst).
 
-Figures on this page come from the release layout, sign-off run signoff-4
-(runs/signoff_release.rst), unless another run is named.
+Figures on this page come from the layout of release 1.1, sign-off run
+signoff-5 (runs/power_recovery.rst), unless another run is named. Release 1.0
+(signoff-4) is given beside them where a figure moved.
 
 Views
 =====
@@ -79,18 +80,27 @@ balances its tree to that figure. ``ring_clk`` (10 ns) has no phase relation to
 ``clk`` and is only taken by the ring node. In ``shift`` mode both clocks run at
 10 ns.
 
-============================================ ======== ========
-figure                                       SS       FF
-============================================ ======== ========
-``clk`` insertion delay, mean                338.4 ps 195.4 ps
-``clk`` port registers' skew about the mean  14.3 ps  9.9 ps
-``ring_clk`` insertion delay, mean           87.6 ps  47.2 ps
-``ring_clk`` port registers' skew            0.9 ps   1.1 ps
-============================================ ======== ========
+============================================ ======== ======== =================
+figure                                       SS       FF       release 1.0 SS/FF
+============================================ ======== ======== =================
+``clk`` insertion delay, mean                348.6 ps 201.4 ps 338.4 / 195.4 ps
+``clk`` port registers' skew about the mean  7.3 ps   7.3 ps   14.3 / 9.9 ps
+``ring_clk`` insertion delay, mean           88.7 ps  47.6 ps  87.6 / 47.2 ps
+``ring_clk`` port registers' skew            0.9 ps   0.7 ps   0.9 / 1.1 ps
+============================================ ======== ======== =================
 
-The SRAM clock pins are fed ahead of the registers by 95 to 101 ps at FF and
-172 to 179 ps at SS (``make check-clock``), as the specification describes
-under Clock tree. The parent sees only the ``clk`` pin.
+A parent that balanced its tree to release 1.0 must move the ``clk`` branch
+to the block by about 10 ps at SS and 6 ps at FF, or take the insertion delay
+from the 1.1 timing models.
+
+Each SRAM is clocked through a clock gate of its own, which passes an edge
+only in cycles with a read or a write of that SRAM, and register groups that
+load rarely sit behind clock gates too (specification, Clock gating). All of
+this is inside the block, and every gate is open while ``scan_en`` is high.
+The SRAM clock pins are fed ahead of the registers by 84.5 to 91.4 ps at FF and
+150.7 to 158.3 ps at SS (``make check-clock``), as the specification describes
+under Clock tree, against 95 to 101 ps and 172 to 179 ps in release 1.0. The
+parent sees only the ``clk`` pin.
 
 Port budgets
 ============
@@ -153,7 +163,10 @@ function and driven high for shift, when both clocks run at 10 ns with 5 ns
 of external delay on every port (``bfc_shift.sdc``). Inside the block
 ``scan_en`` reaches every scan flop and every clock gate's test pin through its
 own buffer tree, so the parent drives one pin. The chains were traced and
-shifted by ``make check-scan`` on the final netlist.
+shifted by ``make check-scan`` on the final netlist. ``scan_en`` must fall
+within one shift period (10 ns) before the first functional or capture edge:
+the block's flow times that fall at every scan flop and clock gate, but its
+sign-off holds ``scan_en`` by case analysis and does not.
 
 ====== ============ =====
 chain  domain       flops
@@ -173,15 +186,20 @@ figures below were measured at the typical corner on the testbench's workload
 run. The SRAM share is the SRAM's typical Liberty power plus the 3 mW per SRAM
 that the specification takes, so the power and the drop are estimates.
 
-=========================================== ==================================
-figure                                      value
-=========================================== ==================================
-block power on the workload                 51.3 mW
-of which the six SRAMs                      34.9 mW
-of which leakage                            0.9 mW
-worst static drop inside the block, VDD     6.45 mV (0.92%)
-worst static drop inside the block, VSS     6.03 mV (0.86%)
-=========================================== ==================================
+=========================================== ================== ==============
+figure                                      release 1.1        release 1.0
+=========================================== ================== ==============
+block power on the workload                 31.1 mW            51.3 mW
+of which the six SRAMs                      19.0 mW            34.9 mW
+of which leakage                            0.9 mW             0.9 mW
+worst static drop inside the block, VDD     6.47 mV (0.92%)    6.45 mV (0.92%)
+worst static drop inside the block, VSS     6.05 mV (0.86%)    6.03 mV (0.86%)
+=========================================== ================== ==============
+
+The power fell with the SRAM and register gates, but the worst drop lies among
+the MAC's registers in the west part, which still load every cycle, so the
+drop stayed where it was. The block's current at the parent's grid is that of
+31.1 mW at 0.70 V, about 44 mA on the workload.
 
 The specification allows 3% of static drop per rail, 21 mV at 0.70 V. The
 figures above are the block's own drop with ideal supplies at its M9 pins. In

@@ -672,7 +672,7 @@ A_cell at commit 8f204b5                      6,853.3 um^2, 47,633 cells (``make
 core, width x height                          297.81 x 150.12 um, 44,707.2 um^2
 die, width x height                           299.97 x 152.28 um, 45,679.4 um^2
 starting utilization at commit 8f204b5        52.8% (``make check-layout``)
-utilization of the signed-off layout          55.9% (signoff-4)
+utilization of the signed-off layout          56.3% (signoff-5), 55.9% in release 1.0
 ============================================= ==============================================
 
 SRAM row and south band
@@ -704,7 +704,7 @@ stage between the lane channels and the east edge could take if that wire
 needs it.
 
 ================================== ==================================
-testbench figure                   measured in signoff-4
+testbench figure                   measured in signoff-5
 ================================== ==================================
 ``sample_latency_15khz``           22 cycles (``+test=latency``)
 ``sample_latency_30khz``           22 cycles (``+test=latency``)
@@ -865,3 +865,12 @@ short core reset could pass unseen by the ring and that the ring could not
 tell whether a set had been applied. The core's reset indication is now held
 32 cycles, ``NODE_STATUS`` has a sticky bit 1, and ``LANE_STATUS`` counts
 applies. The change adds 30 registers and leaves the outline as it was.
+
+The power recovery of release 1.1 changed the clocking only, at commits e329080
+and a4c52b0. The power report of signoff-4 gave 16.9 mW to the SRAMs' clock
+pins, which their view charges on every edge, and about 1.25 uW to each free
+register's clock pin, among them the requantizer stages, the lane sets and the
+symbol timing registers, which load once in eight cycles or less. Each SRAM now
+has its own clock gate, and those groups load through gates (see Clock
+gating). No register was added or removed, the latencies are unchanged, and
+the outline stays as it was.
