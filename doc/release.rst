@@ -1,6 +1,52 @@
-=================
-bfc release 1.0
-=================
+===================
+bfc release notes
+===================
+
+Release 1.1
+===========
+
+Release 1.1 is the block's first power recovery. It is built from commit
+a056d25, its figures come from sign-off run signoff-5, and run release-2
+rebuilt the same layout in a fresh clone and signed it off with the release
+bars. The run record is runs/power_recovery.rst.
+
+The release run gave::
+
+    SIGNOFF PASS bfc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The ports, the registers, the pin order, the outline and the views are those
+of release 1.0. Inside, each SRAM is clocked through a clock gate of its own
+that passes an edge only in cycles with a read or a write, and the
+requantizer stages, the MAC active weights, the symbol timing set, counters and
+sample registers and the lane shadow and pending sets load through clock gates
+with their enables. Every gate is open while ``scan_en`` is high.
+
+================================ ============================ ================= =================
+target                           limit                        release 1.1       release 1.0
+================================ ============================ ================= =================
+power on the workload            at most 38.0 mW (1.1 goal)   31.1 mW           51.3 mW
+setup slack, ``func``, SS        no negative slack            +41.0 ps          +31.1 ps
+hold slack, FF                   no negative slack            +7.7 ps           +7.1 ps
+setup slack, ``shift``, SS       no negative slack            +4.28 ns          +4.27 ns
+static drop, VDD and VSS         at most 3%                   0.92%, 0.86%      0.92%, 0.86%
+SRAM clock advance, FF           at least 60 ps               84.5 to 91.4 ps   94.7 to 101.3 ps
+``clk`` insertion, SS and FF     none                         348.6, 201.4 ps   338.4, 195.4 ps
+synthesized cells                about 47,000                 47,187            47,415
+die                              at most 45,680 um2           45,679 um2        45,679 um2
+latencies, 15k, 30k and read     28, 28, 6 cycles             22, 22, 5         22, 22, 5
+coverage, lines and branches     90%                          100%, 99.0%       100%, 100%
+mutants, all and control         26/30, 14/20                 29/30, 20/20      29/30, 20/20
+================================ ============================ ================= =================
+
+A parent that balanced its clock to release 1.0 must take the new insertion
+delay from the 1.1 timing models. The changed clocking was reviewed apart from
+the design work (design review, section Review of the changed clocking). Its
+cost is 1,244 more hold buffers and 164 um2 of cells, and branch coverage fell
+to 99.0% because five else arms behind the new gates can no longer be reached.
+Release 1.0 is rebuilt from commit af81874.
+
+Release 1.0
+===========
 
 Release 1.0 hands over the ``bfc`` block at three lanes, built from commit
 af81874 with the RTL as changed at commit cf436ed. Its figures come from
@@ -8,7 +54,7 @@ sign-off run signoff-4, and run release-1 rebuilt the same layout in a fresh
 clone and signed it off with the release bars (runs/signoff_release.rst).
 
 Verdict
-=======
+-------
 
 The release run gave::
 
@@ -19,7 +65,7 @@ own checks (``make checks``) and their damaged inputs (``make faults``) passed
 on the same layout.
 
 Views
-=====
+-----
 
 ``make views`` writes the hand-off views from the final layout into
 ``build/bfc/views``, and ``make check-views`` holds them to the layout and the
@@ -43,7 +89,7 @@ file                content
 =================== ===========================================================
 
 Targets and results
-===================
+-------------------
 
 ================================ ============================ ===========================
 target                           limit                        signoff-4
@@ -71,7 +117,7 @@ Power and drop rest on the SRAM's typical-only view plus 3 mW for each SRAM,
 so they are estimates, as are the setup and hold figures on SRAM paths.
 
 Changes since the first sign-off
-================================
+--------------------------------
 
 * A review of the changed plan, made apart from the design work, found eight
   cases (design review, rows C1 to C8). Seven are fixed. The core now holds
@@ -88,7 +134,7 @@ Changes since the first sign-off
   cells.
 
 Known weaknesses and listed misses
-==================================
+----------------------------------
 
 * ``signoff/pending`` lists the locked planned size of 94,000 cells, twice the
   requirements' estimate of about 47,000 cells. It is the project's own row, and
@@ -103,7 +149,7 @@ Known weaknesses and listed misses
   3 ns window in which either response may come.
 
 Not run
-=======
+-------
 
 * No timing of a parent with the block's views, and no flat timing.
 * No drop analysis with a parent grid or bumps.

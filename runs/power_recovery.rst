@@ -137,3 +137,20 @@ The SRAM view is typical only, so the SRAM figures, the power and the drop are
 estimates. Power is at the typical corner only, on the one workload run. The
 power of power-1 and power-2 was measured with the drop check, not with the
 whole sign-off; only the final layout (signoff-5) went through every check.
+
+Release runs
+------------
+
+Run release-2 cloned commit a056d25 into a fresh folder beside the locked
+limits, with an empty build folder. ``make signoff`` rebuilt every stage and
+the views and ran the whole sign-off, and ``signoff run signoff/bfc.toml
+--release`` ran on the same build beside it. Both gave the figures of
+signoff-5::
+
+    release-2, make signoff: SIGNOFF PASS bfc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    release-2, --release:    SIGNOFF PASS bfc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    figures: ... power_mw=31.132 period_ns=1 setup_slack_ns=0.040956 hold_slack_ns=0.007744 ...
+
+``make checks`` (six own checks, with the views and check-views) and ``make
+faults`` (eight damaged inputs) passed on the layout of signoff-5, in the
+working build that signoff-5 judged.

@@ -46,3 +46,4 @@ power-2,final,29.65,0.00,7.77,,0,25031,30.73,power_recovery.rst
 power-3,grt,26.35,0.00,3.34,5,,25069,,power_recovery.rst
 power-3,final,36.41,0.00,7.96,,0,25161,,power_recovery.rst
 signoff-5,signoff,40.96,0.00,7.74,5,0,25161,31.13,power_recovery.rst
+release-2,signoff,40.96,0.00,7.74,5,0,25161,31.13,power_recovery.rst
