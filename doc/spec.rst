@@ -586,8 +586,11 @@ loads only in the cycles that its enable selects and holds otherwise, which is
 what it did on the free clock except for the requantizer stages, the symbol
 timing's sample, word and slot registers and the SRAM's ``rd_out``: between
 their valid cycles these now hold their last value where they followed their
-inputs before, and nothing reads them in those cycles. A 30 kHz lane gates its
-NCO and half-band, and the bypass still passes data and tag.
+inputs before, and nothing reads them in those cycles. Behind the gates added
+in release 1.1, the registers do not test their load condition again, since
+their clock passes only when it holds, so they need no load multiplexer. A
+30 kHz lane gates its NCO and half-band, and the bypass still passes data and
+tag.
 
 Scan
 ====

@@ -62,7 +62,8 @@ module bfc_lane_config import bfc_pkg::*; (
 
   // set clocks
   // The shadow set changes only with an accepted write and the pending set only with an apply, so each
-  // is clocked only then (or in the reset). The armed flag and the counters stay on the free clock.
+  // is clocked only then (or in the reset), and neither repeats that condition. The armed flag and the
+  // counters stay on the free clock.
   logic shadow_clk;
   logic pending_clk;
 
@@ -83,7 +84,7 @@ module bfc_lane_config import bfc_pkg::*; (
     if (rst) begin
       shadow_weights <= '0;
       shadow <= LANE_CONFIG_RESET;
-    end else if (write_accepted) begin
+    end else begin
       case (offset)
         SCALE: shadow.scale <= write_data[15:0];
         NCO_INCREMENT: shadow.nco_increment <= write_data[15:0];
@@ -122,7 +123,7 @@ module bfc_lane_config import bfc_pkg::*; (
   always_ff @(posedge pending_clk) begin
     if (rst) begin
       pending <= LANE_CONFIG_RESET;
-    end else if (apply) begin
+    end else begin
       pending <= shadow;
     end
   end

@@ -53,7 +53,8 @@ module bfc_mac #(
   logic held_apply;
 
   // active weights
-  // They change only with an applied tag, so their clock passes only then (or in the reset).
+  // They change only with an applied tag, so their clock passes only then (or in the reset), and the
+  // registers take no load condition of their own.
   assign load = in_valid & (in_antenna == 3'd0) & in_tag & in_apply;
 
   logic weight_clk;
@@ -69,7 +70,7 @@ module bfc_mac #(
       for (int k = 0; k < 8; k++) begin
         active_weight[k] <= '0;
       end
-    end else if (load) begin
+    end else begin
       for (int k = 0; k < 8; k++) begin
         active_weight[k] <= shadow_weights[k*2*WEIGHT_W +: 2*WEIGHT_W];
       end

@@ -47,7 +47,8 @@ module bfc_symbol_timing
 
   // The active set changes only with a swap, and the counters and the sample registers only with an
   // input sample, which comes once in 8 cycles at 30 kHz and once in 16 at 15 kHz: each group is
-  // clocked only then (or in the reset). The output flags stay on the free clock.
+  // clocked only then (or in the reset), and its registers do not test that condition again. The
+  // output flags stay on the free clock.
   logic set_clk;
   logic sample_clk;
 
@@ -70,7 +71,7 @@ module bfc_symbol_timing
       prefix_first     <= LANE_CONFIG_RESET.prefix_first;
       prefix_normal    <= LANE_CONFIG_RESET.prefix_normal;
       symbols          <= LANE_CONFIG_RESET.symbols;
-    end else if (swap) begin
+    end else begin
       numerology_15khz <= pending_numerology_15khz;
       last_word        <= 9'(pending_grid_words - 10'd1);
       prefix_first     <= pending_prefix_first;
@@ -105,11 +106,11 @@ module bfc_symbol_timing
       phase  <= IDLE;
       count  <= 12'd0;
       symbol <= 5'd0;
-    end else if (in_valid & in_tag) begin
+    end else if (in_tag) begin
       symbol <= 5'd0;
       phase  <= tag_useful | tag_prefix_end ? USEFUL : PREFIX;
       count  <= tag_prefix_end ? 12'd0 : 12'd1;
-    end else if (in_valid) begin
+    end else begin
       case (phase)
         PREFIX:
           if (prefix_end) begin
