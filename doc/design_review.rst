@@ -424,7 +424,7 @@ and power sections alone. It worked the first access after each reset, a read
 and a write of one macro in neighbouring cycles, the last read of a symbol
 against the first write of the next, the end of scan shift, and the gate
 enable against the advanced clock at SS and FF. The figures of the last column
-come from the layout of signoff-5.
+come from the layout of signoff-6.
 
 .. list-table::
    :header-rows: 1
@@ -450,9 +450,9 @@ come from the layout of signoff-5.
        with 5% on-chip variation, on the routed layout of each release, and
        the specification now gives the figures of release 1.1. The delay
        cell per SRAM input stays in the plan as the next step.
-     - signoff-5, hold in ``func`` at FF (every SRAM input); ``make
+     - signoff-6, hold in ``func`` at FF (every SRAM input); ``make
        check-clock`` (advance at FF, with and without the variation); ``make
-       sram-paths`` (worst hold into the SRAM inputs at FF, +68.7 ps).
+       sram-paths`` (worst hold into the SRAM inputs at FF, +63.0 ps).
    * - P2
      - The SS budgets into and out of the SRAM took the smallest advance for
        both. Into the SRAM the largest is worst, out of it the smallest, and
@@ -466,8 +466,8 @@ come from the layout of signoff-5.
        enable. The enable is the chip enable itself, one gate level after
        the word-assembly write flags and the channel's read enables, all
        registers.
-     - ``make sram-paths``: enable setup at SS +221.3 ps and hold at FF
-       +174.2 ps on the worst of the six gates; signoff-5, setup in ``func``
+     - ``make sram-paths``: enable setup at SS +271.2 ps and hold at FF
+       +180.1 ps on the worst of the six gates; signoff-6, setup in ``func``
        at SS, which includes the gates' enable pins.
    * - P3
      - On the specification's figures, the read data of one access would
@@ -480,8 +480,8 @@ come from the layout of signoff-5.
        hold at both corners, and sign-off checks every ``rd_out`` bit. The
        SRAM view is typical only, so the FF margin rests on its typical
        access time, as it did in release 1.0.
-     - ``make sram-paths``: worst hold from ``rd_out`` +38.7 ps at SS and
-       +94.9 ps at FF; signoff-5, hold in ``func`` at SS and FF.
+     - ``make sram-paths``: worst hold from ``rd_out`` +21.8 ps at SS and
+       +87.7 ps at FF; signoff-6, hold in ``func`` at SS and FF.
    * - P4
      - Sign-off holds ``scan_en`` by case analysis in both modes, so its fall
        before the first functional edge after shift, with every gate latch
