@@ -11,7 +11,7 @@ ports and registers are described in the specification (doc/spec.rst) and the
 interface description (doc/interface.rst).
 
 Figures on this page come from the layout of release 1.1, sign-off run
-signoff-5 (runs/power_recovery.rst), unless another run is named. Release 1.0
+signoff-6 (runs/power_recovery.rst), unless another run is named. Release 1.0
 (signoff-4) is given beside them where a figure moved.
 
 Views
@@ -83,22 +83,22 @@ balances its tree to that figure. ``ring_clk`` (10 ns) has no phase relation to
 ============================================ ======== ======== =================
 figure                                       SS       FF       release 1.0 SS/FF
 ============================================ ======== ======== =================
-``clk`` insertion delay, mean                348.6 ps 201.4 ps 338.4 / 195.4 ps
-``clk`` port registers' skew about the mean  7.3 ps   7.3 ps   14.3 / 9.9 ps
-``ring_clk`` insertion delay, mean           88.7 ps  47.6 ps  87.6 / 47.2 ps
-``ring_clk`` port registers' skew            0.9 ps   0.7 ps   0.9 / 1.1 ps
+``clk`` insertion delay, mean                347.0 ps 199.2 ps 338.4 / 195.4 ps
+``clk`` port registers' skew about the mean  13.5 ps  10.3 ps  14.3 / 9.9 ps
+``ring_clk`` insertion delay, mean           91.7 ps  48.9 ps  87.6 / 47.2 ps
+``ring_clk`` port registers' skew            1.4 ps   1.1 ps   0.9 / 1.1 ps
 ============================================ ======== ======== =================
 
 A parent that balanced its tree to release 1.0 must move the ``clk`` branch
-to the block by about 10 ps at SS and 6 ps at FF, or take the insertion delay
+to the block by about 9 ps at SS and 4 ps at FF, or take the insertion delay
 from the 1.1 timing models.
 
 Each SRAM is clocked through a clock gate of its own, which passes an edge
 only in cycles with a read or a write of that SRAM, and register groups that
 load rarely sit behind clock gates too (specification, Clock gating). All of
 this is inside the block, and every gate is open while ``scan_en`` is high.
-The SRAM clock pins are fed ahead of the registers by 84.5 to 91.4 ps at FF and
-150.7 to 158.3 ps at SS (``make check-clock``), as the specification describes
+The SRAM clock pins are fed ahead of the registers by 83.6 to 89.9 ps at FF and
+150.7 to 157.7 ps at SS (``make check-clock``), as the specification describes
 under Clock tree, against 95 to 101 ps and 172 to 179 ps in release 1.0. The
 parent sees only the ``clk`` pin.
 
@@ -189,17 +189,18 @@ that the specification takes, so the power and the drop are estimates.
 =========================================== ================== ==============
 figure                                      release 1.1        release 1.0
 =========================================== ================== ==============
-block power on the workload                 31.1 mW            51.3 mW
+block power on the workload                 30.4 mW            51.3 mW
 of which the six SRAMs                      19.0 mW            34.9 mW
 of which leakage                            0.9 mW             0.9 mW
-worst static drop inside the block, VDD     6.47 mV (0.92%)    6.45 mV (0.92%)
-worst static drop inside the block, VSS     6.05 mV (0.86%)    6.03 mV (0.86%)
+worst static drop inside the block, VDD     6.03 mV (0.86%)    6.45 mV (0.92%)
+worst static drop inside the block, VSS     5.66 mV (0.81%)    6.03 mV (0.86%)
 =========================================== ================== ==============
 
-The power fell with the SRAM and register gates, but the worst drop lies among
-the MAC's registers in the west part, which still load every cycle, so the
-drop stayed where it was. The block's current at the parent's grid is that of
-31.1 mW at 0.70 V, about 44 mA on the workload.
+The power fell with the SRAM and register gates, but the worst drop lies in
+the west part, among the MAC's registers and clock leaf buffers, which still
+switch every cycle, so the drop fell far less than the power. The block's
+current at the parent's grid is that of 30.4 mW at 0.70 V, about 43 mA on the
+workload.
 
 The specification allows 3% of static drop per rail, 21 mV at 0.70 V. The
 figures above are the block's own drop with ideal supplies at its M9 pins. In

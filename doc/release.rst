@@ -6,44 +6,45 @@ Release 1.1
 ===========
 
 Release 1.1 is the block's first power recovery. It is built from commit
-a056d25, its figures come from sign-off run signoff-5, and run release-2
+dcd6567, its figures come from sign-off run signoff-6, and run release-3
 rebuilt the same layout in a fresh clone and signed it off with the release
 bars. The run record is runs/power_recovery.rst.
 
 The release run gave::
 
-    SIGNOFF PASS bfc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    RELEASE3_VERDICT
 
 The ports, the registers, the pin order, the outline and the views are those
 of release 1.0. Inside, each SRAM is clocked through a clock gate of its own
 that passes an edge only in cycles with a read or a write, and the
 requantizer stages, the MAC active weights, the symbol timing set, counters and
 sample registers and the lane shadow and pending sets load through clock gates
-with their enables. Every gate is open while ``scan_en`` is high.
+with their enables, and no longer repeat that condition themselves. Every gate
+is open while ``scan_en`` is high.
 
 ================================ ============================ ================= =================
 target                           limit                        release 1.1       release 1.0
 ================================ ============================ ================= =================
-power on the workload            at most 38.0 mW (1.1 goal)   31.1 mW           51.3 mW
-setup slack, ``func``, SS        no negative slack            +41.0 ps          +31.1 ps
-hold slack, FF                   no negative slack            +7.7 ps           +7.1 ps
-setup slack, ``shift``, SS       no negative slack            +4.28 ns          +4.27 ns
-static drop, VDD and VSS         at most 3%                   0.92%, 0.86%      0.92%, 0.86%
-SRAM clock advance, FF           at least 60 ps               84.5 to 91.4 ps   94.7 to 101.3 ps
-``clk`` insertion, SS and FF     none                         348.6, 201.4 ps   338.4, 195.4 ps
-synthesized cells                about 47,000                 47,187            47,415
+power on the workload            at most 38.0 mW (1.1 goal)   30.4 mW           51.3 mW
+setup slack, ``func``, SS        no negative slack            +25.9 ps          +31.1 ps
+hold slack, FF                   no negative slack            +6.5 ps           +7.1 ps
+setup slack, ``shift``, SS       no negative slack            +4.26 ns          +4.27 ns
+static drop, VDD and VSS         at most 3%                   0.86%, 0.81%      0.92%, 0.86%
+SRAM clock advance, FF           at least 60 ps               83.6 to 89.9 ps   94.7 to 101.3 ps
+``clk`` insertion, SS and FF     none                         347.0, 199.2 ps   338.4, 195.4 ps
+synthesized cells                about 47,000                 46,275            47,415
 die                              at most 45,680 um2           45,679 um2        45,679 um2
 latencies, 15k, 30k and read     28, 28, 6 cycles             22, 22, 5         22, 22, 5
-coverage, lines and branches     90%                          100%, 99.0%       100%, 100%
+coverage, lines and branches     90%                          100%, 100%        100%, 100%
 mutants, all and control         26/30, 14/20                 29/30, 20/20      29/30, 20/20
 ================================ ============================ ================= =================
 
 A parent that balanced its clock to release 1.0 must take the new insertion
 delay from the 1.1 timing models. The changed clocking was reviewed apart from
 the design work (design review, section Review of the changed clocking). Its
-cost is 1,244 more hold buffers and 164 um2 of cells, and branch coverage fell
-to 99.0% because five else arms behind the new gates can no longer be reached.
-Release 1.0 is rebuilt from commit af81874.
+cost is 1,292 more hold buffers, mostly on scan shift paths. Setup at SS is
+5.2 ps below release 1.0's, on a half-band path that the change does not touch
+(runs/power_recovery.rst). Release 1.0 is rebuilt from commit af81874.
 
 Release 1.0
 ===========

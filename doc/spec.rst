@@ -675,7 +675,7 @@ A_cell at commit 8f204b5                      6,853.3 um^2, 47,633 cells (``make
 core, width x height                          297.81 x 150.12 um, 44,707.2 um^2
 die, width x height                           299.97 x 152.28 um, 45,679.4 um^2
 starting utilization at commit 8f204b5        52.8% (``make check-layout``)
-utilization of the signed-off layout          56.3% (signoff-5), 55.9% in release 1.0
+utilization of the signed-off layout          55.9% (signoff-6), 55.9% in release 1.0
 ============================================= ==============================================
 
 SRAM row and south band
@@ -707,7 +707,7 @@ stage between the lane channels and the east edge could take if that wire
 needs it.
 
 ================================== ==================================
-testbench figure                   measured in signoff-5
+testbench figure                   measured in signoff-6
 ================================== ==================================
 ``sample_latency_15khz``           22 cycles (``+test=latency``)
 ``sample_latency_30khz``           22 cycles (``+test=latency``)
@@ -756,9 +756,9 @@ SRAM data out (218 ps) to lane read data        1000 + 110 - 218 - 30 862 ps
 On the layout, the advance counts against each path at its worst end. Into
 the SRAM the largest advance is worst, with the 5% variation adding to it, and
 out of the SRAM the smallest, with the variation taken off. At SS in release 1.1
-the advance is 150.7 to 158.3 ps, and with the variation 106.5 ps at the least
-and about 202 ps at the most, so the budgets become 1000 - 202 - 50 - 30 = 718 ps
-into the SRAM and 1000 + 106.5 - 218 - 30 = 858.5 ps out of it. The SRAM view is
+the advance is 150.7 to 157.7 ps, and with the variation 106.8 ps at the least
+and about 201 ps at the most, so the budgets become 1000 - 201 - 50 - 30 = 719 ps
+into the SRAM and 1000 + 106.8 - 218 - 30 = 858.8 ps out of it. The SRAM view is
 typical only (0.7 V, 25 C), so these budgets are estimates.
 
 Each SRAM's clock gate sits on the same branch, one gate delay ahead of its
@@ -775,7 +775,7 @@ layout leaves an SRAM input short of hold.
 
 The advance below is the SRAM clock pin's lead over the mean arrival at the
 registers, on the routed wires and parasitics of the signed-off layout,
-measured by ``make check-clock`` on the layout of signoff-5. The figure in
+measured by ``make check-clock`` on the layout of signoff-6. The figure in
 parentheses includes the 5% on-chip variation. The 60 ps at FF is the plan's
 figure for the tree. Sign-off judges the hold of every SRAM input with the
 variation, and ``make sram-paths`` picks out the worst paths around the SRAMs
@@ -784,23 +784,25 @@ on the flow's own extraction.
 ======================================== ==========================================
 figure                                   measured (release 1.0: signoff-4)
 ======================================== ==========================================
-SRAM clock advance at FF                 84.5 to 91.4 ps (60.0 to 67.3 ps)
+SRAM clock advance at FF                 83.6 to 89.9 ps (59.9 to 66.5 ps)
                                          (1.0: 94.7 to 101.3 ps, 72.2 to 79.1 ps)
-SRAM clock advance at SS                 150.7 to 158.3 ps (106.5 to 114.5 ps)
+SRAM clock advance at SS                 150.7 to 157.7 ps (106.8 to 114.1 ps)
                                          (1.0: 172.2 to 179.4 ps)
-worst hold into an SRAM input, FF        +68.7 ps (``make sram-paths``)
-worst setup into an SRAM input, SS       +275.1 ps (``make sram-paths``)
-worst setup of an SRAM gate enable, SS   +221.3 ps (``make sram-paths``)
-worst hold of an SRAM gate enable, FF    +174.2 ps (``make sram-paths``)
-worst hold out of ``rd_out``, SS and FF  +38.7 ps and +94.9 ps (``make sram-paths``)
-hold buffers in the final layout         3,593 (1.0: 2,349)
-worst hold at FF, signoff-5              +7.7 ps
+worst hold into an SRAM input, FF        +63.0 ps (``make sram-paths``)
+worst setup into an SRAM input, SS       +237.3 ps (``make sram-paths``)
+worst setup of an SRAM gate enable, SS   +271.2 ps (``make sram-paths``)
+worst hold of an SRAM gate enable, FF    +180.1 ps (``make sram-paths``)
+worst hold out of ``rd_out``, SS and FF  +21.8 ps and +87.7 ps (``make sram-paths``)
+hold buffers in the final layout         3,641 (1.0: 2,349)
+worst hold at FF, signoff-6              +6.5 ps
 ======================================== ==========================================
 
-The hold buffers rose by 1,244 with the register gates. Most of them sit on
+The hold buffers rose by 1,292 with the register gates. Most of them sit on
 scan shift paths between flops behind different gates, whose branches differ
-by the gates' delay: 1,598 hold buffer chains end on a scan input, against 883
-in release 1.0, and 1,195 on a data input, against 1,012.
+by the gates' delay: 1,500 hold buffer chains end on a scan input, against 883
+in release 1.0, and 960 on a data input, against 1,012. With the variation the
+smallest advance at FF is 59.9 ps, just under the plan's 60 ps, which is why
+the hold of every SRAM input is judged by sign-off rather than by the advance.
 
 Power
 -----
@@ -822,7 +824,9 @@ cycles or less: the requantizer stages, the lane sets (shadow, pending, MAC
 active weights, symbol timing active set) and the symbol timing counters and
 sample registers. Registers that load in most cycles (the MAC's lane copy,
 products and accumulator, the input vector) and the flags stay on the free
-clock. The figures by group are in the run records of the power recovery.
+clock. Last, the registers behind the new gates stop repeating their load
+condition, which removes their load multiplexers. The figures by group are in
+the run records of the power recovery.
 
 IR drop
 -------
@@ -840,19 +844,20 @@ estimates. They were measured at the typical corner on the ``+test=workload``
 run.
 
 =========================== ================================= =========================
-figure                      measured in signoff-5 (1.1)       signoff-4 (1.0)
+figure                      measured in signoff-6 (1.1)       signoff-4 (1.0)
 =========================== ================================= =========================
-block power on the workload 31.1 mW                           51.3 mW
+block power on the workload 30.4 mW                           51.3 mW
 of which the six SRAMs      19.0 mW (0.96 mW from their view) 34.9 mW (16.9 mW)
 of which registers          3.9 mW                            7.3 mW
-of which clock buffers      1.9 mW                            3.0 mW
+of which clock buffers      1.8 mW                            3.0 mW
 of which leakage            0.9 mW                            0.9 mW
-worst static drop, VDD      6.47 mV (0.92%)                   6.45 mV (0.92%)
-worst static drop, VSS      6.05 mV (0.86%)                   6.03 mV (0.86%)
+worst static drop, VDD      6.03 mV (0.86%)                   6.45 mV (0.92%)
+worst static drop, VSS      5.66 mV (0.81%)                   6.03 mV (0.86%)
 =========================== ================================= =========================
 
-The drop hardly moves, because its worst points lie among the MAC's
-registers in the west part, which still load every cycle.
+The drop falls less than the power, because its worst points lie in the west
+part, among the MAC's registers and the clock leaf buffers there, which still
+switch every cycle.
 
 RTL freeze
 ==========
@@ -869,11 +874,12 @@ tell whether a set had been applied. The core's reset indication is now held
 32 cycles, ``NODE_STATUS`` has a sticky bit 1, and ``LANE_STATUS`` counts
 applies. The change adds 30 registers and leaves the outline as it was.
 
-The power recovery of release 1.1 changed the clocking only, at commits e329080
-and a4c52b0. The power report of signoff-4 gave 16.9 mW to the SRAMs' clock
+The power recovery of release 1.1 changed the clocking only, at commits e329080,
+a4c52b0 and 40da33d. The power report of signoff-4 gave 16.9 mW to the SRAMs' clock
 pins, which their view charges on every edge, and about 1.25 uW to each free
 register's clock pin, among them the requantizer stages, the lane sets and the
 symbol timing registers, which load once in eight cycles or less. Each SRAM now
 has its own clock gate, and those groups load through gates (see Clock
-gating). No register was added or removed, the latencies are unchanged, and
-the outline stays as it was.
+gating). Behind those gates the registers no longer repeat their load
+condition, which removed 912 cells of load multiplexers. No register was added
+or removed, the latencies are unchanged, and the outline stays as it was.
