@@ -12,7 +12,7 @@ bars. The run record is runs/power_recovery.rst.
 
 The release run gave::
 
-    RELEASE3_VERDICT
+    SIGNOFF PASS bfc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 The ports, the registers, the pin order, the outline and the views are those
 of release 1.0. Inside, each SRAM is clocked through a clock gate of its own

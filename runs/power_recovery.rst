@@ -165,16 +165,17 @@ check.
 Release runs
 ------------
 
-Run release-2 cloned commit a056d25 into a fresh folder beside the locked
+Run release-3 cloned commit dcd6567 into a fresh folder beside the locked
 limits, with an empty build folder. ``make signoff`` rebuilt every stage and
-the views and ran the whole sign-off, and ``signoff run signoff/bfc.toml
---release`` ran on the same build beside it. Both gave the figures of
-signoff-5::
+the views, ran the whole sign-off and ``make checks``, and ``signoff run
+signoff/bfc.toml --release`` ran on the same build beside it. Both gave the
+figures of signoff-6::
 
-    release-2, make signoff: SIGNOFF PASS bfc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
-    release-2, --release:    SIGNOFF PASS bfc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
-    figures: ... power_mw=31.132 period_ns=1 setup_slack_ns=0.040956 hold_slack_ns=0.007744 ...
+    release-3, make signoff: SIGNOFF PASS bfc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    release-3, --release:    SIGNOFF PASS bfc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    figures: ... synth_cells=46275 ... power_mw=30.435 period_ns=1 setup_slack_ns=0.025928 hold_slack_ns=0.0065 ...
 
-``make checks`` (six own checks, with the views and check-views) and ``make
-faults`` (eight damaged inputs) passed on the layout of signoff-5, in the
-working build that signoff-5 judged.
+``make faults`` (eight damaged inputs) passed on the layout of signoff-6 in the
+working build that signoff-6 judged. Run release-2 had done the same for
+commit a056d25, the layout of signoff-5, with the same verdicts and the
+figures of signoff-5, before the load conditions were dropped.

@@ -50,3 +50,4 @@ release-2,signoff,40.96,0.00,7.74,5,0,25161,31.13,power_recovery.rst
 power-4,grt,21.81,0.00,0.78,5,,24852,,power_recovery.rst
 power-4,final,22.07,0.00,7.70,,0,25001,30.44,power_recovery.rst
 signoff-6,signoff,25.93,0.00,6.50,5,0,25001,30.44,power_recovery.rst
+release-3,signoff,25.93,0.00,6.50,5,0,25001,30.44,power_recovery.rst
