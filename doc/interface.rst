@@ -28,7 +28,7 @@ west  ``ant_data``       in  256           ``clk``      antenna a in bits [32a+3
 west  ``slot_strobe``    in  1             ``clk``      start of a half subframe (0.5 ms)
 west  ``slot_subframe``  in  1             ``clk``      with ``slot_strobe``, the half subframe also starts a 1 ms subframe
 east  ``fft_rd_en``      in  1             ``clk``      read request
-east  ``fft_rd_lane``    in  2             ``clk``      lane of the request
+east  ``fft_rd_lane``    in  2             ``clk``      lane of the request, or 3 for a status word (``NUM_LANES`` 2 or 3)
 east  ``fft_rd_addr``    in  9             ``clk``      word of the request, 0 to 511
 east  ``fft_rd_valid``   out 1             ``clk``      response qualifier
 east  ``fft_rd_data``    out 256           ``clk``      response word
@@ -125,9 +125,73 @@ every edge. Words 0 to 255 of a lane come from its first SRAM, and words 256 to
 With ``fft_rd_valid`` high, ``fft_rd_data`` is word ``fft_rd_addr`` of that
 lane's finished symbol. With ``fft_rd_valid`` low, ``fft_rd_data`` keeps its
 last value (0 after reset). Every request that fails condition 2, 3 or 4 (and
-meets condition 1) increments ``READ_DROP_COUNT``. A request for a lane that
+meets condition 1) increments ``READ_DROP_COUNT``. A data request for a lane that
 does not exist returns ``fft_rd_valid`` low and is not counted. A late read
 therefore returns valid low and never the next symbol's data.
+
+Symbol status
+-------------
+
+With ``NUM_LANES`` at 2 or 3, lane code 3 names no lane, and a request with
+``fft_rd_lane`` = 3 reads a status word instead. A request sampled at edge t
+with ``fft_rd_lane`` = 3 and ``fft_rd_addr`` = w gives:
+
+* for w below ``NUM_LANES``: ``fft_rd_valid`` 1 at edge t + 5 and, in
+  ``fft_rd_data``, lane w's status word in bits [15:0], with bits [255:16] at
+  0;
+* for w at or above ``NUM_LANES``: ``fft_rd_valid`` low at edge t + 5, and
+  ``fft_rd_data`` keeps its last value.
+
+A status read enables no SRAM, is answered whatever the lane's
+``fft_sym_ready`` and writes, and is never counted in ``READ_DROP_COUNT``.
+Reads of lanes 0 to ``NUM_LANES`` - 1 are answered exactly as before, and
+requests for data and for status may follow each other at every edge. With
+``NUM_LANES`` = 4, code 3 is lane 3, which is read as data, and no status word
+can be read.
+
+A lane's status word describes its finished symbol, the one that
+``fft_sym_ready`` announces:
+
+======= ============= ===============================================================
+bits    field         value
+======= ============= ===============================================================
+[4:0]   ``SYMBOL``    index of the symbol within its half subframe, 0 to M - 1
+[5]     ``NUM_15KHZ`` 1 if the symbol was received at 15 kHz, 0 at 30 kHz (the lane's
+                      active set, as ``LANE_STATUS`` bit 0 gives it)
+[7:6]                 0
+[11:8]  ``TAGS``      tags taken by the lane from reset up to the symbol, modulo 16:
+                      the count of the half subframe in which it was received
+[14:12] ``BROKEN``    symbols discarded as broken since the previous rise of the
+                      lane's ``fft_sym_ready`` (or since reset), saturating at 7
+[15]    ``SEEN``      1 once a symbol of the lane has become ready since reset
+======= ============= ===============================================================
+
+The word is taken at the edge at which the lane's ``fft_sym_ready`` rises, and
+held until its next rise. Before the first rise after a core reset every bit is
+0. A tag is counted by the lane at edge e + 21, where e is the capture edge of
+the tagged vector, and a broken symbol at edge e + 22 of the tagged vector that
+breaks it. ``BROKEN`` restarts at 0 at each rise, ``TAGS`` only in reset, so
+the first half subframe after a reset gives ``TAGS`` = 1. Two ready symbols
+with equal ``TAGS`` lie in one half subframe (within 16 of them), and ``TAGS``
+two apart show that a whole half subframe between them gave no ready symbol.
+
+A status read sampled at edge t returns the word as it stands after edge
+t + 3. If ``fft_sym_ready`` rises at edge r, a read sampled at edge r - 3 or
+later returns the new symbol's word, a read sampled in the cycle of the rise
+(t = r) among them, and a read sampled at edge r - 4 or earlier returns the
+previous one. An FFT that reads status after it has seen the ready high
+therefore always gets the word of the symbol that the ready announces.
+
+Core reset acts on status reads as on data reads: a request sampled at edge
+m - 3 or later gets no response, and one sampled at edge n + 2 or later is
+answered with the reset word (all 0) until the lane's first rise. The word
+becomes 0 at edge m + 2.
+
+A broken symbol shows in the next ready symbol's word. After a vector lost in
+symbol 13 of a 30 kHz half subframe, the next rise is symbol 0 of the next half
+subframe, with ``SYMBOL`` = 0, ``TAGS`` one above the previous word's and
+``BROKEN`` = 1. A change of numerology shows in ``NUM_15KHZ`` from the first
+symbol received with the new set.
 
 Resets
 ======
@@ -353,7 +417,10 @@ tag during a prefix or after the last symbol                               lane 
 read and word write on the same SRAM at edge t + 2                         write done, read valid low, ``READ_DROP_COUNT`` + 1
 read after the next symbol's first word is written                         valid low, ``READ_DROP_COUNT`` + 1
 read of a word at or above the finished symbol's grid                      valid low, ``READ_DROP_COUNT`` + 1
-read of a lane at or above ``NUM_LANES``                                   valid low, not counted
+read of a lane at or above ``NUM_LANES``, not a status read                valid low, not counted
+status read (code 3, ``NUM_LANES`` 2 or 3) of a word below ``NUM_LANES``   valid 1 at t + 5 with that lane's status word, not counted
+status read of a word at or above ``NUM_LANES``                            valid low, not counted
+status read sampled from edge r - 3 on, the lane's ready rising at r       the new symbol's status word
 read before a lane's first symbol completes                                valid low, ``READ_DROP_COUNT`` + 1
 counter event and a clearing write in the same core cycle                  the counter restarts at 1, so the event is kept
 counter at 0xFFFF and an event                                             counter stays at 0xFFFF

@@ -53,6 +53,7 @@ symbol timing      ``bfc_symbol_timing`` ``clk``      prefix removal, symbol and
 word assembly      ``bfc_word_assembly`` ``clk``      eight samples to one 256-bit word
 SRAM               ``bfc_sram``          ``clk``      ``fakeram7_256x256`` and its clock gate
 read path          ``bfc_read_path``     ``clk``      FFT read requests and responses
+symbol status      ``bfc_symbol_status`` ``clk``      one lane's status word for the FFT
 control            ``bfc_control``       both         ring node, register block, lane sets
 ring node          ``bfc_ring_node``     ``ring_clk`` frame decode, pass and response
 core registers     ``bfc_core_regs``     ``clk``      counters, status, register decode
@@ -381,6 +382,27 @@ read is valid are given in the interface description, section Read port. The
 request decode has one select per existing lane, so a request for a lane at or
 above ``NUM_LANES`` enables no SRAM and raises no drop event. It returns
 ``fft_rd_valid`` low and is not counted in ``READ_DROP_COUNT``.
+
+A request with lane code 3 (``NUM_LANES`` 2 or 3) is a status read (interface
+description, section Symbol status). Its decode selects the status word
+``fft_rd_addr`` where that is below ``NUM_LANES``, and the select travels in a
+three-stage pipeline beside the lane selects. At edge t + 4 the east output
+stage takes the selected word into bits [15:0] of its register, with the upper
+bits 0, and sets its valid flag, so the word leaves at edge t + 5 like a data
+word. No SRAM is enabled and no drop event is raised.
+
+Each lane's status word is held by a ``bfc_symbol_status`` at the east edge.
+It counts the tagged samples that the lane's symbol timing takes (at edge
+e + 21) and the broken symbols that it reports (at edge e + 22), and at the
+edge at which the lane's ``fft_sym_ready`` rises (``complete`` high,
+``fft_sym_ready`` low) takes the finished symbol's index, the lane's active
+numerology and both counts, and restarts the broken count. Symbol timing's
+symbol counter has then already moved past the finished symbol, which is
+why the index is the counter less one, and neither it, the numerology nor the
+counts can change in the three cycles from the symbol's last useful sample
+(edge e + 21) to the rise (edge e + 24): the lane's next sample comes with a
+vector captured at least 8 cycles after e, and so reaches symbol timing at
+e + 29 or later.
 
 The FFT reads a finished symbol during the next symbol's prefix. ``complete``
 stays set until the next symbol's first word is written, which is P2 + 8 output
@@ -883,3 +905,11 @@ has its own clock gate, and those groups load through gates (see Clock
 gating). Behind those gates the registers no longer repeat their load
 condition, which removed 912 cells of load multiplexers. No register was added
 or removed, the latencies are unchanged, and the outline stays as it was.
+
+Release 1.2 adds the status read (design review, row C3): the FFT could not
+tell which symbol a ready flag belonged to after a broken symbol. The change
+adds ``bfc_symbol_status`` and the status select of the read path, and passes
+each lane's symbol counter and tag event to the east edge. It was made as a
+functional ECO on release 1.1's routed layout, so the outline, the pins and
+every other cell's place stay as they were (release notes, section Release
+1.2).
