@@ -26,7 +26,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan place cts grt route eco final gds views picture signoff slack power sram-paths early check fault-floorplan fault-slices counts test clean
+.PHONY: start all synth floorplan place cts grt route eco final gds views picture signoff slack power sram-paths early check fault-floorplan fault-slices counts test clean
 
 all: views
 
@@ -56,6 +56,19 @@ final: eco
 
 gds: final
 	$(call stage,gds,$(BUILD_DIR)/final/bfc.def flow/gds.py,python3 flow/gds.py $(BUILD_DIR)/final/bfc.def $(BUILD_DIR)/final/bfc.gds)
+
+# Release 1.1's routed layout, the start of the release 1.2 ECO: the flow of commit START_COMMIT is
+# taken from git into a folder of its own and run there to its final stage. The folder is kept by
+# make clean, and is rebuilt only when START_COMMIT changes or its last stage has not passed.
+START_COMMIT := dcd656761c424a4d87aab292567a3898611e25a0
+START_DIR := build/release-1.1
+start:
+	@if [ "$$(cat $(START_DIR)/commit 2>/dev/null)" != "$(START_COMMIT)" ]; then \
+	  rm -rf $(START_DIR); mkdir -p $(START_DIR)/src; \
+	  git archive $(START_COMMIT) | tar -x -C $(START_DIR)/src || exit 1; \
+	  echo $(START_COMMIT) > $(START_DIR)/commit; \
+	fi
+	$(MAKE) -C $(START_DIR)/src final BUILD_DIR=$(abspath $(START_DIR))/bfc NUM_LANES=3 THREADS=$(THREADS)
 
 # hand-off views in one folder, each timing view in a session with its own corner alone
 # The stages keep their logs and stamps in folders of their own, so the views folder holds only what
