@@ -155,9 +155,9 @@ A lane's status word describes its finished symbol, the one that
 ======= ============= ===============================================================
 bits    field         value
 ======= ============= ===============================================================
-[4:0]   ``SYMBOL``    index of the symbol within its half subframe, 0 to M - 1
-[5]     ``NUM_15KHZ`` 1 if the symbol was received at 15 kHz, 0 at 30 kHz (the lane's
-                      active set, as ``LANE_STATUS`` bit 0 gives it)
+[4:0]   ``SYMBOL``    index of the symbol within its half subframe, 0 to M - 1 (M is
+                      at most 31)
+[5]     ``NUM_15KHZ`` 1 if the symbol was received at 15 kHz, 0 at 30 kHz
 [7:6]                 0
 [11:8]  ``TAGS``      tags taken by the lane from reset up to the symbol, modulo 16:
                       the count of the half subframe in which it was received
@@ -167,25 +167,45 @@ bits    field         value
 ======= ============= ===============================================================
 
 The word is taken at the edge at which the lane's ``fft_sym_ready`` rises, and
-held until its next rise. Before the first rise after a core reset every bit is
-0. A tag is counted by the lane at edge e + 21, where e is the capture edge of
-the tagged vector, and a broken symbol at edge e + 22 of the tagged vector that
-breaks it. ``BROKEN`` restarts at 0 at each rise, ``TAGS`` only in reset, so
-the first half subframe after a reset gives ``TAGS`` = 1. Two ready symbols
-with equal ``TAGS`` lie in one half subframe (within 16 of them), and ``TAGS``
-two apart show that a whole half subframe between them gave no ready symbol.
+held until its next rise, also after the ready falls. Before the first rise
+after a core reset every bit is 0. ``NUM_15KHZ`` is the numerology of the set
+that the lane's symbol timing used for the symbol. A set applied at a tag
+reaches symbol timing, and ``LANE_STATUS`` bit 0, at edge e + 21, where e is
+the capture edge of the tagged vector. The ready of the symbol before that tag
+rises at edge e + 16 or earlier, so its word keeps the old numerology.
+
+A tag is counted by the lane at edge e + 21 of the tagged vector, and a broken
+symbol at edge e + 22 of the tagged vector that breaks it. ``BROKEN`` restarts
+at 0 at each rise, ``TAGS`` only in reset, so the first tag after a reset gives
+``TAGS`` = 1. ``TAGS`` counts the tags that the lane takes, one for each tagged
+vector. A strobe held high at two edges can therefore add two, and several
+strobes merged into one tag add one (see Outcomes). With one strobe for each
+half subframe, two ready symbols with equal ``TAGS`` lie in one half subframe
+(within 16 of them), and ``TAGS`` two apart show that a whole half subframe
+between them gave no ready symbol. A core reset restarts the count, so the FFT
+learns of a core reset from the ring (``NODE_STATUS`` bit 1), not from
+``TAGS``. The word gives the symbol's place within its half subframe, not the
+half subframe's place within the slot or subframe.
+
+With ``GRID_WORDS`` = 1 a symbol's first word is also its last, so
+``complete`` stays set from one symbol to the next and ``fft_sym_ready`` rises
+only for the first symbol after a reset or a broken-symbol restart. The word
+then keeps that symbol's fields while later symbols complete.
 
 A status read sampled at edge t returns the word as it stands after edge
 t + 3. If ``fft_sym_ready`` rises at edge r, a read sampled at edge r - 3 or
-later returns the new symbol's word, a read sampled in the cycle of the rise
-(t = r) among them, and a read sampled at edge r - 4 or earlier returns the
-previous one. An FFT that reads status after it has seen the ready high
-therefore always gets the word of the symbol that the ready announces.
+later returns the new symbol's word, a read sampled at edge r itself among
+them, and a read sampled at edge r - 4 or earlier returns the previous one. A
+status read thus shows the new word one edge before a data read of the symbol
+becomes valid (from r - 2). An FFT that reads status after it has seen the
+ready high always gets the word of the symbol that the ready announces.
 
-Core reset acts on status reads as on data reads: a request sampled at edge
-m - 3 or later gets no response, and one sampled at edge n + 2 or later is
-answered with the reset word (all 0) until the lane's first rise. The word
-becomes 0 at edge m + 2.
+Core reset acts on status reads as on data reads. A request sampled from edge
+m - 3 up to the release gets no response, and one sampled at edge n + 2 or
+later is answered, with the reset word (all 0) until the lane's first rise.
+The word becomes 0 at edge m + 2. The reset empties every lane's pipeline at
+edge m + 2 as well, so no vector still in a lane at that edge, and no tag that
+it carries, reaches symbol timing or the counts after it.
 
 A broken symbol shows in the next ready symbol's word. After a vector lost in
 symbol 13 of a 30 kHz half subframe, the next rise is symbol 0 of the next half
