@@ -71,7 +71,8 @@
       "+test=reads",
       "+test=arith",
       "+test=strobe",
-      "+test=ring"
+      "+test=ring",
+      "+test=status"
     ]
   },
   "spec": "doc/spec.rst",
