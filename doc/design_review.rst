@@ -17,6 +17,10 @@ A fourth review, of the changed clocking of release 1.1, was made the same way
 and found five faults and one open question (P1 to P6), which are answered by
 the layout's own figures, the specification and one change to the four-state
 check.
+A fifth review, of the status read that closes C3 in release 1.2, was made the
+same way and found five serious faults and six minor points (S1 to S5, M1 to
+M6). Three serious ones are fixed in the interface description, with the
+design unchanged, and two are open.
 
 The last column names the testbench run (``+test=NAME``) and the case in it
 that covers each row, quoted from the labels of the case generator
@@ -344,10 +348,14 @@ Review of the changed plan
        FFT that counts rises stays one symbol off. A change of numerology is
        not marked at the east edge either.
      - serious
-     - Open. The requirements fix the east edge as the read port and the
-       symbol-ready flags, and a symbol index there would change the FFT
-       interface. ``SHORT_SYMBOLS`` counts broken symbols on the ring.
-     - Not covered, since nothing was changed.
+     - Closed in release 1.2 for ``NUM_LANES`` of 2 and 3: a read with lane
+       code 3 returns the lane's status word, with the finished symbol's index,
+       its numerology, a tag count and the broken symbols since the previous
+       ready (interface description, Read port, Symbol status). No port
+       changes. Open for ``NUM_LANES`` = 4, where no lane code is free (row S2).
+     - ``+test=status``, "a vector dropped in lane 0's symbol 13, so the next
+       rise is symbol 0 of the next half subframe" (symbol 12 reads 0x830C,
+       symbol 0 then 0x9400: ``TAGS`` 3 to 4, ``BROKEN`` 1).
    * - C4
      - A ``COMMIT`` of 1 for a lane that is not armed meets a tag captured
        while the access is in flight. The set may apply at this tag or at the
@@ -528,3 +536,139 @@ prefix, so they never meet on one macro at the workload's timing), scan shift
 (every gate open on ``scan_en``), the enable's hold at FF, the load cycles of
 each gated group (each enable is the group's former load condition), reset of
 every gated flop, and the flags (every enable is made from free-clock flops).
+
+Review of the status read
+=========================
+
+Release 1.2 answers row C3 with a status read on the FFT port. This review was
+made apart from that work, from the requirements and the changed sections of
+the interface description (Read port, Symbol status, Outcomes) and of the
+specification (Symbol timing, Broken symbol, Word assembly and storage, Read
+path) alone. It worked a status read before any symbol, in the cycle of a ready
+rise and around it, in the cycles in which a core reset starts and ends, C3's
+broken symbol 13 followed by symbol 0, a numerology change at a slot boundary,
+and ``NUM_LANES`` of 2 and 4. The rows quote the labels of the status case in
+the case generator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 27 24
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - S1
+     - On a full 30 kHz grid the tag that applies a 15 kHz set comes 8 or 9
+       cycles after symbol 13's last useful sample, so that symbol's ready
+       rises 15 or 16 cycles after the tag's capture. The text took
+       ``NUM_15KHZ`` from the lane's active set "as ``LANE_STATUS`` bit 0 gives
+       it" and gave no edge for that bit, so symbol 13 could read the new
+       numerology.
+     - serious
+     - ``NUM_15KHZ`` is the set that symbol timing used for the symbol. The
+       interface now gives the edge at which an applied set reaches symbol
+       timing and ``LANE_STATUS`` (e + 21 of the tagged vector), after the
+       last old symbol's ready at e + 16 or earlier. The design already
+       took the bit from symbol timing.
+     - ``+test=status``, "lanes 0 and 1 swap numerology, armed over a half
+       subframe without the subframe flag": lane 0's last 30 kHz symbol rises
+       at e + 16 of the applying tag and reads 0x850D, its first 15 kHz symbol
+       0x8620, and lane 1 the reverse.
+   * - S2
+     - With ``NUM_LANES`` = 4, code 3 is lane 3 and every address is a data
+       word, so no status can be read and C3 stays as it was.
+     - serious
+     - Open for four lanes. The requirements fix the east ports, and with
+       four lanes no lane code is free. The interface description says so.
+     - Not covered: the testbench runs three lanes. The reference model
+       keeps code 3 as a data read with four lanes.
+   * - S3
+     - A strobe held high at two edges, with a vector accepted at the first,
+       gives two tags, so ``TAGS`` steps by two over one half subframe, which
+       the text read as a lost half subframe. Several strobes merged into one
+       tag step it by one over 1 ms.
+     - serious
+     - ``TAGS`` counts the tags that the lane takes, one per tagged vector.
+       The reading of equal and two-apart counts is given only for one strobe
+       per half subframe, and the double and merged strobes are named.
+     - ``+test=status``, "a strobe high at two edges with a vector accepted
+       at the first gives two tags" (``TAGS`` + 2) and "three strobes merged
+       into one tag" (``TAGS`` + 1).
+   * - S4
+     - The reset text did not say whether vectors and tags already in the
+       lanes survive a core reset, so a tagged vector sampled just before the
+       reset could start the count after it.
+     - serious
+     - The reset empties every lane's pipeline at edge m + 2, so no vector
+       still in a lane then, and no tag that it carries, reaches symbol
+       timing or the counts. The interface description now says so.
+     - ``+test=status``, "core reset with a read at every edge": the tags of
+       vectors captured at m - 19 and m + 1 are not counted, reads from m - 3
+       to n + 1 get no response, and reads from n + 2 return 0; then "first
+       half subframe after the reset" (``TAGS`` 2 after two tags).
+   * - S5
+     - At 15 kHz a slot holds two half subframes of 7 symbols, and the word
+       gives the symbol's index within its half subframe only, so the FFT
+       cannot tell slot symbol 2 from 9, nor slot 0 from slot 1 at 30 kHz.
+     - serious
+     - Open. The word carries what C3 asked for, the place within the half
+       subframe, the numerology and the counts. The half subframe's place in
+       the slot comes from the slot timing that drives ``slot_strobe`` and
+       ``slot_subframe``. The interface description says what the word does
+       not give. A subframe bit taken with the tag would need a further
+       change.
+     - Not covered.
+   * - M1
+     - After the ready falls, the word still describes the symbol that can
+       no longer be read.
+     - minor
+     - The word is held until the next rise, also after the ready falls, as
+       the interface now says. The ready level is on ``fft_sym_ready``.
+     - ``+test=status``, reads at r - 5 to r + 1 around every tested rise.
+   * - M2
+     - A core reset restarts ``TAGS``, which can look like a lost half
+       subframe.
+     - minor
+     - The interface says that the FFT learns of a core reset from the ring
+       (``NODE_STATUS`` bit 1).
+     - ``+test=status``, "first half subframe after the reset".
+   * - M3
+     - The ranges that the word depends on were not given: ``SYMBOLS`` for a
+       5-bit index, and ``GRID_WORDS`` = 1, with which a symbol's first word is
+       also its last and the ready never falls.
+     - minor
+     - ``SYMBOL`` is at most 30, since ``SYMBOLS`` is at most 31. With
+       ``GRID_WORDS`` = 1 the ready rises only for the first symbol after a
+       reset or a broken-symbol restart, and the word keeps its fields.
+     - ``+test=status``, "three strobes merged into one tag, then a half
+       subframe that gives lane 2 all 31 symbols". ``GRID_WORDS`` = 1 was run
+       once outside the case files, and is not covered.
+   * - M4
+     - "Sampled in the cycle of the rise" could mean edge r or r + 1.
+     - minor
+     - The text now says "sampled at edge r itself".
+     - ``+test=status``, reads at r - 5 to r + 1.
+   * - M5
+     - Read literally, "responses due at edge m + 2 or later are not given"
+       also covered requests sampled after the release.
+     - minor
+     - The status section gives the window: no response from edge m - 3 up
+       to the release, answers from n + 2.
+     - ``+test=status``, "core reset with a read at every edge".
+   * - M6
+     - A status read shows the new word from r - 3, one edge before a data
+       read of the symbol becomes valid (r - 2).
+     - none
+     - One sentence says so.
+     - ``+test=status``, reads at r - 5 to r + 1.
+
+Cases that were worked and hold: a status read before the first rise (valid,
+all 0, not counted), reads at r - 4 and earlier against r - 3 and later, the
+read windows around a core reset, C3 with one strobe per half subframe (symbol
+12 reads its index with ``BROKEN`` 0, symbol 0 of the next half subframe reads
+``TAGS`` one up and ``BROKEN`` 1), the tag and broken counts against the rise
+(the next tag is counted at e + 29 or later, after the rise at e + 24), and
+``NUM_LANES`` = 2 (code 2 is valid low and not counted, code 3 reads words 0
+and 1).
