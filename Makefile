@@ -26,7 +26,7 @@ define stage
 	fi
 endef
 
-.PHONY: start all synth floorplan place cts grt route eco final gds views picture signoff slack power sram-paths early check fault-floorplan fault-slices counts test clean
+.PHONY: start eco_apply eco_repair all synth floorplan place cts grt route eco final gds views picture signoff slack power sram-paths early check fault-floorplan fault-slices counts test clean
 
 all: views
 
@@ -51,8 +51,10 @@ route: grt
 eco: route
 	$(call stage,eco,$(BUILD_DIR)/route/bfc.odb $(COMMON) flow/eco.tcl flow/slice_report.tcl,$(LAYOUT) flow/eco.tcl)
 
-final: eco
-	$(call stage,final,$(BUILD_DIR)/eco/bfc.odb $(COMMON) flow/final.tcl flow/slice_report.tcl,$(LAYOUT) flow/final.tcl)
+# Release 1.2's layout is the ECO's, so the final stage follows it. A new layout from the RTL runs
+# the stages up to eco and then final with FINAL_SOURCE=eco.
+final: eco_repair
+	$(call stage,final,$(BUILD_DIR)/eco_repair/bfc.odb $(COMMON) flow/final.tcl flow/slice_report.tcl,FINAL_SOURCE=eco_repair SLOTS_FILE=$(START_DIR)/bfc/place/slots.txt $(LAYOUT) flow/final.tcl)
 
 gds: final
 	$(call stage,gds,$(BUILD_DIR)/final/bfc.def flow/gds.py,python3 flow/gds.py $(BUILD_DIR)/final/bfc.def $(BUILD_DIR)/final/bfc.gds)
@@ -69,6 +71,16 @@ start:
 	  echo $(START_COMMIT) > $(START_DIR)/commit; \
 	fi
 	$(MAKE) -C $(START_DIR)/src final BUILD_DIR=$(abspath $(START_DIR))/bfc NUM_LANES=3 THREADS=$(THREADS)
+
+# Release 1.2's functional ECO on the start layout: the patch between the start's netlist and the
+# changed RTL's, applied with every start cell held, then repaired on the patched paths alone.
+SS_LIBERTY = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib* $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib
+START_FINAL = $(START_DIR)/bfc/final
+eco_apply: synth start
+	$(call stage,eco_apply,$(START_FINAL)/bfc.odb $(START_FINAL)/bfc.v $(SYNTH_DIR)/bfc.v $(COMMON) flow/eco_patch.py flow/eco_apply.tcl flow/slice_report.tcl,{ python3 flow/eco_patch.py --start $(START_FINAL)/bfc.v --new $(SYNTH_DIR)/bfc.v --liberty $(SS_LIBERTY) --patch $(BUILD_DIR)/eco_apply/patch.txt --report $(BUILD_DIR)/eco_apply/patch.rpt && START_DB=$(START_FINAL)/bfc.odb PATCH_FILE=$(BUILD_DIR)/eco_apply/patch.txt SLOTS_FILE=$(START_DIR)/bfc/place/slots.txt $(LAYOUT) flow/eco_apply.tcl; })
+
+eco_repair: eco_apply
+	$(call stage,eco_repair,$(BUILD_DIR)/eco_apply/bfc.odb $(COMMON) flow/eco_repair.tcl flow/slice_report.tcl,PATCH_FILE=$(BUILD_DIR)/eco_apply/patch.txt SLOTS_FILE=$(START_DIR)/bfc/place/slots.txt $(LAYOUT) flow/eco_repair.tcl)
 
 # hand-off views in one folder, each timing view in a session with its own corner alone
 # The stages keep their logs and stamps in folders of their own, so the views folder holds only what
