@@ -26,7 +26,7 @@ define stage
 	fi
 endef
 
-.PHONY: start eco_apply eco_repair all synth floorplan place cts grt route eco final gds views picture signoff slack power sram-paths early check fault-floorplan fault-slices counts test clean
+.PHONY: start eco_apply eco_repair eco-paths picture-patch all synth floorplan place cts grt route eco final gds views picture signoff slack power sram-paths early check fault-floorplan fault-slices counts test clean
 
 all: views
 
@@ -115,6 +115,19 @@ slack:
 sram-paths: final
 	$(LAYOUT) flow/sram_paths.tcl > $(BUILD_DIR)/final/sram_paths.log 2>&1 || { tail -20 $(BUILD_DIR)/final/sram_paths.log; exit 1; }
 	@cat $(BUILD_DIR)/final/sram_paths.rpt
+
+# slack into the pins that the ECO's patch drives, on the patched layout and on the start layout
+eco-paths: final
+	PATHS_DB=$(BUILD_DIR)/final/bfc.odb PATHS_SPEF=$(BUILD_DIR)/final/bfc.spef PATCH_FILE=$(BUILD_DIR)/eco_apply/patch.txt \
+	  PATHS_REPORT=$(BUILD_DIR)/final/eco_paths.rpt $(LAYOUT) flow/eco_paths.tcl > $(BUILD_DIR)/final/eco_paths.log 2>&1 || { tail -20 $(BUILD_DIR)/final/eco_paths.log; exit 1; }
+	PATHS_DB=$(START_FINAL)/bfc.odb PATHS_SPEF=$(START_FINAL)/bfc.spef PATCH_FILE=$(BUILD_DIR)/eco_apply/patch.txt \
+	  PATHS_REPORT=$(BUILD_DIR)/final/eco_paths_start.rpt $(LAYOUT) flow/eco_paths.tcl > $(BUILD_DIR)/final/eco_paths_start.log 2>&1 || { tail -20 $(BUILD_DIR)/final/eco_paths_start.log; exit 1; }
+	@echo "patched layout:"; cat $(BUILD_DIR)/final/eco_paths.rpt; echo "start layout:"; cat $(BUILD_DIR)/final/eco_paths_start.rpt
+
+# layout picture with the patch's cells and its repair buffers marked
+picture-patch: final
+	QT_QPA_PLATFORM=offscreen openroad -exit flow/picture_patch.tcl > $(BUILD_DIR)/picture_patch.log 2>&1
+	convert $(BUILD_DIR)/layout_patch.png -colors 48 PNG8:doc/layout_patch.png
 
 # power of the final netlist on the workload, with the static drop at that power
 power:

@@ -171,19 +171,39 @@ class Netlist:
 
 
 def source_word(key, cache={}):
+    """A word of which a quarter of the bits is uniform, and the rest are 1 or 0 with a probability of
+    1/16 or 15/16, so that rare values such as a saturated counter's occur too."""
     if key not in cache:
-        cache[key] = random.Random(key).getrandbits(WIDTH)
+        draw = random.Random(key)
+        quarter = WIDTH // 4
+        uniform = draw.getrandbits(quarter)
+        rare_one = draw.getrandbits(quarter) & draw.getrandbits(quarter) & draw.getrandbits(quarter) & \
+            draw.getrandbits(quarter)
+        rare_zero = draw.getrandbits(quarter) | draw.getrandbits(quarter) | draw.getrandbits(quarter) | \
+            draw.getrandbits(quarter)
+        rare_mixed = rare_one if draw.getrandbits(1) else rare_zero
+        cache[key] = uniform | rare_one << quarter | rare_zero << 2 * quarter | rare_mixed << 3 * quarter
+    return cache[key]
+
+
+def source_support(key, cache={}):
+    """One bit for each source, the same in both netlists."""
+    if key not in cache:
+        cache[key] = 1 << len(cache)
     return cache[key]
 
 
 def simulate(netlist, functions):
-    """Word of every net, in functional mode (scan_en at 0)."""
+    """Word and support (the sources that reach it) of every net, in functional mode (scan_en at 0)."""
     words = {}
+    support = {}
     for port, kind in netlist.ports.items():
         if kind == "input":
             words[port] = 0 if port == "scan_en" else source_word("port " + port)
+            support[port] = 0 if port == "scan_en" else source_support("port " + port)
     for net in ("1'b0", "1'b1"):
         words[net] = 0 if net == "1'b0" else MASK
+        support[net] = 0
 
     def word(net):
         stack = [net]
@@ -195,12 +215,14 @@ def simulate(netlist, functions):
             driver = netlist.driver.get(current)
             if driver is None:
                 words[current] = 0
+                support[current] = 0
                 stack.pop()
                 continue
             name, pin = driver
             if name == "=":
                 if pin in words:
                     words[current] = words[pin]
+                    support[current] = support[pin]
                     stack.pop()
                 else:
                     stack.append(pin)
@@ -209,14 +231,17 @@ def simulate(netlist, functions):
             kind = netlist.kind(name)
             if kind == "flop":
                 words[current] = source_word("state " + name) ^ MASK
+                support[current] = source_support("state " + name)
                 stack.pop()
                 continue
             if kind in ("gate", "macro"):
                 words[current] = source_word(f"out {name} {pin}")
+                support[current] = source_support(f"out {name} {pin}")
                 stack.pop()
                 continue
             if kind == "tie":
                 words[current] = MASK if master.startswith("TIEHI") else 0
+                support[current] = 0
                 stack.pop()
                 continue
             names, code = functions[(master, pin)]
@@ -227,12 +252,16 @@ def simulate(netlist, functions):
                 continue
             values = {input_pin: words.get(pins.get(input_pin), 0) for input_pin in names}
             words[current] = eval(code, {}, values) & MASK
+            reach = 0
+            for input_pin in names:
+                reach |= support.get(pins.get(input_pin), 0)
+            support[current] = reach
             stack.pop()
         return words[net]
 
     for net in list(netlist.driver) + list(netlist.loads):
         word(net)
-    return words
+    return words, support
 
 
 def sinks(netlist):
@@ -279,8 +308,8 @@ def main():
         unknown = {master for master in unknown if not re.match(r"(TAPCELL|FILLER|DECAP)", master)}
         if unknown:
             sys.exit(f"eco_patch: no Liberty for {sorted(unknown)}")
-    start_words = simulate(start, functions)
-    new_words = simulate(new, functions)
+    start_words, start_support = simulate(start, functions)
+    new_words, new_support = simulate(new, functions)
 
     # start nets by word, logic outputs first, since a buffer or hold chain adds delay
     by_word = {}
@@ -293,10 +322,10 @@ def main():
             continue
         if net.startswith("clknet") or net in ("clk", "ring_clk"):
             continue
-        by_word.setdefault(start_words[net], net)
+        by_word.setdefault((start_words[net], start_support[net]), net)
     for port, kind in start.ports.items():
         if kind == "input" and port != "scan_en":
-            by_word.setdefault(start_words[port], port)
+            by_word.setdefault((start_words[port], start_support[port]), port)
 
     start_sinks = sinks(start)
     new_sinks = sinks(new)
@@ -323,18 +352,21 @@ def main():
             return reused[net]
         if net in new_nets:
             return new_nets[net]
+        # A start net stands in only if it has the same word and the same support: the words alone
+        # once took a saturating counter's enable for the plain event.
         word = new_words[net]
-        if word not in (0, MASK) and word in by_word:
-            reused[net] = by_word[word]
+        reach = new_support[net]
+        if word not in (0, MASK) and (word, reach) in by_word:
+            reused[net] = by_word[(word, reach)]
             return reused[net]
         driver = new.driver.get(net)
-        if word not in (0, MASK) and (word ^ MASK) in by_word and driver and driver[0] != "=" and \
+        if word not in (0, MASK) and (word ^ MASK, reach) in by_word and driver and driver[0] != "=" and \
                 new.kind(driver[0]) == "logic":
             counter[0] += 1
             inverter = f"{arguments.prefix}_inv_{counter[0]}"
             out = f"{arguments.prefix}_net_{len(new_nets) + 1}"
             new_nets[net] = out
-            inverted[inverter] = (by_word[word ^ MASK], out)
+            inverted[inverter] = (by_word[(word ^ MASK, reach)], out)
             return out
         out = f"{arguments.prefix}_net_{len(new_nets) + 1}"
         new_nets[net] = out

@@ -21,7 +21,9 @@ while {[gets $patch line] >= 0} {
 }
 close $patch
 set held {}
+set kept [dict create]
 foreach inst [$block getInsts] {
+  dict set kept [$inst getName] 1
   if {[dict exists $patched [$inst getName]]} continue
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
@@ -50,17 +52,13 @@ foreach inst [$block getInsts] {
 }
 
 # cells of the patch and of its repair, for the layout picture
-set kept [dict create]
-foreach name $held {
-  dict set kept $name 1
-}
 file mkdir $build/$stage
 set out [open $build/$stage/added.txt w]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $patched $name]} {
     puts $out "patch $name"
-  } elseif {![dict exists $kept $name] && [$inst getPlacementStatus] ne "FIRM"} {
+  } elseif {![dict exists $kept $name]} {
     puts $out "repair $name"
   }
 }
