@@ -128,12 +128,16 @@ foreach inst $new_cells {
 
 # clock and scan of the new flops from the nearest flop on a leaf of the free core clock, which the
 # new flop joins, taking its scan enable and standing in its chain just ahead of it
+# A leaf takes new flops only up to the tree's cluster size, since a leaf that gained 34 flops
+# arrived about 45 ps later and took the hold of its own flops down to 0.25 ps.
 set leaf_flops {}
+set leaf_sinks [dict create]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]] || [lsearch -exact $new_flops $inst] >= 0} continue
   set clock_net [[$inst findITerm CLK] getNet]
   if {$clock_net ne "NULL" && [regexp {^clknet_leaf_[0-9]+_clk$} [$clock_net getName]]} {
     lappend leaf_flops [list $inst {*}[centre $inst]]
+    dict set leaf_sinks [$clock_net getName] [llength [$clock_net getITerms]]
   }
 }
 foreach inst $new_flops {
@@ -143,11 +147,13 @@ foreach inst $new_flops {
   foreach entry $leaf_flops {
     lassign $entry other other_x other_y
     set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-    if {$distance < $best_distance} {
+    if {$distance < $best_distance &&
+        [dict get $leaf_sinks [[[$other findITerm CLK] getNet] getName]] < $clock_cluster_size + 1} {
       set best_distance $distance
       set best $other
     }
   }
+  dict incr leaf_sinks [[[$best findITerm CLK] getNet] getName]
   set clock_net [[$best findITerm CLK] getNet]
   [$inst findITerm CLK] connect $clock_net
   [$inst findITerm SE] connect [[$best findITerm SE] getNet]
