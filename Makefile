@@ -126,8 +126,8 @@ eco-paths: final
 
 # layout picture with the patch's cells and its repair buffers marked
 picture-patch: final
-	QT_QPA_PLATFORM=offscreen openroad -exit flow/picture_patch.tcl > $(BUILD_DIR)/picture_patch.log 2>&1
-	convert $(BUILD_DIR)/layout_patch.png -colors 48 PNG8:doc/layout_patch.png
+	python3 scripts/patch_picture.py $(BUILD_DIR)/final/bfc.def $(BUILD_DIR)/eco_repair/added.txt \
+	  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef doc/layout_patch.png
 
 # power of the final netlist on the workload, with the static drop at that power
 power:
