@@ -10,9 +10,12 @@ east edge, and joins the configuration ring on its north edge. Its function,
 ports and registers are described in the specification (doc/spec.rst) and the
 interface description (doc/interface.rst).
 
-Figures on this page come from the layout of release 1.1, sign-off run
-signoff-6 (runs/power_recovery.rst), unless another run is named. Release 1.0
-(signoff-4) is given beside them where a figure moved.
+Figures on this page come from the layout of release 1.2, sign-off run
+signoff-7 (runs/eco_symbol_status.rst), unless another run is named. Release
+1.1 (signoff-6) is given beside them where a figure moved. Release 1.2 is
+release 1.1's layout with a functional ECO of 324 cells: the pins, the
+outline, every other cell's place and the clock tree's cells are those of
+release 1.1.
 
 Views
 =====
@@ -70,6 +73,37 @@ On the south edge each chain's ``scan_in`` and ``scan_out`` pins stand
 together, in chain order. The east pins stay below the SRAM row, whose lower
 edge is at y = 67.2 um, and the north pins west of it, at x < 54.4 um.
 
+FFT status reads
+================
+
+From release 1.2 the FFT can ask which symbol a ready flag belongs to. With
+``NUM_LANES`` at 2 or 3 (three in this macro), a read with ``fft_rd_lane`` = 3
+and ``fft_rd_addr`` = w returns lane w's status word in ``fft_rd_data[15:0]``
+at t + 5, with ``fft_rd_valid`` high and the upper bits 0. No pin changes, and
+reads of lanes 0 to 2 are answered as before. The interface description
+(Read port, Symbol status) gives the fields and their edges.
+
+An FFT uses it as follows:
+
+* On each rise of a lane's ``fft_sym_ready``, it reads the lane's status
+  word once, at any edge after the rise, before or between the 512 data
+  reads of the symbol. The word is held until the lane's next rise, so it
+  belongs to the symbol being read.
+* ``SYMBOL`` gives the symbol's index in its half subframe, so a lost symbol
+  no longer shifts the symbols after it. ``BROKEN`` above 0 tells that
+  symbols were discarded since the last ready, and ``TAGS`` tells whether
+  the symbol lies in the same half subframe as the last one (equal), the next
+  (one up) or a later one, with one strobe per half subframe.
+* ``NUM_15KHZ`` gives the numerology with which the symbol was received, so a
+  numerology change applied at a subframe tag shows on the first symbol
+  received with it.
+* ``SEEN`` is 0 only in the reset word, before a lane's first symbol after a
+  core reset.
+
+The word does not give the half subframe's place within the slot or
+subframe, which the FFT takes from the slot timing that drives
+``slot_strobe``. A 4-lane build has no free lane code and no status read.
+
 Clocks
 ======
 
@@ -81,24 +115,27 @@ balances its tree to that figure. ``ring_clk`` (10 ns) has no phase relation to
 10 ns.
 
 ============================================ ======== ======== =================
-figure                                       SS       FF       release 1.0 SS/FF
+figure                                       SS       FF       release 1.1 SS/FF
 ============================================ ======== ======== =================
-``clk`` insertion delay, mean                347.0 ps 199.2 ps 338.4 / 195.4 ps
-``clk`` port registers' skew about the mean  13.5 ps  10.3 ps  14.3 / 9.9 ps
-``ring_clk`` insertion delay, mean           91.7 ps  48.9 ps  87.6 / 47.2 ps
-``ring_clk`` port registers' skew            1.4 ps   1.1 ps   0.9 / 1.1 ps
+``clk`` insertion delay, mean                347.4 ps 199.4 ps 347.0 / 199.2 ps
+``clk`` port registers' skew about the mean  24.1 ps  14.6 ps  13.5 / 10.3 ps
+``ring_clk`` insertion delay, mean           91.7 ps  48.9 ps  91.7 / 48.9 ps
+``ring_clk`` port registers' skew            1.4 ps   1.1 ps   1.4 / 1.1 ps
 ============================================ ======== ======== =================
 
-A parent that balanced its tree to release 1.0 must move the ``clk`` branch
-to the block by about 9 ps at SS and 4 ps at FF, or take the insertion delay
-from the 1.1 timing models.
+The ECO's flops hang on leaves of the existing tree, which moved the mean by
+less than 0.5 ps, so a parent balanced to release 1.1 needs no change. The
+``fft_sym_ready`` registers sit on one of those leaves and take their clock
+24.1 ps after the mean at SS (the limit is 50 ps). A parent that balanced its
+tree to release 1.0 must move the ``clk`` branch to the block by about 9 ps at
+SS and 4 ps at FF.
 
 Each SRAM is clocked through a clock gate of its own, which passes an edge
 only in cycles with a read or a write of that SRAM, and register groups that
 load rarely sit behind clock gates too (specification, Clock gating). All of
 this is inside the block, and every gate is open while ``scan_en`` is high.
-The SRAM clock pins are fed ahead of the registers by 83.6 to 89.9 ps at FF and
-150.7 to 157.7 ps at SS (``make check-clock``), as the specification describes
+The SRAM clock pins are fed ahead of the registers by 83.8 to 90.1 ps at FF and
+151.0 to 158.0 ps at SS (``make check-clock``), as the specification describes
 under Clock tree, against 95 to 101 ps and 172 to 179 ps in release 1.0. The
 parent sees only the ``clk`` pin.
 
@@ -158,7 +195,9 @@ Scan
 Every flop of the block is on one of 11 chains. Chains 0 to 9 are in the
 ``clk`` domain and chain 10 in the ``ring_clk`` domain, and no chain crosses
 domains. ``scan_in[i]`` and ``scan_out[i]`` are the ends of chain i. Chains 0
-to 9 shift without inversion from pin to pin, and chain 10 inverts. ``scan_en`` must be held low in
+to 5, 8 and 9 shift without inversion from pin to pin, and chains 6, 7 and 10
+invert. Chains 6 and 7 changed polarity in release 1.2, when the ECO's flops
+joined them. ``scan_en`` must be held low in
 function and driven high for shift, when both clocks run at 10 ns with 5 ns
 of external delay on every port (``bfc_shift.sdc``). Inside the block
 ``scan_en`` reaches every scan flop and every clock gate's test pin through its
@@ -168,13 +207,16 @@ within one shift period (10 ns) before the first functional or capture edge:
 the block's flow times that fall at every scan flop and clock gate, but its
 sign-off holds ``scan_en`` by case analysis and does not.
 
-====== ============ =====
-chain  domain       flops
-====== ============ =====
-0 to 8 ``clk``      858
-9      ``clk``      856
-10     ``ring_clk`` 137
-====== ============ =====
+====== ============ ===== ==============================
+chain  domain       flops shift from pin to pin
+====== ============ ===== ==============================
+0 to 5 ``clk``      858   not inverted
+6      ``clk``      879   inverted (release 1.1: 858, not)
+7      ``clk``      889   inverted (release 1.1: 858, not)
+8      ``clk``      878   not inverted (release 1.1: 858)
+9      ``clk``      856   not inverted
+10     ``ring_clk`` 137   inverted
+====== ============ ===== ==============================
 
 Power and supply
 ================
@@ -187,9 +229,9 @@ run. The SRAM share is the SRAM's typical Liberty power plus the 3 mW per SRAM
 that the specification takes, so the power and the drop are estimates.
 
 =========================================== ================== ==============
-figure                                      release 1.1        release 1.0
+figure                                      release 1.2 (1.1)  release 1.0
 =========================================== ================== ==============
-block power on the workload                 30.4 mW            51.3 mW
+block power on the workload                 30.6 mW (30.4 mW)  51.3 mW
 of which the six SRAMs                      19.0 mW            34.9 mW
 of which leakage                            0.9 mW             0.9 mW
 worst static drop inside the block, VDD     6.03 mV (0.86%)    6.45 mV (0.92%)
@@ -199,7 +241,7 @@ worst static drop inside the block, VSS     5.66 mV (0.81%)    6.03 mV (0.86%)
 The power fell with the SRAM and register gates, but the worst drop lies in
 the west part, among the MAC's registers and clock leaf buffers, which still
 switch every cycle, so the drop fell far less than the power. The block's
-current at the parent's grid is that of 30.4 mW at 0.70 V, about 43 mA on the
+current at the parent's grid is that of 30.6 mW at 0.70 V, about 44 mA on the
 workload.
 
 The specification allows 3% of static drop per rail, 21 mV at 0.70 V. The
@@ -237,5 +279,7 @@ Not checked
   bump plan was analysed.
 * Capture-mode scan at speed and ATPG were not run. The chains were shifted in
   simulation only.
-* The FFT cannot tell from the east edge which symbol of a half subframe a
-  ready flag belongs to after a broken symbol (design review, row C3).
+* A 4-lane build has no status read, so there the FFT cannot tell from the
+  east edge which symbol a ready flag belongs to after a broken symbol
+  (design review, rows C3 and S2). The status word does not place the half
+  subframe within its slot (row S5).

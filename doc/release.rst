@@ -2,6 +2,59 @@
 bfc release notes
 ===================
 
+Release 1.2
+===========
+
+Release 1.2 adds the status read of the FFT port and closes design review row
+C3 for three lanes. A read with ``fft_rd_lane`` = 3 returns, in
+``fft_rd_data[15:0]`` at t + 5, the status word of the lane that
+``fft_rd_addr`` names: the finished symbol's index in its half subframe, its
+numerology, a count of the lane's tags and the symbols broken since the
+previous ready (interface description, Read port, Symbol status). No port,
+pin or data read changes, and both sample latencies and the read latency stay
+as they were.
+
+The change was made as a functional ECO on release 1.1's routed layout, which
+``make start`` rebuilds from commit dcd6567: 324 cells added, 89 removed, no
+start cell moved or resized (runs/eco_symbol_status.rst). Its layout is built
+from commit 09331f0, its figures come from sign-off run signoff-7, and run
+release-4 rebuilt the same layout in a fresh clone and signed it off with the
+release bars, with the frozen check against release 1.1's layout.
+
+The release run gave::
+
+    RELEASE_VERDICT
+
+================================ ============================ ================= =================
+target                           limit                        release 1.2       release 1.1
+================================ ============================ ================= =================
+ECO cells added                  at most 463 (1.2 goal)       324               none
+start cells moved                0 (1.2 goal)                 0                 none
+power on the workload            at most 38.0 mW (1.1 goal)   30.6 mW           30.4 mW
+setup slack, ``func``, SS        no negative slack            +25.9 ps          +25.9 ps
+hold slack, FF                   no negative slack            +3.6 ps           +6.5 ps
+setup slack, ``shift``, SS       no negative slack            +4.26 ns          +4.26 ns
+static drop, VDD and VSS         at most 3%                   0.86%, 0.81%      0.86%, 0.81%
+SRAM clock advance, FF           at least 60 ps (nominal)     83.8 to 90.1 ps   83.6 to 89.9 ps
+  with the 5% variation                                       60.1 to 66.7 ps   59.9 to 66.5 ps
+``clk`` insertion, SS and FF     none                         347.4, 199.4 ps   347.0, 199.2 ps
+``clk`` port registers' skew, SS 50 ps                        24.1 ps           13.5 ps
+synthesized cells                about 47,000                 46,783            46,275
+die                              at most 45,680 um2           45,679 um2        45,679 um2
+latencies, 15k, 30k and read     28, 28, 6 cycles             22, 22, 5         22, 22, 5
+coverage, lines and branches     90%                          100%, 100%        100%, 100%
+mutants, all and control         26/30, 14/20                 29/30, 20/20      29/30, 20/20
+================================ ============================ ================= =================
+
+For a parent, the pins, the pin order and the constraints stay
+as they were, and the netlist, parasitics, timing models and GDS carry the
+patch. The status read is reviewed in the design review, section Review of the
+status read, where rows S2 (no status read with four lanes) and S5 (no place
+of the half subframe within its slot) stay open. The ECO's flops hang on leaves
+of the existing tree, which cost 2.9 ps of the worst hold margin, and scan
+chains 6 and 7 now invert from pin to pin (integration notes, Scan). Release
+1.1 is rebuilt from commit dcd6567 and release 1.0 from commit af81874.
+
 Release 1.1
 ===========
 

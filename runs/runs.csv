@@ -51,3 +51,7 @@ power-4,grt,21.81,0.00,0.78,5,,24852,,power_recovery.rst
 power-4,final,22.07,0.00,7.70,,0,25001,30.44,power_recovery.rst
 signoff-6,signoff,25.93,0.00,6.50,5,0,25001,30.44,power_recovery.rst
 release-3,signoff,25.93,0.00,6.50,5,0,25001,30.44,power_recovery.rst
+eco1,final,22.07,0.00,1.09,,0,25045,,eco_symbol_status.rst
+eco2,final,22.07,0.00,4.77,56,0,25045,,eco_symbol_status.rst
+eco3,final,22.08,0.00,1.91,,0,25046,,eco_symbol_status.rst
+signoff-7,signoff,25.93,0.00,3.63,56,0,25045,30.60,eco_symbol_status.rst
