@@ -100,6 +100,19 @@ added one hold buffer.
 Results
 -------
 
+Sign-off of the patched layout (signoff-7), frozen and equivalence items::
+
+    PASS  frozen       7 of 7 items passed
+            note: placement: frozen.except allows 89 changes
+            note: clock_tree: frozen.except allows 72 changes
+    ports, pins, pin_order, outline, placement, clock_tree: 0 changes
+    listed: 0 frozen.except names that match no change
+    registers pass 8793 of 8793 registers' next states proved equal to the synthesised netlist
+    macros pass 1602 of 1602 macro inputs proved equal to the synthesised netlist
+    goals: cells_added 324 (at most 463), cells_moved 0 (at most 0)
+    SIGNOFF PASS bfc: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+
 =============================== ========================= =========================
 figure                          signoff-6 (release 1.1)   signoff-7 (release 1.2)
 =============================== ========================= =========================
