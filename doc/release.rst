@@ -23,7 +23,7 @@ release bars, with the frozen check against release 1.1's layout.
 
 The release run gave::
 
-    RELEASE_VERDICT
+    SIGNOFF PASS bfc: 31 passed; not applicable: antenna, rebuilt, levels
 
 ================================ ============================ ================= =================
 target                           limit                        release 1.2       release 1.1

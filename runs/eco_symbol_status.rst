@@ -159,6 +159,22 @@ Power rose by 0.16 mW (``scripts/power_groups.py`` on signoff-7's table): the
 against 1.76, the combinational cells 5.67 mW against 5.66. Gating the status
 registers would add clock gates to the frozen tree, and was not done.
 
+Release run
+-----------
+
+Run release-4 cloned commit 09331f0 beside the lock with an empty build
+folder. ``make signoff`` rebuilt the start layout and the ECO, with a final DEF
+byte-identical to signoff-7's, and ran the whole sign-off and ``make checks``;
+``signoff run signoff/bfc.toml --release`` ran beside it::
+
+    make signoff:  SIGNOFF PASS bfc: 31 passed; not applicable: antenna, rebuilt, levels
+                   checks: 6 passed, 0 failed
+    --release:     SIGNOFF PASS bfc: 31 passed; not applicable: antenna, rebuilt, levels
+
+The figures equal signoff-7's. ``make faults`` on the signoff-7 layout gave
+8 of 8, and CI (``.ci/run`` with an empty environment and home) passed on a
+fresh clone of commit d26e757, 8 passed, 0 failed.
+
 Not run, and weaknesses
 -----------------------
 

@@ -55,3 +55,4 @@ eco1,final,22.07,0.00,1.09,,0,25045,,eco_symbol_status.rst
 eco2,final,22.07,0.00,4.77,56,0,25045,,eco_symbol_status.rst
 eco3,final,22.08,0.00,1.91,,0,25046,,eco_symbol_status.rst
 signoff-7,signoff,25.93,0.00,3.63,56,0,25045,30.60,eco_symbol_status.rst
+release-4,signoff,25.93,0.00,3.63,56,0,25045,30.60,eco_symbol_status.rst
