@@ -13,20 +13,22 @@ COMMON := flow/common.tcl flow/settings.tcl $(SDC) $(TOOL_FILES)
 
 # A stage runs again only when the content of its inputs, or the lane count, has changed since it last
 # passed: its stamp is a hash of those files.
-define stage
-	@mkdir -p $(BUILD_DIR)/$(1)
-	@stamp=$$(cat $(2) | sha256sum | cut -c1-32)-lanes$(NUM_LANES); \
-	if [ -f $(BUILD_DIR)/$(1)/stamp ] && [ "$$(cat $(BUILD_DIR)/$(1)/stamp)" = "$$stamp" ]; then \
-	  echo "$(1): inputs unchanged"; \
+# $(call stage_in,folder,name,inputs,command)
+define stage_in
+	@mkdir -p $(1)/$(2)
+	@stamp=$$(cat $(3) | sha256sum | cut -c1-32)-lanes$(NUM_LANES); \
+	if [ -f $(1)/$(2)/stamp ] && [ "$$(cat $(1)/$(2)/stamp)" = "$$stamp" ]; then \
+	  echo "$(2): inputs unchanged"; \
 	else \
-	  rm -f $(BUILD_DIR)/$(1)/stamp; \
-	  echo "$(1): running, log in $(BUILD_DIR)/$(1)/$(1).log"; \
-	  $(3) > $(BUILD_DIR)/$(1)/$(1).log 2>&1 || { tail -30 $(BUILD_DIR)/$(1)/$(1).log; exit 1; }; \
-	  echo $$stamp > $(BUILD_DIR)/$(1)/stamp; \
+	  rm -f $(1)/$(2)/stamp; \
+	  echo "$(2): running, log in $(1)/$(2)/$(2).log"; \
+	  $(4) > $(1)/$(2)/$(2).log 2>&1 || { tail -30 $(1)/$(2)/$(2).log; exit 1; }; \
+	  echo $$stamp > $(1)/$(2)/stamp; \
 	fi
 endef
+stage = $(call stage_in,$(BUILD_DIR),$(1),$(2),$(3))
 
-.PHONY: start eco_apply eco_repair eco-paths picture-patch all synth floorplan place cts grt route eco final gds views picture signoff slack power sram-paths early check fault-floorplan fault-slices counts test clean
+.PHONY: eco-tree eco-synth eco-early eco_apply eco_repair eco-final eco-gds eco-views eco-checks eco-sram-paths eco-paths eco-power picture-patch all synth floorplan place cts grt route eco final gds views picture signoff slack power sram-paths early check fault-floorplan fault-slices counts test clean
 
 all: views
 
@@ -51,61 +53,110 @@ route: grt
 eco: route
 	$(call stage,eco,$(BUILD_DIR)/route/bfc.odb $(COMMON) flow/eco.tcl flow/slice_report.tcl,$(LAYOUT) flow/eco.tcl)
 
-# Release 1.2's layout is the ECO's, so the final stage follows it. A new layout from the RTL runs
-# the stages up to eco and then final with FINAL_SOURCE=eco.
-final: eco_repair
-	$(call stage,final,$(BUILD_DIR)/eco_repair/bfc.odb $(COMMON) flow/final.tcl flow/slice_report.tcl,FINAL_SOURCE=eco_repair SLOTS_FILE=$(START_DIR)/bfc/place/slots.txt $(LAYOUT) flow/final.tcl)
+final: eco
+	$(call stage,final,$(BUILD_DIR)/eco/bfc.odb $(COMMON) flow/final.tcl flow/slice_report.tcl,$(LAYOUT) flow/final.tcl)
 
 gds: final
 	$(call stage,gds,$(BUILD_DIR)/final/bfc.def flow/gds.py,python3 flow/gds.py $(BUILD_DIR)/final/bfc.def $(BUILD_DIR)/final/bfc.gds)
 
-# Release 1.1's routed layout, the start of the release 1.2 ECO: the flow of commit START_COMMIT is
-# taken from git into a folder of its own and run there to its final stage. The folder is kept by
-# make clean, and is rebuilt only when START_COMMIT changes or its last stage has not passed.
-START_COMMIT := dcd656761c424a4d87aab292567a3898611e25a0
-START_DIR := build/release-1.1
-start:
-	@if [ "$$(cat $(START_DIR)/commit 2>/dev/null)" != "$(START_COMMIT)" ]; then \
-	  rm -rf $(START_DIR); mkdir -p $(START_DIR)/src; \
-	  git archive $(START_COMMIT) | tar -x -C $(START_DIR)/src || exit 1; \
-	  echo $(START_COMMIT) > $(START_DIR)/commit; \
-	fi
-	$(MAKE) -C $(START_DIR)/src final BUILD_DIR=$(abspath $(START_DIR))/bfc NUM_LANES=3 THREADS=$(THREADS)
-
-# Release 1.2's functional ECO on the start layout: the patch between the start's netlist and the
-# changed RTL's, applied with every start cell held, then repaired on the patched paths alone.
+# Release 1.2, the status read, is an ECO on release 1.1's routed layout. The patches in eco/ are
+# applied to a copy of this tree in the ECO's build folder, and the released design's synthesis,
+# bench and own checks run in that copy.
+ECO_DIR ?= build/bfc_status
+ECO_SRC = $(ECO_DIR)/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+START_FINAL = $(BUILD_DIR)/final
+ECO_COMMON = $(COMMON) flow/eco_settings.tcl flow/slice_report.tcl
 SS_LIBERTY = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib* $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib
-START_FINAL = $(START_DIR)/bfc/final
-eco_apply: synth start
-	$(call stage,eco_apply,$(START_FINAL)/bfc.odb $(START_FINAL)/bfc.v $(SYNTH_DIR)/bfc.v $(COMMON) flow/eco_patch.py flow/eco_apply.tcl flow/slice_report.tcl,{ python3 flow/eco_patch.py --start $(START_FINAL)/bfc.v --new $(SYNTH_DIR)/bfc.v --liberty $(SS_LIBERTY) --patch $(BUILD_DIR)/eco_apply/patch.txt --report $(BUILD_DIR)/eco_apply/patch.rpt && START_DB=$(START_FINAL)/bfc.odb PATCH_FILE=$(BUILD_DIR)/eco_apply/patch.txt SLOTS_FILE=$(START_DIR)/bfc/place/slots.txt $(LAYOUT) flow/eco_apply.tcl; })
+
+eco-tree:
+	@python3 scripts/eco_tree.py --build $(ECO_DIR) --patches $(ECO_PATCHES)
+
+eco-synth: eco-tree
+	$(MAKE) -C $(ECO_SRC) synth BUILD_DIR=$(abspath $(ECO_DIR)) NUM_LANES=$(NUM_LANES) THREADS=$(THREADS)
+
+# constraints of the released design on its synthesized netlist, as CI can't place it
+eco-early: eco-synth
+	signoff run signoff/bfc_status.toml -D build=$(ECO_DIR) --early $(ECO_DIR)/synth/bfc.v --out build/flow/early_status
+
+# The patch between the start's netlist and the released RTL's, placed with every start cell held.
+# The slice report of the ECO's stages reads the start layout's slot list.
+eco_apply: final eco-synth
+	$(call stage_in,$(ECO_DIR),eco_apply,$(START_FINAL)/bfc.odb $(START_FINAL)/bfc.v $(BUILD_DIR)/place/slots.txt $(ECO_DIR)/synth/bfc.v $(ECO_COMMON) flow/eco_patch.py flow/eco_apply.tcl,{ mkdir -p $(ECO_DIR)/place && cp $(BUILD_DIR)/place/slots.txt $(ECO_DIR)/place/ && python3 flow/eco_patch.py --start $(START_FINAL)/bfc.v --new $(ECO_DIR)/synth/bfc.v --liberty $(SS_LIBERTY) --patch $(ECO_DIR)/eco_apply/patch.txt --report $(ECO_DIR)/eco_apply/patch.rpt && BUILD_DIR=$(ECO_DIR) START_DB=$(START_FINAL)/bfc.odb PATCH_FILE=$(ECO_DIR)/eco_apply/patch.txt $(LAYOUT) flow/eco_apply.tcl; })
 
 eco_repair: eco_apply
-	$(call stage,eco_repair,$(BUILD_DIR)/eco_apply/bfc.odb $(COMMON) flow/eco_repair.tcl flow/slice_report.tcl,PATCH_FILE=$(BUILD_DIR)/eco_apply/patch.txt SLOTS_FILE=$(START_DIR)/bfc/place/slots.txt $(LAYOUT) flow/eco_repair.tcl)
+	$(call stage_in,$(ECO_DIR),eco_repair,$(ECO_DIR)/eco_apply/bfc.odb $(ECO_COMMON) flow/eco_repair.tcl,BUILD_DIR=$(ECO_DIR) PATCH_FILE=$(ECO_DIR)/eco_apply/patch.txt $(LAYOUT) flow/eco_repair.tcl)
+
+eco-final: eco_repair
+	$(call stage_in,$(ECO_DIR),final,$(ECO_DIR)/eco_repair/bfc.odb $(ECO_COMMON) flow/eco_final.tcl,BUILD_DIR=$(ECO_DIR) $(LAYOUT) flow/eco_final.tcl)
+
+eco-gds: eco-final
+	$(call stage_in,$(ECO_DIR),gds,$(ECO_DIR)/final/bfc.def flow/gds.py,python3 flow/gds.py $(ECO_DIR)/final/bfc.def $(ECO_DIR)/final/bfc.gds)
+
+eco-views: eco-gds
+	$(call views_of,$(ECO_DIR))
+
+# make checks in the patched copy, on the released layout, its views and the released RTL
+eco-checks: eco-views
+	$(MAKE) -C $(ECO_SRC) checks BUILD_DIR=$(abspath $(ECO_DIR)) CHECK_DIR=$(abspath build/checks) \
+	  EQUIV_DIR=$(realpath build)/checks/equiv LAYOUT_DEF=$(abspath $(ECO_DIR))/eco_repair/bfc.def \
+	  EQUIV_NETLIST=$(abspath $(ECO_DIR))/eco_repair/bfc.v
+
+eco-sram-paths: eco-final
+	BUILD_DIR=$(ECO_DIR) $(LAYOUT) flow/sram_paths.tcl > $(ECO_DIR)/final/sram_paths.log 2>&1 || { tail -20 $(ECO_DIR)/final/sram_paths.log; exit 1; }
+	@cat $(ECO_DIR)/final/sram_paths.rpt
+
+# slack into the pins that the ECO's patch drives, on the patched layout and on the start layout
+eco-paths: eco-final
+	PATHS_DB=$(ECO_DIR)/final/bfc.odb PATHS_SPEF=$(ECO_DIR)/final/bfc.spef PATCH_FILE=$(ECO_DIR)/eco_apply/patch.txt \
+	  PATHS_REPORT=$(ECO_DIR)/final/eco_paths.rpt $(LAYOUT) flow/eco_paths.tcl > $(ECO_DIR)/final/eco_paths.log 2>&1 || { tail -20 $(ECO_DIR)/final/eco_paths.log; exit 1; }
+	PATHS_DB=$(START_FINAL)/bfc.odb PATHS_SPEF=$(START_FINAL)/bfc.spef PATCH_FILE=$(ECO_DIR)/eco_apply/patch.txt \
+	  PATHS_REPORT=$(ECO_DIR)/final/eco_paths_start.rpt $(LAYOUT) flow/eco_paths.tcl > $(ECO_DIR)/final/eco_paths_start.log 2>&1 || { tail -20 $(ECO_DIR)/final/eco_paths_start.log; exit 1; }
+	@echo "patched layout:"; cat $(ECO_DIR)/final/eco_paths.rpt; echo "start layout:"; cat $(ECO_DIR)/final/eco_paths_start.rpt
+
+eco-power:
+	signoff run signoff/bfc_status.toml -D build=$(ECO_DIR) -D start=$(BUILD_DIR) --only power,ir --out build/signoff/power-$(notdir $(ECO_DIR))
+	python3 scripts/power_groups.py build/signoff/power-$(notdir $(ECO_DIR))/power/instances.tsv \
+	  --macro-mw fakeram7_256x256=3.0
+
+# layout picture with the patch's cells and its repair buffers marked
+picture-patch: eco-final
+	python3 scripts/patch_picture.py $(ECO_DIR)/final/bfc.def $(ECO_DIR)/eco_repair/added.txt \
+	  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef doc/layout_patch.png
 
 # hand-off views in one folder, each timing view in a session with its own corner alone
 # The stages keep their logs and stamps in folders of their own, so the views folder holds only what
 # is handed off.
-VIEWS = $(BUILD_DIR)/views
-VIEW_INPUTS = $(BUILD_DIR)/final/bfc.odb $(BUILD_DIR)/final/bfc.spef $(COMMON)
+# $(call views_of,build folder)
+define views_of
+	$(call stage_in,$(1),views_layout,$(1)/final/bfc.odb $(1)/final/bfc.spef $(COMMON) constraints/bfc_shift.sdc flow/views.tcl flow/pin_order.tcl,BUILD_DIR=$(1) $(LAYOUT) flow/views.tcl)
+	$(call stage_in,$(1),views_ss,$(1)/final/bfc.odb $(1)/final/bfc.spef $(COMMON) flow/timing_view.tcl constraints/bfc_views.sdc,BUILD_DIR=$(1) CORNER=ss $(LAYOUT) flow/timing_view.tcl)
+	$(call stage_in,$(1),views_ff,$(1)/final/bfc.odb $(1)/final/bfc.spef $(COMMON) flow/timing_view.tcl constraints/bfc_views.sdc,BUILD_DIR=$(1) CORNER=ff $(LAYOUT) flow/timing_view.tcl)
+	cp $(1)/final/bfc.gds $(1)/final/bfc.v $(1)/final/bfc.spef $(1)/final/slices.rpt flow/slices.tcl $(1)/views/
+endef
+
 views: gds
-	$(call stage,views_layout,$(VIEW_INPUTS) constraints/bfc_shift.sdc flow/views.tcl flow/pin_order.tcl,$(LAYOUT) flow/views.tcl)
-	$(call stage,views_ss,$(VIEW_INPUTS) flow/timing_view.tcl constraints/bfc_views.sdc,CORNER=ss $(LAYOUT) flow/timing_view.tcl)
-	$(call stage,views_ff,$(VIEW_INPUTS) flow/timing_view.tcl constraints/bfc_views.sdc,CORNER=ff $(LAYOUT) flow/timing_view.tcl)
-	cp $(BUILD_DIR)/final/bfc.gds $(BUILD_DIR)/final/bfc.v $(BUILD_DIR)/final/bfc.spef $(BUILD_DIR)/final/slices.rpt \
-	  flow/slices.tcl $(VIEWS)/
+	$(call views_of,$(BUILD_DIR))
 
 # layout picture for the documents
 picture: final
 	QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(BUILD_DIR)/picture.log 2>&1
 	convert $(BUILD_DIR)/layout.png -colors 48 PNG8:doc/layout.png
 
-# the whole build from a clean tree, sign-off and the project's own checks
+# The whole build from a clean tree: release 1.1's layout, the ECO on it, sign-off of both levels side
+# by side, and the project's own checks on the released layout and its views.
 signoff:
 	$(MAKE) clean
-	$(MAKE) views
-	@status=0; \
-	signoff run signoff/bfc.toml -D build=$(BUILD_DIR) --out build/signoff/full || status=1; \
-	$(MAKE) checks || status=1; \
+	$(MAKE) gds eco-views
+	@mkdir -p build/signoff
+	@signoff run signoff/bfc.toml -D build=$(BUILD_DIR) --out build/signoff/full > build/signoff/full.log 2>&1 & frozen=$$!; \
+	signoff run signoff/bfc_status.toml -D build=$(ECO_DIR) -D start=$(BUILD_DIR) --out build/signoff/full_status \
+	  > build/signoff/full_status.log 2>&1 & patched=$$!; \
+	status=0; \
+	wait $$frozen || status=1; \
+	wait $$patched || status=1; \
+	cat build/signoff/full.log build/signoff/full_status.log; \
+	$(MAKE) eco-checks || status=1; \
 	exit $$status
 
 slack:
@@ -115,19 +166,6 @@ slack:
 sram-paths: final
 	$(LAYOUT) flow/sram_paths.tcl > $(BUILD_DIR)/final/sram_paths.log 2>&1 || { tail -20 $(BUILD_DIR)/final/sram_paths.log; exit 1; }
 	@cat $(BUILD_DIR)/final/sram_paths.rpt
-
-# slack into the pins that the ECO's patch drives, on the patched layout and on the start layout
-eco-paths: final
-	PATHS_DB=$(BUILD_DIR)/final/bfc.odb PATHS_SPEF=$(BUILD_DIR)/final/bfc.spef PATCH_FILE=$(BUILD_DIR)/eco_apply/patch.txt \
-	  PATHS_REPORT=$(BUILD_DIR)/final/eco_paths.rpt $(LAYOUT) flow/eco_paths.tcl > $(BUILD_DIR)/final/eco_paths.log 2>&1 || { tail -20 $(BUILD_DIR)/final/eco_paths.log; exit 1; }
-	PATHS_DB=$(START_FINAL)/bfc.odb PATHS_SPEF=$(START_FINAL)/bfc.spef PATCH_FILE=$(BUILD_DIR)/eco_apply/patch.txt \
-	  PATHS_REPORT=$(BUILD_DIR)/final/eco_paths_start.rpt $(LAYOUT) flow/eco_paths.tcl > $(BUILD_DIR)/final/eco_paths_start.log 2>&1 || { tail -20 $(BUILD_DIR)/final/eco_paths_start.log; exit 1; }
-	@echo "patched layout:"; cat $(BUILD_DIR)/final/eco_paths.rpt; echo "start layout:"; cat $(BUILD_DIR)/final/eco_paths_start.rpt
-
-# layout picture with the patch's cells and its repair buffers marked
-picture-patch: final
-	python3 scripts/patch_picture.py $(BUILD_DIR)/final/bfc.def $(BUILD_DIR)/eco_repair/added.txt \
-	  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef doc/layout_patch.png
 
 # power of the final netlist on the workload, with the static drop at that power
 power:
@@ -187,4 +225,4 @@ test:
 -include scripts/checks.mk
 
 clean:
-	rm -rf $(BUILD_DIR) build/flow build/signoff/full build/signoff/slack
+	rm -rf $(BUILD_DIR) $(ECO_DIR) build/flow build/signoff/full build/signoff/full_status build/signoff/slack

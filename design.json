@@ -22,7 +22,6 @@
     "rtl/bfc_sram.sv",
     "rtl/bfc_lane_channel.sv",
     "rtl/bfc_lane.sv",
-    "rtl/bfc_symbol_status.sv",
     "rtl/bfc_read_path.sv",
     "rtl/bfc.sv"
   ],
@@ -71,8 +70,7 @@
       "+test=reads",
       "+test=arith",
       "+test=strobe",
-      "+test=ring",
-      "+test=status"
+      "+test=ring"
     ]
   },
   "spec": "doc/spec.rst",

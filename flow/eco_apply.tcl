@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/eco_settings.tcl
 set stage eco_apply
 
 read_db $::env(START_DB)

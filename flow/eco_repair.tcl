@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/eco_settings.tcl
 set stage eco_repair
 
 read_db $build/eco_apply/$design.odb

@@ -1,8 +1,7 @@
 source flow/common.tcl
 set stage final
 
-# the routed repair's database, or the ECO's where FINAL_SOURCE names its stage
-read_db $build/[expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "eco"}]/$design.odb
+read_db $build/eco/$design.odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]

@@ -68,11 +68,6 @@ set layer_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 # routed repair
 set eco_setup_margin 5
 set eco_hold_margin 2
-# The functional ECO repairs only the paths that miss. With a hold margin of 0 or more, the repair
-# also pads every end that meets hold by less than about 7 ps, start paths among them (329 buffers at
-# a margin of 0, 648 at 2), so the margin stands just under 0.
-set patch_setup_margin 5
-set patch_hold_margin -0.1
 
 # fill
 set filler_masters {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}

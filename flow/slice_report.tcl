@@ -4,8 +4,7 @@ set dbu [$block getDbUnitsPerMicron]
 set worst 0.0
 set over 0
 set missing 0
-# an ECO's layout takes its slots from the start layout's placement
-set file [open [expr {[info exists ::env(SLOTS_FILE)] ? $::env(SLOTS_FILE) : "$build/place/slots.txt"}]]
+set file [open $build/place/slots.txt]
 set out [open $build/$stage/slices.rpt w]
 puts $out [format "%-72s %10s %10s %8s" register x_um y_um moved_um]
 foreach line [split [string trim [read $file]] \n] {

@@ -22,10 +22,9 @@ XPROP_RTL ?= $(CHECK_RTL)
 XPROP_DIR ?= $(CHECK_DIR)/xprop
 SCAN_NETLIST ?= $(firstword $(wildcard $(BUILD_DIR)/final/bfc.v) $(BUILD_DIR)/place/bfc.v)
 SCAN_DIR ?= $(CHECK_DIR)/scan
-# An ECO's build has no placement stage, and its checks take the patched design before fill.
-LAYOUT_DEF ?= $(firstword $(wildcard $(BUILD_DIR)/eco_repair/bfc.def) $(BUILD_DIR)/place/bfc.def)
+LAYOUT_DEF ?= $(BUILD_DIR)/place/bfc.def
 CLOCK_DEF ?= $(firstword $(wildcard $(BUILD_DIR)/final/bfc.def) $(BUILD_DIR)/cts/bfc.def)
-EQUIV_NETLIST ?= $(firstword $(wildcard $(BUILD_DIR)/eco_repair/bfc.v) $(BUILD_DIR)/place/bfc.v)
+EQUIV_NETLIST ?= $(BUILD_DIR)/place/bfc.v
 EQUIV_DIR ?= $(realpath build)/checks/equiv
 VIEWS_DIR ?= $(BUILD_DIR)/views
 VIEWS_DEF ?= $(BUILD_DIR)/final/bfc.def

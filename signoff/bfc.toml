@@ -9,8 +9,6 @@ size_ratio = 0.75
 # the build folder that the flow wrote (make's BUILD_DIR); another is judged with -D build=FOLDER
 [vars]
 build = "build/bfc"
-# release 1.1's routed layout, rebuilt by make start, from which release 1.2's ECO starts
-start = "build/release-1.1/bfc"
 
 [[macro]]
 name = "fakeram7_256x256"
@@ -71,37 +69,3 @@ fails = "bench"
 [[goal]]
 figure = "power_mw"
 max = 38.0
-
-# release 1.2: the status read as a functional ECO on release 1.1's routed layout
-[frozen]
-start = "$start/final/bfc.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# The added flops are the status registers and selects, and the removed cells are the gates of the
-# old east select that the patch leaves without loads, as eco_apply/patch.rpt lists them.
-except = [
-  "u_read_path.g_status*", "u_read_path.status_hit*",
-  "_070403_", "_070402_", "rebuffer3442", "_071792_", "_071791_", "_070798_", "_070797_",
-  "rebuffer1096", "rebuffer1095", "rebuffer6187", "rebuffer6186", "_070796_", "_070795_",
-  "rebuffer1094", "rebuffer1093", "rebuffer710", "rebuffer711", "_070790_", "_070789_",
-  "rebuffer1087", "rebuffer1088", "rebuffer6185", "rebuffer6184", "_070788_", "_070787_",
-  "rebuffer1085", "rebuffer1086", "rebuffer706", "rebuffer707", "_070786_", "_070785_",
-  "rebuffer1083", "rebuffer1084", "rebuffer6183", "rebuffer6182", "_070784_", "_070783_",
-  "rebuffer1081", "rebuffer1082", "rebuffer6181", "rebuffer6180", "_070782_", "_070781_",
-  "rebuffer1079", "rebuffer1080", "rebuffer6179", "rebuffer6178", "_070810_", "_070809_",
-  "rebuffer1108", "rebuffer1107", "rebuffer6193", "rebuffer6192", "_070808_", "_070807_",
-  "rebuffer1106", "rebuffer1105", "rebuffer717", "rebuffer716", "_070806_", "_070805_",
-  "rebuffer1103", "rebuffer1104", "rebuffer6191", "rebuffer6190", "_070804_", "_070803_",
-  "rebuffer1102", "rebuffer1101", "rebuffer714", "rebuffer715", "_070802_", "_070801_",
-  "rebuffer1100", "rebuffer1099", "rebuffer6189", "rebuffer6188", "_070800_", "_070799_",
-  "rebuffer1098", "rebuffer1097", "rebuffer713", "rebuffer712", "_070780_", "_070779_",
-  "rebuffer1077", "rebuffer1078", "rebuffer6177", "rebuffer6176"
-]
-reason = "release 1.2 adds the status read's 72 flops, hooked to leaves of the existing tree, and removes the 89 gates that the patched east select no longer uses"
-
-[[goal]]
-figure = "cells_added"
-max = 463
-
-[[goal]]
-figure = "cells_moved"
-max = 0
