@@ -127,46 +127,119 @@ foreach inst $new_cells {
   }
 }
 
-# clock and scan of the new flops from the nearest flop on a leaf of the free core clock, which the
-# new flop joins, taking its scan enable and standing in its chain just ahead of it
-# A leaf takes new flops only up to the tree's cluster size, since a leaf that gained 34 flops
-# arrived about 45 ps later and took the hold of its own flops down to 0.25 ps.
-set leaf_flops {}
-set leaf_sinks [dict create]
+# scan of the new flops
+# Each new flop stands in the chain of the nearest flop on the free core clock, just ahead of it, and
+# takes that flop's scan enable.
+set chain_flops {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]] || [lsearch -exact $new_flops $inst] >= 0} continue
   set clock_net [[$inst findITerm CLK] getNet]
   if {$clock_net ne "NULL" && [regexp {^clknet_leaf_[0-9]+_clk$} [$clock_net getName]]} {
-    lappend leaf_flops [list $inst {*}[centre $inst]]
-    dict set leaf_sinks [$clock_net getName] [llength [$clock_net getITerms]]
+    lappend chain_flops [list $inst {*}[centre $inst]]
   }
 }
 foreach inst $new_flops {
   lassign [centre $inst] x y
   set best {}
   set best_distance inf
-  foreach entry $leaf_flops {
+  foreach entry $chain_flops {
     lassign $entry other other_x other_y
     set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-    if {$distance < $best_distance &&
-        [dict get $leaf_sinks [[[$other findITerm CLK] getNet] getName]] < $clock_cluster_size + 1} {
+    if {$distance < $best_distance} {
       set best_distance $distance
       set best $other
     }
   }
-  dict incr leaf_sinks [[[$best findITerm CLK] getNet] getName]
-  set clock_net [[$best findITerm CLK] getNet]
-  [$inst findITerm CLK] connect $clock_net
   [$inst findITerm SE] connect [[$best findITerm SE] getNet]
   set chain_net [[$best findITerm SI] getNet]
   [$inst findITerm SI] connect $chain_net
   [$best findITerm SI] disconnect
   [$best findITerm SI] connect [[$inst findITerm QN] getNet]
-  foreach net [list $clock_net [[$best findITerm SE] getNet] $chain_net [[$inst findITerm QN] getNet]] {
+  foreach net [list [[$best findITerm SE] getNet] $chain_net [[$inst findITerm QN] getNet]] {
     dict set touched [$net getName] 1
   }
-  puts [format "eco: %s on %s ahead of %s, %.1f um away" [$inst getName] [$clock_net getName] [$best getName] \
+  puts [format "eco: %s in the chain ahead of %s, %.1f um away" [$inst getName] [$best getName] \
     [expr {$best_distance / double($dbu)}]]
+}
+
+# clock of the new flops
+# The new flops get leaf buffers of their own, so that every start leaf keeps the load that the start
+# tree was built for. Groups are cut west to east. Each leaf buffer hangs on the tap net nearest to
+# its group, directly or through one branch buffer beside the tap's driver, so that it stands at the
+# depth of the start tree's own leaves.
+proc create_buffer {master_name name x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+proc create_clock_net {name driver} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  [$driver findITerm Y] connect $net
+  return $net
+}
+set sorted [lsort -real -index 1 [lmap inst $new_flops {list $inst {*}[centre $inst]}]]
+set group_count [expr {int(ceil([llength $sorted] / double($eco_clock_group_size)))}]
+set per_group [expr {int(ceil([llength $sorted] / double($group_count)))}]
+set taps {}
+foreach tap_name $eco_clock_taps {
+  set tap [$block findNet $tap_name]
+  if {$tap eq "NULL"} {
+    error "eco: no tap net $tap_name"
+  }
+  foreach iterm [$tap getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set tap_driver [$iterm getInst]
+    }
+  }
+  if {$eco_clock_branch_master ne ""} {
+    lassign [centre $tap_driver] x y
+    set branch [create_buffer $eco_clock_branch_master eco_clkbuf_branch_[llength $taps] $x $y]
+    lappend new_cells $branch
+    [$branch findITerm A] connect $tap
+    set feed [create_clock_net eco_clknet_branch_[llength $taps] $branch]
+  } else {
+    set feed $tap
+  }
+  dict set touched $tap_name 1
+  lappend taps [list $tap $feed]
+}
+for {set group 0} {$group < $group_count} {incr group} {
+  set members [lrange $sorted [expr {$group * $per_group}] [expr {($group + 1) * $per_group - 1}]]
+  set sum_x 0
+  set sum_y 0
+  foreach member $members {
+    incr sum_x [lindex $member 1]
+    incr sum_y [lindex $member 2]
+  }
+  set x [expr {$sum_x / [llength $members]}]
+  set y [expr {$sum_y / [llength $members]}]
+
+  # the tap whose nearest sink lies closest to the group
+  set best_distance inf
+  foreach entry $taps {
+    lassign $entry tap feed
+    foreach iterm [$tap getITerms] {
+      if {[$iterm isOutputSignal] || [string match eco_* [[$iterm getInst] getName]]} continue
+      lassign [centre [$iterm getInst]] sink_x sink_y
+      set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best_feed $feed
+      }
+    }
+  }
+  set leaf [create_buffer $eco_clock_leaf_master eco_clkbuf_leaf_$group $x $y]
+  lappend new_cells $leaf
+  [$leaf findITerm A] connect $best_feed
+  set leaf_net [create_clock_net eco_clknet_leaf_$group $leaf]
+  foreach member $members {
+    [[lindex $member 0] findITerm CLK] connect $leaf_net
+  }
+  puts [format "eco: leaf %s with %d flops at %.1f %.1f, fed by %s" [$leaf_net getName] [llength $members] \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$best_feed getName]]
 }
 global_connect
 

@@ -32,6 +32,22 @@ foreach inst [$block getInsts] {
   }
   $inst setDoNotTouch 1
 }
+
+# Start nets are held too, except where they meet the patch, so that the hold repair pads only the
+# paths into and out of the patch and can take a margin like the start layout's worst path.
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set held_net 1
+  foreach iterm [$net getITerms] {
+    if {[dict exists $patched [[$iterm getInst] getName]]} {
+      set held_net 0
+      break
+    }
+  }
+  if {$held_net} {
+    $net setDoNotTouch 1
+  }
+}
 report_worst_slack -max
 report_worst_slack -min
 
@@ -51,6 +67,9 @@ foreach name $held {
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
 }
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
 
 # cells of the patch and of its repair, for the layout picture
 file mkdir $build/$stage
@@ -59,6 +78,8 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $patched $name]} {
     puts $out "patch $name"
+  } elseif {[string match eco_clkbuf_* $name]} {
+    puts $out "clock $name"
   } elseif {![dict exists $kept $name]} {
     puts $out "repair $name"
   }

@@ -83,10 +83,11 @@ max = 38.0
 [frozen]
 start = "$start/final/bfc.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# The added flops are the status registers and selects, and the removed cells are the gates of the
-# old east select that the patch leaves without loads, as eco_apply/patch.rpt lists them.
+# The added flops are the status registers and selects, and the added clock cells are their own branch
+# and leaf buffers. The removed cells are the gates of the old east select that the patch leaves
+# without loads, as eco_apply/patch.rpt lists them.
 except = [
-  "u_read_path.g_status*", "u_read_path.status_hit*",
+  "u_read_path.g_status*", "u_read_path.status_hit*", "eco_clkbuf_*",
   "_070403_", "_070402_", "rebuffer3442", "_071792_", "_071791_", "_070798_", "_070797_",
   "rebuffer1096", "rebuffer1095", "rebuffer6187", "rebuffer6186", "_070796_", "_070795_",
   "rebuffer1094", "rebuffer1093", "rebuffer710", "rebuffer711", "_070790_", "_070789_",
@@ -103,7 +104,7 @@ except = [
   "rebuffer1098", "rebuffer1097", "rebuffer713", "rebuffer712", "_070780_", "_070779_",
   "rebuffer1077", "rebuffer1078", "rebuffer6177", "rebuffer6176"
 ]
-reason = "release 1.2 adds the status read's 72 flops, hooked to leaves of the existing tree, and removes the 89 gates that the patched east select no longer uses"
+reason = "release 1.2 adds the status read's 72 flops on four leaf buffers of their own, fed by one branch buffer from the existing tree, and removes the 89 gates that the patched east select no longer uses"
 
 [[goal]]
 figure = "cells_added"
@@ -112,3 +113,24 @@ max = 463
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# clock margins that the ECO must leave as release 1.1 had them
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.0065
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.0065
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.0259
+
+[[goal]]
+figure = "port_skew_ns"
+max = 0.0155
+
+[[goal]]
+figure = "clock_slew_ps"
+max = 55
