@@ -1,14 +1,4 @@
 #!/usr/bin/env python3
-"""Functional patch between a routed netlist and the netlist of changed RTL.
-
-Both netlists are simulated on the same random words: every primary input, register state and
-macro output gets a word keyed by its name, and every net gets the word that its cells compute. A
-register, clock gate enable, macro input or output port whose input word differs, or that is new,
-is a changed sink. Its fan-in cone is copied from the new netlist back to the first nets whose words
-(or their complements) the routed netlist already has, and the routed gates that then drive nothing
-are swept. The patch is written as tab-separated lines for the layout script.
-"""
-
 import argparse
 import glob
 import gzip

@@ -1,7 +1,4 @@
 #!/usr/bin/env python3
-"""Picture of a patched layout: every cell in grey, the SRAMs outlined, the patch's cells in red and
-its repair buffers in cyan, drawn from the final DEF and the ECO's list of added cells."""
-
 import re
 import subprocess
 import sys
@@ -48,19 +45,21 @@ def main():
             box(x, y, int(w * units), int(h * units), (200, 200, 200), fill=False)
         elif not master.startswith(("FILLER", "TAPCELL", "DECAP")):
             box(x, y, cell_height, cell_height, (70, 70, 70))
-    counts = {"patch": 0, "repair": 0}
+    colours = {"patch": (255, 40, 40), "repair": (40, 220, 255), "clock": (255, 230, 0)}
+    counts = {kind: 0 for kind in colours}
     for line in open(added_path):
         kind, name = line.rstrip("\n").split(" ", 1)
         if name in places:
             _, x, y = places[name]
-            colour = (255, 40, 40) if kind == "patch" else (40, 220, 255)
-            box(x - units, y - units, 2 * units + cell_height, 2 * units + cell_height, colour)
+            size = 2 if kind == "clock" else 1
+            box(x - size * units, y - size * units, 2 * size * units + cell_height, 2 * size * units + cell_height, colours[kind])
             counts[kind] += 1
     box(x0, y0, x1 - x0, y1 - y0, (200, 200, 200), fill=False)
 
     header = f"P6 {width} {height} 255\n".encode()
     subprocess.run(["convert", "ppm:-", "-colors", "48", f"PNG8:{out_path}"], input=header + image.tobytes(), check=True)
-    print(f"picture: {counts['patch']} patch cells in red, {counts['repair']} repair cells in cyan, {out_path}")
+    print(f"picture: {counts['patch']} patch cells in red, {counts['repair']} repair cells in cyan, "
+          f"{counts['clock']} clock buffers in yellow, {out_path}")
 
 
 if __name__ == "__main__":
