@@ -10,19 +10,20 @@ east edge, and joins the configuration ring on its north edge. Its function,
 ports and registers are described in the specification (doc/spec.rst) and the
 interface description (doc/interface.rst).
 
-Figures on this page come from the layout of release 1.2, sign-off run
-signoff-7 (runs/eco_symbol_status.rst), unless another run is named. Release
-1.1 (signoff-6) is given beside them where a figure moved. Release 1.2 is
-release 1.1's layout with a functional ECO of 324 cells: the pins, the
-outline, every other cell's place and the clock tree's cells are those of
-release 1.1.
+Figures on this page come from the layout of release 1.2.1, sign-off run
+signoff-9 (runs/eco_clock_margins.rst), unless another run is named. Release
+1.1 (signoff-6, and signoff-8 on the same layout) is given beside them where a
+figure moved. Release 1.2.1 is release 1.1's layout with the functional ECO of
+the status read, 344 cells: the pins, the outline, every other cell's place
+and the start clock tree's cells are those of release 1.1, and the ECO's own
+flops hang on four new leaf buffers and one branch buffer.
 
 Views
 =====
 
-``make views`` writes every view from the final layout into
-``build/bfc/views``, and ``make check-views`` holds them to the layout and the
-constraints.
+``make eco-views`` writes every view from the released layout into
+``build/bfc_status/views``, and ``make check-views`` in the patched copy (part
+of ``make eco-checks``) holds them to the layout and the constraints.
 
 =================== ============================================================================================
 file                content and how it is made
@@ -117,25 +118,24 @@ balances its tree to that figure. ``ring_clk`` (10 ns) has no phase relation to
 ============================================ ======== ======== =================
 figure                                       SS       FF       release 1.1 SS/FF
 ============================================ ======== ======== =================
-``clk`` insertion delay, mean                347.4 ps 199.4 ps 347.0 / 199.2 ps
-``clk`` port registers' skew about the mean  24.1 ps  14.6 ps  13.5 / 10.3 ps
+``clk`` insertion delay, mean                347.1 ps 199.2 ps 347.0 / 199.2 ps
+``clk`` port registers' skew about the mean  13.6 ps  10.3 ps  13.5 / 10.3 ps
 ``ring_clk`` insertion delay, mean           91.7 ps  48.9 ps  91.7 / 48.9 ps
 ``ring_clk`` port registers' skew            1.4 ps   1.1 ps   1.4 / 1.1 ps
 ============================================ ======== ======== =================
 
-The ECO's flops hang on leaves of the existing tree, which moved the mean by
-less than 0.5 ps, so a parent balanced to release 1.1 needs no change. The
-``fft_sym_ready`` registers sit on one of those leaves and take their clock
-24.1 ps after the mean at SS (the limit is 50 ps). A parent that balanced its
-tree to release 1.0 must move the ``clk`` branch to the block by about 9 ps at
-SS and 4 ps at FF.
+The ECO's flops have leaf buffers of their own, fed from the existing tree at
+the depth of its leaves, so every start register keeps its release 1.1 clock
+within 1.3 ps and a parent balanced to release 1.1 needs no change. A parent
+that balanced its tree to release 1.0 must move the ``clk`` branch to the
+block by about 9 ps at SS and 4 ps at FF.
 
 Each SRAM is clocked through a clock gate of its own, which passes an edge
 only in cycles with a read or a write of that SRAM, and register groups that
 load rarely sit behind clock gates too (specification, Clock gating). All of
 this is inside the block, and every gate is open while ``scan_en`` is high.
-The SRAM clock pins are fed ahead of the registers by 83.8 to 90.1 ps at FF and
-151.0 to 158.0 ps at SS (``make check-clock``), as the specification describes
+The SRAM clock pins are fed ahead of the registers by 83.6 to 90.0 ps at FF and
+150.8 to 157.8 ps at SS (``make check-clock``), as the specification describes
 under Clock tree, against 95 to 101 ps and 172 to 179 ps in release 1.0. The
 parent sees only the ``clk`` pin.
 
@@ -195,9 +195,10 @@ Scan
 Every flop of the block is on one of 11 chains. Chains 0 to 9 are in the
 ``clk`` domain and chain 10 in the ``ring_clk`` domain, and no chain crosses
 domains. ``scan_in[i]`` and ``scan_out[i]`` are the ends of chain i. Chains 0
-to 5, 8 and 9 shift without inversion from pin to pin, and chains 6, 7 and 10
-invert. Chains 6 and 7 changed polarity in release 1.2, when the ECO's flops
-joined them. ``scan_en`` must be held low in
+to 6 and 9 shift without inversion from pin to pin, and chains 7, 8 and 10
+invert. Chains 7 and 8 changed polarity when the ECO's flops joined them
+(release 1.2 inverted chains 6 and 7 instead, as its flops joined other
+chains). ``scan_en`` must be held low in
 function and driven high for shift, when both clocks run at 10 ns with 5 ns
 of external delay on every port (``bfc_shift.sdc``). Inside the block
 ``scan_en`` reaches every scan flop and every clock gate's test pin through its
@@ -211,9 +212,9 @@ sign-off holds ``scan_en`` by case analysis and does not.
 chain  domain       flops shift from pin to pin
 ====== ============ ===== ==============================
 0 to 5 ``clk``      858   not inverted
-6      ``clk``      879   inverted (release 1.1: 858, not)
-7      ``clk``      889   inverted (release 1.1: 858, not)
-8      ``clk``      878   not inverted (release 1.1: 858)
+6      ``clk``      892   not inverted (release 1.1: 858)
+7      ``clk``      867   inverted (release 1.1: 858, not)
+8      ``clk``      887   inverted (release 1.1: 858, not)
 9      ``clk``      856   not inverted
 10     ``ring_clk`` 137   inverted
 ====== ============ ===== ==============================
@@ -228,15 +229,15 @@ figures below were measured at the typical corner on the testbench's workload
 run. The SRAM share is the SRAM's typical Liberty power plus the 3 mW per SRAM
 that the specification takes, so the power and the drop are estimates.
 
-=========================================== ================== ==============
-figure                                      release 1.2 (1.1)  release 1.0
-=========================================== ================== ==============
-block power on the workload                 30.6 mW (30.4 mW)  51.3 mW
-of which the six SRAMs                      19.0 mW            34.9 mW
-of which leakage                            0.9 mW             0.9 mW
-worst static drop inside the block, VDD     6.03 mV (0.86%)    6.45 mV (0.92%)
-worst static drop inside the block, VSS     5.66 mV (0.81%)    6.03 mV (0.86%)
-=========================================== ================== ==============
+=========================================== =================== ==============
+figure                                      release 1.2.1 (1.1) release 1.0
+=========================================== =================== ==============
+block power on the workload                 30.6 mW (30.4 mW)   51.3 mW
+of which the six SRAMs                      19.0 mW             34.9 mW
+of which leakage                            0.9 mW              0.9 mW
+worst static drop inside the block, VDD     6.03 mV (0.86%)     6.45 mV (0.92%)
+worst static drop inside the block, VSS     5.66 mV (0.81%)     6.03 mV (0.86%)
+=========================================== =================== ==============
 
 The power fell with the SRAM and register gates, but the worst drop lies in
 the west part, among the MAC's registers and clock leaf buffers, which still
@@ -270,7 +271,9 @@ Not checked
 ===========
 
 * The timing models were not read back into a parent, and no flat timing of a
-  parent with the block was run. The written SDC files were read once by the
+  parent with the block was run. Hold at FF inside the block is +6.54 ps,
+  release 1.1's margin, and flat timing of a parent on this kit reads hold
+  inside a block 4 to 6 ps worse than the block alone. The written SDC files were read once by the
   static timer with the view netlist and SPEF, without errors, as a trial
   outside the project's checks.
 * The SRAM figures rest on a typical-only view, so the setup and hold on SRAM

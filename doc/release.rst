@@ -2,6 +2,60 @@
 bfc release notes
 ===================
 
+Release 1.2.1
+=============
+
+Release 1.2.1 keeps release 1.2's status read, its patch and its ports, and
+changes the ECO's form and the clock of its new flops
+(runs/eco_clock_margins.rst). No RTL changes.
+
+- The frozen design is release 1.1's: ``rtl/`` and the rest of the tree hold
+  its content, and ``make final`` builds its routed layout, byte-identical to
+  release 1.1's, with no git history. The status read's changes are patches in
+  ``eco/``, applied to a copy of the tree, and ``signoff/bfc_status.toml``
+  signs off the patched layout with the same limits and a ``[frozen]`` table
+  against release 1.1's.
+- The 72 new flops have four leaf buffers of their own and one branch buffer
+  from ``clknet_leaf_10_clk``. No start leaf carries more load than in release
+  1.1. The patch's repair holds every start net, so it pads only the patch's
+  own paths, to 9 ps of hold in the flow's timing.
+
+Release 1.2.1 is built from the commit named below. Its figures come from
+sign-off runs signoff-8 (level ``bfc``) and signoff-9 (level ``bfc_status``).
+The release run in an export of that commit is recorded here once it has run.
+
+================================ ============================ ================= ================= =================
+target                           limit                        release 1.2.1     release 1.2       release 1.1
+================================ ============================ ================= ================= =================
+hold slack, FF, func and shift   at least +6.5 ps (1.2.1)     +6.54 ps          +3.6 ps           +6.5 ps
+setup slack, ``func``, SS        at least +25.9 ps (1.2.1)    +25.9 ps          +25.9 ps          +25.9 ps
+``clk`` port registers' skew, SS at most 15.5 ps (1.2.1)      13.6 ps           24.1 ps           13.5 ps
+highest clock pin slew, TT       at most 55 ps (1.2.1)        35.5 ps           58.2 ps           34.1 ps
+worst setup into an SRAM input   at least +232 ps (1.2.1)     +236.5 ps         +208.5 ps         +237.3 ps
+ECO cells added                  at most 463 (1.2 goal)       344               324               none
+start cells moved                0 (1.2 goal)                 0                 0                 none
+power on the workload            at most 38.0 mW (1.1 goal)   30.6 mW           30.6 mW           30.4 mW
+setup slack, ``shift``, SS       no negative slack            +4.26 ns          +4.26 ns          +4.26 ns
+static drop, VDD and VSS         at most 3%                   0.86%, 0.81%      0.86%, 0.81%      0.86%, 0.81%
+SRAM clock advance, FF           at least 60 ps (nominal)     83.6 to 90.0 ps   83.8 to 90.1 ps   83.6 to 89.9 ps
+  with the 5% variation                                       59.9 to 66.6 ps   60.1 to 66.7 ps   59.9 to 66.5 ps
+``clk`` insertion, SS and FF     none                         347.1, 199.2 ps   347.4, 199.4 ps   347.0, 199.2 ps
+latencies, 15k, 30k and read     28, 28, 6 cycles             22, 22, 5         22, 22, 5         22, 22, 5
+coverage, lines and branches     90%                          100%, 100%        100%, 100%        100%, 100%
+mutants, all and control         26/30, 14/20                 29/30, 20/20      29/30, 20/20      29/30, 20/20
+================================ ============================ ================= ================= =================
+
+The SRAM input setup is the flow's figure (``make eco-sram-paths``) and the
+SRAM clock advance is ``make check-clock``'s. The others are sign-off's, and
+the margin targets are goals of ``signoff/bfc_status.toml`` wherever sign-off
+gives the figure. With the variation, the smallest SRAM clock
+advance is release 1.1's 59.9 ps again. Release 1.2's 60.1 ps came from its
+loaded leaves, which moved the register mean later, and the specification's
+60 ps is nominal. For a parent, the pins, the pin order and the constraints
+stay as they were. Scan chains 7 and 8 now invert from pin to pin, and chain 6
+no longer does (integration notes, Scan). Release 1.2 is rebuilt by ``make
+signoff`` in a clone of commit 09331f0.
+
 Release 1.2
 ===========
 

@@ -17,7 +17,11 @@ at the east edge, and the register ring runs along the north edge.
 
 What is seen at the ports and registers is given in the interface description
 (doc/interface.rst). This document gives the structure, the arithmetic and the
-derived sizes and margins.
+derived sizes and margins of the released design, release 1.2.1. Its status
+read (the unit ``bfc_symbol_status`` and the read path's status select) came
+with release 1.2 as an ECO on release 1.1's routed layout. ``rtl/`` holds
+release 1.1's RTL, the frozen design from which make builds that layout, and
+the status read's changes stand as patches in ``eco/`` (see RTL freeze).
 
 Parameters and clocks
 =====================
@@ -697,7 +701,7 @@ A_cell at commit 8f204b5                      6,853.3 um^2, 47,633 cells (``make
 core, width x height                          297.81 x 150.12 um, 44,707.2 um^2
 die, width x height                           299.97 x 152.28 um, 45,679.4 um^2
 starting utilization at commit 8f204b5        52.8% (``make check-layout``)
-utilization of the signed-off layout          56.0% (signoff-7), 55.9% in releases 1.1 and 1.0
+utilization of the signed-off layout          56.0% (signoff-9), 55.9% in releases 1.1 and 1.0
 ============================================= ==============================================
 
 SRAM row and south band
@@ -729,7 +733,7 @@ stage between the lane channels and the east edge could take if that wire
 needs it.
 
 ================================== ==================================
-testbench figure                   measured in signoff-7
+testbench figure                   measured in signoff-9
 ================================== ==================================
 ``sample_latency_15khz``           22 cycles (``+test=latency``)
 ``sample_latency_30khz``           22 cycles (``+test=latency``)
@@ -797,44 +801,46 @@ layout leaves an SRAM input short of hold.
 
 The advance below is the SRAM clock pin's lead over the mean arrival at the
 registers, on the routed wires and parasitics of the signed-off layout,
-measured by ``make check-clock`` on the layout of signoff-7 (release 1.2). The
-figure in parentheses includes the 5% on-chip variation. The 60 ps at FF is a
-nominal figure, the tree's lead without the variation, and ``make
+measured by ``make check-clock`` on the layout of signoff-9 (release 1.2.1).
+The figure in parentheses includes the 5% on-chip variation. The 60 ps at FF
+is a nominal figure, the tree's lead without the variation, and ``make
 check-clock`` holds it. With the variation the smallest advance at FF is
-60.1 ps in release 1.2 and was 59.9 ps in release 1.1, 0.1 ps short of 60 ps,
-so read as a figure with the variation the 60 ps was missed in release 1.1.
-The advance
-alone does not carry the hold of the SRAM inputs: sign-off judges the hold of
-every SRAM input with the variation, and ``make sram-paths`` picks out the
-worst paths around the SRAMs on the flow's own extraction.
+59.9 ps, as in release 1.1, 0.1 ps short of 60 ps if the 60 ps is read as a
+figure with the variation. Release 1.2 gave 60.1 ps only because its loaded
+leaves moved the register mean later. The advance alone does not carry the
+hold of the SRAM inputs: sign-off judges the hold of every SRAM input with the
+variation, and ``make eco-sram-paths`` picks out the worst paths around the
+SRAMs on the flow's own extraction.
 
 ======================================== ==========================================
-figure                                   signoff-7 (1.1: signoff-6, 1.0: signoff-4)
+figure                                   signoff-9 (1.2: signoff-7, 1.1: signoff-6)
 ======================================== ==========================================
-SRAM clock advance at FF                 83.8 to 90.1 ps (60.1 to 66.7 ps)
+SRAM clock advance at FF                 83.6 to 90.0 ps (59.9 to 66.6 ps)
+                                         (1.2: 83.8 to 90.1 ps, 60.1 to 66.7 ps)
                                          (1.1: 83.6 to 89.9 ps, 59.9 to 66.5 ps)
-                                         (1.0: 94.7 to 101.3 ps, 72.2 to 79.1 ps)
-SRAM clock advance at SS                 151.0 to 158.0 ps (107.1 to 114.5 ps)
-                                         (1.1: 150.7 to 157.7 ps)
-worst hold into an SRAM input, FF        +63.0 ps (``make sram-paths``)
-worst setup into an SRAM input, SS       +208.5 ps (1.1: +237.3 ps)
-worst setup of an SRAM gate enable, SS   +270.7 ps (1.1: +271.2 ps)
-worst hold of an SRAM gate enable, FF    +180.1 ps (``make sram-paths``)
-worst hold out of ``rd_out``, SS and FF  +21.8 ps and +87.7 ps (``make sram-paths``)
-hold buffers in the final layout         3,642 (1.1: 3,641, 1.0: 2,349)
-worst hold at FF                         +3.6 ps (1.1: +6.5 ps)
+SRAM clock advance at SS                 150.8 to 157.8 ps (106.9 to 114.2 ps)
+                                         (1.2: 151.0 to 158.0 ps)
+worst hold into an SRAM input, FF        +63.0 ps (``make eco-sram-paths``)
+worst setup into an SRAM input, SS       +236.5 ps (1.2: +208.5 ps, 1.1: +237.3 ps)
+worst setup of an SRAM gate enable, SS   +271.0 ps (1.1: +271.2 ps)
+worst hold of an SRAM gate enable, FF    +180.1 ps (``make eco-sram-paths``)
+worst hold out of ``rd_out``, SS and FF  +21.8 ps and +87.7 ps (``make eco-sram-paths``)
+worst hold at FF                         +6.54 ps (1.2: +3.6 ps, 1.1: +6.5 ps)
 ======================================== ==========================================
 
-The hold buffers rose by 1,292 with the register gates. Most of them sit on
-scan shift paths between flops behind different gates, whose branches differ
-by the gates' delay: 1,500 hold buffer chains end on a scan input, against 883
-in release 1.0, and 960 on a data input, against 1,012. With the variation the
-smallest advance at FF was 59.9 ps in release 1.1, just under the plan's 60 ps,
-which is why the hold of every SRAM input is judged by sign-off rather than by
-the advance. The ECO of release 1.2 hung 72 flops on leaves of the register
-tree, which moved the register mean about 0.2 ps later at FF. The worst setup
-into an SRAM input fell by 29 ps, on lane 1's write flag, whose leaf
-(``clknet_leaf_158_clk``) took 11 new flops and now arrives 21 ps later.
+The hold buffers rose by 1,292 with the register gates of release 1.1. Most of
+them sit on scan shift paths between flops behind different gates, whose
+branches differ by the gates' delay: 1,500 hold buffer chains end on a scan
+input, against 883 in release 1.0, and 960 on a data input, against 1,012.
+
+Release 1.2 hung the ECO's 72 flops on eleven leaves of the register tree,
+which then arrived up to 17 ps later at SS. Lane 1's write flag, on
+``clknet_leaf_158_clk``, lost 29 ps of setup into an SRAM input, and hold at
+FF fell to +3.6 ps. From release 1.2.1 the ECO's flops have four leaf buffers
+of their own, fed by one branch buffer from ``clknet_leaf_10_clk``. The worst hold
+captured under that net was +8.3 ps in release 1.1, 1.8 ps above the design's
+worst. Every start leaf carries release
+1.1's load again and arrives within 1.3 ps of its release 1.1 time.
 
 Power
 -----
@@ -876,7 +882,7 @@ estimates. They were measured at the typical corner on the ``+test=workload``
 run.
 
 =========================== ================================= =========================
-figure                      signoff-7 (1.2; 1.1: signoff-6)   signoff-4 (1.0)
+figure                      signoff-9 (1.2.1; 1.1: signoff-6) signoff-4 (1.0)
 =========================== ================================= =========================
 block power on the workload 30.6 mW (30.4 mW)                 51.3 mW
 of which the six SRAMs      19.0 mW (0.96 mW from their view) 34.9 mW (16.9 mW)
@@ -922,4 +928,10 @@ adds ``bfc_symbol_status`` and the status select of the read path, and passes
 each lane's symbol counter and tag event to the east edge. It was made as a
 functional ECO on release 1.1's routed layout, so the outline, the pins and
 every other cell's place stay as they were (release notes, section Release
-1.2).
+1.2). The RTL freeze holds for it in this form: ``rtl/`` keeps release 1.1's
+RTL, and the change is kept as patches in ``eco/`` (RTL, file list, model,
+cases and the bench's case folder), which ``make eco-tree`` applies to a copy
+of the tree. The released design's synthesis, bench and checks read that
+copy. Release 1.2.1 changes no RTL: it moves the change into that form and
+gives the ECO's flops their own clock leaves (release notes, section Release
+1.2.1).

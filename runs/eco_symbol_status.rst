@@ -7,7 +7,9 @@ made as a functional ECO on release 1.1's routed layout, with every other cell
 held in size and place: the RTL first, then a patch between the routed netlist
 and the changed RTL's netlist, placed, hooked to the clock tree and the scan
 chains, routed and repaired on the patched paths. The sign-off run of the
-patched layout is signoff-7 (``signoff run --record``).
+patched layout is signoff-7 (``signoff run --record``). Release 1.2.1 keeps
+the same patch as an ECO apart from the frozen tree and gives its flops clock
+leaves of their own (runs/eco_clock_margins.rst).
 
 Start
 -----

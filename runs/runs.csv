@@ -56,3 +56,11 @@ eco2,final,22.07,0.00,4.77,56,0,25045,,eco_symbol_status.rst
 eco3,final,22.08,0.00,1.91,,0,25046,,eco_symbol_status.rst
 signoff-7,signoff,25.93,0.00,3.63,56,0,25045,30.60,eco_symbol_status.rst
 release-4,signoff,25.93,0.00,3.63,56,0,25045,30.60,eco_symbol_status.rst
+signoff-8,signoff,25.93,0.00,6.50,5,0,25001,30.44,eco_clock_margins.rst
+eco4,final,22.07,0.00,7.16,55,0,25046,,eco_clock_margins.rst
+eco5,final,22.07,0.00,2.25,37,0,25046,,eco_clock_margins.rst
+eco6,final,22.07,0.00,2.45,50,0,25046,,eco_clock_margins.rst
+eco7,final,22.07,0.00,6.90,55,0,25046,,eco_clock_margins.rst
+eco8,final,22.07,0.00,7.69,59,0,25047,,eco_clock_margins.rst
+eco9,final,22.07,0.00,7.70,56,0,25047,,eco_clock_margins.rst
+signoff-9,signoff,25.93,0.00,6.54,59,0,25047,30.60,eco_clock_margins.rst
