@@ -143,19 +143,16 @@ picture: final
 	QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(BUILD_DIR)/picture.log 2>&1
 	convert $(BUILD_DIR)/layout.png -colors 48 PNG8:doc/layout.png
 
-# The whole build from a clean tree: release 1.1's layout, the ECO on it, sign-off of both levels side
-# by side, and the project's own checks on the released layout and its views.
+# The whole build from a clean tree: release 1.1's layout, the ECO on it, sign-off of both levels one
+# after the other, and the project's own checks on the released layout and its views.
+# The levels are not signed off side by side: two runs at once took up to 37 GB and were twice
+# stopped by the kernel for lack of memory on a 47 GB machine.
 signoff:
 	$(MAKE) clean
 	$(MAKE) gds eco-views
-	@mkdir -p build/signoff
-	@signoff run signoff/bfc.toml -D build=$(BUILD_DIR) --out build/signoff/full > build/signoff/full.log 2>&1 & frozen=$$!; \
-	signoff run signoff/bfc_status.toml -D build=$(ECO_DIR) -D start=$(BUILD_DIR) --out build/signoff/full_status \
-	  > build/signoff/full_status.log 2>&1 & patched=$$!; \
-	status=0; \
-	wait $$frozen || status=1; \
-	wait $$patched || status=1; \
-	cat build/signoff/full.log build/signoff/full_status.log; \
+	@status=0; \
+	signoff run signoff/bfc.toml -D build=$(BUILD_DIR) --out build/signoff/full || status=1; \
+	signoff run signoff/bfc_status.toml -D build=$(ECO_DIR) -D start=$(BUILD_DIR) --out build/signoff/full_status || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	exit $$status
 
