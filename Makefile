@@ -145,8 +145,8 @@ picture: final
 
 # The whole build from a clean tree: release 1.1's layout, the ECO on it, sign-off of both levels one
 # after the other, and the project's own checks on the released layout and its views.
-# The levels are not signed off side by side: two runs at once took up to 37 GB and were twice
-# stopped by the kernel for lack of memory on a 47 GB machine.
+# The levels are not signed off side by side: two runs at once took up to 37 GB, and the kernel
+# stopped one of them for lack of memory on a 47 GB machine.
 signoff:
 	$(MAKE) clean
 	$(MAKE) gds eco-views

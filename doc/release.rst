@@ -20,9 +20,32 @@ changes the ECO's form and the clock of its new flops
   1.1. The patch's repair holds every start net, so it pads only the patch's
   own paths, to 9 ps of hold in the flow's timing.
 
-Release 1.2.1 is built from the commit named below. Its figures come from
-sign-off runs signoff-8 (level ``bfc``) and signoff-9 (level ``bfc_status``).
-The release run in an export of that commit is recorded here once it has run.
+Release 1.2.1 is built from commit cf7201a, whose design, scripts and layout
+are those of commit 2e693e8; cf7201a only makes ``make signoff`` sign off the
+two levels one after the other. Its figures come from sign-off runs signoff-8
+(level ``bfc``) and signoff-9 (level ``bfc_status``).
+
+Run release-6 exported commit cf7201a with ``git archive`` into an empty folder
+beside the lock, with no history and an empty build folder. ``make signoff``
+there rebuilt release 1.1's final DEF byte for byte (sha256
+ea0d7d01...85c18, as signoff-6's) and the ECO's final DEF (sha256
+a3ebccc6...4046a, as a build in the working checkout), passed both levels and
+``make eco-checks`` (6 of 6) in 72 minutes, and ``signoff run --release`` then
+gave, one level after the other::
+
+    SIGNOFF PASS bfc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS bfc_status: 31 passed; not applicable: antenna, rebuilt, levels
+
+with frozen 7 of 7, goals 6 of 6 and 13 of 13, and the record check 19 of 19
+against signoff-8's and signoff-9's figures.
+
+Run release-5, on an export of commit 2e693e8, rebuilt release 1.1's final DEF
+byte for byte and the ECO's byte-identical to signoff-9's, and passed the
+``bfc`` level, ``make eco-checks`` and both ``--release`` runs, but the kernel
+stopped its ``make signoff``'s ``bfc_status`` run for lack of memory, since
+that commit's ``make signoff`` ran the two levels side by side (up to 37 GB of
+the machine's 47 GB). A rerun of that level alone was cut off when the machine
+was shut down, and did not end.
 
 ================================ ============================ ================= ================= =================
 target                           limit                        release 1.2.1     release 1.2       release 1.1

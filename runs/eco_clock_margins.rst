@@ -155,6 +155,47 @@ which moved the register mean later. The specification's 60 ps is nominal, and
 the 0.1 ps by which 59.9 ps falls short of it when read with the variation is
 listed, not worked round.
 
+Release run
+-----------
+
+Run release-5 exported commit 2e693e8 with ``git archive`` into an empty
+folder beside the lock, with no history and an empty build folder. Its
+``make signoff`` rebuilt both layouts byte for byte (release 1.1's final DEF
+with sha256 ea0d7d01...85c18, the ECO's equal to signoff-9's) and gave
+``SIGNOFF PASS bfc: 30 passed`` and ``make eco-checks`` 6 of 6, but the kernel
+stopped its ``bfc_status`` run for lack of memory. The first time two
+``--release`` runs had been started beside it. The second time, from a clean
+build folder, only the ``bfc`` run stood beside it, as that commit's ``make
+signoff`` ran the levels side by side, and two such runs had taken up to 37 GB
+of the machine's 47 GB. The ``--release`` runs, two at a time, gave ``SIGNOFF
+PASS bfc: 30 passed`` and ``SIGNOFF PASS bfc_status: 31 passed`` (record 19 of
+19 each). A third ``bfc_status`` run alone, with ``make signoff``'s command
+line, was cut off when the machine was shut down, and its folder was lost.
+Commit cf7201a then made ``make signoff`` run the levels one after the other.
+
+Run release-6 exported commit cf7201a in the same way, into a new folder with
+an empty build folder, and ran ``make signoff`` alone on the machine (72
+minutes), then ``signoff run --release`` for ``bfc`` and then for
+``bfc_status``:
+
+- release 1.1's final DEF: sha256
+  ea0d7d017fac822bf7c954daf593f01fb8dcd34f72be2f708a83eac0aad85c18, the same
+  as a build of an export of commit dcd6567 in the same session and as the
+  hash recorded for signoff-6's layout;
+- the ECO's final DEF: sha256
+  a3ebccc695b4e17506bbb205338797940d10b91cda1dfef53e2cb522b234046a, the same
+  as a build of the working checkout in the same session (signoff-9's build
+  folder was not kept; the record check compares its 19 figures);
+- ``make signoff``: ``SIGNOFF PASS bfc: 30 passed; not applicable: frozen,
+  antenna, rebuilt, levels``, ``SIGNOFF PASS bfc_status: 31 passed; not
+  applicable: antenna, rebuilt, levels`` (frozen 7 of 7, goals 13 of 13,
+  record 19 of 19), ``make eco-checks``: ``checks: 6 passed, 0 failed``;
+- ``--release``: ``SIGNOFF PASS bfc: 30 passed; not
+  applicable: frozen, antenna, rebuilt, levels`` (goals 6 of 6, record 19 of
+  19, 22 minutes), then ``SIGNOFF PASS bfc_status: 31 passed; not applicable:
+  antenna, rebuilt, levels`` (frozen 7 of 7, goals 13 of 13, record 19 of 19,
+  24 minutes).
+
 Not run
 -------
 

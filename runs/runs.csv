@@ -64,3 +64,5 @@ eco7,final,22.07,0.00,6.90,55,0,25046,,eco_clock_margins.rst
 eco8,final,22.07,0.00,7.69,59,0,25047,,eco_clock_margins.rst
 eco9,final,22.07,0.00,7.70,56,0,25047,,eco_clock_margins.rst
 signoff-9,signoff,25.93,0.00,6.54,59,0,25047,30.60,eco_clock_margins.rst
+release-5,signoff,25.93,0.00,6.54,59,0,25047,30.60,eco_clock_margins.rst
+release-6,signoff,25.93,0.00,6.54,59,0,25047,30.60,eco_clock_margins.rst
