@@ -28,7 +28,7 @@ define stage_in
 endef
 stage = $(call stage_in,$(BUILD_DIR),$(1),$(2),$(3))
 
-.PHONY: eco-tree eco-synth eco-early eco_apply eco_repair eco-final eco-gds eco-views eco-checks eco-sram-paths eco-paths eco-power picture-patch all synth floorplan place cts grt route eco final gds views picture signoff slack power sram-paths early check fault-floorplan fault-slices counts test clean
+.PHONY: all synth floorplan place cts grt route eco final gds views picture signoff slack power sram-paths early check fault-floorplan fault-slices counts test clean
 
 all: views
 
@@ -59,71 +59,6 @@ final: eco
 gds: final
 	$(call stage,gds,$(BUILD_DIR)/final/bfc.def flow/gds.py,python3 flow/gds.py $(BUILD_DIR)/final/bfc.def $(BUILD_DIR)/final/bfc.gds)
 
-# Release 1.2, the status read, is an ECO on release 1.1's routed layout. The patches in eco/ are
-# applied to a copy of this tree in the ECO's build folder, and the released design's synthesis,
-# bench and own checks run in that copy.
-ECO_DIR ?= build/bfc_status
-ECO_SRC = $(ECO_DIR)/src
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-START_FINAL = $(BUILD_DIR)/final
-ECO_COMMON = $(COMMON) flow/eco_settings.tcl flow/slice_report.tcl
-SS_LIBERTY = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib* $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib
-
-eco-tree:
-	@python3 scripts/eco_tree.py --build $(ECO_DIR) --patches $(ECO_PATCHES)
-
-eco-synth: eco-tree
-	$(MAKE) -C $(ECO_SRC) synth BUILD_DIR=$(abspath $(ECO_DIR)) NUM_LANES=$(NUM_LANES) THREADS=$(THREADS)
-
-# constraints of the released design on its synthesized netlist, as CI can't place it
-eco-early: eco-synth
-	signoff run signoff/bfc_status.toml -D build=$(ECO_DIR) --early $(ECO_DIR)/synth/bfc.v --out build/flow/early_status
-
-# The patch between the start's netlist and the released RTL's, placed with every start cell held.
-# The slice report of the ECO's stages reads the start layout's slot list.
-eco_apply: final eco-synth
-	$(call stage_in,$(ECO_DIR),eco_apply,$(START_FINAL)/bfc.odb $(START_FINAL)/bfc.v $(BUILD_DIR)/place/slots.txt $(ECO_DIR)/synth/bfc.v $(ECO_COMMON) flow/eco_patch.py flow/eco_apply.tcl,{ mkdir -p $(ECO_DIR)/place && cp $(BUILD_DIR)/place/slots.txt $(ECO_DIR)/place/ && python3 flow/eco_patch.py --start $(START_FINAL)/bfc.v --new $(ECO_DIR)/synth/bfc.v --liberty $(SS_LIBERTY) --patch $(ECO_DIR)/eco_apply/patch.txt --report $(ECO_DIR)/eco_apply/patch.rpt && BUILD_DIR=$(ECO_DIR) START_DB=$(START_FINAL)/bfc.odb PATCH_FILE=$(ECO_DIR)/eco_apply/patch.txt $(LAYOUT) flow/eco_apply.tcl; })
-
-eco_repair: eco_apply
-	$(call stage_in,$(ECO_DIR),eco_repair,$(ECO_DIR)/eco_apply/bfc.odb $(ECO_COMMON) flow/eco_repair.tcl,BUILD_DIR=$(ECO_DIR) PATCH_FILE=$(ECO_DIR)/eco_apply/patch.txt $(LAYOUT) flow/eco_repair.tcl)
-
-eco-final: eco_repair
-	$(call stage_in,$(ECO_DIR),final,$(ECO_DIR)/eco_repair/bfc.odb $(ECO_COMMON) flow/eco_final.tcl,BUILD_DIR=$(ECO_DIR) $(LAYOUT) flow/eco_final.tcl)
-
-eco-gds: eco-final
-	$(call stage_in,$(ECO_DIR),gds,$(ECO_DIR)/final/bfc.def flow/gds.py,python3 flow/gds.py $(ECO_DIR)/final/bfc.def $(ECO_DIR)/final/bfc.gds)
-
-eco-views: eco-gds
-	$(call views_of,$(ECO_DIR))
-
-# make checks in the patched copy, on the released layout, its views and the released RTL
-eco-checks: eco-views
-	$(MAKE) -C $(ECO_SRC) checks BUILD_DIR=$(abspath $(ECO_DIR)) CHECK_DIR=$(abspath build/checks) \
-	  EQUIV_DIR=$(realpath build)/checks/equiv LAYOUT_DEF=$(abspath $(ECO_DIR))/eco_repair/bfc.def \
-	  EQUIV_NETLIST=$(abspath $(ECO_DIR))/eco_repair/bfc.v
-
-eco-sram-paths: eco-final
-	BUILD_DIR=$(ECO_DIR) $(LAYOUT) flow/sram_paths.tcl > $(ECO_DIR)/final/sram_paths.log 2>&1 || { tail -20 $(ECO_DIR)/final/sram_paths.log; exit 1; }
-	@cat $(ECO_DIR)/final/sram_paths.rpt
-
-# slack into the pins that the ECO's patch drives, on the patched layout and on the start layout
-eco-paths: eco-final
-	PATHS_DB=$(ECO_DIR)/final/bfc.odb PATHS_SPEF=$(ECO_DIR)/final/bfc.spef PATCH_FILE=$(ECO_DIR)/eco_apply/patch.txt \
-	  PATHS_REPORT=$(ECO_DIR)/final/eco_paths.rpt $(LAYOUT) flow/eco_paths.tcl > $(ECO_DIR)/final/eco_paths.log 2>&1 || { tail -20 $(ECO_DIR)/final/eco_paths.log; exit 1; }
-	PATHS_DB=$(START_FINAL)/bfc.odb PATHS_SPEF=$(START_FINAL)/bfc.spef PATCH_FILE=$(ECO_DIR)/eco_apply/patch.txt \
-	  PATHS_REPORT=$(ECO_DIR)/final/eco_paths_start.rpt $(LAYOUT) flow/eco_paths.tcl > $(ECO_DIR)/final/eco_paths_start.log 2>&1 || { tail -20 $(ECO_DIR)/final/eco_paths_start.log; exit 1; }
-	@echo "patched layout:"; cat $(ECO_DIR)/final/eco_paths.rpt; echo "start layout:"; cat $(ECO_DIR)/final/eco_paths_start.rpt
-
-eco-power:
-	signoff run signoff/bfc_status.toml -D build=$(ECO_DIR) -D start=$(BUILD_DIR) --only power,ir --out build/signoff/power-$(notdir $(ECO_DIR))
-	python3 scripts/power_groups.py build/signoff/power-$(notdir $(ECO_DIR))/power/instances.tsv \
-	  --macro-mw fakeram7_256x256=3.0
-
-# layout picture with the patch's cells and its repair buffers marked
-picture-patch: eco-final
-	python3 scripts/patch_picture.py $(ECO_DIR)/final/bfc.def $(ECO_DIR)/eco_repair/added.txt \
-	  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef doc/layout_patch.png
-
 # hand-off views in one folder, each timing view in a session with its own corner alone
 # The stages keep their logs and stamps in folders of their own, so the views folder holds only what
 # is handed off.
@@ -143,17 +78,13 @@ picture: final
 	QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(BUILD_DIR)/picture.log 2>&1
 	convert $(BUILD_DIR)/layout.png -colors 48 PNG8:doc/layout.png
 
-# The whole build from a clean tree: release 1.1's layout, the ECO on it, sign-off of both levels one
-# after the other, and the project's own checks on the released layout and its views.
-# The levels are not signed off side by side: two runs at once took up to 37 GB, and the kernel
-# stopped one of them for lack of memory on a 47 GB machine.
+# The whole build from a clean tree: layout, views, sign-off and the project's own checks.
 signoff:
 	$(MAKE) clean
-	$(MAKE) gds eco-views
+	$(MAKE) views
 	@status=0; \
 	signoff run signoff/bfc.toml -D build=$(BUILD_DIR) --out build/signoff/full || status=1; \
-	signoff run signoff/bfc_status.toml -D build=$(ECO_DIR) -D start=$(BUILD_DIR) --out build/signoff/full_status || status=1; \
-	$(MAKE) eco-checks || status=1; \
+	$(MAKE) checks || status=1; \
 	exit $$status
 
 slack:
@@ -222,4 +153,4 @@ test:
 -include scripts/checks.mk
 
 clean:
-	rm -rf $(BUILD_DIR) $(ECO_DIR) build/flow build/signoff/full build/signoff/full_status build/signoff/slack
+	rm -rf $(BUILD_DIR) build/flow build/signoff/full build/signoff/slack

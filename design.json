@@ -22,6 +22,7 @@
     "rtl/bfc_sram.sv",
     "rtl/bfc_lane_channel.sv",
     "rtl/bfc_lane.sv",
+    "rtl/bfc_symbol_status.sv",
     "rtl/bfc_read_path.sv",
     "rtl/bfc.sv"
   ],
@@ -70,7 +71,8 @@
       "+test=reads",
       "+test=arith",
       "+test=strobe",
-      "+test=ring"
+      "+test=ring",
+      "+test=status"
     ]
   },
   "spec": "doc/spec.rst",

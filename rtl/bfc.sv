@@ -124,6 +124,8 @@ module bfc
   logic [8:0]                  read_address;
   logic [NUM_LANES-1:0][255:0] lane_read_data;
   logic [NUM_LANES-1:0]        lane_read_ok;
+  logic [NUM_LANES-1:0]        lane_tag_event;
+  logic [NUM_LANES-1:0][4:0]   lane_symbol_count;
 
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane
     bfc_lane u_lane (
@@ -143,7 +145,9 @@ module bfc
       .read_ok            (lane_read_ok[lane]),
       .complete           (lane_complete[lane]),
       .short_symbol_event (short_symbol_event[lane]),
-      .numerology_15khz   (lane_numerology_active[lane])
+      .numerology_15khz   (lane_numerology_active[lane]),
+      .tag_event          (lane_tag_event[lane]),
+      .symbol_count       (lane_symbol_count[lane])
     );
   end
 
@@ -165,7 +169,11 @@ module bfc
     .lane_read_data  (lane_read_data),
     .lane_read_ok    (lane_read_ok),
     .lane_complete   (lane_complete),
-    .read_drop_event (read_drop_event)
+    .read_drop_event (read_drop_event),
+    .lane_tag_event         (lane_tag_event),
+    .lane_broken_event      (short_symbol_event),
+    .lane_symbol_count      (lane_symbol_count),
+    .lane_numerology_active (lane_numerology_active)
   );
 
 endmodule

@@ -17,7 +17,9 @@ module bfc_lane
   output logic                       read_ok,
   output logic                       complete,
   output logic                       short_symbol_event,
-  output logic                       numerology_15khz
+  output logic                       numerology_15khz,
+  output logic                       tag_event,
+  output logic [4:0]                 symbol_count
 );
 
   // beam sum
@@ -122,8 +124,12 @@ module bfc_lane
     .out_slot                 (timing_slot),
     .out_last                 (timing_last),
     .out_broken               (short_symbol_event),
-    .numerology_15khz         (numerology_15khz)
+    .numerology_15khz         (numerology_15khz),
+    .symbol_count             (symbol_count)
   );
+
+  // a tagged sample taken by symbol timing
+  assign tag_event = resampler_valid & resampler_tag;
 
   // word assembly
   logic         write_valid;

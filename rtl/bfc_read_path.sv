@@ -15,7 +15,11 @@ module bfc_read_path #(
   input  logic [NUM_LANES-1:0][255:0]   lane_read_data,
   input  logic [NUM_LANES-1:0]          lane_read_ok,
   input  logic [NUM_LANES-1:0]          lane_complete,
-  output logic [NUM_LANES-1:0]          read_drop_event
+  output logic [NUM_LANES-1:0]          read_drop_event,
+  input  logic [NUM_LANES-1:0]          lane_tag_event,
+  input  logic [NUM_LANES-1:0]          lane_broken_event,
+  input  logic [NUM_LANES-1:0][4:0]     lane_symbol_count,
+  input  logic [NUM_LANES-1:0]          lane_numerology_active
 );
 
   // request capture
@@ -39,8 +43,46 @@ module bfc_read_path #(
     assign read_request[lane] = request_valid & request_lane == 2'(lane);
   end
 
-  // lane select while the lane channels read
+  // A request for lane code 3, which names no lane when NUM_LANES is 2 or 3, reads the status word
+  // whose number is the address: word w below NUM_LANES is lane w's status. Other words select
+  // nothing. With four lanes, code 3 is lane 3 and no status word can be read.
+  logic [NUM_LANES-1:0] status_request;
+
+  for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_status_select
+    assign status_request[lane] = NUM_LANES < 4 & request_valid & request_lane == 2'd3 &
+                                  read_address == 9'(lane);
+  end
+
+  // status of each lane's finished symbol, taken when its fft_sym_ready rises
+  logic [NUM_LANES-1:0][15:0] lane_status;
+
+  for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_status
+    bfc_symbol_status u_status (
+      .clk              (clk),
+      .rst              (rst),
+      .tag              (lane_tag_event[lane]),
+      .broken           (lane_broken_event[lane]),
+      .rise             (lane_complete[lane] & ~fft_sym_ready[lane]),
+      .symbol_count     (lane_symbol_count[lane]),
+      .numerology_15khz (lane_numerology_active[lane]),
+      .status           (lane_status[lane])
+    );
+  end
+
+  // lane select while the lane channels read, and status select alongside
   logic [NUM_LANES-1:0] lane_hit [3];
+  logic [NUM_LANES-1:0] status_hit [3];
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      status_hit[0] <= '0;
+      status_hit[1] <= '0;
+      status_hit[2] <= '0;
+    end else begin
+      status_hit[0] <= status_request;
+      status_hit[1] <= status_hit[0];
+      status_hit[2] <= status_hit[1];
+    end
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -59,13 +101,17 @@ module bfc_read_path #(
   logic [255:0] east_data;
   logic [255:0] east_select;
 
-  assign east_active = |lane_hit[2];
+  // A status word is taken at edge t + 4, in bits [15:0], with the upper bits 0.
+  assign east_active = |lane_hit[2] | |status_hit[2];
 
   always_comb begin
     east_select = '0;
-    for (int lane = 0; lane < NUM_LANES; lane++)
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
       if (lane_hit[2][lane])
         east_select = east_select | lane_read_data[lane];
+      if (status_hit[2][lane])
+        east_select[15:0] = east_select[15:0] | lane_status[lane];
+    end
   end
 
   always_ff @(posedge clk)
@@ -73,7 +119,7 @@ module bfc_read_path #(
       east_ok         <= 1'b0;
       read_drop_event <= '0;
     end else begin
-      east_ok         <= |(lane_hit[2] & lane_read_ok);
+      east_ok         <= |(lane_hit[2] & lane_read_ok) | |status_hit[2];
       read_drop_event <= lane_hit[2] & ~lane_read_ok;
     end
 

@@ -20,7 +20,8 @@ module bfc_symbol_timing
   output logic [2:0]  out_slot,
   output logic        out_last,
   output logic        out_broken,
-  output logic        numerology_15khz
+  output logic        numerology_15khz,
+  output logic [4:0]  symbol_count
 );
 
   typedef enum logic [1:0] {
@@ -37,6 +38,9 @@ module bfc_symbol_timing
   phase_t      phase;
   logic [11:0] count;
   logic [4:0]  symbol;
+
+  // symbols ended since the tag, for the read port's status words
+  assign symbol_count = symbol;
 
   // active set, swapped in by the tagged sample that carries apply
   logic        swap;

@@ -19,5 +19,6 @@ rtl/bfc_word_assembly.sv
 rtl/bfc_sram.sv
 rtl/bfc_lane_channel.sv
 rtl/bfc_lane.sv
+rtl/bfc_symbol_status.sv
 rtl/bfc_read_path.sv
 rtl/bfc.sv

@@ -9,7 +9,8 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
 
 from bfc_model import (REG_COMMIT, REG_GRID, REG_NCO, REG_PREFIX_FIRST, REG_PREFIX_NORMAL,  # noqa: E402
-                       REG_SCALE, REG_SHORT, REG_STATUS, REG_SYMBOLS, lane_address, pack_vector, pack_weight, sine)
+                       REG_SCALE, REG_SHORT, REG_STATUS, REG_SYMBOLS, STATUS_LANE, lane_address, pack_vector,
+                       pack_weight, sine)
 from program import (ALIGNED_STAMPS, CAPTURE_OVERRUN, MEASURE_LATENCY_15KHZ, MEASURE_LATENCY_30KHZ,  # noqa: E402
                      MEASURE_READ_LATENCY, MEASURE_WINDOW_END, MEASURE_WINDOW_START, Program)
 
@@ -900,6 +901,231 @@ def test_ring(path):
     program.write(path)
 
 
+STATUS_GEOMETRY = [(0, 2, 3, 2, 14), (1, 2, 2, 1, 7), (0, 2, 0, 0, 31)]
+NUMEROLOGY_SWAP = {0: (1, 2, 2, 1, 7), 1: (0, 2, 3, 2, 14)}
+
+
+def status_word(symbol, numerology, tags, broken):
+    return symbol | (numerology << 5) | ((tags & 0xF) << 8) | (broken << 12) | (1 << 15)
+
+
+def configure_status(program, rng, geometry):
+    for lane, (numerology, grid, prefix_first, prefix_normal, symbols) in enumerate(geometry):
+        program.configure(lane, random_weights(rng), scale=4096, nco=0x0A00 * (lane + 1), numerology=numerology,
+                          grid=grid, prefix_first=prefix_first, prefix_normal=prefix_normal, symbols=symbols)
+
+
+def last_sample_vector(geometry, symbol):
+    """Accepted vector, counted from the tag, whose output is the last useful sample of the symbol."""
+    numerology, grid, prefix_first, prefix_normal, _ = geometry
+    samples = 8 * grid
+    sample = prefix_first + symbol * (samples + prefix_normal) + samples - 1
+    return sample * (2 if numerology else 1)
+
+
+def status_slot(program, rng, count, strobes, drops=(), around=()):
+    """Vectors 8 cycles apart from the next edge on. around: (lane, accepted vector) pairs whose ready rise,
+    24 edges after that vector's capture, gets a status read of the lane at every edge from r - 5 to r + 1.
+    Returns those rise edges."""
+    captures = []
+    edge = program.model.edge
+    for index in range(count):
+        edge += 7 if index in drops else 8
+        if index not in drops:
+            captures.append(edge)
+    rises = []
+    for lane, index in around:
+        rise = captures[index] + 24
+        for offset in range(-5, 2):
+            assert rise + offset not in program.planned
+            program.planned[rise + offset] = (STATUS_LANE, lane)
+        rises.append(rise)
+
+    vectors = [random_vector(rng) for _ in range(count)]
+    program.send(vectors, strobes=strobes, drops=set(drops))
+    program.settle()
+    for (lane, _), rise in zip(around, rises):
+        assert (rise, lane) in program.rises, ("no rise where the interface puts it", lane, rise)
+    return rises
+
+
+def check_rise(program, rise, before, after):
+    """Reads from r - 5 to r - 4 see the previous word and from r - 3 on the new one."""
+    for offset in range(-5, 2):
+        expected = before if offset <= -4 else after
+        assert program.answered[rise + offset] == (1, expected), (offset, program.answered[rise + offset], expected)
+
+
+def status_read(program, word):
+    program.edge(read=(STATUS_LANE, word))
+    return program.model.edge
+
+
+def test_status(path):
+    rng = random.Random(9)
+    program = Program()
+    start(program)
+    program.autostatus = True
+    geometry = list(STATUS_GEOMETRY)
+
+    # before the first symbol: the reset word, and no response for words at or above the lane count
+    edges = [status_read(program, word) for word in (0, 1, 2, 3, 4, 511)]
+    program.settle()
+    assert [program.answered[edge] for edge in edges] == [(1, 0)] * 3 + [(0, None)] * 3
+    configure_status(program, rng, geometry)
+    program.sync()
+
+    # first half subframe, TAGS 1, and the first rise of each lane
+    around = [(0, last_sample_vector(geometry[0], 0)), (1, last_sample_vector(geometry[1], 0)),
+              (2, last_sample_vector(geometry[2], 0))]
+    rises = status_slot(program, rng, 253, {0: 1}, around=around)
+    for lane, rise in enumerate(rises):
+        check_rise(program, rise, 0, status_word(0, geometry[lane][0], 1, 0))
+    assert [lane.status for lane in program.model.lanes] == [status_word(13, 0, 1, 0), status_word(6, 1, 1, 0),
+                                                             status_word(14, 0, 1, 0)]
+
+    # lane 2 loses symbol 15 at every tag, since its half subframe is longer than the slot
+    status_slot(program, rng, 253, {0: 0})
+    assert program.model.lanes[2].status == status_word(14, 0, 2, 0)
+
+    # a vector dropped in lane 0's symbol 13, so the next rise is symbol 0 of the next half subframe
+    rises = status_slot(program, rng, 253, {0: 0}, drops=(240,), around=[(0, last_sample_vector(geometry[0], 12))])
+    check_rise(program, rises[0], status_word(11, 0, 3, 0), status_word(12, 0, 3, 0))
+    assert program.model.lanes[0].status == status_word(12, 0, 3, 0)
+    check_counters(program, overrun=1, short=[0, 0, 2])
+    program.sync()
+    rises = status_slot(program, rng, 253, {0: 0}, around=[(0, last_sample_vector(geometry[0], 0)),
+                                                          (2, last_sample_vector(geometry[2], 0))])
+    check_rise(program, rises[0], status_word(12, 0, 3, 0), status_word(0, 0, 4, 1))
+    check_rise(program, rises[1], status_word(14, 0, 3, 0), status_word(0, 0, 4, 1))
+    check_counters(program, overrun=0, short=[1, 0, 1])
+    program.sync()
+
+    # lanes 0 and 1 swap numerology, armed over a half subframe without the subframe flag
+    configure_status(program, rng, [NUMEROLOGY_SWAP[0], NUMEROLOGY_SWAP[1], geometry[2]])
+    program.sync()
+    rises = status_slot(program, rng, 253, {0: 0}, around=[(0, last_sample_vector(geometry[0], 13)),
+                                                          (1, last_sample_vector(geometry[1], 6))])
+    check_rise(program, rises[0], status_word(12, 0, 5, 0), status_word(13, 0, 5, 0))
+    check_rise(program, rises[1], status_word(5, 1, 5, 0), status_word(6, 1, 5, 0))
+    program.ring_read(lane_address(0, REG_COMMIT))
+    program.ring_read(lane_address(1, REG_COMMIT))
+    program.sync()
+    geometry = [NUMEROLOGY_SWAP[0], NUMEROLOGY_SWAP[1], geometry[2]]
+    rises = status_slot(program, rng, 253, {0: 1}, around=[(0, last_sample_vector(geometry[0], 0)),
+                                                          (1, last_sample_vector(geometry[1], 0))])
+    check_rise(program, rises[0], status_word(13, 0, 5, 0), status_word(0, 1, 6, 0))
+    check_rise(program, rises[1], status_word(6, 1, 5, 0), status_word(0, 0, 6, 0))
+    program.ring_read(lane_address(0, REG_STATUS))
+    program.ring_read(lane_address(1, REG_STATUS))
+    program.sync()
+
+    # tags every 5 vectors break every symbol. Three or four broken, then eleven, which saturate
+    # BROKEN, with TAGS passing 15.
+    for tags, broken in ((4, [3, 3, 4]), (11, [7, 7, 7])):
+        before = [lane.status for lane in program.model.lanes]
+        first_tags = program.model.lanes[0].tags + tags
+        start_index = 5 * (tags - 1)
+        strobes = {5 * number: 0 for number in range(tags)}
+        around = [(lane, start_index + last_sample_vector(geometry[lane], 0)) for lane in range(3)]
+        rises = status_slot(program, rng, start_index + 253, strobes, around=around)
+        for lane, rise in enumerate(rises):
+            check_rise(program, rise, before[lane], status_word(0, geometry[lane][0], first_tags, broken[lane]))
+    check_counters(program, short=[lane.short_symbols for lane in program.model.lanes])
+    program.sync()
+
+    # a strobe high at two edges with a vector accepted at the first gives two tags
+    tags = program.model.lanes[0].tags
+    program.idle(7)
+    program.edge(1, random_vector(rng), slot_strobe=1, slot_subframe=1)
+    program.edge(slot_strobe=1)
+    around = [(lane, last_sample_vector(geometry[lane], 0)) for lane in range(3)]
+    rises = status_slot(program, rng, 253, {}, around=around)
+    assert all(program.answered[rise][1] >> 8 & 0xF == (tags + 2) & 0xF for rise in rises)
+
+    # three strobes merged into one tag, then a half subframe that gives lane 2 all 31 symbols, with a
+    # status and a data read at every edge for a while
+    tags = program.model.lanes[0].tags
+    program.edge(slot_strobe=1)
+    program.idle(3)
+    program.edge(slot_strobe=1, slot_subframe=1)
+    program.edge(slot_strobe=1)
+    reads = [(STATUS_LANE, word) for word in (0, 3, 1, 4, 2, 7, 256, 259, 511, 0x1FC)]
+    position = program.model.edge + 300
+    for number in range(800):
+        if number % 2:
+            program.planned[position + number] = (number % 3, number % 5)
+        else:
+            program.planned[position + number] = reads[(number // 2) % len(reads)]
+    rises = status_slot(program, rng, 500, {}, around=[(2, last_sample_vector(geometry[2], 0))])
+    assert program.answered[rises[0]][1] >> 8 & 0xF == (tags + 1) & 0xF
+    assert program.model.lanes[2].status == status_word(30, 0, (tags + 1) & 0xF, 0)
+    check_counters(program, read_drop=program.model.read_drop_count)
+    program.sync()
+
+    # every lane ready: status reads of every word between data reads, which alone are counted
+    program.autoread = False
+    drops = 0
+    checks = []
+    for number in range(96):
+        if number % 2:
+            address = (0, 1, 2, 256, 511, 1)[number % 6]
+            program.edge(read=(number % 3, address))
+            drops += address >= 2
+        else:
+            word = (0, 1, 2, 3, 4, 5, 6, 7, 8, 256, 257, 258, 259, 511, 0x1FD, 0x1FE)[(number // 2) % 16]
+            checks.append((program.model.edge + 1, word))
+            program.edge(read=(STATUS_LANE, word))
+    program.settle()
+    for edge, word in checks:
+        if word < 3:
+            assert program.answered[edge] == (1, program.model.lanes[word].status)
+        else:
+            assert program.answered[edge] == (0, None)
+    check_counters(program, read_drop=drops)
+    program.sync()
+
+    # core reset with a read at every edge: rst_n low at edges m to m + 3, high at n = m + 4. The tags
+    # of the vectors captured at m - 19 and m + 1 would reach symbol timing at m + 2 and m + 22, after
+    # the reset has emptied the lanes, so they are not counted.
+    program.autoread = True
+    before = [lane.status for lane in program.model.lanes]
+    m = program.model.edge + 20
+    program.edge(1, random_vector(rng), slot_strobe=1, slot_subframe=1)
+    program.idle(m - 7 - program.model.edge)
+    sequence = [(1, (STATUS_LANE, 0)), (1, (0, 0)), (1, (STATUS_LANE, 1)), (1, (STATUS_LANE, 2)),
+                (1, (STATUS_LANE, 0)), (1, (1, 1)), (0, (STATUS_LANE, 1)), (0, (STATUS_LANE, 2)),
+                (0, (STATUS_LANE, 0)), (0, (STATUS_LANE, 1)), (1, (STATUS_LANE, 2)), (1, (STATUS_LANE, 0)),
+                (1, (STATUS_LANE, 1)), (1, (STATUS_LANE, 2)), (1, (0, 0)), (1, (STATUS_LANE, 0)),
+                (1, (STATUS_LANE, 3))]
+    for offset, (level, read) in zip(range(-6, 11), sequence):
+        tagged = int(offset == 1)
+        program.edge(tagged, random_vector(rng) if tagged else 0, tagged, tagged, read=read, rst_n=level)
+    program.settle()
+    seen = [program.answered[m + offset] for offset in range(-6, 11)]
+    assert seen[0] == (1, before[0]) and seen[1][0] == 1 and seen[2] == (1, before[1])
+    assert seen[3:12] == [(0, None)] * 9
+    assert seen[12:] == [(1, 0), (1, 0), (0, None), (1, 0), (0, None)]
+    check_counters(program, overrun=0, read_drop=1)
+    program.sync()
+
+    # first half subframe after the reset: reset word until the first rise, which shows TAGS 2 and the
+    # symbol broken by the second tag
+    configure_status(program, rng, STATUS_GEOMETRY)
+    program.sync()
+    tag_edge = program.model.edge + 8
+    program.planned[tag_edge + 25] = (STATUS_LANE, 0)
+    program.planned[tag_edge + 26] = (STATUS_LANE, 2)
+    around = [(lane, 5 + last_sample_vector(STATUS_GEOMETRY[lane], 0)) for lane in range(3)]
+    rises = status_slot(program, rng, 258, {0: 1, 5: 0}, around=around)
+    assert program.answered[tag_edge + 25] == (1, 0) and program.answered[tag_edge + 26] == (1, 0)
+    for lane, rise in enumerate(rises):
+        check_rise(program, rise, 0, status_word(0, STATUS_GEOMETRY[lane][0], 2, 1))
+    check_counters(program, overrun=0, read_drop=program.model.read_drop_count, short=[1, 1, 1])
+    program.sync()
+    program.write(path)
+
+
 TESTS = {
     "workload": test_workload,
     "latency": test_latency,
@@ -910,6 +1136,7 @@ TESTS = {
     "arith": test_arith,
     "strobe": test_strobe,
     "ring": test_ring,
+    "status": test_status,
 }
 
 

@@ -3,7 +3,7 @@
 import math
 from collections import deque
 
-from bfc_model import (Bfc, RESP_ERROR, RESP_REQUEST, lane_address, REG_COMMIT, REG_GRID, REG_NCO,
+from bfc_model import (Bfc, RESP_ERROR, RESP_REQUEST, STATUS_LANE, lane_address, REG_COMMIT, REG_GRID, REG_NCO,
                        REG_NUMEROLOGY, REG_PREFIX_FIRST, REG_PREFIX_NORMAL, REG_SCALE, REG_SYMBOLS, cut_response,
                        pack_weight, ring_pass)
 
@@ -61,6 +61,11 @@ class Program:
         self.reads = [deque() for _ in range(lanes)]
         self.read_turn = 0
         self.autoread = True
+        self.autostatus = False
+        self.planned = {}
+        self.answers = {}
+        self.answered = {}
+        self.rises = []
         self.ring_edge = 0
         self.ring_level = [(0, 0)]
         self.vectors_sent = 0
@@ -79,6 +84,7 @@ class Program:
         return (self.model.edge if edge is None else edge) - self.base
 
     def write(self, path):
+        assert not self.answers and not self.planned, "reads still open"
         with open(path, "w") as handle:
             for kind, stamp, misc, payload in self.records + [(KIND_END, 0, 0, 0)]:
                 value = (kind << 316) | ((stamp & 0xFFFFFFFF) << 284) | ((misc & 0xFFFFFFF) << 256) | payload
@@ -91,11 +97,14 @@ class Program:
             self.rst_n = rst_n
             self.emit(KIND_CORE_RESET, self.stamp(self.model.edge + 1), rst_n)
         if read is None:
+            read = self.planned.pop(self.model.edge + 1, None)
+        if read is None:
             read = self.next_read()
         rd_en = 0 if read is None else 1
         rd_lane, rd_addr = (0, 0) if read is None else read[:2]
         outcome = self.model.step(self.rst_n, ant_valid, ant_data, slot_strobe, slot_subframe, rd_en, rd_lane, rd_addr)
         stamp = self.stamp()
+        self.answer(self.model.edge)
 
         if ant_valid or slot_strobe:
             misc = ant_valid | (slot_strobe << 1) | (slot_subframe << 2)
@@ -112,18 +121,34 @@ class Program:
             misc = (rd_lane & 3) | ((rd_addr & 0x1FF) << 2) | (valid << 11)
             if len(read) > 2 and read[2]:
                 misc |= 1 << 12
+            self.answers[self.model.edge + 5] = len(self.records)
             self.emit(KIND_READ, stamp, misc, data)
 
         ready = list(self.model.ready)
         if ready != self.ready:
+            rising = [lane for lane in range(self.lanes) if ready[lane] and not self.ready[lane]]
+            self.rises.extend((self.model.edge, lane) for lane in rising)
             if self.autoread:
-                for lane in range(self.lanes):
-                    if ready[lane] and not self.ready[lane]:
-                        grid = self.model.lanes[lane].completed_grid
-                        self.reads[lane].extend((lane, address) for address in range(grid))
+                for lane in rising:
+                    grid = self.model.lanes[lane].completed_grid
+                    self.reads[lane].extend((lane, address) for address in range(grid))
+                    if self.autostatus:
+                        self.reads[lane].appendleft((STATUS_LANE, lane))
             self.ready = ready
             self.emit(KIND_READY, stamp, sum(bit << lane for lane, bit in enumerate(ready)))
         return outcome
+
+    def answer(self, edge):
+        """The read record whose response is due at this edge takes the response that the model gave, which
+        a core reset may have cancelled and which a status read knows only now."""
+        index = self.answers.pop(edge, None)
+        if index is None:
+            return
+        kind, stamp, misc, _ = self.records[index]
+        valid = self.model.read_valid
+        misc = (misc & ~(1 << 11)) | (valid << 11)
+        self.records[index] = (kind, stamp, misc, self.model.read_data if valid else 0)
+        self.answered[edge - 5] = (valid, self.model.read_data if valid else None)
 
     def next_read(self):
         for offset in range(self.lanes):
@@ -149,6 +174,7 @@ class Program:
         for _ in range(cycles):
             outcome = self.model.step(self.rst_n, ant_valid, ant_data, 0, 0, rd_en, lane, address)
             assert outcome is None or not outcome["valid"]
+            self.answer(self.model.edge)
             ready = list(self.model.ready)
             if ready != self.ready:
                 self.ready = ready
