@@ -28,7 +28,7 @@ define stage_in
 endef
 stage = $(call stage_in,$(BUILD_DIR),$(1),$(2),$(3))
 
-.PHONY: all synth floorplan place cts grt route eco final gds views picture signoff slack power sram-paths early check fault-floorplan fault-slices counts test clean
+.PHONY: all synth floorplan place cts grt route eco final gds views picture signoff slack power sram-paths early check spares fault-floorplan fault-slices counts test clean
 
 all: views
 
@@ -39,7 +39,7 @@ floorplan: synth
 	$(call stage,floorplan,$(SYNTH_DIR)/bfc.v $(COMMON) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl,$(LAYOUT) flow/floorplan.tcl)
 
 place: floorplan
-	$(call stage,place,$(BUILD_DIR)/floorplan/bfc.odb $(COMMON) flow/place.tcl flow/slices.tcl flow/scan_stitch.tcl flow/slice_report.tcl flow/design_checks.tcl,$(LAYOUT) flow/place.tcl)
+	$(call stage,place,$(BUILD_DIR)/floorplan/bfc.odb $(COMMON) flow/place.tcl flow/slices.tcl flow/spares.tcl flow/scan_stitch.tcl flow/slice_report.tcl flow/design_checks.tcl,$(LAYOUT) flow/place.tcl)
 
 cts: place
 	$(call stage,cts,$(BUILD_DIR)/place/bfc.odb $(COMMON) flow/cts.tcl flow/slice_report.tcl,$(LAYOUT) flow/cts.tcl)
@@ -73,10 +73,11 @@ endef
 views: gds
 	$(call views_of,$(BUILD_DIR))
 
-# layout picture for the documents
+# layout picture for the documents, and the spare cells over the placed cells
 picture: final
 	QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(BUILD_DIR)/picture.log 2>&1
 	convert $(BUILD_DIR)/layout.png -colors 48 PNG8:doc/layout.png
+	python3 scripts/spare_picture.py $(BUILD_DIR)/final/bfc.def $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef doc/layout_spares.png
 
 # The whole build from a clean tree: layout, views, sign-off and the project's own checks.
 signoff:
@@ -107,10 +108,18 @@ early: place
 check: place
 	$(LAYOUT) scripts/check_floorplan.tcl
 
+# spare clusters, their ties and the largest distance from a standard cell to a spare of each kind
+SPARE_DEF ?= $(firstword $(wildcard $(BUILD_DIR)/final/bfc.def) $(BUILD_DIR)/place/bfc.def)
+SPARE_DISTANCE_LIMIT = 40
+spares:
+	python3 scripts/spare_report.py $(SPARE_DEF) --limit $(SPARE_DISTANCE_LIMIT) --report $(BUILD_DIR)/spares.rpt \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef
+
 # floorplan check and slice report on damaged copies
 FAULT_BUILD = build/faults
 SRAM_FAULT_LINE = FAIL: lane 1 SRAMs face each other (R0, R0)
 SCAN_FAULT_LINE = FAIL: chain 10 does not end on a synchronizer's first stage
+SPARE_FAULT_LINE = FAIL: every spare input tied within its own cluster (1 not)
 SLICE_FAULT_LINE = slices: worst displacement 2.000 um, 1 over 1.0 um, 0 missing
 
 # Copies the placed design to $(FAULT_BUILD)/$(1), damages it with $(2) and runs $(3) on the copy. It
@@ -135,6 +144,7 @@ endef
 fault-floorplan: place
 	$(call fault,floorplan/sram,tests/faults/floorplan/sram_turned.tcl,scripts/check_floorplan.tcl,SRAM_FAULT_LINE)
 	$(call fault,floorplan/scan,tests/faults/floorplan/scan_end.tcl,scripts/check_floorplan.tcl,SCAN_FAULT_LINE)
+	$(call fault,floorplan/spare,tests/faults/floorplan/spare_untied.tcl,scripts/check_floorplan.tcl,SPARE_FAULT_LINE)
 
 fault-slices: place
 	$(call fault,slices,tests/faults/slices/slot_moved.tcl,tests/faults/slices/report.tcl,SLICE_FAULT_LINE)

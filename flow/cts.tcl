@@ -45,6 +45,14 @@ detailed_placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 
+# Spare flops are sinks of the register tree like any other flop. The tree builder refuses a sink that is
+# held from change, so they are held only from here on, as the spare gates are from placement.
+foreach inst [$block getInsts] {
+  if {[string match spare_*_flop_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # early SRAM branch
 # The branch leaves the clock port beside the register tree's root, runs through two trunk buffers up
 # the middle of the core and ends in one buffer in each lane's channel, which drives the clock gates of

@@ -6,6 +6,7 @@ read_constraints
 flow_hook place
 
 source flow/slices.tcl
+source flow/spares.tcl
 
 global_placement -timing_driven -routability_driven -density $place_density
 

@@ -30,6 +30,31 @@ set slice_limit 1.0
 # lanes 0 and 1 east to the output stage, and the fold's flops block most of M2 with their own shapes.
 set fold_setback 14.0
 
+# spare cells
+# Each cluster holds these cells, named spare_NN_KIND_INDEX, with one tie of each kind for their inputs.
+# The mix and the grid are derived in the specification's floorplan section.
+set spare_kinds {
+  SDFHx1_ASAP7_75t_L flop 4
+  AND2x2_ASAP7_75t_R and2 3
+  OR2x2_ASAP7_75t_R or2 3
+  NOR2x1_ASAP7_75t_R nor2 3
+  NAND2x1_ASAP7_75t_R nand2 2
+  INVx1_ASAP7_75t_R inv 3
+  BUFx2_ASAP7_75t_R buf 1
+  AOI21x1_ASAP7_75t_R aoi21 1
+  OAI21x1_ASAP7_75t_R oai21 1
+  XOR2x2_ASAP7_75t_R xor2 1
+  XNOR2x2_ASAP7_75t_R xnor2 1
+}
+set spare_tie_high TIEHIx1_ASAP7_75t_R
+set spare_tie_low TIELOx1_ASAP7_75t_R
+set spare_cluster_rows 3
+set spare_channel_rows 6
+set spare_pitch_x 40.0
+set spare_pitch_y 30.0
+set spare_slice_margin 0.5
+set spare_search 12.0
+
 # scan
 set core_chains 10
 set ring_chain 10

@@ -206,6 +206,7 @@ foreach inst [$block getInsts] {
 }
 check {$plain == 0} "every flop is a scan flop ($plain plain)"
 set chained 0
+set on_chain [dict create]
 for {set chain 0} {$chain <= $core_chains} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set length 0
@@ -216,6 +217,7 @@ for {set chain 0} {$chain <= $core_chains} {incr chain} {
     if {$next eq "NULL"} break
     incr length
     set last $next
+    dict set on_chain [$next getName] 1
     dict set domains [domain_of $next] 1
     set net [[$next findITerm QN] getNet]
   }
@@ -234,6 +236,138 @@ for {set chain 0} {$chain <= $core_chains} {incr chain} {
   incr chained $length
 }
 check {$chained == $flops} "$chained of $flops scan flops on chains"
+
+# spare cells
+set expected [dict create tiehi 1 tielo 1]
+foreach {master kind count} $spare_kinds {
+  dict set expected $kind $count
+}
+set clusters [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^(spare_[0-9]+)_([a-z0-9]+)} [$inst getName] -> cluster kind]} continue
+  dict lappend clusters $cluster $kind $inst
+}
+set wrong {}
+dict for {cluster members} $clusters {
+  set counts [dict create]
+  foreach {kind inst} $members {
+    dict incr counts $kind
+  }
+  if {[lsort -stride 2 [dict get $counts]] ne [lsort -stride 2 [dict get $expected]]} {
+    lappend wrong $cluster
+  }
+}
+check {[dict size $clusters] > 0 && [llength $wrong] == 0} "[dict size $clusters] spare clusters, each with its kinds [lrange $wrong 0 3]"
+
+# Whether a net follows scan_en, through the enable's buffer tree, or inverts it.
+proc scan_enable_polarity {net} {
+  set inverted 0
+  for {set depth 0} {$depth < 24 && $net ne "NULL"} {incr depth} {
+    if {[lsearch [lmap term [$net getBTerms] { $term getName }] scan_en] >= 0} {
+      return [expr {$inverted ? "inverted" : "true"}]
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV|HB|CKINV)} [[$driver getMaster] getName]]} break
+    set inverted [expr {$inverted ^ [regexp {^(INV|CKINV)} [[$driver getMaster] getName]]}]
+    set net [[$driver findITerm A] getNet]
+  }
+  return none
+}
+
+set clocked [dict create]
+foreach cell [all_registers -clock clk -cells] {
+  dict set clocked [get_full_name $cell] 1
+}
+set loose 0
+set untied 0
+set driven 0
+set unclocked 0
+set spare_flops {}
+dict for {cluster members} $clusters {
+  set ties [dict create]
+  foreach {kind inst} $members {
+    if {$kind in {tiehi tielo}} {
+      dict set ties [$inst getName] 1
+    }
+  }
+  foreach {kind inst} $members {
+    if {![$inst isFixed]} {
+      incr loose
+    }
+    if {$kind eq "flop"} {
+      lappend spare_flops [$inst getName]
+      if {![dict exists $clocked [$inst getName]]} {
+        incr unclocked
+      }
+      if {[scan_enable_polarity [[$inst findITerm SE] getNet]] ne "true"} {
+        incr unclocked
+      }
+      set pins {D}
+    } elseif {$kind in {tiehi tielo}} {
+      continue
+    } else {
+      set pins [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? [[$iterm getMTerm] getName] : [continue]} }]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getITermCount] > 1} {
+          incr driven
+        }
+      }
+    }
+    foreach pin $pins {
+      set net [[$inst findITerm $pin] getNet]
+      set source [expr {$net eq "NULL" ? "NULL" : [driver_of $net]}]
+      if {$source eq "NULL" || ![dict exists $ties [$source getName]]} {
+        incr untied
+      }
+    }
+  }
+}
+check {$loose == 0} "every spare cell fixed ($loose not)"
+check {$untied == 0} "every spare input tied within its own cluster ($untied not)"
+check {$driven == 0} "every spare gate output open ($driven loaded)"
+check {$unclocked == 0} "every spare flop clocked by clk with SE on scan_en ($unclocked not)"
+set chained_spares [llength [lmap name $spare_flops { expr {[dict exists $on_chain $name] ? $name : [continue]} }]]
+check {$chained_spares == [llength $spare_flops]} "$chained_spares of [llength $spare_flops] spare flops on chains"
+
+# slices and halos
+# A slice column is the box of its sliced bits, grown by the margin that the spare placement keeps.
+set columns [dict create]
+set slots [open $build/place/slots.txt]
+while {[gets $slots line] >= 0} {
+  set inst [$block findInst [lindex $line 0]]
+  if {$inst eq "NULL"} continue
+  set column [regsub {\[[0-9]+\][^.]*$} [string map {\\ {}} [$inst getName]] {}]
+  set box [$inst getBBox]
+  if {[dict exists $columns $column]} {
+    lassign [dict get $columns $column] left bottom right top
+    dict set columns $column [list [expr {min($left, [$box xMin])}] [expr {min($bottom, [$box yMin])}] \
+      [expr {max($right, [$box xMax])}] [expr {max($top, [$box yMax])}]]
+  } else {
+    dict set columns $column [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+close $slots
+set margin [expr {round($spare_slice_margin * $dbu)}]
+set keep_outs [lmap {column box} $columns { lassign $box left bottom right top; list [expr {$left - $margin}] [expr {$bottom - $margin}] [expr {$right + $margin}] [expr {$top + $margin}] }]
+set halo [expr {round($macro_halo * $dbu)}]
+foreach name $srams {
+  set box [[$block findInst $name] getBBox]
+  lappend keep_outs [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+set inside 0
+dict for {cluster members} $clusters {
+  foreach {kind inst} $members {
+    set box [$inst getBBox]
+    foreach keep_out $keep_outs {
+      lassign $keep_out left bottom right top
+      if {[$box xMin] < $right && [$box xMax] > $left && [$box yMin] < $top && [$box yMax] > $bottom} {
+        incr inside
+        break
+      }
+    }
+  }
+}
+check {[dict size $columns] > 0 && $inside == 0} "no spare cell in a slice column or SRAM halo ($inside inside)"
 
 puts "$failures failed"
 if {$failures} {

@@ -23,6 +23,7 @@ step "lock, design, bench, coverage and mutants" \
 # flow through global placement, which stops on open constraints, illegal macros and open supplies
 step "flow through placement" make place THREADS=8
 step "floorplan and scan targets" make check
+step "spare clusters and their distances" make spares
 step "placed netlist equal to the RTL" make check-equiv
 step "early sign-off on the placed design" make early
 

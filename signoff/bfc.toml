@@ -65,7 +65,28 @@ fails = "bench"
 patch = "tests/faults/rtl/apply_count.patch"
 fails = "bench"
 
-# release 1.1: power on the workload run, against 51.3 mW in release 1.0
+# power on the workload run: release 1.1 took it from 51.3 mW to 30.4 mW
 [[goal]]
 figure = "power_mw"
 max = 38.0
+
+# hand-off margins of release 1.2.1, which the integration's timing is built on
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.0065
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.0065
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.020
+
+[[goal]]
+figure = "port_skew_ns"
+max = 0.0155
+
+[[goal]]
+figure = "clock_slew_ps"
+max = 55
