@@ -28,7 +28,7 @@ define stage_in
 endef
 stage = $(call stage_in,$(BUILD_DIR),$(1),$(2),$(3))
 
-.PHONY: all synth floorplan place cts grt route eco final gds views picture signoff slack power sram-paths early check spares fault-floorplan fault-slices counts test clean
+.PHONY: release-1.2.1 compare-abstract all synth floorplan place cts grt route eco final gds views picture signoff slack power sram-paths early check spares fault-floorplan fault-slices counts test clean
 
 all: views
 
@@ -78,6 +78,18 @@ picture: final
 	QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(BUILD_DIR)/picture.log 2>&1
 	convert $(BUILD_DIR)/layout.png -colors 48 PNG8:doc/layout.png
 	python3 scripts/spare_picture.py $(BUILD_DIR)/final/bfc.def $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef doc/layout_spares.png
+
+# Release 1.2.1 rebuilt from its commit in a folder of its own (this needs the repository's history),
+# and this build's outline, pin shapes and pin order compared with its abstract
+RELEASE_121 = build/release-1.2.1
+release-1.2.1:
+	rm -rf $(RELEASE_121) && mkdir -p $(RELEASE_121)
+	git archive cf7201a | tar -x -C $(RELEASE_121)
+	$(MAKE) -C $(RELEASE_121) gds eco-views
+
+compare-abstract: views
+	@[ -d $(RELEASE_121)/build/bfc_status/views ] || { echo "FAIL: no views of release 1.2.1, run make release-1.2.1"; exit 1; }
+	python3 scripts/compare_abstract.py $(RELEASE_121)/build/bfc_status/views $(BUILD_DIR)/views
 
 # The whole build from a clean tree: layout, views, sign-off and the project's own checks.
 signoff:
