@@ -48,7 +48,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 # Spare flops are sinks of the register tree like any other flop. The tree builder refuses a sink that is
 # held from change, so they are held only from here on, as the spare gates are from placement.
 foreach inst [$block getInsts] {
-  if {[string match spare_*_flop_* [$inst getName]]} {
+  if {[string match spare_*flop_* [$inst getName]]} {
     $inst setDoNotTouch 1
   }
 }

@@ -38,9 +38,9 @@ set spare_kinds {
   AND2x2_ASAP7_75t_R and2 3
   OR2x2_ASAP7_75t_R or2 3
   NOR2x1_ASAP7_75t_R nor2 3
-  NAND2x1_ASAP7_75t_R nand2 2
+  NAND2x1_ASAP7_75t_R nand2 1
   INVx1_ASAP7_75t_R inv 3
-  BUFx2_ASAP7_75t_R buf 1
+  BUFx2_ASAP7_75t_R buf 2
   AOI21x1_ASAP7_75t_R aoi21 1
   OAI21x1_ASAP7_75t_R oai21 1
   XOR2x2_ASAP7_75t_R xor2 1
@@ -50,6 +50,7 @@ set spare_tie_high TIEHIx1_ASAP7_75t_R
 set spare_tie_low TIELOx1_ASAP7_75t_R
 set spare_cluster_rows 3
 set spare_channel_rows 6
+set spare_ring_flops 2
 set spare_pitch_x 40.0
 set spare_pitch_y 30.0
 set spare_slice_margin 0.5

@@ -121,7 +121,7 @@ proc cluster_fits {x y width rows keep_outs} {
 }
 
 # Places one cluster nearest to a point, searching outwards on the site and row grid, and fixes it.
-proc place_cluster {cluster x_um y_um rows keep_outs} {
+proc place_cluster {cluster x_um y_um rows keep_outs ring_flops} {
   lassign [cluster_layout $rows] layout width
   set core $::core
   set x0 [expr {[$core xMin] + $::site_step * int(round(($x_um * $::dbu - $width / 2.0 - [$core xMin]) / double($::site_step)))}]
@@ -161,6 +161,9 @@ proc place_cluster {cluster x_um y_um rows keep_outs} {
     set cell_x $x
     foreach member [lindex $layout $row] {
       lassign $member master kind index width
+      if {$kind eq "flop" && $index < $ring_flops} {
+        set kind ringflop
+      }
       set name [expr {$kind in {tiehi tielo} ? "${cluster}_$kind" : "${cluster}_${kind}_$index"}]
       set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
       $inst setOrient [lindex $orients $row]
@@ -174,8 +177,9 @@ proc place_cluster {cluster x_um y_um rows keep_outs} {
 
   # ties and clock
   # Inputs of AND-like gates are tied low and those of OR-like gates high, so that the off transistors
-  # stand in series and leak least. Spare flops take D low, SE from scan_en and the free core clock, and
-  # their SI is stitched into a chain with the other flops.
+  # stand in series and leak least. Spare flops take D low, SE from scan_en and the free core clock, or
+  # the ring clock in the clusters beside the ring node, and their SI is stitched into a chain with the
+  # other flops of their domain.
   foreach {inst kind} $cells {
     switch $kind {
       tiehi { [$inst findITerm H] connect $high; continue }
@@ -186,13 +190,14 @@ proc place_cluster {cluster x_um y_um rows keep_outs} {
       set pin [[$iterm getMTerm] getName]
       switch -glob $kind,$pin {
         flop,CLK { $iterm connect $::spare_clock }
-        flop,SE { $iterm connect $::spare_scan_enable }
-        flop,SI { }
+        ringflop,CLK { $iterm connect $::spare_ring_clock }
+        *flop,SE { $iterm connect $::spare_scan_enable }
+        *flop,SI { }
         nor2,* - or2,* - oai21,* { $iterm connect $high }
         default { $iterm connect $low }
       }
     }
-    if {$kind eq "flop"} {
+    if {$kind in {flop ringflop}} {
       [$inst findITerm QN] connect [odb::dbNet_create $::block [$inst getName]_q]
     } else {
       $inst setDoNotTouch 1
@@ -211,6 +216,7 @@ proc place_cluster {cluster x_um y_um rows keep_outs} {
 }
 
 set spare_clock [[$block findBTerm clk] getNet]
+set spare_ring_clock [[$block findBTerm ring_clk] getNet]
 set spare_scan_enable [[$block findBTerm scan_en] getNet]
 set spare_clusters 0
 set spare_places {}
@@ -230,14 +236,17 @@ set sram_row_left [expr {[tcl::mathfunc::min {*}[lmap inst $srams { [$inst getBB
 set ring_pins [lmap term [$block getBTerms] { expr {[string match ring_* [$term getName]] ? [[$term getBBox] xMax] : [continue]} }]
 set ring_right [expr {[tcl::mathfunc::max {*}$ring_pins] / double($dbu)}]
 
+# The pitches are stretched to divide the core, so that the edges lie half a pitch from the grid too.
+set pitch_x [expr {($core_right - $core_left) / max(1, round(($core_right - $core_left) / $spare_pitch_x))}]
+set pitch_y [expr {($core_top - $core_bottom) / max(1, round(($core_top - $core_bottom) / $spare_pitch_y))}]
 set points {}
-for {set x [expr {$core_left + $spare_pitch_x / 2.0}]} {$x < $core_right} {set x [expr {$x + $spare_pitch_x}]} {
-  for {set y [expr {$core_bottom + $spare_pitch_y / 2.0}]} {$y < $core_top} {set y [expr {$y + $spare_pitch_y}]} {
+for {set x [expr {$core_left + $pitch_x / 2.0}]} {$x < $core_right} {set x [expr {$x + $pitch_x}]} {
+  for {set y [expr {$core_bottom + $pitch_y / 2.0}]} {$y < $core_top} {set y [expr {$y + $pitch_y}]} {
     lappend points [list $x $y]
-    set dense_x [expr {$x + $spare_pitch_x / 2.0}]
-    set dense_y [expr {$y + $spare_pitch_y / 2.0}]
+    set dense_x [expr {$x + $pitch_x / 2.0}]
+    set dense_y [expr {$y + $pitch_y / 2.0}]
     set control [expr {$dense_x < max($ring_right, $sram_row_left) && $dense_y < $core_top}]
-    set below_srams [expr {$dense_x > $sram_row_left && $dense_x < $core_right && $dense_y < $sram_bottom && $dense_y > $sram_bottom - 1.5 * $spare_pitch_y}]
+    set below_srams [expr {$dense_x > $sram_row_left && $dense_x < $core_right && $dense_y < $sram_bottom && $dense_y > $sram_bottom - 1.5 * $pitch_y}]
     if {$control || $below_srams} {
       lappend points [list $dense_x $dense_y]
     }
@@ -247,7 +256,11 @@ set index 0
 foreach point [lsort -real -index 1 [lsort -real -index 0 $points]] {
   lassign $point x y
   if {$x > $sram_row_left && $y > $sram_bottom - $spare_cluster_rows * $row_height} continue
-  place_cluster [format "spare_%02d" $index] $x $y $spare_cluster_rows [concat $keep_outs $channel_blockages]
+  # The clusters in the upper half of the west part, beside the ring node, give some of their flops to
+  # the ring clock, so that a fix in the ring node needs no flop taken from the core clock's tree.
+  set ring [expr {$x < max($ring_right, $sram_row_left) && $y > ($sram_bottom + $core_top) / 2.0}]
+  place_cluster [format "spare_%02d" $index] $x $y $spare_cluster_rows [concat $keep_outs $channel_blockages] \
+    [expr {$ring ? $spare_ring_flops : 0}]
   incr index
 }
 
@@ -260,7 +273,7 @@ foreach channel [lsort -integer -index 0 $channel_blockages] {
   set x [expr {($left + $right) / 2.0 / $dbu}]
   foreach share {0.25 0.75} {
     place_cluster [format "spare_%02d" $index] $x [expr {$sram_bottom + $share * ($core_top - $sram_bottom)}] \
-      $spare_channel_rows $keep_outs
+      $spare_channel_rows $keep_outs 0
     incr index
   }
 }

@@ -251,7 +251,7 @@ set wrong {}
 dict for {cluster members} $clusters {
   set counts [dict create]
   foreach {kind inst} $members {
-    dict incr counts $kind
+    dict incr counts [expr {$kind eq "ringflop" ? "flop" : $kind}]
   }
   if {[lsort -stride 2 [dict get $counts]] ne [lsort -stride 2 [dict get $expected]]} {
     lappend wrong $cluster
@@ -276,8 +276,12 @@ proc scan_enable_polarity {net} {
 
 set clocked [dict create]
 foreach cell [all_registers -clock clk -cells] {
-  dict set clocked [get_full_name $cell] 1
+  dict set clocked [get_full_name $cell] clk
 }
+foreach cell [all_registers -clock ring_clk -cells] {
+  dict set clocked [get_full_name $cell] ring_clk
+}
+set ring_spares 0
 set loose 0
 set untied 0
 set driven 0
@@ -294,10 +298,14 @@ dict for {cluster members} $clusters {
     if {![$inst isFixed]} {
       incr loose
     }
-    if {$kind eq "flop"} {
+    if {$kind in {flop ringflop}} {
       lappend spare_flops [$inst getName]
-      if {![dict exists $clocked [$inst getName]]} {
+      set clock [expr {$kind eq "flop" ? "clk" : "ring_clk"}]
+      if {![dict exists $clocked [$inst getName]] || [dict get $clocked [$inst getName]] ne $clock} {
         incr unclocked
+      }
+      if {$kind eq "ringflop"} {
+        incr ring_spares
       }
       if {[scan_enable_polarity [[$inst findITerm SE] getNet]] ne "true"} {
         incr unclocked
@@ -325,7 +333,8 @@ dict for {cluster members} $clusters {
 check {$loose == 0} "every spare cell fixed ($loose not)"
 check {$untied == 0} "every spare input tied within its own cluster ($untied not)"
 check {$driven == 0} "every spare gate output open ($driven loaded)"
-check {$unclocked == 0} "every spare flop clocked by clk with SE on scan_en ($unclocked not)"
+check {$unclocked == 0} "every spare flop clocked by clk, or ring_clk beside the ring node, with SE on scan_en ($unclocked not)"
+check {$ring_spares > 0} "$ring_spares spare flops on ring_clk"
 set chained_spares [llength [lmap name $spare_flops { expr {[dict exists $on_chain $name] ? $name : [continue]} }]]
 check {$chained_spares == [llength $spare_flops]} "$chained_spares of [llength $spare_flops] spare flops on chains"
 

@@ -39,6 +39,7 @@ nets = text[text.index("\nNETS"):text.index("END NETS")]
 place = re.compile(r"^\s*- (\S+) (\S+)(.*?)\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", re.M)
 spares = []
 others = []
+ring_cells = []
 status = {}
 for match in place.finditer(components):
     name, master, _, how, x, y, orient = match.groups()
@@ -52,6 +53,8 @@ for match in place.finditer(components):
         status[name] = how
     elif not re.match(r"(TAPCELL|FILLER|DECAP|fakeram)", master):
         others.append(centre)
+        if name.startswith("u_control.u_ring_node."):
+            ring_cells.append(centre)
 if not spares:
     sys.exit("spares: FAIL, no cell named spare_*")
 
@@ -115,12 +118,17 @@ lines.append(f"clusters {len(clusters)}, spare cells {len(spares)}, placed area 
 lines.append(f"spare inputs tied {len(tied)} of {expected_ties}, tied from another cluster {crossed}, "
              f"gate outputs loaded {loaded}, cells not fixed {loose}")
 lines.append("")
-lines.append(f"largest Manhattan distance from any of {len(others)} standard cells to the nearest spare, limit {args.limit:.1f} um")
+lines.append(f"largest Manhattan distance from any of {len(others)} standard cells to the nearest spare, limit {args.limit:.1f} um,")
+lines.append(f"and for the ring clock's spare flops from any of the ring node's {len(ring_cells)} named cells")
 lines.append(f"{'kind':8} {'master':24} {'count':>5}  {'largest':>8}  {'95%':>7}  {'area um2':>8}  farthest cell at")
-points = numpy.array(others)
 failed = untied + crossed + loaded + loose
 for (kind, master), centres in sorted(by_kind.items()):
     if kind in ("tiehi", "tielo"):
+        continue
+    points = numpy.array(ring_cells if kind == "ringflop" else others)
+    if len(points) == 0:
+        lines.append(f"{kind:8} {master:24} no cells to measure from")
+        failed += 1
         continue
     targets = numpy.array(centres)
     nearest = numpy.full(len(points), numpy.inf)
