@@ -51,7 +51,7 @@ def main():
         found = re.match(r"spare_\d+_([a-z0-9]+)", name)
         if not found:
             continue
-        kind = {"flop": "flop", "tiehi": "tie", "tielo": "tie"}.get(found.group(1), "gate")
+        kind = {"flop": "flop", "ringflop": "flop", "tiehi": "tie", "tielo": "tie"}.get(found.group(1), "gate")
         box(x - units // 2, y - units // 2, units + cell_height, units + cell_height, colours[kind])
         counts[kind] += 1
     box(x0, y0, x1 - x0, y1 - y0, (200, 200, 200), fill=False)
