@@ -21,6 +21,12 @@ A fifth review, of the status read that closes C3 in release 1.2, was made the
 same way and found five serious faults and six minor points (S1 to S5, M1 to
 M6). Three serious ones are fixed in the interface description, with the
 design unchanged, and two are open.
+A sixth review, of the spare cells of release 1.3, was made the same way from
+the requirements, the plan and the specification's sections on scan, the
+floorplan, the spare cells, the clock tree, power and drop. Its report ended
+after five findings (SP1 to SP5) of the nine that it announced, and the other
+four were not received. Three are fixed in the flow and the specification, one
+is answered by the form of the release, and one is left to the next ECO.
 
 The last column names the testbench run (``+test=NAME``) and the case in it
 that covers each row, quoted from the labels of the case generator
@@ -672,3 +678,70 @@ read windows around a core reset, C3 with one strobe per half subframe (symbol
 (the next tag is counted at e + 29 or later, after the rise at e + 24), and
 ``NUM_LANES`` = 2 (code 2 is valid low and not counted, code 3 reads words 0
 and 1).
+
+Review of the spare cells
+=========================
+
+Release 1.3 places clusters of spare cells ahead of global placement, so that a
+later fix can be made in metal only. The review worked a fix of one flop and
+three gates in the east output stage, a lane channel and the ring node, the
+counts per region against design review row S5's trial, the distance target
+against the grid's arithmetic, a long wire from a spare at SS, the spare flops
+in shift and in function, and what an ECO must rewire to use a spare.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 27 24
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - SP1
+     - The clusters go in ahead of global placement, so make no longer
+       rebuilds release 1.1's layout, on which release 1.2's ECO script (and
+       its branch from ``clknet_leaf_10_clk``) depends.
+     - serious
+     - None needed. Release 1.3 is a new base with the status read in
+       ``rtl/``, and release 1.2's ECO is not replayed on it. Release 1.2.1 is
+       rebuilt from its own commit, cf7201a (``make release-1.2.1``).
+     - The rebuild of cf7201a gave release-6's final DEF byte for byte, and
+       ``make compare-abstract`` holds release 1.3's outline and pins to it.
+   * - SP2
+     - A fix in the ring node that needs a flop finds only spare flops on
+       ``clk``. Moving one to ``ring_clk`` adds a load to a frozen ring leaf,
+       and leaves a ring flop on a core chain.
+     - serious
+     - Two of the four flops of each cluster in the upper west part, beside
+       the ring node, are on ``ring_clk`` and on the ring's chain (kind
+       ``ringflop``).
+     - ``make check`` ("spare flops on ring_clk", chains in their domain),
+       ``make spares`` (distance from the ring node's cells).
+   * - SP3
+     - A 40 x 30 um grid from half a pitch inside the corner leaves its last
+       column 37.8 um from the east edge, so the south-east corner is up to
+       about 48 um from a cluster, above the 40 um target.
+     - moderate
+     - The pitches are stretched to divide the core (42.54 x 30.02 um), so the
+       edges lie half a pitch from the grid, 36.3 um at the most.
+     - ``make spares`` on the final layout, which fails above 40 um.
+   * - SP4
+     - The S5 trial's patch holds no repeaters, but its flag runs up to about
+       220 um from the requantizer to the resampler and on to the status
+       unit, which takes about 30 buffers or inverter pairs for three lanes.
+     - moderate
+     - Two BUFx2 a cluster in place of one (74 in all), and the specification
+       counts the repeaters.
+     - Not shown: the metal-only S5 change, routed and timed, is the next
+       ECO's work.
+   * - SP5
+     - A used spare flop needs a reset gate on D, because no scan flop has a
+       reset pin, and one that replaces a gated register also needs a hold
+       multiplexer of three gates from its QN.
+     - moderate
+     - The specification states both costs. A cluster's own AND2, NOR2 and
+       OR2 serve three gated bits. S5's flags are on the free clock and need
+       only the reset gates, which its trial contains.
+     - The S5 trial's patch (runs/spare_cells.rst).
+

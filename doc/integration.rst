@@ -10,20 +10,21 @@ east edge, and joins the configuration ring on its north edge. Its function,
 ports and registers are described in the specification (doc/spec.rst) and the
 interface description (doc/interface.rst).
 
-Figures on this page come from the layout of release 1.2.1, sign-off run
-signoff-9 (runs/eco_clock_margins.rst), unless another run is named. Release
-1.1 (signoff-6, and signoff-8 on the same layout) is given beside them where a
-figure moved. Release 1.2.1 is release 1.1's layout with the functional ECO of
-the status read, 344 cells: the pins, the outline, every other cell's place
-and the start clock tree's cells are those of release 1.1, and the ECO's own
-flops hang on four new leaf buffers and one branch buffer.
+Figures on this page come from the layout of release 1.3, sign-off run
+signoff-10 (runs/spare_cells.rst), unless another run is named. Release 1.2.1
+(signoff-9) is given beside them where a figure moved. Release 1.3 is a new
+base layout of release 1.2.1's function with spare cells for metal-only fixes.
+Its outline, pin shapes and pin order are release 1.2.1's, and every cell's
+place and the clock tree are new.
 
 Views
 =====
 
-``make eco-views`` writes every view from the released layout into
-``build/bfc_status/views``, and ``make check-views`` in the patched copy (part
-of ``make eco-checks``) holds them to the layout and the constraints.
+``make views`` writes every view from the released layout into
+``build/bfc/views``, and ``make check-views`` (part of ``make checks``) holds
+them to the layout and the constraints. ``make compare-abstract`` compares
+the LEF's outline and pins and the pin order with release 1.2.1's views, and
+found them equal.
 
 =================== ============================================================================================
 file                content and how it is made
@@ -115,27 +116,24 @@ balances its tree to that figure. ``ring_clk`` (10 ns) has no phase relation to
 ``clk`` and is only taken by the ring node. In ``shift`` mode both clocks run at
 10 ns.
 
-============================================ ======== ======== =================
-figure                                       SS       FF       release 1.1 SS/FF
-============================================ ======== ======== =================
-``clk`` insertion delay, mean                347.1 ps 199.2 ps 347.0 / 199.2 ps
-``clk`` port registers' skew about the mean  13.6 ps  10.3 ps  13.5 / 10.3 ps
-``ring_clk`` insertion delay, mean           91.7 ps  48.9 ps  91.7 / 48.9 ps
-``ring_clk`` port registers' skew            1.4 ps   1.1 ps   1.4 / 1.1 ps
-============================================ ======== ======== =================
+============================================ ======== ======== ===================
+figure                                       SS       FF       release 1.2.1 SS/FF
+============================================ ======== ======== ===================
+``clk`` insertion delay, mean                349.4 ps 202.6 ps 347.1 / 199.2 ps
+``clk`` port registers' skew about the mean  9.7 ps   5.9 ps   13.6 / 10.3 ps
+``ring_clk`` insertion delay, mean           92.2 ps  49.3 ps  91.7 / 48.9 ps
+``ring_clk`` port registers' skew            1.6 ps   1.1 ps   1.4 / 1.1 ps
+============================================ ======== ======== ===================
 
-The ECO's flops have leaf buffers of their own, fed from the existing tree at
-the depth of its leaves, so every start register keeps its release 1.1 clock
-within 1.3 ps and a parent balanced to release 1.1 needs no change. A parent
-that balanced its tree to release 1.0 must move the ``clk`` branch to the
-block by about 9 ps at SS and 4 ps at FF.
+The clock tree is new in release 1.3, so a parent balanced to release 1.2.1
+must move the ``clk`` branch to the block by about 2 ps at SS and 3 ps at FF.
 
 Each SRAM is clocked through a clock gate of its own, which passes an edge
 only in cycles with a read or a write of that SRAM, and register groups that
 load rarely sit behind clock gates too (specification, Clock gating). All of
 this is inside the block, and every gate is open while ``scan_en`` is high.
-The SRAM clock pins are fed ahead of the registers by 83.6 to 90.0 ps at FF and
-150.8 to 157.8 ps at SS (``make check-clock``), as the specification describes
+The SRAM clock pins are fed ahead of the registers by 87.1 to 93.2 ps at FF and
+152.3 to 159.1 ps at SS (``make check-clock``), as the specification describes
 under Clock tree, against 95 to 101 ps and 172 to 179 ps in release 1.0. The
 parent sees only the ``clk`` pin.
 
@@ -195,10 +193,10 @@ Scan
 Every flop of the block is on one of 11 chains. Chains 0 to 9 are in the
 ``clk`` domain and chain 10 in the ``ring_clk`` domain, and no chain crosses
 domains. ``scan_in[i]`` and ``scan_out[i]`` are the ends of chain i. Chains 0
-to 6 and 9 shift without inversion from pin to pin, and chains 7, 8 and 10
-invert. Chains 7 and 8 changed polarity when the ECO's flops joined them
-(release 1.2 inverted chains 6 and 7 instead, as its flops joined other
-chains). ``scan_en`` must be held low in
+to 9 shift without inversion from pin to pin, and chain 10 inverts, since each
+scan flop gives its next neighbour its inverted output and chain 10 holds an
+odd count. The chains include the spare flops (see Spare cells). ``scan_en``
+must be held low in
 function and driven high for shift, when both clocks run at 10 ns with 5 ns
 of external delay on every port (``bfc_shift.sdc``). Inside the block
 ``scan_en`` reaches every scan flop and every clock gate's test pin through its
@@ -208,16 +206,13 @@ within one shift period (10 ns) before the first functional or capture edge:
 the block's flow times that fall at every scan flop and clock gate, but its
 sign-off holds ``scan_en`` by case analysis and does not.
 
-====== ============ ===== ==============================
-chain  domain       flops shift from pin to pin
-====== ============ ===== ==============================
-0 to 5 ``clk``      858   not inverted
-6      ``clk``      892   not inverted (release 1.1: 858)
-7      ``clk``      867   inverted (release 1.1: 858, not)
-8      ``clk``      887   inverted (release 1.1: 858, not)
-9      ``clk``      856   not inverted
-10     ``ring_clk`` 137   inverted
-====== ============ ===== ==============================
+====== ============ ===== =================================== =====================================
+chain  domain       flops of them spare                       shift from pin to pin
+====== ============ ===== =================================== =====================================
+0 to 8 ``clk``      880   144 in all over chains 0 to 9       not inverted (1.2.1: 7 and 8 inverted)
+9      ``clk``      874                                       not inverted
+10     ``ring_clk`` 141   4                                   inverted
+====== ============ ===== =================================== =====================================
 
 Power and supply
 ================
@@ -229,20 +224,21 @@ figures below were measured at the typical corner on the testbench's workload
 run. The SRAM share is the SRAM's typical Liberty power plus the 3 mW per SRAM
 that the specification takes, so the power and the drop are estimates.
 
-=========================================== =================== ==============
-figure                                      release 1.2.1 (1.1) release 1.0
-=========================================== =================== ==============
-block power on the workload                 30.6 mW (30.4 mW)   51.3 mW
-of which the six SRAMs                      19.0 mW             34.9 mW
-of which leakage                            0.9 mW              0.9 mW
-worst static drop inside the block, VDD     6.03 mV (0.86%)     6.45 mV (0.92%)
-worst static drop inside the block, VSS     5.66 mV (0.81%)     6.03 mV (0.86%)
-=========================================== =================== ==============
+=========================================== =============== ============= ==============
+figure                                      release 1.3     release 1.2.1 release 1.0
+=========================================== =============== ============= ==============
+block power on the workload                 31.0 mW         30.6 mW       51.3 mW
+of which the six SRAMs                      19.0 mW         19.0 mW       34.9 mW
+of which the spare flops' clock pins        0.18 mW         none          none
+of which leakage                            0.9 mW          0.9 mW        0.9 mW
+worst static drop inside the block, VDD     5.91 mV (0.84%) 6.03 mV       6.45 mV (0.92%)
+worst static drop inside the block, VSS     5.58 mV (0.80%) 5.66 mV       6.03 mV (0.86%)
+=========================================== =============== ============= ==============
 
 The power fell with the SRAM and register gates, but the worst drop lies in
 the west part, among the MAC's registers and clock leaf buffers, which still
 switch every cycle, so the drop fell far less than the power. The block's
-current at the parent's grid is that of 30.6 mW at 0.70 V, about 44 mA on the
+current at the parent's grid is that of 31.0 mW at 0.70 V, about 44 mA on the
 workload.
 
 The specification allows 3% of static drop per rail, 21 mV at 0.70 V. The
@@ -251,6 +247,48 @@ the parent the drop of the parent's grid at the block's pins adds to them, so
 the parent may use at most 3% less the block's figure, about 14.5 mV on VDD,
 or must give the block the figure it finds so that the block can hold a
 tightened limit in its own sign-off.
+
+Spare cells
+===========
+
+The block carries 37 clusters of spare cells for a fix found after the base
+layers are frozen, to be made by changing metal only. They are fixed in place,
+are not in the RTL and are part of every view: the netlist, the SPEF, the GDS
+and the LEF's obstructions. ``make spares`` lists every cluster's place, kinds
+and ties, and ``doc/layout_spares.png`` shows them over the placed cells. Nine
+clusters stand in the west part, 22 in the band below the SRAM row and two in
+each lane channel, on a grid of about 42.5 x 30 um that leaves no standard
+cell more than 37.3 um from a spare of any kind.
+
+Each cluster holds four scan flops (``SDFHx1_ASAP7_75t_L``), three each of
+AND2, OR2, NOR2 and INV, two BUFx2, and one each of NAND2, AOI21, OAI21, XOR2
+and XNOR2 (all ``_R`` cells), with a TIEHI and a TIELO of its own. Names give
+the cluster and kind, ``spare_NN_KIND_INDEX`` (``spare_12_or2_2``), with the
+ties ``spare_NN_tiehi`` and ``spare_NN_tielo`` on the nets ``spare_NN_high``
+and ``spare_NN_low``. AND-like inputs are tied low and OR-like inputs high.
+Gate outputs are open. The spare gates, ties and tie nets are dont-touch in
+the database.
+
+Spare flops are ordinary sinks of the ``clk`` tree, with SE on ``scan_en``, D
+on the cluster's TIELO and their place in a scan chain, so their QN feeds the
+next flop's SI. In the two clusters beside the ring node (``spare_29`` and
+``spare_30``) two flops are on ``ring_clk`` and on chain 10 instead
+(``spare_29_ringflop_0`` and so on). In function a spare flop loads 0 on
+every edge, and in shift it passes the chain's data.
+
+A metal-only change uses them as follows:
+
+* It takes the gates and flops of the clusters nearest to the logic it
+  changes, and moves each used input from its tie net to the new signal.
+* A used flop keeps its clock, SE and place in the chain. Only its D moves to
+  the new logic, and its QN gains the new loads beside the next flop's SI, so
+  the clock tree and the chains stay as they are. QN is the inverted state.
+* A used flop that stands for a register with a synchronous reset needs a
+  reset gate on D, and one for a gated register a hold multiplexer of three
+  gates from its QN (specification, Spare cells).
+* Long nets get repeaters from the clusters' BUFx2 or inverter pairs.
+* The changed block needs new views and a new sign-off, and the parent sees
+  new timing models with the same pins.
 
 Keep-outs and abutment
 ======================
@@ -271,9 +309,9 @@ Not checked
 ===========
 
 * The timing models were not read back into a parent, and no flat timing of a
-  parent with the block was run. Hold at FF inside the block is +6.54 ps,
-  release 1.1's margin, and flat timing of a parent on this kit reads hold
-  inside a block 4 to 6 ps worse than the block alone. The written SDC files were read once by the
+  parent with the block was run. Hold at FF inside the block is +6.77 ps,
+  and flat timing of a parent on this kit reads hold inside a block 4 to 6 ps
+  worse than the block alone. The written SDC files were read once by the
   static timer with the view netlist and SPEF, without errors, as a trial
   outside the project's checks.
 * The SRAM figures rest on a typical-only view, so the setup and hold on SRAM
@@ -286,3 +324,5 @@ Not checked
   east edge which symbol a ready flag belongs to after a broken symbol
   (design review, rows C3 and S2). The status word does not place the half
   subframe within its slot (row S5).
+* No spare cell has been used yet. The metal-only flow, its routing and the
+  timing of a rewired spare are untried on this block.

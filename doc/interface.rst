@@ -149,11 +149,10 @@ requests for data and for status may follow each other at every edge. With
 ``NUM_LANES`` = 4, code 3 is lane 3, which is read as data, and no status word
 can be read.
 
-The status read comes with release 1.2, as an ECO on release 1.1's layout. The
-RTL of release 1.1, which ``rtl/`` holds as the frozen design, answers a request
-with lane code 3 as a request for a lane that does not exist: ``fft_rd_valid``
-low at t + 5, not counted. The released RTL is release 1.1's with the patches
-of ``eco/`` applied.
+The status read came with release 1.2, as an ECO on release 1.1's layout, and
+from release 1.3 it is part of the RTL in ``rtl/``. Release 1.1 answers a
+request with lane code 3 as a request for a lane that does not exist:
+``fft_rd_valid`` low at t + 5, not counted.
 
 A lane's status word describes its finished symbol, the one that
 ``fft_sym_ready`` announces:

@@ -2,6 +2,46 @@
 bfc release notes
 ===================
 
+Release 1.3
+===========
+
+Release 1.3 is a new base layout of release 1.2.1's function, with spare cells
+designed in so that a late functional fix can be made by changing metal only
+(runs/spare_cells.rst).
+
+- The status read is part of ``rtl/``, the RTL file list, the model, the bench
+  and the cases, which equal what release 1.2.1's patches gave. ``eco/``, the
+  patched copy and the ``bfc_status`` level are gone, and release 1.2's ECO
+  stages stay in ``flow/`` for the next ECO.
+- ``flow/spares.tcl`` places 37 clusters of 23 spare cells and two ties each,
+  fixed before global placement, with their inputs tied in their own cluster
+  and their flops on the clock trees and the scan chains (specification,
+  Floorplan, Spare cells). Every standard cell lies within 37.3 um of a spare
+  of every kind.
+- The flow's constraints time the SRAM inputs against the period less the
+  232 ps that the hand-off keeps there.
+- Release 1.2.1's hand-off margins are goals in ``signoff/bfc.toml``: hold at
+  FF at least +6.5 ps in both modes, port registers' skew at most 15.5 ps,
+  clock pin slew at most 55 ps and setup at SS at least +20 ps.
+- The outline, the pin shapes and the pin order are release 1.2.1's, and the
+  clock tree, every cell's place and the routing are new.
+
+Release 1.3 is built from the commit that holds these notes. Its figures come
+from sign-off run signoff-10 (``SIGNOFF PASS bfc: 29 passed``, goals 11 of 11).
+
+================================ ============================ ================= =================
+target                           limit                        release 1.3       release 1.2.1
+================================ ============================ ================= =================
+spare cells                      S5 with margin, 1% to 2%     925 cells, 1.6%   none
+largest distance to a spare      at most 40 um                37.3 um           none
+hold slack, FF, func and shift   at least +6.5 ps (1.2.1)     +6.77 ps          +6.54 ps
+setup slack, ``func``, SS        at least +20 ps (1.3)        +38.7 ps          +25.9 ps
+``clk`` port registers' skew, SS at most 15.5 ps (1.2.1)      9.7 ps            13.6 ps
+highest clock pin slew, TT       at most 55 ps (1.2.1)        26.2 ps           35.5 ps
+worst setup into an SRAM input   at least +232 ps (1.2.1)     +379.8 ps         +236.5 ps
+power on the workload            at most 38.0 mW (1.1 goal)   31.0 mW           30.6 mW
+================================ ============================ ================= =================
+
 Release 1.2.1
 =============
 

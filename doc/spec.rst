@@ -17,11 +17,11 @@ at the east edge, and the register ring runs along the north edge.
 
 What is seen at the ports and registers is given in the interface description
 (doc/interface.rst). This document gives the structure, the arithmetic and the
-derived sizes and margins of the released design, release 1.2.1. Its status
+derived sizes and margins of the released design, release 1.3. Its status
 read (the unit ``bfc_symbol_status`` and the read path's status select) came
-with release 1.2 as an ECO on release 1.1's routed layout. ``rtl/`` holds
-release 1.1's RTL, the frozen design from which make builds that layout, and
-the status read's changes stand as patches in ``eco/`` (see RTL freeze).
+with release 1.2 as an ECO on release 1.1's routed layout, and is part of
+``rtl/`` from release 1.3, whose layout is built whole with spare cells (see
+Floorplan, Spare cells, and RTL freeze).
 
 Parameters and clocks
 =====================
@@ -670,6 +670,136 @@ mesh with the block's supply pins on M9. The SRAMs get M5 straps over their M4
 supply pins. SLVT cells are used only where timing needs them, at most 35% of
 cells.
 
+Spare cells
+-----------
+
+Spare cells let a late functional fix be made by changing metal only, once the
+base layers are frozen. They are not in the RTL. ``flow/spares.tcl`` places 37
+clusters after the slices and ahead of global placement, fixes them, and
+connects them, so that placement, clock repair, routing repair and later ECOs
+never move them. Every cluster holds the same cells:
+
+============ ======================= ===== ====================================
+kind         cell                    count inputs tied to
+============ ======================= ===== ====================================
+``flop``     ``SDFHx1_ASAP7_75t_L``  4     D to the cluster's TIELO
+``and2``     ``AND2x2_ASAP7_75t_R``  3     TIELO
+``or2``      ``OR2x2_ASAP7_75t_R``   3     TIEHI
+``nor2``     ``NOR2x1_ASAP7_75t_R``  3     TIEHI
+``nand2``    ``NAND2x1_ASAP7_75t_R`` 1     TIELO
+``inv``      ``INVx1_ASAP7_75t_R``   3     TIELO
+``buf``      ``BUFx2_ASAP7_75t_R``   2     TIELO
+``aoi21``    ``AOI21x1_ASAP7_75t_R`` 1     TIELO
+``oai21``    ``OAI21x1_ASAP7_75t_R`` 1     TIEHI
+``xor2``     ``XOR2x2_ASAP7_75t_R``  1     TIELO
+``xnor2``    ``XNOR2x2_ASAP7_75t_R`` 1     TIELO
+``tiehi``    ``TIEHIx1_ASAP7_75t_R`` 1
+``tielo``    ``TIELOx1_ASAP7_75t_R`` 1
+============ ======================= ===== ====================================
+
+Cells are named ``spare_NN_KIND_INDEX`` (``spare_07_and2_1``), and the ties
+``spare_NN_tiehi`` and ``spare_NN_tielo`` with the nets ``spare_NN_high`` and
+``spare_NN_low``. Gate outputs are open. AND-like inputs are tied low and
+OR-like ones high, so that the off transistors stand in series and leak least.
+Gates, ties and tie nets are held from repair (dont-touch), so the tie nets are
+never buffered. The gates are those that the design uses most, in the R flavor
+of most of its logic, and the flop is the design's own scan flop in its L
+flavor.
+
+Spare flops are ordinary sinks of the free core clock's tree, balanced with the
+other flops at clock tree synthesis, with SE on ``scan_en`` and SI and QN
+stitched into the scan chains by location. They are held from repair once the
+tree is built, since the tree builder refuses a sink under dont-touch. In the
+two clusters of the upper west part, beside the ring node, two of the four
+flops are on ``ring_clk`` instead (kind ``ringflop``) and are stitched into the
+ring's chain, so that a fix in the ring node takes no flop from the core
+clock's tree. A metal-only change that uses a spare flop therefore rewires
+only its D and QN and changes no clock load. The alternative, a spare flop
+with its clock pin tied off, costs no clock power, but each use would add a
+load to a leaf of a frozen tree, which moves that leaf's skew and hold. Release 1.2 showed that
+cost (hold at FF from +6.5 to +3.6 ps when its new flops joined existing
+leaves), so the flops stay clocked. Their cost is given below.
+
+Amount and mix
+~~~~~~~~~~~~~~
+
+The mix is derived from two patches, each mapped onto the spare kinds
+(AND3 as two AND2, AO32 as three AND2 and an OR2, OA332 as five OR2 and two
+AND2, OAI22 as two OR2 and a NAND2, AO21 as an AOI21 and an inverter, and so
+on). Release 1.2's patch (the status read, 317 cells, its patch report) is an
+example of a whole new function. A trial of design review row S5 is the size
+of change that the spares are held for: each lane takes ``slot_subframe`` with
+the slot tag through its pipeline (12 flags) and shows, in status bit 6,
+whether its half subframe is the second of its 1 ms subframe (2 flops in the
+status unit). It was synthesized and computed as a patch against the base
+netlist, which gave 106 cells (42 flops, 64 gates, 2 gates removed) on 45
+touched nets. The run record of the spare cells holds the trial.
+
+============ =============== ================== ============= =====================
+kind         release 1.2     S5 trial           spares        spares per S5 use
+============ =============== ================== ============= =====================
+flop         72              42                 148           3.5
+and2         254             32                 111           3.5
+or2          240             31                 111           3.6
+nor2         11              24                 111           4.6
+inv          104             14                 111           7.9
+nand2        11              4                  37            9.3
+aoi21        21              1                  37            37
+oai21        3               0                  37
+buf          0               0                  74
+xor2, xnor2  0               0                  37 each
+all          716             148                851           5.8
+============ =============== ================== ============= =====================
+
+Four of the 148 flops are on ``ring_clk``.
+
+The S5 change thus takes about 28% of the flops, AND2 and OR2 gates. The
+margin is needed because a change takes its cells from the clusters near
+its own logic, not from the whole block. S5's flags sit in three places in each
+lane (MAC and requantizer in the west part, resampler in the south band,
+status in the read path), and the 9 clusters of the west part hold 32 core
+flops against the 21 that S5 needs there. NAND2 and NOR2 can stand in for any
+gate that runs short. A change of release 1.2's size (716 cells in spare kinds) is
+beyond the spares and needs new cells.
+
+The patch counts no repeaters. S5's flag runs from the requantizer in the
+west part to the resampler under its lane's SRAM pair and from there to the
+status unit at the east end, up to about 220 um for one hop. With a buffer
+every 40 um or so that takes about 30 buffers or inverter pairs for the three
+lanes, which the 74 BUFx2 and the inverters cover. A spare flop that replaces a
+register with a synchronous reset needs a reset gate on D, since no scan flop
+has a reset pin, and one that replaces a gated register needs a hold
+multiplexer from its QN (AND2, NOR2 and OR2), because the spare is clocked
+every cycle. A cluster can therefore serve three gated bits with its own gates.
+S5's flags are on the free clock and need only the reset gates, which the
+trial's patch contains.
+
+The 851 spare cells and 74 ties are 925 of the 56,404 placed cells of
+signoff-10 (1.6%), with 120.3 um^2 of area, 0.27% of the core.
+
+Grid and distance
+~~~~~~~~~~~~~~~~~
+
+Clusters stand on a grid over the standard-cell area whose pitches, about
+40 x 30 um, are stretched to divide the core (7 columns of 42.54 um and 5 rows
+of 30.02 um), starting half a pitch inside its south-west corner. No point of
+the core, edges included, is then more than 21.3 + 15.0 = 36.3 um (Manhattan)
+from a grid point. A second grid, offset by half a pitch, doubles the density in the west part
+(ring node, core registers, the lanes' tag and apply flags) and in the band
+1.5 pitches below the SRAM row (symbol timing, word assembly, the lanes' read
+paths and the east output stage). Each lane channel holds two narrow clusters
+of six rows, a quarter and three quarters up the SRAM height, beside its read
+data bits, because the channel's cells are otherwise farther from a cluster
+than any other. A cluster goes to the free place nearest to its grid point,
+clear of the SRAM halos and of each slice column grown by 0.5 um, so the
+distance can exceed the grid's figure by that move. Of the 37 clusters, 9
+stand in the west part, 22 in the south band and 6 in the channels.
+
+The target is that every standard cell lies within 40 um (Manhattan, centre to
+centre) of a spare of every kind, and every named cell of the ring node within
+40 um of a spare flop on ``ring_clk``. ``make spares`` measures it on the
+placed or final layout and fails above the target.
+
 Sizes and margins
 =================
 
@@ -701,7 +831,8 @@ A_cell at commit 8f204b5                      6,853.3 um^2, 47,633 cells (``make
 core, width x height                          297.81 x 150.12 um, 44,707.2 um^2
 die, width x height                           299.97 x 152.28 um, 45,679.4 um^2
 starting utilization at commit 8f204b5        52.8% (``make check-layout``)
-utilization of the signed-off layout          56.0% (signoff-9), 55.9% in releases 1.1 and 1.0
+starting utilization with the spare cells     53.0% (52.7% without)
+utilization of the signed-off layout          56.4% (signoff-10), 56.0% in release 1.2.1
 ============================================= ==============================================
 
 SRAM row and south band
@@ -733,7 +864,7 @@ stage between the lane channels and the east edge could take if that wire
 needs it.
 
 ================================== ==================================
-testbench figure                   measured in signoff-9
+testbench figure                   measured in signoff-10
 ================================== ==================================
 ``sample_latency_15khz``           22 cycles (``+test=latency``)
 ``sample_latency_30khz``           22 cycles (``+test=latency``)
@@ -801,31 +932,30 @@ layout leaves an SRAM input short of hold.
 
 The advance below is the SRAM clock pin's lead over the mean arrival at the
 registers, on the routed wires and parasitics of the signed-off layout,
-measured by ``make check-clock`` on the layout of signoff-9 (release 1.2.1).
+measured by ``make check-clock`` on the layout of signoff-10 (release 1.3).
 The figure in parentheses includes the 5% on-chip variation. The 60 ps at FF
 is a nominal figure, the tree's lead without the variation, and ``make
-check-clock`` holds it. With the variation the smallest advance at FF is
-59.9 ps, as in release 1.1, 0.1 ps short of 60 ps if the 60 ps is read as a
-figure with the variation. Release 1.2 gave 60.1 ps only because its loaded
-leaves moved the register mean later. The advance alone does not carry the
-hold of the SRAM inputs: sign-off judges the hold of every SRAM input with the
-variation, and ``make eco-sram-paths`` picks out the worst paths around the
-SRAMs on the flow's own extraction.
+check-clock`` holds it. Release 1.3 keeps 62.9 ps with the variation, where
+releases 1.1 and 1.2.1 had 59.9 ps. The advance alone does not carry the hold
+of the SRAM inputs: sign-off judges the hold of every SRAM input with the
+variation, and ``make sram-paths`` picks out the worst paths around the SRAMs
+on the flow's own extraction. The flow's constraints time the SRAM inputs
+against the period less 232 ps, the setup margin that the hand-off keeps
+there, so that the repair does not leave a slow driver on them.
 
 ======================================== ==========================================
-figure                                   signoff-9 (1.2: signoff-7, 1.1: signoff-6)
+figure                                   signoff-10 (1.2.1: signoff-9)
 ======================================== ==========================================
-SRAM clock advance at FF                 83.6 to 90.0 ps (59.9 to 66.6 ps)
-                                         (1.2: 83.8 to 90.1 ps, 60.1 to 66.7 ps)
-                                         (1.1: 83.6 to 89.9 ps, 59.9 to 66.5 ps)
-SRAM clock advance at SS                 150.8 to 157.8 ps (106.9 to 114.2 ps)
-                                         (1.2: 151.0 to 158.0 ps)
-worst hold into an SRAM input, FF        +63.0 ps (``make eco-sram-paths``)
-worst setup into an SRAM input, SS       +236.5 ps (1.2: +208.5 ps, 1.1: +237.3 ps)
-worst setup of an SRAM gate enable, SS   +271.0 ps (1.1: +271.2 ps)
-worst hold of an SRAM gate enable, FF    +180.1 ps (``make eco-sram-paths``)
-worst hold out of ``rd_out``, SS and FF  +21.8 ps and +87.7 ps (``make eco-sram-paths``)
-worst hold at FF                         +6.54 ps (1.2: +3.6 ps, 1.1: +6.5 ps)
+SRAM clock advance at FF                 87.1 to 93.2 ps (62.9 to 69.4 ps)
+                                         (1.2.1: 83.6 to 90.0 ps, 59.9 to 66.6 ps)
+SRAM clock advance at SS                 152.3 to 159.1 ps (108.5 to 115.6 ps)
+                                         (1.2.1: 150.8 to 157.8 ps)
+worst hold into an SRAM input, FF        +68.3 ps (1.2.1: +63.0 ps)
+worst setup into an SRAM input, SS       +379.8 ps (1.2.1: +236.5 ps)
+worst setup of an SRAM gate enable, SS   +369.4 ps (1.2.1: +271.0 ps)
+worst hold of an SRAM gate enable, FF    +188.3 ps (1.2.1: +180.1 ps)
+worst hold out of ``rd_out``, SS and FF  +22.6 ps and +84.2 ps (1.2.1: +21.8 and +87.7 ps)
+worst hold at FF                         +6.77 ps (1.2.1: +6.54 ps)
 ======================================== ==========================================
 
 The hold buffers rose by 1,292 with the register gates of release 1.1. Most of
@@ -840,7 +970,9 @@ FF fell to +3.6 ps. From release 1.2.1 the ECO's flops have four leaf buffers
 of their own, fed by one branch buffer from ``clknet_leaf_10_clk``. The worst hold
 captured under that net was +8.3 ps in release 1.1, 1.8 ps above the design's
 worst. Every start leaf carries release
-1.1's load again and arrives within 1.3 ps of its release 1.1 time.
+1.1's load again and arrives within 1.3 ps of its release 1.1 time. Release
+1.3 builds the whole tree again, with the status read's flops and the spare
+flops as ordinary sinks (8,794 on ``clk`` and 141 on ``ring_clk``).
 
 Power
 -----
@@ -881,17 +1013,17 @@ than planned. Since that view is typical only, the power and the drop below are
 estimates. They were measured at the typical corner on the ``+test=workload``
 run.
 
-=========================== ================================= =========================
-figure                      signoff-9 (1.2.1; 1.1: signoff-6) signoff-4 (1.0)
-=========================== ================================= =========================
-block power on the workload 30.6 mW (30.4 mW)                 51.3 mW
-of which the six SRAMs      19.0 mW (0.96 mW from their view) 34.9 mW (16.9 mW)
-of which registers          3.9 mW                            7.3 mW
-of which clock buffers      1.8 mW                            3.0 mW
-of which leakage            0.9 mW                            0.9 mW
-worst static drop, VDD      6.03 mV (0.86%)                   6.45 mV (0.92%)
-worst static drop, VSS      5.66 mV (0.81%)                   6.03 mV (0.86%)
-=========================== ================================= =========================
+=========================== ================================= ================================= =========================
+figure                      signoff-10 (1.3)                  signoff-9 (1.2.1; 1.1: signoff-6) signoff-4 (1.0)
+=========================== ================================= ================================= =========================
+block power on the workload 31.0 mW                           30.6 mW (30.4 mW)                 51.3 mW
+of which the six SRAMs      19.0 mW (0.96 mW from their view) 19.0 mW (0.96 mW from their view) 34.9 mW (16.9 mW)
+of which registers          4.1 mW, 0.18 mW of it spare flops 3.9 mW                            7.3 mW
+of which clock buffers      2.2 mW                            1.8 mW                            3.0 mW
+of which leakage            0.9 mW                            0.9 mW                            0.9 mW
+worst static drop, VDD      5.91 mV (0.84%)                   6.03 mV (0.86%)                   6.45 mV (0.92%)
+worst static drop, VSS      5.58 mV (0.80%)                   5.66 mV (0.81%)                   6.03 mV (0.86%)
+=========================== ================================= ================================= =========================
 
 The drop falls less than the power, because its worst points lie in the west
 part, among the MAC's registers and the clock leaf buffers there, which still
@@ -935,3 +1067,10 @@ of the tree. The released design's synthesis, bench and checks read that
 copy. Release 1.2.1 changes no RTL: it moves the change into that form and
 gives the ECO's flops their own clock leaves (release notes, section Release
 1.2.1).
+
+Release 1.3 folds the status read into ``rtl/``, so that the tree holds the
+released function, and builds a new base layout from it with spare cells,
+which are not in the RTL (see Floorplan, Spare cells). The outline, the pin
+shapes and the pin order stay those of the freeze, and ``make
+compare-abstract`` holds them to release 1.2.1's views. The next late fix is
+to be made on this base in metal only.

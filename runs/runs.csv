@@ -66,3 +66,9 @@ eco9,final,22.07,0.00,7.70,56,0,25047,,eco_clock_margins.rst
 signoff-9,signoff,25.93,0.00,6.54,59,0,25047,30.60,eco_clock_margins.rst
 release-5,signoff,25.93,0.00,6.54,59,0,25047,30.60,eco_clock_margins.rst
 release-6,signoff,25.93,0.00,6.54,59,0,25047,30.60,eco_clock_margins.rst
+rebuild-1.2.1,final,22.07,0.00,7.69,59,0,25047,,spare_cells.rst
+spare-1,final,29.51,0.00,7.13,,0,25213,,spare_cells.rst
+spare-2,final,31.24,0.00,7.44,9,0,25226,,spare_cells.rst
+spare-3,final,31.02,0.00,7.01,2,0,25205,,spare_cells.rst
+nospare,final,21.06,0.00,8.39,6,0,25094,31.00,spare_cells.rst
+signoff-10,signoff,38.69,0.00,6.77,2,0,25205,31.04,spare_cells.rst
