@@ -26,8 +26,24 @@ designed in so that a late functional fix can be made by changing metal only
 - The outline, the pin shapes and the pin order are release 1.2.1's, and the
   clock tree, every cell's place and the routing are new.
 
-Release 1.3 is built from the commit that holds these notes. Its figures come
-from sign-off run signoff-10 (``SIGNOFF PASS bfc: 29 passed``, goals 11 of 11).
+Release 1.3 is built from commit 395e9fe, whose design, flow and layout are
+those of commit 8794386. Its figures come from sign-off run signoff-10
+(``SIGNOFF PASS bfc: 29 passed``, goals 11 of 11).
+
+Run release-7 exported commit 395e9fe with ``git archive`` into an empty
+folder beside the lock, with no history and an empty build folder. ``make
+signoff`` there rebuilt signoff-10's final DEF byte for byte (sha256
+c79ca450...eae078), passed sign-off and ``make checks`` (6 of 6, views and
+``check-views`` included) in 36 minutes, and ``make check``, ``make spares``
+and ``make faults`` (8 of 8) passed after it. Its views matched release
+1.2.1's outline, pin shapes and pin order (``scripts/compare_abstract.py``
+against the views of ``make release-1.2.1`` in the working checkout, since
+the export has no history). ``signoff run --release`` then gave::
+
+    SIGNOFF PASS bfc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+with goals 11 of 11 and the record check 19 of 19 against signoff-10's
+figures.
 
 ================================ ============================ ================= =================
 target                           limit                        release 1.3       release 1.2.1

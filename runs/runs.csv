@@ -72,3 +72,4 @@ spare-2,final,31.24,0.00,7.44,9,0,25226,,spare_cells.rst
 spare-3,final,31.02,0.00,7.01,2,0,25205,,spare_cells.rst
 nospare,final,21.06,0.00,8.39,6,0,25094,31.00,spare_cells.rst
 signoff-10,signoff,38.69,0.00,6.77,2,0,25205,31.04,spare_cells.rst
+release-7,signoff,38.69,0.00,6.77,2,0,25205,31.04,spare_cells.rst

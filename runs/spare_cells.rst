@@ -177,6 +177,23 @@ The outline, the pin shapes and the pin order equal release 1.2.1's
 (``make compare-abstract``: bfc.lef 5,318 lines and bfc_pins.csv 659 lines
 equal, obstructions left out).
 
+Release run
+-----------
+
+Run release-7 exported commit 395e9fe with ``git archive`` into an empty folder
+beside the lock, with no history and an empty build folder. ``make signoff``
+rebuilt the final DEF byte for byte (sha256 c79ca450...eae078, as signoff-10's)
+and passed sign-off and ``make checks`` 6 of 6 in 36 minutes. ``make check``,
+``make spares`` and ``make faults`` (8 of 8) passed there too, and ``signoff
+run --release`` gave::
+
+    SIGNOFF PASS bfc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Every one of the 925 spare cells has the same master, place and orientation in
+the placed DEF as in the final one, so the clock tree, the repairs and the
+routing moved none of them. CI (``.ci/run`` with an empty environment and
+HOME) passed on a fresh clone of 395e9fe: 9 passed, 0 failed, in 8.4 minutes.
+
 Not run
 -------
 
