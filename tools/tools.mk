@@ -7,3 +7,4 @@ FLOW_HOOKS := tools/hooks
 export FLOW_HOOKS
 
 TOOL_FILES := tools/tools.mk tools/synth.tcl $(wildcard tools/hooks/*.tcl)
+SPARE_MAP := gatesyn tools/spare_map.tcl
