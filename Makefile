@@ -28,7 +28,7 @@ define stage_in
 endef
 stage = $(call stage_in,$(BUILD_DIR),$(1),$(2),$(3))
 
-.PHONY: release-1.2.1 compare-abstract all synth floorplan place cts grt route eco final gds views picture signoff slack power sram-paths early check spares fault-floorplan fault-slices counts test clean
+.PHONY: eco-tree eco-synth eco-early eco_patch eco_spares eco_rewire eco_route eco-final eco-gds eco-views eco-checks eco-paths eco-sram-paths eco-power picture-eco release-1.2.1 compare-abstract all synth floorplan place cts grt route eco final gds views picture signoff slack power sram-paths early check spares fault-floorplan fault-slices counts test clean
 
 all: views
 
@@ -59,6 +59,77 @@ final: eco
 gds: final
 	$(call stage,gds,$(BUILD_DIR)/final/bfc.def flow/gds.py,python3 flow/gds.py $(BUILD_DIR)/final/bfc.def $(BUILD_DIR)/final/bfc.gds)
 
+# Release 1.3.1, the half subframe bit, is a metal-only ECO on release 1.3's routed layout. The
+# patches in eco/ are applied to a copy of this tree in the ECO's build folder, and the released
+# design's synthesis, bench and own checks run in that copy.
+ECO_DIR ?= build/bfc_subframe
+ECO_SRC = $(ECO_DIR)/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+START_FINAL = $(BUILD_DIR)/final
+SS_LIBERTY = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib* $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib
+
+eco-tree:
+	@python3 scripts/eco_tree.py --build $(ECO_DIR) --patches $(ECO_PATCHES)
+
+eco-synth: eco-tree
+	$(MAKE) -C $(ECO_SRC) synth BUILD_DIR=$(abspath $(ECO_DIR)) NUM_LANES=$(NUM_LANES) THREADS=$(THREADS)
+
+# constraints of the released design on its synthesized netlist, as CI can't place it
+eco-early: eco-synth
+	signoff run signoff/bfc_subframe.toml -D build=$(ECO_DIR) --early $(ECO_DIR)/synth/bfc.v --out build/flow/early_subframe
+
+# The patch between the start's netlist and the changed RTL's, mapped onto the spare kinds and given
+# to spares near the pins that it joins.
+TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+CELL_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef
+ECO_TOP_LAYER = M4
+eco_patch: final eco-synth
+	$(call stage_in,$(ECO_DIR),eco_patch,$(START_FINAL)/bfc.v $(START_FINAL)/bfc.def $(ECO_DIR)/synth/bfc.v flow/eco_patch.py,python3 flow/eco_patch.py --start $(START_FINAL)/bfc.v --new $(ECO_DIR)/synth/bfc.v --liberty $(SS_LIBERTY) --spares spare_ --def $(START_FINAL)/bfc.def --top-layer $(ECO_TOP_LAYER) --patch $(ECO_DIR)/eco_patch/patch.txt --report $(ECO_DIR)/eco_patch/patch.rpt)
+
+eco_spares: eco_patch
+	$(call stage_in,$(ECO_DIR),eco_spares,$(ECO_DIR)/eco_patch/patch.txt $(START_FINAL)/bfc.def flow/eco_patch.py flow/eco_spares.py $(TOOL_FILES) tools/spare_map.tcl,python3 flow/eco_spares.py --patch $(ECO_DIR)/eco_patch/patch.txt --liberty $(SS_LIBERTY) --def $(START_FINAL)/bfc.def --lef $(CELL_LEF) --map-command "$(SPARE_MAP)" --work $(ECO_DIR)/eco_spares --assign $(ECO_DIR)/eco_spares/assign.txt --rewire $(ECO_DIR)/eco_spares/rewire.txt --report $(ECO_DIR)/eco_spares/spares.rpt)
+
+# The used spares are rewired on the start database, and the touched nets are routed in a scratch
+# layout that holds every other wire, then spliced back. The slice report reads the start's slot list.
+eco_rewire: eco_spares
+	$(call stage_in,$(ECO_DIR),eco_rewire,$(START_FINAL)/bfc.odb $(ECO_DIR)/eco_spares/rewire.txt $(COMMON) flow/eco_rewire.tcl,BUILD_DIR=$(ECO_DIR) START_DB=$(START_FINAL)/bfc.odb REWIRE_FILE=$(ECO_DIR)/eco_spares/rewire.txt $(LAYOUT) flow/eco_rewire.tcl)
+
+eco_route: eco_rewire
+	$(call stage_in,$(ECO_DIR),eco_route,$(ECO_DIR)/eco_rewire/bfc.def $(ECO_DIR)/eco_rewire/touched.txt $(ECO_DIR)/eco_rewire/branches.txt flow/settings.tcl flow/eco_settings.tcl flow/eco_hold.py flow/eco_route.tcl $(TOOL_FILES),{ python3 flow/eco_hold.py hold --rewired $(ECO_DIR)/eco_rewire/bfc.def --touched $(ECO_DIR)/eco_rewire/touched.txt --branches $(ECO_DIR)/eco_rewire/branches.txt --branched $(ECO_DIR)/eco_route/branched.txt --lef $(TECH_LEF) --out $(ECO_DIR)/eco_route/held.def && BUILD_DIR=$(ECO_DIR) $(LAYOUT) flow/eco_route.tcl && python3 flow/eco_hold.py splice --rewired $(ECO_DIR)/eco_rewire/bfc.def --touched $(ECO_DIR)/eco_rewire/touched.txt --branched $(ECO_DIR)/eco_route/branched.txt --routed $(ECO_DIR)/eco_route/routed.def --out $(ECO_DIR)/eco_route/bfc.def; })
+
+eco-final: eco_route
+	@mkdir -p $(ECO_DIR)/place && cp $(BUILD_DIR)/place/slots.txt $(ECO_DIR)/place/
+	$(call stage_in,$(ECO_DIR),final,$(ECO_DIR)/eco_route/bfc.def $(COMMON) flow/eco_layout.tcl flow/slice_report.tcl,BUILD_DIR=$(ECO_DIR) $(LAYOUT) flow/eco_layout.tcl)
+	python3 scripts/wire_changes.py $(START_FINAL)/bfc.def $(ECO_DIR)/final/bfc.def --lef $(TECH_LEF) --report $(ECO_DIR)/final/wire_changes.rpt
+
+eco-gds: eco-final
+	$(call stage_in,$(ECO_DIR),gds,$(ECO_DIR)/final/bfc.def flow/gds.py,python3 flow/gds.py $(ECO_DIR)/final/bfc.def $(ECO_DIR)/final/bfc.gds)
+
+eco-views: eco-gds
+	$(call views_of,$(ECO_DIR))
+
+# make checks in the patched copy, on the released layout, its views and the released RTL
+eco-checks: eco-views
+	$(MAKE) -C $(ECO_SRC) checks BUILD_DIR=$(abspath $(ECO_DIR)) CHECK_DIR=$(abspath build/checks) \
+	  EQUIV_DIR=$(realpath build)/checks/equiv LAYOUT_DEF=$(abspath $(ECO_DIR))/final/bfc.def \
+	  EQUIV_NETLIST=$(abspath $(ECO_DIR))/final/bfc.v
+
+# worst slack through the patch's pins, by mode and corner, each corner in a session of its own
+eco-paths: eco-final
+	@rm -f $(ECO_DIR)/final/eco_paths.rpt
+	@for mode in func shift; do for corner in ss ff; do \
+	  PATHS_DB=$(ECO_DIR)/final/bfc.odb PATHS_SPEF=$(ECO_DIR)/final/bfc.spef PATHS_SDC=constraints/bfc_$$mode.sdc \
+	  PATHS_MODE=$$mode CORNER=$$corner ASSIGN_FILE=$(ECO_DIR)/eco_spares/assign.txt \
+	  REWIRE_FILE=$(ECO_DIR)/eco_spares/rewire.txt PATHS_REPORT=$(ECO_DIR)/final/eco_paths.rpt \
+	  $(LAYOUT) flow/eco_paths.tcl > $(ECO_DIR)/final/eco_paths_$${mode}_$$corner.log 2>&1 || \
+	  { tail -20 $(ECO_DIR)/final/eco_paths_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	@cat $(ECO_DIR)/final/eco_paths.rpt
+
+eco-sram-paths: eco-final
+	BUILD_DIR=$(ECO_DIR) $(LAYOUT) flow/sram_paths.tcl > $(ECO_DIR)/final/sram_paths.log 2>&1 || { tail -20 $(ECO_DIR)/final/sram_paths.log; exit 1; }
+	@cat $(ECO_DIR)/final/sram_paths.rpt
+
 # hand-off views in one folder, each timing view in a session with its own corner alone
 # The stages keep their logs and stamps in folders of their own, so the views folder holds only what
 # is handed off.
@@ -79,6 +150,11 @@ picture: final
 	convert $(BUILD_DIR)/layout.png -colors 48 PNG8:doc/layout.png
 	python3 scripts/spare_picture.py $(BUILD_DIR)/final/bfc.def $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef doc/layout_spares.png
 
+# used spares and the new wires over the patched layout
+picture-eco: eco-final
+	python3 scripts/eco_picture.py $(START_FINAL)/bfc.def $(ECO_DIR)/final/bfc.def $(ECO_DIR)/eco_spares/assign.txt \
+	  $(ECO_DIR)/final/wire_changes.rpt $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef doc/layout_eco.png
+
 # Release 1.2.1 rebuilt from its commit in a folder of its own (this needs the repository's history),
 # and this build's outline, pin shapes and pin order compared with its abstract
 RELEASE_121 = build/release-1.2.1
@@ -87,17 +163,27 @@ release-1.2.1:
 	git archive cf7201a | tar -x -C $(RELEASE_121)
 	$(MAKE) -C $(RELEASE_121) gds eco-views
 
-compare-abstract: views
-	@[ -d $(RELEASE_121)/build/bfc_status/views ] || { echo "FAIL: no views of release 1.2.1, run make release-1.2.1"; exit 1; }
-	python3 scripts/compare_abstract.py $(RELEASE_121)/build/bfc_status/views $(BUILD_DIR)/views
+# outline, pin shapes and pin order of the patched layout's views against release 1.3's; release 1.3
+# itself against release 1.2.1 with ABSTRACT_REFERENCE=$(RELEASE_121)/build/bfc_status/views
+# ABSTRACT_BUILD=$(BUILD_DIR)/views
+ABSTRACT_REFERENCE ?= $(BUILD_DIR)/views
+ABSTRACT_BUILD ?= $(ECO_DIR)/views
+compare-abstract:
+	@[ -d $(ABSTRACT_REFERENCE) ] || { echo "FAIL: no views in $(ABSTRACT_REFERENCE)"; exit 1; }
+	@[ -d $(ABSTRACT_BUILD) ] || { echo "FAIL: no views in $(ABSTRACT_BUILD)"; exit 1; }
+	python3 scripts/compare_abstract.py $(ABSTRACT_REFERENCE) $(ABSTRACT_BUILD)
 
-# The whole build from a clean tree: layout, views, sign-off and the project's own checks.
+# The whole build from a clean tree: release 1.3's layout, the metal-only ECO on it, sign-off of both
+# levels one after the other, and the project's own checks on the released layout and its views.
+# The levels are not signed off side by side: two runs at once took up to 37 GB of a 47 GB machine.
 signoff:
 	$(MAKE) clean
-	$(MAKE) views
+	$(MAKE) gds eco-views
 	@status=0; \
 	signoff run signoff/bfc.toml -D build=$(BUILD_DIR) --out build/signoff/full || status=1; \
-	$(MAKE) checks || status=1; \
+	signoff run signoff/bfc_subframe.toml -D build=$(ECO_DIR) -D start=$(BUILD_DIR) --out build/signoff/full_subframe || status=1; \
+	$(MAKE) eco-checks || status=1; \
+	$(MAKE) check-spares-used compare-abstract || status=1; \
 	exit $$status
 
 slack:
@@ -114,6 +200,11 @@ power:
 	python3 scripts/power_groups.py build/signoff/power-$(notdir $(BUILD_DIR))/power/instances.tsv \
 	  --macro-mw fakeram7_256x256=3.0
 
+eco-power:
+	signoff run signoff/bfc_subframe.toml -D build=$(ECO_DIR) -D start=$(BUILD_DIR) --only power,ir --out build/signoff/power-$(notdir $(ECO_DIR))
+	python3 scripts/power_groups.py build/signoff/power-$(notdir $(ECO_DIR))/power/instances.tsv \
+	  --macro-mw fakeram7_256x256=3.0
+
 early: place
 	signoff run signoff/bfc.toml -D build=$(BUILD_DIR) --early $(BUILD_DIR)/place/bfc.def --out build/flow/early
 
@@ -126,6 +217,43 @@ SPARE_DISTANCE_LIMIT = 40
 spares:
 	python3 scripts/spare_report.py $(SPARE_DEF) --limit $(SPARE_DISTANCE_LIMIT) --report $(BUILD_DIR)/spares.rpt \
 	  --lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef
+
+# spares taken by the metal-only change, its new and changed nets, and the spares left in each cluster
+SPARE_START_DEF ?= $(START_FINAL)/bfc.def
+SPARE_PATCHED_DEF ?= $(ECO_DIR)/final/bfc.def
+SPARE_ASSIGNMENT ?= $(ECO_DIR)/eco_spares/assign.txt
+SPARE_USED_REPORT ?= $(ECO_DIR)/spares_used.rpt
+SPARE_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef
+.PHONY: spares-used check-spares-used fault-spares-used
+spares-used:
+	python3 scripts/spares_used.py $(SPARE_START_DEF) $(SPARE_PATCHED_DEF) $(SPARE_ASSIGNMENT) --lef $(SPARE_LEF) \
+	  --report $(SPARE_USED_REPORT)
+
+check-spares-used:
+	python3 scripts/spares_used.py $(SPARE_START_DEF) $(SPARE_PATCHED_DEF) $(SPARE_ASSIGNMENT) --lef $(SPARE_LEF)
+
+# The check on a damaged copy of the patched layout passes only when it fails with the expected line
+# alone. Until the patch exists the start layout stands in for it, with no spare used.
+SPARE_USED_FAULT_LINE = FAIL: unused spare_01_xnor2_0/A is on spare_00_low, not on a tie of spare_01
+SPARE_USED_FAULT = $(FAULT_BUILD)/spares_used
+fault-spares-used:
+	@rm -rf $(SPARE_USED_FAULT) && mkdir -p $(SPARE_USED_FAULT)
+	@if [ -f $(SPARE_PATCHED_DEF) ]; then \
+	  cp $(SPARE_PATCHED_DEF) $(SPARE_USED_FAULT)/bfc.def && cp $(SPARE_ASSIGNMENT) $(SPARE_USED_FAULT)/assign.txt; \
+	else \
+	  echo "no $(SPARE_PATCHED_DEF), damaging a copy of $(SPARE_START_DEF)"; \
+	  cp $(SPARE_START_DEF) $(SPARE_USED_FAULT)/bfc.def && : > $(SPARE_USED_FAULT)/assign.txt; \
+	fi
+	@python3 tests/faults/spares_used/tie_crossed.py $(SPARE_USED_FAULT)/bfc.def $(SPARE_USED_FAULT)/assign.txt
+	@python3 scripts/spares_used.py $(SPARE_START_DEF) $(SPARE_USED_FAULT)/bfc.def $(SPARE_USED_FAULT)/assign.txt \
+	  --lef $(SPARE_LEF) > $(SPARE_USED_FAULT)/check.log 2>&1; status=$$?; \
+	grep -h "^FAIL\|^Traceback\|^spares used:" $(SPARE_USED_FAULT)/check.log; \
+	if [ $$status -ne 0 ] && grep -qxF "$(SPARE_USED_FAULT_LINE)" $(SPARE_USED_FAULT)/check.log && \
+	  ! grep "^FAIL" $(SPARE_USED_FAULT)/check.log | grep -qvxF "$(SPARE_USED_FAULT_LINE)"; then \
+	  echo "spares_used: failed as expected"; \
+	else \
+	  echo "spares_used: FAIL, exit $$status, expected only the line: $(SPARE_USED_FAULT_LINE)"; exit 1; \
+	fi
 
 # floorplan check and slice report on damaged copies
 FAULT_BUILD = build/faults
@@ -175,4 +303,4 @@ test:
 -include scripts/checks.mk
 
 clean:
-	rm -rf $(BUILD_DIR) build/flow build/signoff/full build/signoff/slack
+	rm -rf $(BUILD_DIR) $(ECO_DIR) build/flow build/signoff/full build/signoff/full_subframe build/signoff/slack

@@ -163,7 +163,9 @@ bits    field         value
 [4:0]   ``SYMBOL``    index of the symbol within its half subframe, 0 to M - 1 (M is
                       at most 31)
 [5]     ``NUM_15KHZ`` 1 if the symbol was received at 15 kHz, 0 at 30 kHz
-[7:6]                 0
+[6]     ``SECOND``    0 if the tag that began the symbol's half subframe carried
+                      the subframe flag, 1 if it did not (see Half subframe bit)
+[7]                   0
 [11:8]  ``TAGS``      tags taken by the lane from reset up to the symbol, modulo 16:
                       the count of the half subframe in which it was received
 [14:12] ``BROKEN``    symbols discarded as broken since the previous rise of the
@@ -189,8 +191,8 @@ half subframe, two ready symbols with equal ``TAGS`` lie in one half subframe
 (within 16 of them), and ``TAGS`` two apart show that a whole half subframe
 between them gave no ready symbol. A core reset restarts the count, so the FFT
 learns of a core reset from the ring (``NODE_STATUS`` bit 1), not from
-``TAGS``. The word gives the symbol's place within its half subframe, not the
-half subframe's place within the slot or subframe.
+``TAGS``. The word gives the symbol's place within its half subframe and, from
+release 1.3.1, the half subframe's place within its subframe (``SECOND``).
 
 With ``GRID_WORDS`` = 1 a symbol's first word is also its last, so
 ``complete`` stays set from one symbol to the next and ``fft_sym_ready`` rises
@@ -211,6 +213,56 @@ later is answered, with the reset word (all 0) until the lane's first rise.
 The word becomes 0 at edge m + 2. The reset empties every lane's pipeline at
 edge m + 2 as well, so no vector still in a lane at that edge, and no tag that
 it carries, reaches symbol timing or the counts after it.
+
+Half subframe bit
+~~~~~~~~~~~~~~~~~
+
+``SECOND`` came with release 1.3.1, a metal-only ECO on release 1.3's layout;
+release 1.3 reads 0 in bit 6. It comes from the tag that began the symbol's
+half subframe: 0 if that tag carried the subframe flag (``slot_subframe`` with
+the strobe, see Slot strobe), 1 if it did not. With one strobe for each half
+subframe and ``slot_subframe`` at each subframe start, it gives the half
+subframe's place in its 1 ms subframe, which ``SYMBOL`` alone does not:
+
+* at 15 kHz a slot is the 1 ms subframe and holds two half subframes: the
+  symbol's index in the slot is ``SYMBOL`` + M ``SECOND``, where M is the
+  lane's ``SYMBOLS`` (7 on the standard grid, so slot symbols 0 to 6 and 7 to
+  13);
+* at 30 kHz a slot is one half subframe: ``SECOND`` = 0 for slot 0 and 1 for
+  slot 1 of the subframe.
+
+The bit describes the same symbol as the rest of the word and is taken with it
+at the rise of the lane's ``fft_sym_ready``. It carries no memory of earlier
+tags. In each case:
+
+* After a core reset the word is 0, ``SECOND`` included, until the lane's first
+  rise. The first half subframe after the reset then reads as its tag says, so
+  half subframes whose strobes came without ``slot_subframe`` read 1, also
+  before the first ``slot_subframe`` after the reset.
+* A strobe without ``slot_subframe`` gives ``SECOND`` = 1 for every symbol of
+  its half subframe, whatever the strobe before it carried.
+* Several strobes merged into one tag (see Slot strobe) give the flag if any of
+  them had ``slot_subframe``, so ``SECOND`` = 0 then.
+* A strobe high at two edges with a vector accepted at the first gives two
+  tags, and the lane restarts at the second (see Outcomes). Every ready symbol
+  then belongs to the second tag's half subframe and takes its flag, which
+  ``slot_subframe`` at the strobe's second edge sets (or at a later strobe
+  before the next accepted vector). A strobe and subframe flag held for two
+  edges thus give ``SECOND`` = 0, and a subframe flag at the first edge alone
+  gives 1, although the half subframe starts a subframe. The first tag's half
+  subframe makes no ready symbol.
+* A core reset empties the lanes at edge m + 2 (see Core reset), so no tag of a
+  vector captured before then, and no subframe flag that it carries, reaches a
+  word after the reset.
+* A numerology change applies at a tag, and a change to or from 15 kHz only at
+  a tag with the subframe flag (see Configuration rules), so the first symbol
+  received after a change to or from 15 kHz reads ``SECOND`` = 0. The symbol before the
+  tag, whose ready rises at edge e + 16 or earlier, keeps the ``SECOND`` of its
+  own half subframe, as it keeps ``NUM_15KHZ``.
+* With ``GRID_WORDS`` = 1 the ready rises only for the first symbol after a
+  reset or a broken-symbol restart, so the word keeps that symbol's
+  ``SECOND`` while later half subframes pass.
+* With ``NUM_LANES`` = 4 no status word can be read, so neither can the bit.
 
 A broken symbol shows in the next ready symbol's word. After a vector lost in
 symbol 13 of a 30 kHz half subframe, the next rise is symbol 0 of the next half

@@ -281,6 +281,10 @@ def main():
     parser.add_argument("--patch", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--prefix", default="eco")
+    parser.add_argument("--spares", default=None, help="prefix of spare cells, which the patch never removes")
+    parser.add_argument("--def", dest="def_path", default=None, help="routed start layout")
+    parser.add_argument("--top-layer", default=None,
+                        help="a start net routed above this metal is taken only where no other carries its value")
     arguments = parser.parse_args()
 
     paths = [path for pattern in arguments.liberty for path in sorted(glob.glob(pattern))]
@@ -301,9 +305,30 @@ def main():
     start_words, start_support = simulate(start, functions)
     new_words, new_support = simulate(new, functions)
 
+    # Start nets routed above the top layer come last, because a new pin on such a net reroutes it and
+    # so changes the masks of its upper layers too.
+    high = set()
+    if arguments.def_path and arguments.top_layer:
+        top = int(arguments.top_layer.lstrip("M"))
+        current = None
+        with open(arguments.def_path) as handle:
+            in_nets = False
+            for line in handle:
+                if line.startswith("NETS"):
+                    in_nets = True
+                elif line.startswith("END NETS"):
+                    break
+                elif in_nets:
+                    stripped = line.strip()
+                    if stripped.startswith("- "):
+                        current = stripped.split()[1]
+                    match = re.match(r"(?:\+ ROUTED|NEW) M(\d+)", stripped)
+                    if match and int(match.group(1)) > top:
+                        high.add(current)
+
     # start nets by word, logic outputs first, since a buffer or hold chain adds delay
     by_word = {}
-    ranked = sorted(start.driver, key=lambda net: (start.driver[net][0] == "=" or
+    ranked = sorted(start.driver, key=lambda net: (net in high, start.driver[net][0] == "=" or
                                                    start.instances[start.driver[net][0]][0].startswith(("BUF", "HB", "INV")),
                                                    len(start.loads.get(net, []))))
     for net in ranked:
@@ -328,7 +353,8 @@ def main():
         elif new_words[net] != start_words[start_sinks[key]]:
             changed.append((key, net, "changed"))
     removed_registers = sorted(name for name in start.instances if start.kind(name) in ("flop", "gate", "macro")
-                               and name not in new.instances)
+                               and name not in new.instances
+                               and not (arguments.spares and name.startswith(arguments.spares)))
 
     # cones of the changed sinks, back to nets that the routed netlist has
     copied = {}

@@ -16,9 +16,17 @@ step() {
   fi
 }
 
-# testbench, coverage and mutants on the frozen RTL
-step "lock, design, bench, coverage and mutants" \
-  signoff run signoff/bfc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+# the released RTL: release 1.3's tree with the patches of eco/, in a copy under build/
+step "patched copy of the tree" make eco-tree
+step "lock, design, bench, coverage and mutants of the released RTL" \
+  signoff run signoff/bfc_subframe.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+step "four-state simulation of the released RTL after reset" \
+  make -C build/bfc_subframe/src check-xprop CHECK_DIR=$PWD/build/checks
+step "early sign-off on the released design's synthesis" make eco-early THREADS=8
+
+# the frozen RTL, from which make builds release 1.3's layout
+step "design and bench of the frozen RTL" \
+  signoff run signoff/bfc.toml --only design,bench --out build/signoff/ci-frozen
 
 # flow through global placement, which stops on open constraints, illegal macros and open supplies
 step "flow through placement" make place THREADS=8
@@ -28,7 +36,6 @@ step "placed netlist equal to the RTL" make check-equiv
 step "early sign-off on the placed design" make early
 
 # own checks that need no clock tree
-step "four-state simulation after reset" make check-xprop
 step "scan shift through every chain" make check-scan
 step "utilization, threshold mix and pins" make check-layout
 

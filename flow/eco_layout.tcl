@@ -1,17 +1,22 @@
 source flow/common.tcl
 set stage final
 
-read_db $build/eco_repair/$design.odb
+read_def $build/eco_route/$design.def
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 
-# fill
-filler_placement $filler_masters
-global_connect
 check_placement -verbose
+check_antennas -report_file $build/$stage/antenna.rpt
 
-# supplies
+# rules and wiring of the spliced layout, since its wires were routed in two sessions
+drt::check_drc -output_file $build/$stage/drc.rpt
+if {[file size $build/$stage/drc.rpt] > 0} {
+  error "eco: rule violations in $build/$stage/drc.rpt"
+}
+if {[check_wiring] > 0} {
+  error "eco: opens, overlaps or dead ends in the wiring"
+}
 foreach net {VDD VSS} {
   check_power_grid -net $net -error_file $build/$stage/grid_$net.rpt
 }
