@@ -28,7 +28,7 @@ define stage_in
 endef
 stage = $(call stage_in,$(BUILD_DIR),$(1),$(2),$(3))
 
-.PHONY: eco-tree eco-synth eco-early eco_patch eco_spares eco_rewire eco_route eco-final eco-gds eco-views eco-checks eco-paths eco-sram-paths eco-power picture-eco release-1.2.1 compare-abstract all synth floorplan place cts grt route eco final gds views picture signoff slack power sram-paths early check spares fault-floorplan fault-slices counts test clean
+.PHONY: eco-tree eco-synth eco-early eco-bench-lanes2 eco_patch eco_spares eco_trial eco_repair eco-final eco-gds eco-views eco-checks eco-paths eco-sram-paths eco-power picture-eco release-1.2.1 compare-abstract all synth floorplan place cts grt route eco final gds views picture signoff slack power sram-paths early check spares fault-floorplan fault-slices counts test clean
 
 all: views
 
@@ -90,16 +90,25 @@ eco_spares: eco_patch
 	$(call stage_in,$(ECO_DIR),eco_spares,$(ECO_DIR)/eco_patch/patch.txt $(START_FINAL)/bfc.def flow/eco_patch.py flow/eco_spares.py $(TOOL_FILES) tools/spare_map.tcl,python3 flow/eco_spares.py --patch $(ECO_DIR)/eco_patch/patch.txt --liberty $(SS_LIBERTY) --def $(START_FINAL)/bfc.def --lef $(CELL_LEF) --map-command "$(SPARE_MAP)" --work $(ECO_DIR)/eco_spares --assign $(ECO_DIR)/eco_spares/assign.txt --rewire $(ECO_DIR)/eco_spares/rewire.txt --report $(ECO_DIR)/eco_spares/spares.rpt)
 
 # The used spares are rewired on the start database, and the touched nets are routed in a scratch
-# layout that holds every other wire, then spliced back. The slice report reads the start's slot list.
-eco_rewire: eco_spares
-	$(call stage_in,$(ECO_DIR),eco_rewire,$(START_FINAL)/bfc.odb $(ECO_DIR)/eco_spares/rewire.txt $(COMMON) flow/eco_rewire.tcl,BUILD_DIR=$(ECO_DIR) START_DB=$(START_FINAL)/bfc.odb REWIRE_FILE=$(ECO_DIR)/eco_spares/rewire.txt $(LAYOUT) flow/eco_rewire.tcl)
-
-eco_route: eco_rewire
-	$(call stage_in,$(ECO_DIR),eco_route,$(ECO_DIR)/eco_rewire/bfc.def $(ECO_DIR)/eco_rewire/touched.txt $(ECO_DIR)/eco_rewire/branches.txt flow/settings.tcl flow/eco_settings.tcl flow/eco_hold.py flow/eco_route.tcl $(TOOL_FILES),{ python3 flow/eco_hold.py hold --rewired $(ECO_DIR)/eco_rewire/bfc.def --touched $(ECO_DIR)/eco_rewire/touched.txt --branches $(ECO_DIR)/eco_rewire/branches.txt --branched $(ECO_DIR)/eco_route/branched.txt --lef $(TECH_LEF) --out $(ECO_DIR)/eco_route/held.def && BUILD_DIR=$(ECO_DIR) $(LAYOUT) flow/eco_route.tcl && python3 flow/eco_hold.py splice --rewired $(ECO_DIR)/eco_rewire/bfc.def --touched $(ECO_DIR)/eco_rewire/touched.txt --branched $(ECO_DIR)/eco_route/branched.txt --routed $(ECO_DIR)/eco_route/routed.def --out $(ECO_DIR)/eco_route/bfc.def; })
-
-eco-final: eco_route
+# layout that holds every other wire, then spliced back. A trial pass finds the nets that break the
+# slew or capacitance limits, the patch's loads on them move behind spare buffers, and the final pass
+# rewires and routes again from the start. The slice report reads the start's slot list.
+# $(call eco_pass,rewire stage,route stage,layout stage,rewire file)
+define eco_pass
+	$(call stage_in,$(ECO_DIR),$(1),$(START_FINAL)/bfc.odb $(4) $(COMMON) flow/eco_rewire.tcl,BUILD_DIR=$(ECO_DIR) ECO_STAGE=$(1) START_DB=$(START_FINAL)/bfc.odb REWIRE_FILE=$(4) $(LAYOUT) flow/eco_rewire.tcl)
+	$(call stage_in,$(ECO_DIR),$(2),$(ECO_DIR)/$(1)/bfc.def $(ECO_DIR)/$(1)/touched.txt $(ECO_DIR)/$(1)/branches.txt flow/settings.tcl flow/eco_settings.tcl flow/eco_hold.py flow/eco_route.tcl $(TOOL_FILES),{ python3 flow/eco_hold.py hold --rewired $(ECO_DIR)/$(1)/bfc.def --touched $(ECO_DIR)/$(1)/touched.txt --branches $(ECO_DIR)/$(1)/branches.txt --branched $(ECO_DIR)/$(2)/branched.txt --lef $(TECH_LEF) --out $(ECO_DIR)/$(2)/held.def && BUILD_DIR=$(ECO_DIR) ECO_STAGE=$(2) $(LAYOUT) flow/eco_route.tcl && python3 flow/eco_hold.py splice --rewired $(ECO_DIR)/$(1)/bfc.def --touched $(ECO_DIR)/$(1)/touched.txt --branched $(ECO_DIR)/$(2)/branched.txt --routed $(ECO_DIR)/$(2)/routed.def --out $(ECO_DIR)/$(2)/bfc.def; })
 	@mkdir -p $(ECO_DIR)/place && cp $(BUILD_DIR)/place/slots.txt $(ECO_DIR)/place/
-	$(call stage_in,$(ECO_DIR),final,$(ECO_DIR)/eco_route/bfc.def $(COMMON) flow/eco_layout.tcl flow/slice_report.tcl,BUILD_DIR=$(ECO_DIR) $(LAYOUT) flow/eco_layout.tcl)
+	$(call stage_in,$(ECO_DIR),$(3),$(ECO_DIR)/$(2)/bfc.def $(COMMON) flow/eco_layout.tcl flow/slice_report.tcl,BUILD_DIR=$(ECO_DIR) ECO_STAGE=$(3) ROUTED_DEF=$(ECO_DIR)/$(2)/bfc.def $(LAYOUT) flow/eco_layout.tcl)
+endef
+
+eco_trial: eco_spares
+	$(call eco_pass,eco_rewire_trial,eco_route_trial,eco_trial,$(ECO_DIR)/eco_spares/rewire.txt)
+
+eco_repair: eco_trial
+	$(call stage_in,$(ECO_DIR),eco_repair,$(ECO_DIR)/eco_trial/bfc.odb $(ECO_DIR)/eco_trial/bfc.spef $(ECO_DIR)/eco_spares/rewire.txt $(ECO_DIR)/eco_spares/assign.txt $(COMMON) flow/eco_repair.tcl flow/eco_buffers.py,{ BUILD_DIR=$(ECO_DIR) CORNER=ss $(LAYOUT) flow/eco_repair.tcl && python3 flow/eco_buffers.py --violations $(ECO_DIR)/eco_repair/violations.rpt --trial $(ECO_DIR)/eco_trial/bfc.def --start $(START_FINAL)/bfc.def --lef $(CELL_LEF) --rewire $(ECO_DIR)/eco_spares/rewire.txt --assign $(ECO_DIR)/eco_spares/assign.txt --out-rewire $(ECO_DIR)/eco_repair/rewire.txt --out-assign $(ECO_DIR)/eco_repair/assign.txt --report $(ECO_DIR)/eco_repair/repair.rpt; })
+
+eco-final: eco_repair
+	$(call eco_pass,eco_rewire,eco_route,final,$(ECO_DIR)/eco_repair/rewire.txt)
 	python3 scripts/wire_changes.py $(START_FINAL)/bfc.def $(ECO_DIR)/final/bfc.def --lef $(TECH_LEF) --report $(ECO_DIR)/final/wire_changes.rpt
 
 eco-gds: eco-final
@@ -108,19 +117,29 @@ eco-gds: eco-final
 eco-views: eco-gds
 	$(call views_of,$(ECO_DIR))
 
+# The half subframe bit's cases with two lanes, in the patched copy. The simulator exits 0 on a failed
+# bench, so its last line decides.
+eco-bench-lanes2: eco-tree
+	@mkdir -p $(ECO_DIR)/bench_lanes2
+	@python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); print("\n".join(design["files"] + ["tests/xprop/fakeram7_256x256.sv", "tests/xprop/ICGx1_ASAP7_75t_R.sv"] + design["bench"]["files"]))' \
+	  $(ECO_DIR)/design.json > $(ECO_DIR)/bench_lanes2/files.f
+	@$(call simulate_bench,bfc_tb,$(ECO_DIR)/bench_lanes2/files.f,'+define+CASE_DIR="$(ECO_SRC)/tests/cases/"' +define+BENCH_LANES=2 +test=status_lanes2 +period_ns=1,$(ECO_DIR)/bench_lanes2/sim.log); \
+	tail -3 $(ECO_DIR)/bench_lanes2/sim.log; tail -1 $(ECO_DIR)/bench_lanes2/sim.log | grep -qx "BENCH PASS"
+
 # make checks in the patched copy, on the released layout, its views and the released RTL
 eco-checks: eco-views
 	$(MAKE) -C $(ECO_SRC) checks BUILD_DIR=$(abspath $(ECO_DIR)) CHECK_DIR=$(abspath build/checks) \
 	  EQUIV_DIR=$(realpath build)/checks/equiv LAYOUT_DEF=$(abspath $(ECO_DIR))/final/bfc.def \
 	  EQUIV_NETLIST=$(abspath $(ECO_DIR))/final/bfc.v
+	$(MAKE) eco-bench-lanes2
 
 # worst slack through the patch's pins, by mode and corner, each corner in a session of its own
 eco-paths: eco-final
 	@rm -f $(ECO_DIR)/final/eco_paths.rpt
 	@for mode in func shift; do for corner in ss ff; do \
 	  PATHS_DB=$(ECO_DIR)/final/bfc.odb PATHS_SPEF=$(ECO_DIR)/final/bfc.spef PATHS_SDC=constraints/bfc_$$mode.sdc \
-	  PATHS_MODE=$$mode CORNER=$$corner ASSIGN_FILE=$(ECO_DIR)/eco_spares/assign.txt \
-	  REWIRE_FILE=$(ECO_DIR)/eco_spares/rewire.txt PATHS_REPORT=$(ECO_DIR)/final/eco_paths.rpt \
+	  PATHS_MODE=$$mode CORNER=$$corner ASSIGN_FILE=$(ECO_DIR)/eco_repair/assign.txt \
+	  REWIRE_FILE=$(ECO_DIR)/eco_repair/rewire.txt PATHS_REPORT=$(ECO_DIR)/final/eco_paths.rpt \
 	  $(LAYOUT) flow/eco_paths.tcl > $(ECO_DIR)/final/eco_paths_$${mode}_$$corner.log 2>&1 || \
 	  { tail -20 $(ECO_DIR)/final/eco_paths_$${mode}_$$corner.log; exit 1; }; \
 	done; done
@@ -152,7 +171,7 @@ picture: final
 
 # used spares and the new wires over the patched layout
 picture-eco: eco-final
-	python3 scripts/eco_picture.py $(START_FINAL)/bfc.def $(ECO_DIR)/final/bfc.def $(ECO_DIR)/eco_spares/assign.txt \
+	python3 scripts/eco_picture.py $(START_FINAL)/bfc.def $(ECO_DIR)/final/bfc.def $(ECO_DIR)/eco_repair/assign.txt \
 	  $(ECO_DIR)/final/wire_changes.rpt $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef doc/layout_eco.png
 
 # Release 1.2.1 rebuilt from its commit in a folder of its own (this needs the repository's history),
@@ -221,7 +240,7 @@ spares:
 # spares taken by the metal-only change, its new and changed nets, and the spares left in each cluster
 SPARE_START_DEF ?= $(START_FINAL)/bfc.def
 SPARE_PATCHED_DEF ?= $(ECO_DIR)/final/bfc.def
-SPARE_ASSIGNMENT ?= $(ECO_DIR)/eco_spares/assign.txt
+SPARE_ASSIGNMENT ?= $(ECO_DIR)/eco_repair/assign.txt
 SPARE_USED_REPORT ?= $(ECO_DIR)/spares_used.rpt
 SPARE_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef
 .PHONY: spares-used check-spares-used fault-spares-used

@@ -238,7 +238,9 @@ tags. In each case:
 * After a core reset the word is 0, ``SECOND`` included, until the lane's first
   rise. The first half subframe after the reset then reads as its tag says, so
   half subframes whose strobes came without ``slot_subframe`` read 1, also
-  before the first ``slot_subframe`` after the reset.
+  before the first ``slot_subframe`` after the reset. Such half subframes run
+  at 30 kHz, since a lane leaves reset with the 30 kHz set and takes a 15 kHz
+  set only at a tag with the subframe flag.
 * A strobe without ``slot_subframe`` gives ``SECOND`` = 1 for every symbol of
   its half subframe, whatever the strobe before it carried.
 * Several strobes merged into one tag (see Slot strobe) give the flag if any of

@@ -16,12 +16,14 @@ symbol timing, word assembly and a pair of SRAMs. The FFT reads finished symbols
 at the east edge, and the register ring runs along the north edge.
 
 What is seen at the ports and registers is given in the interface description
-(doc/interface.rst). This document gives the structure, the arithmetic and the
-derived sizes and margins of the released design, release 1.3. Its status
+(bfc interface). This document gives the structure, the arithmetic and the
+derived sizes and margins of the released design, release 1.3.1. Its status
 read (the unit ``bfc_symbol_status`` and the read path's status select) came
 with release 1.2 as an ECO on release 1.1's routed layout, and is part of
 ``rtl/`` from release 1.3, whose layout is built whole with spare cells (see
-Floorplan, Spare cells, and RTL freeze).
+Floorplan, Spare cells, and RTL freeze). Release 1.3.1 adds the half subframe
+bit of the status word as a metal-only ECO on release 1.3's layout, made with
+those spares (see Metal-only ECO).
 
 Parameters and clocks
 =====================
@@ -407,6 +409,22 @@ counts can change in the three cycles from the symbol's last useful sample
 (edge e + 21) to the rise (edge e + 24): the lane's next sample comes with a
 vector captured at least 8 cycles after e, and so reaches symbol timing at
 e + 29 or later.
+
+From release 1.3.1 the word also carries ``SECOND``. Two flags in the read path
+serve every lane: ``tag_subframe`` takes the subframe flag of each tag as the
+input stage gives the tag out (edge e + 2), and ``lane_subframe`` takes
+``tag_subframe`` with lane 0's tag event (edge e + 21). Each status unit takes
+the inverse of ``lane_subframe`` at its ready rise. One copy serves all lanes
+because every lane takes a tag at the same edge: the lane pipelines are equal,
+and the lanes' reset copies leave reset together. The symbols before a tag
+have their readies at edge e + 16 or earlier, so they keep their own flag. A
+tag that follows another within 18 cycles (at the next accepted vector or the
+one after) overwrites ``tag_subframe`` before the first is taken. The first
+tag's half subframe then holds at most two vectors, and a half subframe of
+fewer than 8 accepted vectors (16 at 15 kHz) makes no ready symbol, because a
+symbol has at least 8 useful samples. Neither
+flag has a reset, since no symbol becomes ready before the first tag after a
+reset, and that tag loads both.
 
 The FFT reads a finished symbol during the next symbol's prefix. ``complete``
 stays set until the next symbol's first word is written, which is P2 + 8 output
@@ -1074,3 +1092,84 @@ which are not in the RTL (see Floorplan, Spare cells). The outline, the pin
 shapes and the pin order stay those of the freeze, and ``make
 compare-abstract`` holds them to release 1.2.1's views. The next late fix is
 to be made on this base in metal only.
+
+Release 1.3.1 adds ``SECOND`` to the status word (design review, row S5) as a
+metal-only ECO on release 1.3's routed layout. ``rtl/`` keeps release 1.3's
+RTL, and the change is kept as patches in ``eco/`` (RTL, model, cases and
+bench), which ``make eco-tree`` applies to a copy of the tree, as release 1.2.1
+kept its change (see Metal-only ECO).
+
+Metal-only ECO
+==============
+
+Release 1.3.1 is made on release 1.3's final database as ``make final`` builds
+it. Every cell keeps its master, place and orientation, the fill stays, and only
+metal and via shapes change. No cell is added, removed, resized or moved.
+
+Form of the change
+------------------
+
+Four forms were weighed. The counts are those of the patch against the start
+netlist after mapping onto every spare kind (Floorplan, Spare cells):
+
+========================================== ===== ===== ======================
+form                                       flops gates exact for every symbol
+========================================== ===== ===== ======================
+flag carried with the tag through 12 lane  42    106   yes
+stages (spare-cell trial of release 1.3)
+subframe flag taken at the input, held     --    --    no, not synthesized
+per lane to the ready rise
+flag of the last tag, taken by each lane   7     29    yes
+with its own tag event
+flag of the last tag, one copy taken with  5     24    yes
+lane 0's tag event (released)
+========================================== ===== ===== ======================
+
+A flag taken at the input and read at the ready rise is wrong for the last
+symbols of a half subframe whose readies come after the next tagged vector
+has been captured (up to edge e + 16). The released form takes the flag at
+the lanes' tag instead, after those readies, and needs one copy for all lanes
+(see Read path). Its gate count is that of the patch after mapping onto the
+spare kinds below.
+
+Patch and spares
+----------------
+
+``flow/eco_patch.py`` compares the start's routed netlist with the changed
+RTL's synthesis by simulation and copies the cones of the changed and new
+sinks, reusing start nets that carry the same values. A start net routed above
+M4 is taken only where no other net carries its value, because a new pin on it
+would reroute its upper metals. ``flow/eco_spares.py`` writes the patch's gates
+as one block of logic and maps it onto the spare kinds alone, twice: onto every
+kind, and onto the kinds that each cluster holds three or more of (flop, AND2,
+OR2, NOR2, INV, BUF). Each patch cell then goes to a spare by one rule: every
+cell is pulled to the mean place of the pins on its nets, flops first, and
+takes the free spare of its kind nearest to that place (Manhattan). The
+mapping with the shorter estimated wiring is kept. A patch flop takes a spare
+flop on ``clk``, which already stands on the tree and a chain; its D takes the
+patch's reset and hold gates, and its QN net, which feeds the chain, gains the
+patch's loads.
+
+The start gates whose outputs the change leaves without loads (the old select
+of ``fft_rd_data`` bit 6, six cells) stay placed and driven, and are counted in
+the patch report.
+
+Routing and masks
+-----------------
+
+The used spares are rewired on the start database. Nets that gain a pin keep
+their wires, and nets that lose one are taken up. Every other net is then held
+as special wiring in a scratch layout, the router routes the new nets on M2 to
+M4 and, for each net that kept its wire, a branch from its new pins to a
+cut-back piece of its own wire on M2 to M4, and the wiring is spliced back into
+the rewired layout. The router's rule and wiring checks run on the result.
+
+A first trial rerouted the touched nets incrementally on the whole database:
+it changed M1 to M7 and V1 to V6 (13 masks) and moved 9 nets that the patch
+does not touch. Holding every other net and branching onto kept wires leaves
+M5 to M9 and V4 to V8 as they were. The target is therefore that the change
+touches at most 7 masks, M1 to M4 and V1 to V3. The flow holds it by routing
+on M2 to M4 alone, ``scripts/wire_changes.py`` counts the changed nets and
+layers against the start, and sign-off's frozen check compares M5 to M9 and V4
+to V8 with release 1.3's layout.
+

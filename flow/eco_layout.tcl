@@ -1,7 +1,7 @@
 source flow/common.tcl
-set stage final
+set stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "final"}]
 
-read_def $build/eco_route/$design.def
+read_def $::env(ROUTED_DEF)
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]

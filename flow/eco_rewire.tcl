@@ -1,5 +1,5 @@
 source flow/common.tcl
-set stage eco_rewire
+set stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "eco_rewire"}]
 
 read_db $::env(START_DB)
 set ::clock_tree_built 1

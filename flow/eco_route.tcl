@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/eco_settings.tcl
 set build $::env(BUILD_DIR)
-set stage eco_route
+set stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "eco_route"}]
 set_thread_count $::env(THREADS)
 
 # A scratch layout in which every untouched net is special wiring, so that the router takes only the
