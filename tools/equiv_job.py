@@ -3,6 +3,7 @@
 import argparse
 import json
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -51,6 +52,20 @@ def strip_scan_out(source, target):
     target.write_text(ports + body.replace(declaration, " wire [10:0] scan_out;", 1))
 
 
+# A metal-only ECO holds new registers in spare flops, whose names the checker cannot pair with the
+# RTL's. The copy of the netlist takes the register names that the ECO's assignment gives them.
+def rename_instances(path, names):
+    text = path.read_text()
+    for line in names.read_text().splitlines():
+        spare, register = line.split("\t")
+        register = register.replace("\\[", "[").replace("\\]", "]")
+        pattern = re.compile(rf"(\s){re.escape(spare)}(\s*\()")
+        text, count = pattern.subn(lambda match: f"{match.group(1)}\\{register} {match.group(2)}", text)
+        if count != 1:
+            fail(f"{spare} stands {count} times in {path}")
+    path.write_text(text)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", type=Path, required=True)
@@ -59,6 +74,7 @@ def main():
     parser.add_argument("--lanes", default="3")
     parser.add_argument("--budget", type=int, default=600)
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--rename", type=Path, help="spare flops and the registers that they hold")
     args = parser.parse_args()
 
     platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
@@ -76,6 +92,8 @@ def main():
     inputs.mkdir(parents=True)
     shutil.copytree(args.stages, inputs / "stages")
     strip_scan_out(args.netlist, inputs / "bfc.v")
+    if args.rename:
+        rename_instances(inputs / "bfc.v", args.rename)
 
     reference = [
         "gatesyn", "ref", "--top", "bfc", "-G", f"NUM_LANES={args.lanes}",
