@@ -128,9 +128,11 @@ eco-bench-lanes2: eco-tree
 
 # make checks in the patched copy, on the released layout, its views and the released RTL
 eco-checks: eco-views
+	awk -F'\t' '$$1 == "use" && $$3 ~ /^register / { sub(/^register /, "", $$3); print $$2 "\t" $$3 }' \
+	  $(ECO_DIR)/eco_repair/assign.txt > $(ECO_DIR)/eco_repair/registers.txt
 	$(MAKE) -C $(ECO_SRC) checks BUILD_DIR=$(abspath $(ECO_DIR)) CHECK_DIR=$(abspath build/checks) \
 	  EQUIV_DIR=$(realpath build)/checks/equiv LAYOUT_DEF=$(abspath $(ECO_DIR))/final/bfc.def \
-	  EQUIV_NETLIST=$(abspath $(ECO_DIR))/final/bfc.v
+	  EQUIV_NETLIST=$(abspath $(ECO_DIR))/final/bfc.v EQUIV_RENAME=$(abspath $(ECO_DIR))/eco_repair/registers.txt
 	$(MAKE) eco-bench-lanes2
 
 # worst slack through the patch's pins, by mode and corner, each corner in a session of its own

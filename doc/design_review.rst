@@ -27,6 +27,11 @@ floorplan, the spare cells, the clock tree, power and drop. Its report ended
 after five findings (SP1 to SP5) of the nine that it announced, and the other
 four were not received. Three are fixed in the flow and the specification, one
 is answered by the form of the release, and one is left to the next ECO.
+A seventh review, of release 1.3.1's half subframe bit, read the interface
+text, the RTL, model and case patches against the requirements and the S rows
+before the layout work. It announced and gave thirteen findings (H1 to H13),
+none of them serious. Ten led to changes, two needed none, and one (H10) is kept
+with its reason.
 
 The last column names the testbench run (``+test=NAME``) and the case in it
 that covers each row, quoted from the labels of the case generator
@@ -619,13 +624,16 @@ the case generator.
        gives the symbol's index within its half subframe only, so the FFT
        cannot tell slot symbol 2 from 9, nor slot 0 from slot 1 at 30 kHz.
      - serious
-     - Open. The word carries what C3 asked for, the place within the half
-       subframe, the numerology and the counts. The half subframe's place in
-       the slot comes from the slot timing that drives ``slot_strobe`` and
-       ``slot_subframe``. The interface description says what the word does
-       not give. A subframe bit taken with the tag would need a further
-       change.
-     - Not covered.
+     - Closed in release 1.3.1. Status bit 6, ``SECOND``, is 0 for a half
+       subframe whose tag carried the subframe flag and 1 otherwise, so the
+       FFT places a 15 kHz symbol at ``SYMBOL`` + M ``SECOND`` in its slot
+       and a 30 kHz symbol in slot ``SECOND`` of its subframe (interface
+       description, Half subframe bit). It was made as a metal-only ECO with
+       the spare cells (specification, Metal-only ECO).
+     - ``+test=status`` and the two-lane cases (``make eco-bench-lanes2``):
+       the bench predicts ``SECOND`` from the west port and checks it on
+       every ready symbol of every run, and "half subframes before the first
+       subframe flag" read 1 at 30 kHz.
    * - M1
      - After the ready falls, the word still describes the symbol that can
        no longer be read.
@@ -744,4 +752,135 @@ in shift and in function, and what an ECO must rewire to use a spare.
        OR2 serve three gated bits. S5's flags are on the free clock and need
        only the reset gates, which its trial contains.
      - The S5 trial's patch (runs/spare_cells.rst).
+
+Review of the half subframe bit
+===============================
+
+Release 1.3.1 answers row S5 with status bit 6. The review read the interface
+description (Slot strobe, Symbol ready, Symbol status, Half subframe bit), the
+specification's symbol timing and read path, and the RTL, model, case and
+bench patches, against the requirements and rows S1 to S5. It worked the last
+symbols of a half subframe with the next tag already in the lane, a second tag
+within 19 cycles, 15 kHz lanes, single-word grids and zero prefixes, a core
+reset with tags in flight, the lanes' reset regions, and the cheapest exact
+form. It also simulated the patched bench with a monitor on the tag, load and
+ready edges. The rows quote the labels of the status cases in the case
+generator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 27 24
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - H1
+     - None found. A ready symbol's last sample has a tag T, and any later
+       tag is counted after its rise. The monitor saw every tag load the
+       input flag at e + 2 and be counted at e + 21, the latest old rise at
+       e + 16, and every lane count each tag at the same edge.
+     - note
+     - None needed.
+     - ``+test=status`` in both numerologies.
+   * - H2
+     - The three per-lane copies of the lanes' flag are always equal,
+       because every lane takes a tag at the same edge, so two flops and
+       their hold gates are spent for nothing.
+     - minor
+     - One copy taken with lane 0's tag serves all lanes: 5 flops in place
+       of 7 (specification, Metal-only ECO, Form of the change).
+     - ``+test=status`` and the two-lane cases, equivalence of the final
+       netlist to the changed RTL.
+   * - H3
+     - The text said a tag within 19 cycles overwrites the flag, but at 19
+       the load and the take fall on one edge and the take gets the old
+       value, so the bound is 18.
+     - note
+     - The specification (Read path) gives 18 cycles, at the next accepted
+       vector or the one after.
+     - "two tags at the minimum spacing".
+   * - H4
+     - The table defined ``SECOND`` by its meaning. A strobe held for two
+       edges at a subframe start with ``slot_subframe`` at the first edge
+       only reads 1 for a first half subframe.
+     - minor
+     - The table defines the bit by its rule (the flag of the tag that began
+       the half subframe), and the case list names the doubled strobe with
+       the flag at one edge.
+     - "doubled strobe", flag at the first edge only.
+   * - H5
+     - "``SYMBOL`` + 7 ``SECOND``" holds only with ``SYMBOLS`` = 7. Lane 2 of
+       the cases runs 15 kHz with 3 symbols.
+     - minor
+     - The slot index is ``SYMBOL`` + M ``SECOND`` with M the lane's
+       ``SYMBOLS``.
+     - Interface text only.
+   * - H6
+     - The text left out single-word grids (the word keeps the first
+       symbol's ``SECOND`` over later half subframes), four lanes (no status
+       read), and that a change to or from 15 kHz applies only at a
+       flagged tag, so its first symbol reads 0.
+     - minor
+     - One sentence each in the interface description.
+     - "single-word grid" and "numerology swap at a subframe strobe".
+   * - H7
+     - The interface explained the registers (flag taken at e + 21, a later
+       tag overtaking it), which cannot be seen at the ports, and cited
+       review rows in place of sections.
+     - note
+     - The argument moved to the specification's read path, and the
+       interface cites Slot strobe, Outcomes, Core reset and Configuration
+       rules.
+     - Text only.
+   * - H8
+     - The integration notes, this review's row S5, the specification and
+       the release notes still described release 1.3.
+     - minor
+     - All updated for release 1.3.1.
+     - Text only.
+   * - H9
+     - The two-lane case file was never run by make, CI or sign-off.
+     - minor
+     - ``make eco-bench-lanes2`` runs it in ``make eco-checks``. Sign-off's
+       mutant runs cannot take a bench that sets the design's lane count,
+       so coverage and mutants stay with the three-lane bench.
+     - ``make eco-bench-lanes2``, which fails on a flipped expected
+       ``SECOND``.
+   * - H10
+     - The bench fails any run that leaves no free edge for its own status
+       read between two rises, so the reads and strobe cases had to change,
+       and its own reads check only ``SECOND``, ``SEEN``, bit 7 and the
+       upper bits.
+     - minor
+     - Kept, because every ready symbol must be seen: a read that is skipped
+       would leave a symbol unchecked. The two cases leave one edge free
+       after each rise, every other case file is unchanged, and the case
+       files' own status reads compare the whole word with the model.
+     - Listed. The bench's rule fails a future case that holds the port
+       across a rise.
+   * - H11
+     - No case put a doubled strobe at a boundary with the old half's last
+       ready still due and the flags differing, two tags 8 cycles apart, or
+       the bit with a single-word grid or a zero first prefix.
+     - minor
+     - Cases added for each, in both the three-lane and two-lane files.
+     - "doubled strobes at half subframe boundaries" (e + 16 and e + 9),
+       "two tags at the minimum spacing", "single-word grid", "first prefix
+       of 0".
+   * - H12
+     - The RTL patch put a six-line argument into the status unit's opening
+       comment, in sentence case.
+     - note
+     - The argument is in the specification, and the read path keeps a
+       short comment on the missing reset and the shared copy.
+     - Text only.
+   * - H13
+     - None found. The model carries the flag with the tagged vector and
+       sets it when symbol timing counts the tag, apart from the RTL's
+       shared register, so the bench would see an overtaking fault.
+     - note
+     - None needed.
+     - ``+test=status``.
 

@@ -26,6 +26,7 @@ LAYOUT_DEF ?= $(BUILD_DIR)/place/bfc.def
 CLOCK_DEF ?= $(firstword $(wildcard $(BUILD_DIR)/final/bfc.def) $(BUILD_DIR)/cts/bfc.def)
 EQUIV_NETLIST ?= $(BUILD_DIR)/place/bfc.v
 EQUIV_DIR ?= $(realpath build)/checks/equiv
+EQUIV_RENAME ?=
 VIEWS_DIR ?= $(BUILD_DIR)/views
 VIEWS_DEF ?= $(BUILD_DIR)/final/bfc.def
 
@@ -95,7 +96,7 @@ check-clock:
 check-equiv:
 	@[ -n "$(EQUIV_DIR)" ] || { echo "equiv: FAIL, no build folder"; exit 1; }
 	@mkdir -p $(EQUIV_DIR)
-	@$(call equivalence,$(EQUIV_NETLIST),$(SYNTH_DIR)/stages,$(EQUIV_DIR))
+	@$(call equivalence,$(EQUIV_NETLIST),$(SYNTH_DIR)/stages,$(EQUIV_DIR),$(EQUIV_RENAME))
 
 # hand-off views against the final layout and the mode constraints
 check-views:
