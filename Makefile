@@ -199,7 +199,7 @@ compare-abstract:
 # The levels are not signed off side by side: two runs at once took up to 37 GB of a 47 GB machine.
 signoff:
 	$(MAKE) clean
-	$(MAKE) gds eco-views
+	$(MAKE) views eco-views
 	@status=0; \
 	signoff run signoff/bfc.toml -D build=$(BUILD_DIR) --out build/signoff/full || status=1; \
 	signoff run signoff/bfc_subframe.toml -D build=$(ECO_DIR) -D start=$(BUILD_DIR) --out build/signoff/full_subframe || status=1; \

@@ -741,8 +741,10 @@ in shift and in function, and what an ECO must rewire to use a spare.
      - moderate
      - Two BUFx2 a cluster in place of one (74 in all), and the specification
        counts the repeaters.
-     - Not shown: the metal-only S5 change, routed and timed, is the next
-       ECO's work.
+     - Release 1.3.1's S5 change, routed on M2 to M4 with no repeater on
+       its own nets: its longest new net is 50.6 um, and one start net that
+       its branch loaded over the slew limit took one spare BUFx2 (run
+       record, Half subframe bit as a metal-only ECO).
    * - SP5
      - A used spare flop needs a reset gate on D, because no scan flop has a
        reset pin, and one that replaces a gated register also needs a hold

@@ -102,9 +102,15 @@ An FFT uses it as follows:
 * ``SEEN`` is 0 only in the reset word, before a lane's first symbol after a
   core reset.
 
-The word does not give the half subframe's place within the slot or
-subframe, which the FFT takes from the slot timing that drives
-``slot_strobe``. A 4-lane build has no free lane code and no status read.
+* ``SECOND`` (from release 1.3.1) gives the half subframe's place in its
+  1 ms subframe: a 15 kHz symbol is symbol ``SYMBOL`` + M ``SECOND`` of its
+  slot (M is the lane's ``SYMBOLS``, 7 on the standard grid), and a 30 kHz
+  symbol lies in slot ``SECOND`` of the subframe. The bit is the subframe
+  flag of the tag that began the half subframe, inverted, so the slot timing
+  must raise ``slot_subframe`` with the strobe that starts each subframe, and
+  at its last edge if the strobe is held longer than one cycle.
+
+A 4-lane build has no free lane code and no status read.
 
 Clocks
 ======
@@ -290,6 +296,14 @@ A metal-only change uses them as follows:
 * The changed block needs new views and a new sign-off, and the parent sees
   new timing models with the same pins.
 
+Release 1.3.1 is such a change. It uses 37 spares of eight clusters in the
+south band for the half subframe bit, and changes only the masks of M1 to M4 and V1
+to V3. The base layers, every cell's place, the fill, M5 to M9 and V4 to V8
+are release 1.3's, and the LEF's outline, pin shapes and pin order are
+unchanged (``make compare-abstract``). ``make spares-used`` lists the used
+spares and the spares left in each cluster for a later fix, and
+``doc/layout_eco.png`` shows them with the new wires.
+
 Keep-outs and abutment
 ======================
 
@@ -322,7 +336,7 @@ Not checked
   simulation only.
 * A 4-lane build has no status read, so there the FFT cannot tell from the
   east edge which symbol a ready flag belongs to after a broken symbol
-  (design review, rows C3 and S2). The status word does not place the half
-  subframe within its slot (row S5).
-* No spare cell has been used yet. The metal-only flow, its routing and the
-  timing of a rewired spare are untried on this block.
+  (design review, rows C3 and S2).
+* The metal-only change was checked by sign-off on the patched layout alone.
+  No parent was built with it, and no mask shop rules for the changed masks
+  were applied beyond the kit's DRC deck.

@@ -2,6 +2,49 @@
 bfc release notes
 ===================
 
+Release 1.3.1
+=============
+
+Release 1.3.1 adds status bit 6, ``SECOND``, to the lane status word (design
+review, row S5), as a metal-only ECO on release 1.3's routed layout made with
+its spare cells (runs/eco_subframe.rst).
+
+- ``SECOND`` is 0 for a symbol whose half subframe began with a tag that
+  carried the subframe flag and 1 otherwise, so the FFT can place a 15 kHz
+  symbol in its slot and a 30 kHz symbol in its slot of the subframe
+  (interface description, Half subframe bit). Release 1.3 reads 0 there.
+- ``rtl/``, ``model/``, ``tb/`` and ``tests/cases/`` are release 1.3's. The
+  change is kept as patches in ``eco/`` (RTL, model, cases, bench), applied to
+  a copy by ``make eco-tree``, and signed off as the level ``bfc_subframe``
+  (``signoff/bfc_subframe.toml``) with a [frozen] table against release 1.3's
+  layout.
+- The patch is mapped onto the spare kinds and takes 37 spares in eight
+  clusters, among them one spare buffer for a start net that its branch loaded
+  over the slew limit. No cell is added, removed, resized or moved, the fill
+  stays, and only M1 to M4 and V1 to V3 change: 32 nets added and 38 rerouted.
+- ``make signoff`` builds and signs off release 1.3 and release 1.3.1 one
+  after the other, and runs the own checks on the patched layout (``make
+  eco-checks``, ``make check-spares-used``, ``make compare-abstract``).
+
+Release 1.3.1 is built from the commit that holds these notes. Its figures
+come from sign-off run signoff-11 (``SIGNOFF PASS bfc_subframe: 30 passed``,
+goals 15 of 15, frozen 17 of 17).
+
+================================ ============================ ================= =================
+target                           limit                        release 1.3.1     release 1.3
+================================ ============================ ================= =================
+cells added, removed, resized,   0 each                       0                 --
+moved
+masks changed                    at most 7, M1 to M4 and V1   7                 --
+                                 to V3
+hold slack, FF, func and shift   at least +6.5 ps (1.2.1)     +6.77 ps          +6.77 ps
+setup slack, ``func``, SS        at least +20 ps (1.3)        +37.9 ps          +38.7 ps
+``clk`` port registers' skew, SS at most 15.5 ps (1.2.1)      9.7 ps            9.7 ps
+highest clock pin slew, TT       at most 55 ps (1.2.1)        26.4 ps           26.2 ps
+worst setup into an SRAM input   at least +232 ps (1.2.1)     +379.8 ps         +379.8 ps
+power on the workload            at most 38.0 mW (1.1 goal)   31.04 mW          31.04 mW
+================================ ============================ ================= =================
+
 Release 1.3
 ===========
 

@@ -1122,7 +1122,8 @@ per lane to the ready rise
 flag of the last tag, taken by each lane   7     29    yes
 with its own tag event
 flag of the last tag, one copy taken with  5     24    yes
-lane 0's tag event (released)
+lane 0's tag event (released; 31 gates on
+the kinds that it keeps, below)
 ========================================== ===== ===== ======================
 
 A flag taken at the input and read at the ready rise is wrong for the last
@@ -1150,6 +1151,15 @@ flop on ``clk``, which already stands on the tree and a chain; its D takes the
 patch's reset and hold gates, and its QN net, which feeds the chain, gains the
 patch's loads.
 
+For release 1.3.1 the patch holds 19 cells before mapping (5 DFFHQN, 5 AO32, 6
+INV, 2 OA332, 1 AOI21). Onto every kind it maps to 29 cells, with 8 OAI21 and
+4 NAND2, which each cluster holds once, at an estimated 1,504 um of wiring;
+onto the common kinds to 36 cells (5 flops, 9 AND2, 9 OR2, 9 NOR2, 4 INV) at
+1,092 um, which is kept. Within 40 um of the 15 start cells that drive its
+inputs or take its outputs stand 80 spare flops, 60 AND2, 60 OR2, 62 NOR2 and
+66 INV, so it needs at most a third of each kind in reach. With the repeater
+below it takes 37 spares in eight clusters of the south band.
+
 The start gates whose outputs the change leaves without loads (the old select
 of ``fft_rd_data`` bit 6, six cells) stay placed and driven, and are counted in
 the patch report.
@@ -1172,4 +1182,17 @@ touches at most 7 masks, M1 to M4 and V1 to V3. The flow holds it by routing
 on M2 to M4 alone, ``scripts/wire_changes.py`` counts the changed nets and
 layers against the start, and sign-off's frozen check compares M5 to M9 and V4
 to V8 with release 1.3's layout.
+
+Repair
+------
+
+Timing and hold are repaired only with spare buffers and inverters and by
+routing. A trial pass is routed first, and the flow's timing at SS lists every
+pin over the slew or capacitance limit. The patch's loads on each such net move
+behind a spare BUFx2, which stands by the net's start pin nearest to them on a
+start net and by the driver on a net of the patch, and the final pass rewires
+and routes again from the start. In release 1.3.1 the branch of one start net,
+lane 0's east select, ran 45 um to cluster 22 and took its 20 pins to 386 ps
+against 320 at SS. Its one patch load moved behind a spare buffer beside its
+own pins. No path needed repair for setup or hold.
 

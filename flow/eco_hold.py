@@ -296,6 +296,21 @@ def splice(arguments):
             out += wiring[name] if name in touched else lines[first:last + 1]
         position = last + 1
     out += lines[position:]
+
+    # The layout reads the block's pins in this section's order and its abstract view lists them so,
+    # while the start's flow created the supply pins last. They go last here as well.
+    start, end = section(out, "PINS")
+    entries = []
+    index = start + 1
+    while index < end:
+        first = index
+        while not out[index].rstrip().endswith(";"):
+            index += 1
+        entries.append(out[first:index + 1])
+        index += 1
+    supply = [entry for entry in entries if "+ SPECIAL" in entry[0]]
+    signal = [entry for entry in entries if "+ SPECIAL" not in entry[0]]
+    out = out[:start + 1] + [line for entry in signal + supply for line in entry] + out[end:]
     open(arguments.out, "w").writelines(out)
     print(f"eco_hold: routing of {len(wiring)} nets spliced into the layout")
 

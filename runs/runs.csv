@@ -73,3 +73,8 @@ spare-3,final,31.02,0.00,7.01,2,0,25205,,spare_cells.rst
 nospare,final,21.06,0.00,8.39,6,0,25094,31.00,spare_cells.rst
 signoff-10,signoff,38.69,0.00,6.77,2,0,25205,31.04,spare_cells.rst
 release-7,signoff,38.69,0.00,6.77,2,0,25205,31.04,spare_cells.rst
+eco-1,final,30.99,0.00,7.01,,0,25205,,eco_subframe.rst
+eco-2,final,30.57,0.00,7.01,,0,25205,,eco_subframe.rst
+eco-3,final,30.49,0.00,7.01,,0,25205,,eco_subframe.rst
+eco-4,final,31.02,0.00,7.01,,0,25205,,eco_subframe.rst
+signoff-11,signoff,37.94,0.00,6.77,,0,25205,31.04,eco_subframe.rst

@@ -16,3 +16,20 @@ bfc,setup_slack_ns,0.038693
 bfc,synth_cells,46780
 bfc,timed_endpoints,39432
 bfc,wire_length_um,461556
+bfc_subframe,bench_antenna_msps,122.88
+bfc_subframe,bench_read_latency,5
+bfc_subframe,bench_sample_latency_15khz,22
+bfc_subframe,bench_sample_latency_30khz,22
+bfc_subframe,cell_area_um2,8311.05
+bfc_subframe,core_area_um2,44707.2
+bfc_subframe,die_area_um2,45679.4
+bfc_subframe,excepted_endpoints,292
+bfc_subframe,exceptions,10
+bfc_subframe,hold_slack_ns,0.006766
+bfc_subframe,max_delays_ns,11
+bfc_subframe,period_ns,1
+bfc_subframe,power_mw,31.04
+bfc_subframe,setup_slack_ns,0.037942
+bfc_subframe,synth_cells,46688
+bfc_subframe,timed_endpoints,39442
+bfc_subframe,wire_length_um,462549
