@@ -26,9 +26,24 @@ its spare cells (runs/eco_subframe.rst).
   after the other, and runs the own checks on the patched layout (``make
   eco-checks``, ``make check-spares-used``, ``make compare-abstract``).
 
-Release 1.3.1 is built from the commit that holds these notes. Its figures
-come from sign-off run signoff-11 (``SIGNOFF PASS bfc_subframe: 30 passed``,
-goals 15 of 15, frozen 17 of 17).
+Release 1.3.1 is built from commit 808a99b. Its figures come from sign-off run
+signoff-11 (``SIGNOFF PASS bfc_subframe: 30 passed``, goals 15 of 15, frozen 17
+of 17).
+
+Run release-8 exported commit 808a99b with ``git archive`` into an empty
+folder beside the lock, with no history and an empty build folder. ``make
+signoff`` there (91 minutes) rebuilt release 1.3's final DEF byte for byte
+(sha256 c79ca450...eae078, as signoff-10) and the patched final DEF as
+signoff-11's (cab70c4e...), signed off both levels, and passed ``make
+eco-checks`` (6 of 6 and the two-lane cases), ``make check-spares-used`` and
+``make compare-abstract``. ``make faults`` passed 9 of 9 after it. ``signoff
+run --release`` then gave::
+
+    SIGNOFF PASS bfc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS bfc_subframe: 31 passed; not applicable: antenna, rebuilt, levels
+
+with goals 11 of 11 and 15 of 15, frozen 17 of 17 and the record check 19 of
+19 on each level.
 
 ================================ ============================ ================= =================
 target                           limit                        release 1.3.1     release 1.3

@@ -176,6 +176,30 @@ slower after the change, and the worst hold path at FF is the same. The new
 wires lie beside start nets on M2 to M4, whose coupling sign-off extracts
 again. Power rose by 3 uW.
 
+Release run
+-----------
+
+Run release-8 exported commit 808a99b with ``git archive`` into an empty
+folder beside the lock, with no history and an empty build folder. ``make
+signoff`` took 91 minutes: it rebuilt release 1.3's final DEF as signoff-10's
+(sha256 c79ca450...eae078) and the patched final DEF as signoff-11's
+(cab70c4e...), and gave::
+
+    SIGNOFF PASS bfc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS bfc_subframe: 31 passed; not applicable: antenna, rebuilt, levels
+    checks: 6 passed, 0 failed
+    BENCH PASS
+    spares used: PASS, 58 new or changed nets and 12 tie nets with fewer loads
+    pass: bfc.lef equal, 5318 lines compared
+    pass: bfc_pins.csv equal, 659 lines compared
+
+``make faults`` then passed 9 of 9, and ``make eco-paths`` and ``make
+eco-sram-paths`` gave the figures above. ``signoff run --release`` gave
+``SIGNOFF PASS bfc: 30 passed`` (goals 11 of 11, record 19 of 19) and ``SIGNOFF
+PASS bfc_subframe: 31 passed`` (frozen 17 of 17, goals 15 of 15, record 19 of
+19). The [frozen] table needed no except entry: the used spares keep their
+places, and their clock pins are the tree's as before.
+
 Not run
 -------
 

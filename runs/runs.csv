@@ -78,3 +78,4 @@ eco-2,final,30.57,0.00,7.01,,0,25205,,eco_subframe.rst
 eco-3,final,30.49,0.00,7.01,,0,25205,,eco_subframe.rst
 eco-4,final,31.02,0.00,7.01,,0,25205,,eco_subframe.rst
 signoff-11,signoff,37.94,0.00,6.77,,0,25205,31.04,eco_subframe.rst
+release-8,signoff,37.94,0.00,6.77,,0,25205,31.04,eco_subframe.rst
