@@ -28,7 +28,7 @@ define stage_in
 endef
 stage = $(call stage_in,$(BUILD_DIR),$(1),$(2),$(3))
 
-.PHONY: eco-tree eco-synth eco-early eco-bench-lanes2 eco_patch eco_spares eco_trial eco_repair eco-final eco-gds eco-views eco-checks eco-paths eco-sram-paths eco-power picture-eco release-1.2.1 compare-abstract all synth floorplan place cts grt route eco final gds views picture signoff slack power sram-paths early check spares fault-floorplan fault-slices counts test clean
+.PHONY: eco-tree eco-synth bench-lanes2 eco_patch eco_spares eco_trial eco_repair eco-final eco-gds eco-views eco-paths eco-sram-paths picture-eco release-1.2.1 release-1.3.1 compare-abstract all synth floorplan place cts grt route eco final gds views picture signoff slack power sram-paths early check spares fault-floorplan fault-slices counts test clean
 
 all: views
 
@@ -59,24 +59,21 @@ final: eco
 gds: final
 	$(call stage,gds,$(BUILD_DIR)/final/bfc.def flow/gds.py,python3 flow/gds.py $(BUILD_DIR)/final/bfc.def $(BUILD_DIR)/final/bfc.gds)
 
-# Release 1.3.1, the half subframe bit, is a metal-only ECO on release 1.3's routed layout. The
-# patches in eco/ are applied to a copy of this tree in the ECO's build folder, and the released
-# design's synthesis, bench and own checks run in that copy.
-ECO_DIR ?= build/bfc_subframe
+# A metal-only ECO takes the patches in eco/ to a copy of this tree in its own build folder, runs the
+# changed design's synthesis and bench in that copy, and patches this build's final layout with its
+# spare cells. Release 1.3.1 was made so, and its patches are part of the RTL since release 1.4.
+ECO_DIR ?= build/bfc_eco
 ECO_SRC = $(ECO_DIR)/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 START_FINAL = $(BUILD_DIR)/final
 SS_LIBERTY = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib* $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib
 
 eco-tree:
+	@[ -n "$(ECO_PATCHES)" ] || { echo "FAIL: no patches in eco/"; exit 1; }
 	@python3 scripts/eco_tree.py --build $(ECO_DIR) --patches $(ECO_PATCHES)
 
 eco-synth: eco-tree
 	$(MAKE) -C $(ECO_SRC) synth BUILD_DIR=$(abspath $(ECO_DIR)) NUM_LANES=$(NUM_LANES) THREADS=$(THREADS)
-
-# constraints of the released design on its synthesized netlist, as CI can't place it
-eco-early: eco-synth
-	signoff run signoff/bfc_subframe.toml -D build=$(ECO_DIR) --early $(ECO_DIR)/synth/bfc.v --out build/flow/early_subframe
 
 # The patch between the start's netlist and the changed RTL's, mapped onto the spare kinds and given
 # to spares near the pins that it joins.
@@ -117,23 +114,14 @@ eco-gds: eco-final
 eco-views: eco-gds
 	$(call views_of,$(ECO_DIR))
 
-# The half subframe bit's cases with two lanes, in the patched copy. The simulator exits 0 on a failed
-# bench, so its last line decides.
-eco-bench-lanes2: eco-tree
-	@mkdir -p $(ECO_DIR)/bench_lanes2
+# The half subframe bit's cases with two lanes. The simulator exits 0 on a failed bench, so its last
+# line decides.
+bench-lanes2:
+	@mkdir -p $(BUILD_DIR)/bench_lanes2
 	@python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); print("\n".join(design["files"] + ["tests/xprop/fakeram7_256x256.sv", "tests/xprop/ICGx1_ASAP7_75t_R.sv"] + design["bench"]["files"]))' \
-	  $(ECO_DIR)/design.json > $(ECO_DIR)/bench_lanes2/files.f
-	@$(call simulate_bench,bfc_tb,$(ECO_DIR)/bench_lanes2/files.f,'+define+CASE_DIR="$(ECO_SRC)/tests/cases/"' +define+BENCH_LANES=2 +test=status_lanes2 +period_ns=1,$(ECO_DIR)/bench_lanes2/sim.log); \
-	tail -3 $(ECO_DIR)/bench_lanes2/sim.log; tail -1 $(ECO_DIR)/bench_lanes2/sim.log | grep -qx "BENCH PASS"
-
-# make checks in the patched copy, on the released layout, its views and the released RTL
-eco-checks: eco-views
-	awk -F'\t' '$$1 == "use" && $$3 ~ /^register / { sub(/^register /, "", $$3); print $$2 "\t" $$3 }' \
-	  $(ECO_DIR)/eco_repair/assign.txt > $(ECO_DIR)/eco_repair/registers.txt
-	$(MAKE) -C $(ECO_SRC) checks BUILD_DIR=$(abspath $(ECO_DIR)) CHECK_DIR=$(abspath build/checks) \
-	  EQUIV_DIR=$(realpath build)/checks/equiv LAYOUT_DEF=$(abspath $(ECO_DIR))/final/bfc.def \
-	  EQUIV_NETLIST=$(abspath $(ECO_DIR))/final/bfc.v EQUIV_RENAME=$(abspath $(ECO_DIR))/eco_repair/registers.txt
-	$(MAKE) eco-bench-lanes2
+	  design.json > $(BUILD_DIR)/bench_lanes2/files.f
+	@$(call simulate_bench,bfc_tb,$(BUILD_DIR)/bench_lanes2/files.f,+define+BENCH_LANES=2 +test=status_lanes2 +period_ns=1,$(BUILD_DIR)/bench_lanes2/sim.log); \
+	tail -3 $(BUILD_DIR)/bench_lanes2/sim.log; tail -1 $(BUILD_DIR)/bench_lanes2/sim.log | grep -qx "BENCH PASS"
 
 # worst slack through the patch's pins, by mode and corner, each corner in a session of its own
 eco-paths: eco-final
@@ -184,27 +172,37 @@ release-1.2.1:
 	git archive cf7201a | tar -x -C $(RELEASE_121)
 	$(MAKE) -C $(RELEASE_121) gds eco-views
 
-# outline, pin shapes and pin order of the patched layout's views against release 1.3's; release 1.3
-# itself against release 1.2.1 with ABSTRACT_REFERENCE=$(RELEASE_121)/build/bfc_status/views
-# ABSTRACT_BUILD=$(BUILD_DIR)/views
-ABSTRACT_REFERENCE ?= $(BUILD_DIR)/views
-ABSTRACT_BUILD ?= $(ECO_DIR)/views
+# Release 1.3.1 rebuilt from its commit in a folder of its own: release 1.3's layout and the metal-only
+# ECO on it, each final DEF checked against its sign-off run's. In a tree without history, RELEASE_GIT
+# names a clone that has it.
+RELEASE_GIT ?= .
+RELEASE_131 = build/release-1.3.1
+RELEASE_131_BASE = c79ca450c490153148ae0b37eefc4949250292137dd8bdb1b89c1d2505eae078
+RELEASE_131_ECO = cab70c4ebbeae42f1ecb8a7eac709ca05edbf40091805742423608f7f68d9b9d
+release-1.3.1:
+	rm -rf $(RELEASE_131) && mkdir -p $(RELEASE_131)
+	git -C $(RELEASE_GIT) archive 808a99b | tar -x -C $(RELEASE_131)
+	$(MAKE) -C $(RELEASE_131) views eco-views
+	@echo "$(RELEASE_131_BASE)  $(RELEASE_131)/build/bfc/final/bfc.def" | sha256sum -c
+	@echo "$(RELEASE_131_ECO)  $(RELEASE_131)/build/bfc_subframe/final/bfc.def" | sha256sum -c
+
+# outline, pin shapes and pin order of this build's views against release 1.3.1's
+ABSTRACT_REFERENCE ?= $(RELEASE_131)/build/bfc_subframe/views
+ABSTRACT_BUILD ?= $(BUILD_DIR)/views
 compare-abstract:
 	@[ -d $(ABSTRACT_REFERENCE) ] || { echo "FAIL: no views in $(ABSTRACT_REFERENCE)"; exit 1; }
 	@[ -d $(ABSTRACT_BUILD) ] || { echo "FAIL: no views in $(ABSTRACT_BUILD)"; exit 1; }
 	python3 scripts/compare_abstract.py $(ABSTRACT_REFERENCE) $(ABSTRACT_BUILD)
 
-# The whole build from a clean tree: release 1.3's layout, the metal-only ECO on it, sign-off of both
-# levels one after the other, and the project's own checks on the released layout and its views.
-# The levels are not signed off side by side: two runs at once took up to 37 GB of a 47 GB machine.
+# The whole build from a clean tree, its sign-off, and the project's own checks on the layout, its views
+# and the two-lane cases.
 signoff:
 	$(MAKE) clean
-	$(MAKE) views eco-views
+	$(MAKE) views
 	@status=0; \
 	signoff run signoff/bfc.toml -D build=$(BUILD_DIR) --out build/signoff/full || status=1; \
-	signoff run signoff/bfc_subframe.toml -D build=$(ECO_DIR) -D start=$(BUILD_DIR) --out build/signoff/full_subframe || status=1; \
-	$(MAKE) eco-checks || status=1; \
-	$(MAKE) check-spares-used compare-abstract || status=1; \
+	$(MAKE) checks || status=1; \
+	$(MAKE) bench-lanes2 spares || status=1; \
 	exit $$status
 
 slack:
@@ -219,11 +217,6 @@ sram-paths: final
 power:
 	signoff run signoff/bfc.toml -D build=$(BUILD_DIR) --only power,ir --out build/signoff/power-$(notdir $(BUILD_DIR))
 	python3 scripts/power_groups.py build/signoff/power-$(notdir $(BUILD_DIR))/power/instances.tsv \
-	  --macro-mw fakeram7_256x256=3.0
-
-eco-power:
-	signoff run signoff/bfc_subframe.toml -D build=$(ECO_DIR) -D start=$(BUILD_DIR) --only power,ir --out build/signoff/power-$(notdir $(ECO_DIR))
-	python3 scripts/power_groups.py build/signoff/power-$(notdir $(ECO_DIR))/power/instances.tsv \
 	  --macro-mw fakeram7_256x256=3.0
 
 early: place
@@ -324,4 +317,4 @@ test:
 -include scripts/checks.mk
 
 clean:
-	rm -rf $(BUILD_DIR) $(ECO_DIR) build/flow build/signoff/full build/signoff/full_subframe build/signoff/slack
+	rm -rf $(BUILD_DIR) $(ECO_DIR) build/flow build/signoff/full build/signoff/slack

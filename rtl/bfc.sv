@@ -173,7 +173,9 @@ module bfc
     .lane_tag_event         (lane_tag_event),
     .lane_broken_event      (short_symbol_event),
     .lane_symbol_count      (lane_symbol_count),
-    .lane_numerology_active (lane_numerology_active)
+    .lane_numerology_active (lane_numerology_active),
+    .slot_tag               (slot_tag),
+    .slot_subframe_tag      (slot_subframe_tag)
   );
 
 endmodule

@@ -19,7 +19,9 @@ module bfc_read_path #(
   input  logic [NUM_LANES-1:0]          lane_tag_event,
   input  logic [NUM_LANES-1:0]          lane_broken_event,
   input  logic [NUM_LANES-1:0][4:0]     lane_symbol_count,
-  input  logic [NUM_LANES-1:0]          lane_numerology_active
+  input  logic [NUM_LANES-1:0]          lane_numerology_active,
+  input  logic                          slot_tag,
+  input  logic                          slot_subframe_tag
 );
 
   // request capture
@@ -53,6 +55,21 @@ module bfc_read_path #(
                                   read_address == 9'(lane);
   end
 
+  // subframe flag of the last tag out of the input stage and of the last tag taken by the lanes
+  // The lanes take a tag at edge e + 21, after the readies of the symbols before it, so those keep
+  // their own flag. No reset is needed, since no symbol becomes ready before the first tag after a
+  // reset. Every lane takes a tag at the same edge, so lane 0's tag stands for all of them.
+  logic tag_subframe;
+  logic lane_subframe;
+
+  always_ff @(posedge clk)
+    if (slot_tag)
+      tag_subframe <= slot_subframe_tag;
+
+  always_ff @(posedge clk)
+    if (lane_tag_event[0])
+      lane_subframe <= tag_subframe;
+
   // status of each lane's finished symbol, taken when its fft_sym_ready rises
   logic [NUM_LANES-1:0][15:0] lane_status;
 
@@ -61,6 +78,7 @@ module bfc_read_path #(
       .clk              (clk),
       .rst              (rst),
       .tag              (lane_tag_event[lane]),
+      .subframe         (lane_subframe),
       .broken           (lane_broken_event[lane]),
       .rise             (lane_complete[lane] & ~fft_sym_ready[lane]),
       .symbol_count     (lane_symbol_count[lane]),

@@ -10,6 +10,7 @@ module bfc_symbol_status (
   input  logic        clk,
   input  logic        rst,
   input  logic        tag,
+  input  logic        subframe,
   input  logic        broken,
   input  logic        rise,
   input  logic [4:0]  symbol_count,
@@ -32,10 +33,11 @@ module bfc_symbol_status (
     else if (broken & broken_count != 3'd7)
       broken_count <= broken_count + 3'd1;
 
-  // seen, broken count, tag count, numerology and symbol index
+  // seen, broken count, tag count, half subframe, numerology and symbol index
   logic        held_seen;
   logic [2:0]  held_broken;
   logic [3:0]  held_tags;
+  logic        held_second;
   logic        held_numerology;
   logic [4:0]  held_symbol;
 
@@ -44,16 +46,18 @@ module bfc_symbol_status (
       held_seen       <= 1'b0;
       held_broken     <= 3'd0;
       held_tags       <= 4'd0;
+      held_second     <= 1'b0;
       held_numerology <= 1'b0;
       held_symbol     <= 5'd0;
     end else if (rise) begin
       held_seen       <= 1'b1;
       held_broken     <= broken_count;
       held_tags       <= tags;
+      held_second     <= ~subframe;
       held_numerology <= numerology_15khz;
       held_symbol     <= symbol_count - 5'd1;
     end
 
-  assign status = {held_seen, held_broken, held_tags, 2'b00, held_numerology, held_symbol};
+  assign status = {held_seen, held_broken, held_tags, 1'b0, held_second, held_numerology, held_symbol};
 
 endmodule

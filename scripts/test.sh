@@ -16,17 +16,11 @@ step() {
   fi
 }
 
-# the released RTL: release 1.3's tree with the patches of eco/, in a copy under build/
-step "patched copy of the tree" make eco-tree
-step "lock, design, bench, coverage and mutants of the released RTL" \
-  signoff run signoff/bfc_subframe.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
-step "four-state simulation of the released RTL after reset" \
-  make -C build/bfc_subframe/src check-xprop CHECK_DIR=$PWD/build/checks
-step "early sign-off on the released design's synthesis" make eco-early THREADS=8
-
-# the frozen RTL, from which make builds release 1.3's layout
-step "design and bench of the frozen RTL" \
-  signoff run signoff/bfc.toml --only design,bench --out build/signoff/ci-frozen
+# RTL, bench and cases
+step "lock, design, bench, coverage and mutants" \
+  signoff run signoff/bfc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+step "four-state simulation of the RTL after reset" make check-xprop
+step "half subframe bit's cases with two lanes" make bench-lanes2
 
 # flow through global placement, which stops on open constraints, illegal macros and open supplies
 step "flow through placement" make place THREADS=8

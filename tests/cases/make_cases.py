@@ -572,14 +572,19 @@ def test_reads(path, plan=None):
     program.send(vectors[:symbol + 100], strobes={0: 1})
     program.settle()
 
-    # late burst on lane 0 over the next symbol's first words, with collisions
+    # late burst on lane 0 over the next symbol's first words, with collisions. The edge after a ready rise
+    # is left free for the status read that the testbench makes of every ready symbol.
     program.autoread = False
     addresses = [0, 256, 1, 257 - 1, 2, 300, 0, 256]
     position = 0
+    rises = len(program.rises)
     for index in range(symbol + 100, symbol + 300 + 40):
         for cycle in range(8):
-            read = (0, addresses[position % len(addresses)])
-            position += 1
+            read = None
+            if len(program.rises) == rises:
+                read = (0, addresses[position % len(addresses)])
+                position += 1
+            rises = len(program.rises)
             if cycle == 7:
                 program.edge(1, vectors[index], read=read)
             else:
@@ -804,6 +809,12 @@ def test_strobe(path):
     check_counters(program, overrun=0, short=[lane.short_symbols for lane in program.model.lanes], read_drop=0)
     program.sync()
 
+    # The last half subframe runs out before the hold, because the held read leaves no edge for the status
+    # read that the testbench makes of every ready symbol.
+    program.send(vectors(128))
+    program.settle()
+    program.sync()
+
     # counters stop at 0xFFFF
     program.hold(75000, random_vector(rng), read=(0, 511))
     program.settle()
@@ -905,8 +916,8 @@ STATUS_GEOMETRY = [(0, 2, 3, 2, 14), (1, 2, 2, 1, 7), (0, 2, 0, 0, 31)]
 NUMEROLOGY_SWAP = {0: (1, 2, 2, 1, 7), 1: (0, 2, 3, 2, 14)}
 
 
-def status_word(symbol, numerology, tags, broken):
-    return symbol | (numerology << 5) | ((tags & 0xF) << 8) | (broken << 12) | (1 << 15)
+def status_word(symbol, numerology, second, tags, broken):
+    return symbol | (numerology << 5) | (second << 6) | ((tags & 0xF) << 8) | (broken << 12) | (1 << 15)
 
 
 def configure_status(program, rng, geometry):
@@ -980,24 +991,24 @@ def test_status(path):
               (2, last_sample_vector(geometry[2], 0))]
     rises = status_slot(program, rng, 253, {0: 1}, around=around)
     for lane, rise in enumerate(rises):
-        check_rise(program, rise, 0, status_word(0, geometry[lane][0], 1, 0))
-    assert [lane.status for lane in program.model.lanes] == [status_word(13, 0, 1, 0), status_word(6, 1, 1, 0),
-                                                             status_word(14, 0, 1, 0)]
+        check_rise(program, rise, 0, status_word(0, geometry[lane][0], 0, 1, 0))
+    assert [lane.status for lane in program.model.lanes] == [status_word(13, 0, 0, 1, 0), status_word(6, 1, 0, 1, 0),
+                                                             status_word(14, 0, 0, 1, 0)]
 
     # lane 2 loses symbol 15 at every tag, since its half subframe is longer than the slot
     status_slot(program, rng, 253, {0: 0})
-    assert program.model.lanes[2].status == status_word(14, 0, 2, 0)
+    assert program.model.lanes[2].status == status_word(14, 0, 1, 2, 0)
 
     # a vector dropped in lane 0's symbol 13, so the next rise is symbol 0 of the next half subframe
     rises = status_slot(program, rng, 253, {0: 0}, drops=(240,), around=[(0, last_sample_vector(geometry[0], 12))])
-    check_rise(program, rises[0], status_word(11, 0, 3, 0), status_word(12, 0, 3, 0))
-    assert program.model.lanes[0].status == status_word(12, 0, 3, 0)
+    check_rise(program, rises[0], status_word(11, 0, 1, 3, 0), status_word(12, 0, 1, 3, 0))
+    assert program.model.lanes[0].status == status_word(12, 0, 1, 3, 0)
     check_counters(program, overrun=1, short=[0, 0, 2])
     program.sync()
     rises = status_slot(program, rng, 253, {0: 0}, around=[(0, last_sample_vector(geometry[0], 0)),
                                                           (2, last_sample_vector(geometry[2], 0))])
-    check_rise(program, rises[0], status_word(12, 0, 3, 0), status_word(0, 0, 4, 1))
-    check_rise(program, rises[1], status_word(14, 0, 3, 0), status_word(0, 0, 4, 1))
+    check_rise(program, rises[0], status_word(12, 0, 1, 3, 0), status_word(0, 0, 1, 4, 1))
+    check_rise(program, rises[1], status_word(14, 0, 1, 3, 0), status_word(0, 0, 1, 4, 1))
     check_counters(program, overrun=0, short=[1, 0, 1])
     program.sync()
 
@@ -1006,16 +1017,16 @@ def test_status(path):
     program.sync()
     rises = status_slot(program, rng, 253, {0: 0}, around=[(0, last_sample_vector(geometry[0], 13)),
                                                           (1, last_sample_vector(geometry[1], 6))])
-    check_rise(program, rises[0], status_word(12, 0, 5, 0), status_word(13, 0, 5, 0))
-    check_rise(program, rises[1], status_word(5, 1, 5, 0), status_word(6, 1, 5, 0))
+    check_rise(program, rises[0], status_word(12, 0, 1, 5, 0), status_word(13, 0, 1, 5, 0))
+    check_rise(program, rises[1], status_word(5, 1, 1, 5, 0), status_word(6, 1, 1, 5, 0))
     program.ring_read(lane_address(0, REG_COMMIT))
     program.ring_read(lane_address(1, REG_COMMIT))
     program.sync()
     geometry = [NUMEROLOGY_SWAP[0], NUMEROLOGY_SWAP[1], geometry[2]]
     rises = status_slot(program, rng, 253, {0: 1}, around=[(0, last_sample_vector(geometry[0], 0)),
                                                           (1, last_sample_vector(geometry[1], 0))])
-    check_rise(program, rises[0], status_word(13, 0, 5, 0), status_word(0, 1, 6, 0))
-    check_rise(program, rises[1], status_word(6, 1, 5, 0), status_word(0, 0, 6, 0))
+    check_rise(program, rises[0], status_word(13, 0, 1, 5, 0), status_word(0, 1, 0, 6, 0))
+    check_rise(program, rises[1], status_word(6, 1, 1, 5, 0), status_word(0, 0, 0, 6, 0))
     program.ring_read(lane_address(0, REG_STATUS))
     program.ring_read(lane_address(1, REG_STATUS))
     program.sync()
@@ -1030,7 +1041,7 @@ def test_status(path):
         around = [(lane, start_index + last_sample_vector(geometry[lane], 0)) for lane in range(3)]
         rises = status_slot(program, rng, start_index + 253, strobes, around=around)
         for lane, rise in enumerate(rises):
-            check_rise(program, rise, before[lane], status_word(0, geometry[lane][0], first_tags, broken[lane]))
+            check_rise(program, rise, before[lane], status_word(0, geometry[lane][0], 1, first_tags, broken[lane]))
     check_counters(program, short=[lane.short_symbols for lane in program.model.lanes])
     program.sync()
 
@@ -1059,7 +1070,7 @@ def test_status(path):
             program.planned[position + number] = reads[(number // 2) % len(reads)]
     rises = status_slot(program, rng, 500, {}, around=[(2, last_sample_vector(geometry[2], 0))])
     assert program.answered[rises[0]][1] >> 8 & 0xF == (tags + 1) & 0xF
-    assert program.model.lanes[2].status == status_word(30, 0, (tags + 1) & 0xF, 0)
+    assert program.model.lanes[2].status == status_word(30, 0, 0, (tags + 1) & 0xF, 0)
     check_counters(program, read_drop=program.model.read_drop_count)
     program.sync()
 
@@ -1120,9 +1131,293 @@ def test_status(path):
     rises = status_slot(program, rng, 258, {0: 1, 5: 0}, around=around)
     assert program.answered[tag_edge + 25] == (1, 0) and program.answered[tag_edge + 26] == (1, 0)
     for lane, rise in enumerate(rises):
-        check_rise(program, rise, 0, status_word(0, STATUS_GEOMETRY[lane][0], 2, 1))
+        check_rise(program, rise, 0, status_word(0, STATUS_GEOMETRY[lane][0], 1, 2, 1))
     check_counters(program, overrun=0, read_drop=program.model.read_drop_count, short=[1, 1, 1])
     program.sync()
+    subframe_cases(program, rng)
+    program.write(path)
+
+
+# Lanes 0 and 1 end each half subframe of SUBFRAME_SLOT vectors on the vector before the next tag, in
+# either numerology, so the last symbol's ready rises 16 edges after the next tag's capture. Lane 2 ends
+# its half subframe early.
+SUBFRAME_30KHZ = (0, 2, 4, 1, 14)
+SUBFRAME_15KHZ = (1, 2, 3, 1, 7)
+SUBFRAME_GEOMETRY = [SUBFRAME_30KHZ, SUBFRAME_15KHZ, (1, 2, 5, 3, 3)]
+SUBFRAME_SLOT = 241
+
+
+def configure_subframe(program, rng, geometry, lanes=None):
+    for lane in range(program.lanes) if lanes is None else lanes:
+        numerology, grid, prefix_first, prefix_normal, symbols = geometry[lane]
+        program.configure(lane, random_weights(rng), scale=4096, nco=0x0C00 * (lane + 1), numerology=numerology,
+                          grid=grid, prefix_first=prefix_first, prefix_normal=prefix_normal, symbols=symbols)
+    program.sync()
+
+
+def subframe_stream(program, rng, halves, lead=()):
+    """Half subframes of SUBFRAME_SLOT vectors 8 cycles apart. halves: (subframe flag, geometry of the set
+    in use, None for a lane that makes no symbol) for each. lead: (ant_valid, slot_strobe, slot_subframe)
+    edges before the first vector, which then carries their tag instead of a strobe of its own. Each lane's
+    first symbol after a half subframe boundary gets a status read at every edge from r - 5 to r + 1, and
+    every ready symbol must carry its half subframe's SECOND."""
+    start_edge = program.model.edge
+    initial = [lane.status for lane in program.model.lanes]
+    for ant_valid, strobe, subframe in lead:
+        program.edge(ant_valid, random_vector(rng) if ant_valid else 0, strobe, subframe)
+    count = SUBFRAME_SLOT * len(halves)
+    captures = [program.model.edge + 8 * (index + 1) for index in range(count)]
+    expected = []
+    firsts = []
+    for half, (flag, geometry) in enumerate(halves):
+        for lane in range(program.lanes):
+            if geometry[lane] is None:
+                continue
+            for symbol in range(geometry[lane][4]):
+                index = half * SUBFRAME_SLOT + last_sample_vector(geometry[lane], symbol)
+                assert index < (half + 1) * SUBFRAME_SLOT
+                expected.append((captures[index] + 24, lane, int(not flag)))
+                if half and symbol == 0:
+                    firsts.append((captures[index] + 24, lane))
+    for rise, lane in firsts:
+        for offset in range(-5, 2):
+            assert rise + offset not in program.planned
+            program.planned[rise + offset] = (STATUS_LANE, lane)
+
+    strobes = {half * SUBFRAME_SLOT: flag for half, (flag, _) in enumerate(halves) if half or not lead}
+    program.send([random_vector(rng) for _ in range(count)], strobes=strobes)
+    program.settle()
+    planned = {(rise, lane) for rise, lane, _ in expected}
+    seen = {(edge, lane) for edge, lane in program.rises if edge > start_edge}
+    assert seen == planned, sorted(seen ^ planned)
+    for rise, lane, second in expected:
+        word = program.statuses[(rise, lane)]
+        assert word >> 6 & 1 == second, ("SECOND", lane, rise, hex(word))
+    for rise, lane in firsts:
+        before = max((edge for edge, other in program.statuses if other == lane and start_edge < edge < rise),
+                     default=None)
+        check_rise(program, rise, program.statuses.get((before, lane), initial[lane]), program.statuses[(rise, lane)])
+
+
+def subframe_cases(program, rng):
+    geometry = SUBFRAME_GEOMETRY[:program.lanes]
+    swapped = [SUBFRAME_15KHZ, SUBFRAME_30KHZ] + geometry[2:]
+    program.autostatus = True
+
+    # core reset, then half subframes before the first slot_subframe. The 15 kHz sets wait for that tag, and
+    # the lanes make no symbol with the reset values until then.
+    waiting = [SUBFRAME_30KHZ] + [None] * (program.lanes - 1)
+    core_reset(program, cycles=4)
+    program.idle(1)
+    edges = [status_read(program, word) for word in range(program.lanes + 1)]
+    program.settle()
+    assert [program.answered[edge] for edge in edges] == [(1, 0)] * program.lanes + [(0, None)]
+    configure_subframe(program, rng, geometry)
+    subframe_stream(program, rng, [(0, waiting), (0, waiting), (1, geometry), (0, geometry), (1, geometry)])
+    program.sync()
+
+    # numerology swap at a subframe strobe, 30 to 15 kHz on lane 0 and back on lane 1, then the reverse
+    for old, new in ((geometry, swapped), (swapped, geometry)):
+        configure_subframe(program, rng, new, lanes=(0, 1))
+        subframe_stream(program, rng, [(0, old), (1, new), (0, new)])
+        program.ring_read(lane_address(0, REG_STATUS))
+        program.ring_read(lane_address(1, REG_STATUS))
+        program.sync()
+
+    # strobe high at two edges, a vector accepted at the first: the flag of the second edge counts, or that of
+    # a later strobe before the next vector
+    for first, second, later in ((1, 1, None), (1, 0, None), (0, 1, None), (0, 0, 1), (1, 0, 0)):
+        lead = [(1, 1, first), (0, 1, second)]
+        if later is not None:
+            lead += [(0, 0, 0), (0, 1, later)]
+        flag = second or bool(later)
+        subframe_stream(program, rng, [(int(flag), geometry)], lead=lead)
+
+    # several strobes merged into one tag, the flag taken if any had it
+    for flags in ((1, 0, 0), (0, 0, 1), (0, 1, 0), (0, 0, 0)):
+        lead = []
+        for flag in flags:
+            lead += [(0, 1, flag), (0, 0, 0)]
+        subframe_stream(program, rng, [(int(any(flags)), geometry)], lead=lead)
+    check_counters(program, overrun=0, short=[0] * program.lanes)
+    program.sync()
+
+    # core reset with tags in flight: the flagged tags captured at m - 19 and m + 1 never reach a word, and
+    # the first half subframe after the reset, without the flag, reads 1
+    subframe_stream(program, rng, [(0, geometry)])
+    assert all(lane.status >> 6 & 1 for lane in program.model.lanes)
+    m = program.model.edge + 20
+    program.edge(1, random_vector(rng), slot_strobe=1, slot_subframe=1)
+    program.idle(m - 1 - program.model.edge)
+    program.edge(rst_n=0)
+    program.edge(1, random_vector(rng), slot_strobe=1, slot_subframe=1, rst_n=0)
+    core_reset(program, cycles=2)
+    program.idle(1)
+    edges = [status_read(program, word) for word in range(program.lanes)]
+    program.settle()
+    assert [program.answered[edge] for edge in edges] == [(1, 0)] * program.lanes
+    configure_subframe(program, rng, geometry)
+    subframe_stream(program, rng, [(0, waiting), (0, waiting), (1, geometry)])
+    check_counters(program, overrun=0, short=[0] * program.lanes)
+    program.sync()
+    boundary_cases(program, rng)
+
+
+# Lanes 0 and 1 end each half subframe of BOUNDARY_SLOT vectors on its last vector, so the last symbol's
+# ready rises 16 edges after the next vector's capture. The single-word and zero-prefix sets end earlier.
+BOUNDARY_30KHZ = (0, 2, 4, 1, 6)
+BOUNDARY_15KHZ = (1, 2, 3, 1, 3)
+BOUNDARY_GEOMETRY = [BOUNDARY_30KHZ, BOUNDARY_15KHZ, (1, 2, 5, 3, 2)]
+BOUNDARY_SLOT = 105
+SINGLE_WORD = [(0, 1, 4, 4, 8), (1, 1, 3, 2, 5)]
+NO_PREFIX = [(0, 2, 0, 1, 6), (1, 2, 0, 1, 3)]
+
+
+def boundary_stream(program, rng, halves):
+    """Half subframes back to back, with vectors 8 cycles apart. halves: (vectors, flag, geometry of each lane,
+    boundary, rises) for each. With boundary None the first vector comes 8 cycles after the previous one
+    with a strobe of its own. With (kind, first flag, gap) a vector gap cycles after the previous one takes
+    a tag with the first flag, and the half's own tag rides the vector 8 cycles later. Kind "doubled" holds
+    the strobe high at the first vector and the edge after it, and kind "pair" puts a strobe before each of
+    the two vectors. rises: {lane: limit} caps a lane's ready symbols, as a single-word grid does.
+
+    Every ready symbol must carry its own half's SECOND. A lane's first ready symbol in each half, and the
+    last one before a doubled or paired tag, get a status read at every edge from r - 5 to r + 1. A lane
+    with no ready symbol in a half gets one status read in its middle, which must return the word unchanged."""
+    start_edge = program.model.edge
+    initial = [lane.status for lane in program.model.lanes]
+    schedule = {}
+    expected = []
+    windows = []
+    probes = []
+    previous = start_edge
+    for number, (count, flag, geometry, boundary, limits) in enumerate(halves):
+        kind, first, gap = boundary or ("single", flag, 8)
+        if kind == "doubled":
+            schedule[previous + gap] = (1, 1, first)
+            schedule[previous + gap + 1] = (0, 1, flag)
+        elif kind == "pair":
+            schedule[previous + gap - 1] = (0, 1, first)
+            schedule[previous + gap] = (1, 0, 0)
+            schedule[previous + gap + 4] = (0, 1, flag)
+        if kind == "single":
+            tag = previous + gap
+            schedule[tag] = (1, 1, flag)
+        else:
+            tag = previous + gap + 8
+            schedule[tag] = (1, 0, 0)
+            if number:
+                windows.append((previous + 24, number % 2))
+        for index in range(1, count):
+            schedule[tag + 8 * index] = (1, 0, 0)
+        previous = tag + 8 * (count - 1)
+
+        for lane in range(program.lanes):
+            if geometry[lane] is None:
+                continue
+            limit = limits.get(lane, geometry[lane][4])
+            rises = []
+            for symbol in range(min(limit, geometry[lane][4])):
+                index = last_sample_vector(geometry[lane], symbol)
+                if index >= count:
+                    break
+                rises.append(tag + 8 * index + 24)
+            expected.extend((rise, lane, int(not flag)) for rise in rises)
+            if rises:
+                windows.append((rises[0], lane))
+            else:
+                probes.append((tag + 8 * (count // 2) + lane, lane))
+
+    for rise, lane in windows:
+        for offset in range(-5, 2):
+            assert rise + offset not in program.planned
+            program.planned[rise + offset] = (STATUS_LANE, lane)
+    for edge, lane in probes:
+        assert edge not in program.planned
+        program.planned[edge] = (STATUS_LANE, lane)
+    for edge in range(start_edge + 1, previous + 1):
+        ant_valid, strobe, subframe = schedule.get(edge, (0, 0, 0))
+        program.edge(ant_valid, random_vector(rng) if ant_valid else 0, strobe, subframe)
+    program.settle()
+
+    planned = {(rise, lane) for rise, lane, _ in expected}
+    seen = {(edge, lane) for edge, lane in program.rises if edge > start_edge}
+    assert seen == planned, sorted(seen ^ planned)
+    for rise, lane, second in expected:
+        word = program.statuses[(rise, lane)]
+        assert word >> 6 & 1 == second, ("SECOND", lane, rise, hex(word))
+
+    def word_before(edge, lane):
+        last = max((rise for rise, other in program.statuses if other == lane and start_edge < rise < edge),
+                   default=None)
+        return program.statuses.get((last, lane), initial[lane])
+
+    for rise, lane in windows:
+        check_rise(program, rise, word_before(rise, lane), program.statuses[(rise, lane)])
+    for edge, lane in probes:
+        assert program.answered[edge] == (1, word_before(edge - 3, lane)), (lane, edge, program.answered[edge])
+
+
+def boundary_cases(program, rng):
+    lanes = program.lanes
+    geometry = BOUNDARY_GEOMETRY[:lanes]
+    configure_subframe(program, rng, geometry)
+
+    # doubled strobes at half subframe boundaries with the old half's last ready still due at e + 16 or
+    # e + 9, then two tags at the minimum spacing with a strobe before each
+    boundary_stream(program, rng, [
+        (BOUNDARY_SLOT, 1, geometry, None, {}),
+        (BOUNDARY_SLOT, 0, geometry, ("doubled", 1, 8), {}),
+        (BOUNDARY_SLOT, 1, geometry, ("doubled", 0, 15), {}),
+        (BOUNDARY_SLOT, 0, geometry, ("doubled", 0, 15), {}),
+        (BOUNDARY_SLOT, 1, geometry, ("doubled", 1, 8), {}),
+        (BOUNDARY_SLOT, 0, geometry, ("pair", 1, 8), {}),
+        (BOUNDARY_SLOT, 1, geometry, ("pair", 0, 8), {}),
+    ])
+    check_counters(program, overrun=0, short=[0] * lanes)
+    program.sync()
+
+    # Single-word grid on lanes 0 and 1. The set applies at a tag that breaks the symbol left open by a short
+    # half, because only a broken-symbol restart lets the ready rise again. The first symbol's word, with
+    # SECOND 0, must then stand through two more half subframes, and the next rise comes only after the tag
+    # that ends the 90-vector half breaks a symbol.
+    boundary_stream(program, rng, [(95, 0, geometry, None, {})])
+    single = SINGLE_WORD + geometry[2:]
+    configure_subframe(program, rng, single, lanes=(0, 1))
+    once = {0: 1, 1: 1}
+    none = {0: 0, 1: 0}
+    boundary_stream(program, rng, [
+        (BOUNDARY_SLOT, 1, single, None, once),
+        (BOUNDARY_SLOT, 0, single, None, none),
+        (90, 1, single, None, none),
+        (BOUNDARY_SLOT, 0, single, None, once),
+    ])
+    assert [program.model.lanes[lane].status >> 6 & 1 for lane in (0, 1)] == [1, 1]
+    check_counters(program, overrun=0, short=[2, 2] + [0] * (lanes - 2))
+    program.sync()
+
+    # first prefix of 0, each tag right after lane 0's last useful sample
+    no_prefix = NO_PREFIX + geometry[2:]
+    configure_subframe(program, rng, no_prefix, lanes=(0, 1))
+    boundary_stream(program, rng, [(101, flag, no_prefix, None, {}) for flag in (1, 0, 1, 0)])
+    check_counters(program, overrun=0, short=[0] * lanes)
+    program.sync()
+
+
+def test_status_lanes2(path):
+    rng = random.Random(10)
+    program = Program(lanes=2)
+    start(program)
+
+    # lane code 2 names no lane and is not counted, code 3 reads the status of words 0 and 1
+    edges = [status_read(program, word) for word in (0, 1, 2, 3)]
+    program.edge(read=(2, 0))
+    program.settle()
+    assert [program.answered[edge] for edge in edges] == [(1, 0)] * 2 + [(0, None)] * 2
+    check_counters(program, read_drop=0)
+    program.ring_read(LANES)
+    program.sync()
+    subframe_cases(program, rng)
     program.write(path)
 
 
@@ -1137,6 +1432,7 @@ TESTS = {
     "strobe": test_strobe,
     "ring": test_ring,
     "status": test_status,
+    "status_lanes2": test_status_lanes2,
 }
 
 

@@ -66,6 +66,7 @@ class Program:
         self.answers = {}
         self.answered = {}
         self.rises = []
+        self.statuses = {}
         self.ring_edge = 0
         self.ring_level = [(0, 0)]
         self.vectors_sent = 0
@@ -128,6 +129,7 @@ class Program:
         if ready != self.ready:
             rising = [lane for lane in range(self.lanes) if ready[lane] and not self.ready[lane]]
             self.rises.extend((self.model.edge, lane) for lane in rising)
+            self.statuses.update(((self.model.edge, lane), self.model.lanes[lane].status) for lane in rising)
             if self.autoread:
                 for lane in rising:
                     grid = self.model.lanes[lane].completed_grid
