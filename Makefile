@@ -202,7 +202,7 @@ signoff:
 	@status=0; \
 	signoff run signoff/bfc.toml -D build=$(BUILD_DIR) --out build/signoff/full || status=1; \
 	$(MAKE) checks || status=1; \
-	$(MAKE) bench-lanes2 spares || status=1; \
+	$(MAKE) bench-lanes2 spares parent-timing || status=1; \
 	exit $$status
 
 slack:
@@ -314,7 +314,7 @@ counts:
 test:
 	bash scripts/test.sh
 
--include scripts/checks.mk
+-include scripts/checks.mk scripts/parent.mk scripts/hold.mk
 
 clean:
 	rm -rf $(BUILD_DIR) $(ECO_DIR) build/flow build/signoff/full build/signoff/slack

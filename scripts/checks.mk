@@ -12,7 +12,7 @@ CHECK_DIR ?= build/checks
 FAULT_DIR ?= $(CHECK_DIR)/faults
 CHECKS := xprop scan layout clock equiv views
 # These fault targets look for their own expected lines and pass when they see them.
-STAGE_FAULTS := floorplan slices views spares-used
+STAGE_FAULTS := floorplan slices views spares-used parent
 CHECK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 LIBERTY_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
