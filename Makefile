@@ -28,7 +28,7 @@ define stage_in
 endef
 stage = $(call stage_in,$(BUILD_DIR),$(1),$(2),$(3))
 
-.PHONY: eco-tree eco-synth bench-lanes2 eco_patch eco_spares eco_trial eco_repair eco-final eco-gds eco-views eco-paths eco-sram-paths picture-eco release-1.2.1 release-1.3.1 compare-abstract all synth floorplan place cts grt route eco final gds views picture signoff slack power sram-paths early check spares fault-floorplan fault-slices counts test clean
+.PHONY: eco-tree eco-synth bench-lanes2 eco_patch eco_spares eco_trial eco_repair eco-final eco-gds eco-views eco-paths eco-sram-paths picture-eco release-1.2.1 release-1.3.1 fault-chains compare-abstract all synth floorplan place cts grt route eco final gds views picture signoff slack power sram-paths early check spares fault-floorplan fault-slices counts test clean
 
 all: views
 
@@ -39,10 +39,10 @@ floorplan: synth
 	$(call stage,floorplan,$(SYNTH_DIR)/bfc.v $(COMMON) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl,$(LAYOUT) flow/floorplan.tcl)
 
 place: floorplan
-	$(call stage,place,$(BUILD_DIR)/floorplan/bfc.odb $(COMMON) flow/place.tcl flow/slices.tcl flow/spares.tcl flow/scan_stitch.tcl flow/slice_report.tcl flow/design_checks.tcl,$(LAYOUT) flow/place.tcl)
+	$(call stage,place,$(BUILD_DIR)/floorplan/bfc.odb $(COMMON) flow/place.tcl flow/slices.tcl flow/spares.tcl flow/scan_stitch.tcl flow/scan_chains.tcl flow/slice_report.tcl flow/design_checks.tcl,$(LAYOUT) flow/place.tcl)
 
 cts: place
-	$(call stage,cts,$(BUILD_DIR)/place/bfc.odb $(COMMON) flow/cts.tcl flow/slice_report.tcl,$(LAYOUT) flow/cts.tcl)
+	$(call stage,cts,$(BUILD_DIR)/place/bfc.odb $(COMMON) flow/cts.tcl flow/scan_chains.tcl flow/scan_order.tcl flow/slice_report.tcl,$(LAYOUT) flow/cts.tcl)
 
 grt: cts
 	$(call stage,grt,$(BUILD_DIR)/cts/bfc.odb $(COMMON) flow/grt.tcl flow/slice_report.tcl,$(LAYOUT) flow/grt.tcl)
@@ -148,6 +148,7 @@ define views_of
 	$(call stage_in,$(1),views_ss,$(1)/final/bfc.odb $(1)/final/bfc.spef $(COMMON) flow/timing_view.tcl constraints/bfc_views.sdc,BUILD_DIR=$(1) CORNER=ss $(LAYOUT) flow/timing_view.tcl)
 	$(call stage_in,$(1),views_ff,$(1)/final/bfc.odb $(1)/final/bfc.spef $(COMMON) flow/timing_view.tcl constraints/bfc_views.sdc,BUILD_DIR=$(1) CORNER=ff $(LAYOUT) flow/timing_view.tcl)
 	cp $(1)/final/bfc.gds $(1)/final/bfc.v $(1)/final/bfc.spef $(1)/final/slices.rpt flow/slices.tcl $(1)/views/
+	python3 scripts/check_scan.py $(1)/final/bfc.v $(1)/final/chains --list $(1)/views/bfc_chains.csv
 endef
 
 views: gds
@@ -281,11 +282,12 @@ SLICE_FAULT_LINE = slices: worst displacement 2.000 um, 1 over 1.0 um, 0 missing
 # or a second failure would hide whether the item under test caught the damage.
 define fault
 	@rm -rf $(FAULT_BUILD)/$(1)
-	@mkdir -p $(FAULT_BUILD)/$(1)/place
-	@cp $(BUILD_DIR)/place/bfc.odb $(BUILD_DIR)/place/slots.txt $(FAULT_BUILD)/$(1)/place/
-	@BUILD_DIR=$(FAULT_BUILD)/$(1) $(LAYOUT) $(2) > $(FAULT_BUILD)/$(1)/damage.log 2>&1 || { tail -20 $(FAULT_BUILD)/$(1)/damage.log; exit 1; }
+	@mkdir -p $(FAULT_BUILD)/$(1)/place $(FAULT_BUILD)/$(1)/$(or $(5),place)
+	@cp $(BUILD_DIR)/place/slots.txt $(FAULT_BUILD)/$(1)/place/
+	@cp $(BUILD_DIR)/$(or $(5),place)/bfc.odb $(FAULT_BUILD)/$(1)/$(or $(5),place)/
+	@STAGE=$(or $(5),place) BUILD_DIR=$(FAULT_BUILD)/$(1) $(LAYOUT) $(2) > $(FAULT_BUILD)/$(1)/damage.log 2>&1 || { tail -20 $(FAULT_BUILD)/$(1)/damage.log; exit 1; }
 	@grep -h "^damage:" $(FAULT_BUILD)/$(1)/damage.log
-	@BUILD_DIR=$(FAULT_BUILD)/$(1) $(LAYOUT) $(3) > $(FAULT_BUILD)/$(1)/check.log 2>&1; status=$$?; \
+	@STAGE=$(or $(5),place) BUILD_DIR=$(FAULT_BUILD)/$(1) $(LAYOUT) $(3) > $(FAULT_BUILD)/$(1)/check.log 2>&1; status=$$?; \
 	grep -h "^FAIL\|^Error\|^slices:\|failed$$" $(FAULT_BUILD)/$(1)/check.log; \
 	if [ $$status -ne 0 ] && grep -qxF "$($(4))" $(FAULT_BUILD)/$(1)/check.log && \
 	  ! grep "^FAIL" $(FAULT_BUILD)/$(1)/check.log | grep -qvxF "$($(4))"; then \
@@ -299,6 +301,10 @@ fault-floorplan: place
 	$(call fault,floorplan/sram,tests/faults/floorplan/sram_turned.tcl,scripts/check_floorplan.tcl,SRAM_FAULT_LINE)
 	$(call fault,floorplan/scan,tests/faults/floorplan/scan_end.tcl,scripts/check_floorplan.tcl,SCAN_FAULT_LINE)
 	$(call fault,floorplan/spare,tests/faults/floorplan/spare_untied.tcl,scripts/check_floorplan.tcl,SPARE_FAULT_LINE)
+
+# the chains as the clock tree stage stitched them, on the final layout
+fault-chains: final
+	$(call fault,chains,tests/faults/floorplan/scan_end.tcl,scripts/check_chains.tcl,SCAN_FAULT_LINE,final)
 
 fault-slices: place
 	$(call fault,slices,tests/faults/slices/slot_moved.tcl,tests/faults/slices/report.tcl,SLICE_FAULT_LINE)

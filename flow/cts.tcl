@@ -45,6 +45,8 @@ detailed_placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 
+source flow/scan_order.tcl
+
 # Spare flops are sinks of the register tree like any other flop. The tree builder refuses a sink that is
 # held from change, so they are held only from here on, as the spare gates are from placement.
 foreach inst [$block getInsts] {
@@ -112,7 +114,9 @@ report_sram_clock $build/$stage/latency.rpt
 # repair at both corners
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cell
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cell
 detailed_placement
 check_placement -verbose
 

@@ -4,6 +4,7 @@ set stage eco
 read_db $build/route/$design.odb
 set ::clock_tree_built 1
 read_constraints
+set_clock_uncertainty -hold $eco_hold_uncertainty [all_clocks]
 set_propagated_clock [all_clocks]
 read_spef -corner ss $build/route/$design.spef
 read_spef -corner ff $build/route/$design.spef
@@ -22,7 +23,9 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
+unset_dont_use $hold_cell
 repair_timing -hold -hold_margin $eco_hold_margin
+set_dont_use $hold_cell
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
@@ -35,6 +38,8 @@ detailed_route -output_drc $build/$stage/drc.rpt -bottom_routing_layer $bottom_r
   -top_routing_layer $top_routing_layer -droute_end_iter 64 -verbose 1
 
 save_stage $stage
+read_constraints
+set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/$stage/$design.spef
 read_spef -corner ss $build/$stage/$design.spef

@@ -18,7 +18,9 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cell
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cell
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/$stage/congestion_repaired.rpt

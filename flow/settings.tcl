@@ -80,6 +80,9 @@ set setup_margin 10
 # A hold margin just under zero stops the repair from padding ends that already meet hold on estimated
 # wires. The margin is given once, on the routed wires, where hold matched sign-off's within 0.1 ps.
 set hold_margin -0.1
+# A west input misses hold at FF by up to 30 ps, which a buffer covers only in two or three steps.
+# The hold repair may also use the kit's largest hold cell, about 34 ps at FF for 1.4 times a BUFx2.
+set hold_cell HB4xp67_ASAP7_75t_R
 
 # routing
 set signal_layers M2-M7
@@ -92,8 +95,11 @@ set top_routing_layer M7
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 
 # routed repair
+# The routed repair times hold with the uncertainty that the specification derives under Hold repair,
+# and a margin just under zero, because a positive margin also pads every end that meets it narrowly.
 set eco_setup_margin 5
-set eco_hold_margin 2
+set eco_hold_uncertainty 17.7
+set eco_hold_margin -0.1
 
 # fill
 set filler_masters {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}

@@ -89,6 +89,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist", type=Path)
     parser.add_argument("out", type=Path)
+    parser.add_argument("--list", type=Path, help="chain list to write: chain, position from scan_in, flop, "
+                        "inversions between scan_in and the flop's SI pin")
     args = parser.parse_args()
     if not args.netlist.is_file():
         fail(f"{args.netlist} is missing")
@@ -100,6 +102,7 @@ def main():
 
     lengths = []
     inversions = []
+    listed = []
     chained = set()
     problems = []
     for chain in range(CHAINS):
@@ -124,6 +127,7 @@ def main():
                 break
             chained.add(name)
             length += 1
+            listed.append(f"{chain},{length},{name},{inverted % 2}")
             inverted += 1
             clocks.add(pins[name].get("CLK", "?"))
             net = pins[name].get("QN")
@@ -157,6 +161,9 @@ def main():
         f"localparam int LONGEST_CHAIN = {max(lengths)};",
     ]
     (args.out / "chains.svh").write_text("\n".join(lines) + "\n")
+    if args.list:
+        args.list.write_text("chain,position,flop,inverted\n" + "\n".join(listed) + "\n")
+        print(f"check_scan: wrote {args.list}, {len(listed)} flops")
     # Every clock gate size takes the one model of the bench, and physical-only cells get empty ones.
     physical = sorted({master for master in masters.values() if PHYSICAL_ONLY.match(master)})
     gates = sorted({master for master in masters.values() if CLOCK_GATE.match(master)} - {GATE_MODEL})

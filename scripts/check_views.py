@@ -9,7 +9,7 @@ from pathlib import Path
 DESIGN = "bfc"
 VIEW_FILES = [
     "bfc.gds", "bfc.lef", "bfc_ss.lib", "bfc_ff.lib", "bfc.v", "bfc.spef",
-    "bfc_func.sdc", "bfc_shift.sdc", "bfc_pins.csv", "slices.tcl", "slices.rpt",
+    "bfc_func.sdc", "bfc_shift.sdc", "bfc_pins.csv", "slices.tcl", "slices.rpt", "bfc_chains.csv",
 ]
 MODELS = ["bfc_ss.lib", "bfc_ff.lib"]
 MODES = ["func", "shift"]

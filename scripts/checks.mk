@@ -1,6 +1,9 @@
 CHECKS_MK := $(lastword $(MAKEFILE_LIST))
 
 include tools/sim.mk tools/equiv.mk
+ifndef LAYOUT
+include tools/tools.mk
+endif
 
 NUM_LANES ?= 3
 BUILD_DIR ?= build/bfc
@@ -10,9 +13,9 @@ export NUM_LANES FLOW_HOME
 
 CHECK_DIR ?= build/checks
 FAULT_DIR ?= $(CHECK_DIR)/faults
-CHECKS := xprop scan layout clock equiv views
+CHECKS := xprop scan chains layout clock equiv views
 # These fault targets look for their own expected lines and pass when they see them.
-STAGE_FAULTS := floorplan slices views spares-used parent
+STAGE_FAULTS := floorplan slices views spares-used parent chains
 CHECK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 LIBERTY_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
@@ -71,6 +74,14 @@ check-scan:
 	@$(call simulate,scan_tb,$(SCAN_DIR)/files.f,$(SCAN_DIR),$(SCAN_DIR)/sim.log); status=$$?; \
 	grep -h "^scan:\|ERROR" $(SCAN_DIR)/sim.log | head -40; \
 	grep -q "^scan: PASS" $(SCAN_DIR)/sim.log && [ $$status -eq 0 ]
+
+# chains as the clock tree stage stitched them, on the final layout once it exists
+CHAINS_STAGE ?= $(if $(wildcard $(BUILD_DIR)/final/bfc.odb),final,cts)
+check-chains:
+	@mkdir -p $(CHECK_DIR)
+	@STAGE=$(CHAINS_STAGE) $(LAYOUT) scripts/check_chains.tcl > $(CHECK_DIR)/chains.log 2>&1; status=$$?; \
+	grep -h "^FAIL\|^Error\|failed$$" $(CHECK_DIR)/chains.log; \
+	grep -c "^pass" $(CHECK_DIR)/chains.log | sed 's/^/chains: passed items /'; exit $$status
 
 # utilization, threshold voltage mix, pin sides and order of the placed design
 check-layout:

@@ -210,6 +210,14 @@ def figures(chain, corner):
     paths = judged[corner][chain]
     if not paths:
         return None
+    # At the other corners the chain is timed on the start and end of its class's path, because the
+    # worst path there can start elsewhere (out of rd_out at SS where a register starts it at FF).
+    if corner != primary and judged[primary][chain]:
+        first = min(judged[primary][chain], key=lambda path: path["slack"])
+        same = [path for path in paths if path["start"] == first["start"] and path["endpoint"] == first["endpoint"]]
+        if not same:
+            return None
+        paths = same
     worst = min(paths, key=lambda path: path["slack"])
     delay = sum(value for name, value in worst["delays"])
     by_stage = collections.Counter()
@@ -302,6 +310,8 @@ else:
     lines.append("  The stage of origin was not asked for.")
 lines += ["",
           "Each chain is judged by its worst hold path, in shift where it ends on SI and in func otherwise.",
+          f"Its class comes from that path at {primary}, and at another corner it is timed from the same start",
+          "to the same end, or left out of the means where that corner's worst paths start elsewhere.",
           "Skew is the late capture clock arrival less the early launch clock arrival. It is made up of the",
           "nominal skew (midway between early and late arrivals), the CRPR credit, and the derate that the",
           "clocks' unshared branches add beyond that credit. Slack without is the slack less the delay of the",

@@ -1,6 +1,7 @@
 source flow/settings.tcl
 set build $::env(BUILD_DIR)
-read_db $build/place/$design.odb
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
+read_db $build/$stage/$design.odb
 set block [ord::get_db_block]
 
 proc next_flop {net} {
@@ -71,4 +72,4 @@ $port_input disconnect
 $port_input connect $after
 puts "damage: [$sync getName] moved behind [$last getName], so it drives $port"
 
-write_db $build/place/$design.odb
+write_db $build/$stage/$design.odb
