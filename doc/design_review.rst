@@ -32,6 +32,13 @@ text, the RTL, model and case patches against the requirements and the S rows
 before the layout work. It announced and gave thirteen findings (H1 to H13),
 none of them serious. Ten led to changes, two needed none, and one (H10) is kept
 with its reason.
+An eighth review, of release 1.4's scan order and hold repair, read the
+requirements, the specification's sections on scan, the clock tree, clock
+gating, port budgets, the SRAM clock advance and hold repair, the integration
+notes and the design review's rows on scan and clocking, before the layout
+work. It announced and gave eleven findings (K1 to K11), one of them serious.
+Ten led to changes in the flow, its checks or the documents, and one (K2) to
+sign-off runs on each trial.
 
 The last column names the testbench run (``+test=NAME``) and the case in it
 that covers each row, quoted from the labels of the case generator
@@ -630,7 +637,7 @@ the case generator.
        and a 30 kHz symbol in slot ``SECOND`` of its subframe (interface
        description, Half subframe bit). It was made as a metal-only ECO with
        the spare cells (specification, Metal-only ECO).
-     - ``+test=status`` and the two-lane cases (``make eco-bench-lanes2``):
+     - ``+test=status`` and the two-lane cases (``make bench-lanes2``):
        the bench predicts ``SECOND`` from the west port and checks it on
        every ready symbol of every run, and "half subframes before the first
        subframe flag" read 1 at 30 kHz.
@@ -845,10 +852,11 @@ generator.
    * - H9
      - The two-lane case file was never run by make, CI or sign-off.
      - minor
-     - ``make eco-bench-lanes2`` runs it in ``make eco-checks``. Sign-off's
-       mutant runs cannot take a bench that sets the design's lane count,
-       so coverage and mutants stay with the three-lane bench.
-     - ``make eco-bench-lanes2``, which fails on a flipped expected
+     - ``make bench-lanes2`` runs it, in ``make signoff`` and in CI (in
+       release 1.3.1 as ``make eco-bench-lanes2`` in ``make eco-checks``).
+       Sign-off's mutant runs cannot take a bench that sets the design's
+       lane count, so coverage and mutants stay with the three-lane bench.
+     - ``make bench-lanes2``, which fails on a flipped expected
        ``SECOND``.
    * - H10
      - The bench fails any run that leaves no free edge for its own status
@@ -885,4 +893,117 @@ generator.
      - note
      - None needed.
      - ``+test=status``.
+
+Review of the scan order and hold repair
+========================================
+
+Release 1.4 stitches the scan chains again in the order of the clock trees
+and changes the margins of the hold repair (specification, Scan and Hold
+repair). The review read the changed sections and the flow scripts, and
+checked its cases on trial layouts hold-0 to hold-2 (runs/hold_buffers.rst)
+with the layout tool's timer. It worked the chain domains, their ends, lengths
+and inversion, the spare flops, the removal of buffers, the hold margins
+against sign-off at both corners, the derate argument, the ``rd_out`` and west
+input classes, and what a parent's test program needs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 27 24
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - K1
+     - The routed repair aimed at 6.6 ps at sign-off's uncertainty, but
+       sign-off has read up to 1.15 ps below the flow (7.69 against 6.54 ps
+       in release 1.2.1), so an end lifted to 6.6 ps could read 5.45 ps and
+       fail the 6.5 ps hand-off goal.
+     - serious
+     - The routed repair's uncertainty is 17.7 ps, which adds the largest
+       offset seen, 1.2 ps (specification, Hold repair).
+     - signoff-12, hold in ``func`` and ``shift`` at FF (goals
+       ``hold_slack_func_FF_ns`` and ``hold_slack_shift_FF_ns``).
+   * - K2
+     - The trial's sign-off slack run was read before it ended, so no
+       sign-off figure stood for a layout with the new order.
+     - moderate
+     - The run ended with hold +7.41 ps at FF and setup +38.29 ps at SS on
+       hold-2, and each later trial has its own run (run record).
+     - Sign-off's slack check on hold-2 and hold-5, and signoff-12.
+   * - K3
+     - 8,799 core flops cannot make ten chains of equal count, so one chain
+       has an odd length and inverts from pin to pin, where the integration
+       notes said that chains 0 to 9 do not invert.
+     - moderate
+     - The specification gives the rule (nine parts of ``ceil(N / 10)``, the
+       last with the rest, an odd chain inverts), and the integration notes
+       give each chain's length and inversion from the layout.
+     - ``make check-scan`` (lengths and inversions from the netlist) and
+       ``bfc_chains.csv`` in the views.
+   * - K4
+     - The chain checks ran on the placed database only, whose chains the
+       clock tree stage replaces, so a fault of the new walk would pass.
+     - moderate
+     - ``make check-chains`` runs the chain checks on the final layout (one
+       domain a chain, at most 1,000 flops, every flop chained, no
+       synchronizer first stage or spare flop last), in ``make checks``.
+     - ``make fault-chains`` in ``make faults``: a first stage moved to the
+       end of chain 10 of the final layout fails the check.
+   * - K5
+     - Every chain's contents and order change against release 1.3.1 and
+       follow the layout, and the hand-off held no chain list, so a parent's
+       old patterns fail and a join of two chains has an unbudgeted hold.
+     - moderate
+     - The views hold ``bfc_chains.csv`` (chain, place, flop, inversion),
+       and the integration notes say that patterns are made again for each
+       release and that a join between chains needs a lock-up latch or hold
+       repair.
+     - ``make check-views`` (the file is one of the hand-off files).
+   * - K6
+     - The specification had no section on the hold repair, so the margins
+       and the classes could not be checked from it.
+     - moderate
+     - The specification's Hold repair section derives the 17.7 ps and gives
+       the classes before and after.
+     - ``make hold-buffers`` on signoff-11's and signoff-12's layouts.
+   * - K7
+     - The chains began and ended wherever the cut of the walk fell, 73 to
+       291 um from their pins on hold-2, against 26 to 87 um before.
+     - minor
+     - The parts go to the chains from west to east, as their pins stand, and
+       each turns to begin at its flop nearest the pin. The core chains' ends
+       lie 14 to 81 um from their pins; the ring chain's lie about 150 um
+       away, because the ring node sits in the north-west corner.
+     - The clock tree stage's log prints each chain's end distances.
+   * - K8
+     - Buffers that fed the old chain ends' ``scan_out`` port buffers stayed
+       without loads (``_090827_`` and ``_090830_`` on hold-2).
+     - minor
+     - The walk also traces the nets into the ``scan_out`` port buffers, and
+       removes every buffer left without a load.
+     - The clock tree stage's log (14 chain buffers removed).
+   * - K9
+     - Chain 10 ended on ``spare_30_ringflop_0``; a later fix that made it a
+       synchronizer's first stage would end a chain on one, and a metal-only
+       ECO does not stitch again.
+     - minor
+     - No spare flop is a chain's last flop, at placement or after the tree.
+     - ``make check-chains`` ("does not end on a spare flop"), which failed
+       on the trial before the fix.
+   * - K10
+     - The class report timed each chain at SS on that corner's worst path,
+       which can start at ``rd_out`` where the class's path starts at a
+       register, and so quoted 180 ps of register skew.
+     - minor
+     - At another corner a chain is timed from its class's start to its end,
+       or left out of the means.
+     - ``make hold-buffers``.
+   * - K11
+     - The routed repair's stage reports kept its raised uncertainty, so its
+       hold figure read 6.7 ps below the final stage's.
+     - minor
+     - The stage reads the constraints again before its reports.
+     - The routed stage's summary against the final stage's.
 

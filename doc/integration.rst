@@ -10,12 +10,13 @@ east edge, and joins the configuration ring on its north edge. Its function,
 ports and registers are described in the specification (doc/spec.rst) and the
 interface description (doc/interface.rst).
 
-Figures on this page come from the layout of release 1.3, sign-off run
-signoff-10 (runs/spare_cells.rst), unless another run is named. Release 1.2.1
-(signoff-9) is given beside them where a figure moved. Release 1.3 is a new
-base layout of release 1.2.1's function with spare cells for metal-only fixes.
-Its outline, pin shapes and pin order are release 1.2.1's, and every cell's
-place and the clock tree are new.
+Figures on this page come from the layout of release 1.4, sign-off run
+signoff-12 (runs/hold_buffers.rst), unless another run is named. Release 1.3.1
+(signoff-11) is given beside them where a figure moved. Release 1.4 is a new
+base layout of release 1.3.1's function, with the scan chains in the clock
+trees' order and 464 hold buffers in place of 3,884. Its outline, pin shapes
+and pin order are release 1.3.1's, and every cell's place, the clock tree and
+the chains are new.
 
 Views
 =====
@@ -23,8 +24,8 @@ Views
 ``make views`` writes every view from the released layout into
 ``build/bfc/views``, and ``make check-views`` (part of ``make checks``) holds
 them to the layout and the constraints. ``make compare-abstract`` compares
-the LEF's outline and pins and the pin order with release 1.2.1's views, and
-found them equal.
+the LEF's outline and pins and the pin order with release 1.3.1's views, as
+``make release-1.3.1`` rebuilds them, and found them equal.
 
 =================== ============================================================================================
 file                content and how it is made
@@ -41,6 +42,7 @@ file                content and how it is made
 ``bfc_pins.csv``    the pin order, one line per pin: name, edge, place along the edge, layer and centre
 ``slices.tcl``      the script that places the datapath slices
 ``slices.rpt``      each sliced register's distance from its slot in the final layout
+``bfc_chains.csv``  every scan flop with its chain, its place from ``scan_in`` and its inversion (see Scan)
 =================== ============================================================================================
 
 Each timing model is written in a session with one corner loaded, because
@@ -123,16 +125,26 @@ balances its tree to that figure. ``ring_clk`` (10 ns) has no phase relation to
 10 ns.
 
 ============================================ ======== ======== ===================
-figure                                       SS       FF       release 1.2.1 SS/FF
+figure                                       SS       FF       release 1.3.1 SS/FF
 ============================================ ======== ======== ===================
-``clk`` insertion delay, mean                349.4 ps 202.6 ps 347.1 / 199.2 ps
-``clk`` port registers' skew about the mean  9.7 ps   5.9 ps   13.6 / 10.3 ps
-``ring_clk`` insertion delay, mean           92.2 ps  49.3 ps  91.7 / 48.9 ps
-``ring_clk`` port registers' skew            1.6 ps   1.1 ps   1.4 / 1.1 ps
+``clk`` insertion delay, mean                349.9 ps 201.7 ps 349.4 / 202.6 ps
+``clk`` port registers' skew about the mean  8.3 ps   7.4 ps   9.7 / 5.9 ps
+``ring_clk`` insertion delay, mean           90.0 ps  48.5 ps  92.2 / 49.3 ps
+``ring_clk`` port registers' skew            1.3 ps   1.1 ps   1.6 / 1.1 ps
 ============================================ ======== ======== ===================
 
-The clock tree is new in release 1.3, so a parent balanced to release 1.2.1
-must move the ``clk`` branch to the block by about 2 ps at SS and 3 ps at FF.
+The insertion delays are the mean of the early and late arrivals at the
+registers (``make check-clock``). A parent balanced to release 1.3.1 moves its
+``clk`` branch to the block by less than 1 ps.
+
+The block is signed off with ``clk`` driven by a BUFx4_ASAP7_75t_R with no
+input transition and 10 fF on the pin, as the mode constraints set every input,
+which gives 33.7 ps at the clock pin at FF. Hold
+inside the block does not depend on that edge, because every path inside
+shares the block's clock root: the parent timing below gave the same worst
+hold at FF, +9.06 ps in the layout tool's timer, for 12.6 to 155.9 ps at the
+clock pin. The parent may therefore drive ``clk`` with any cell whose edge at
+the pin lies in that range, and its port budgets move with the arrival.
 
 Each SRAM is clocked through a clock gate of its own, which passes an edge
 only in cycles with a read or a write of that SRAM, and register groups that
@@ -198,27 +210,89 @@ Scan
 
 Every flop of the block is on one of 11 chains. Chains 0 to 9 are in the
 ``clk`` domain and chain 10 in the ``ring_clk`` domain, and no chain crosses
-domains. ``scan_in[i]`` and ``scan_out[i]`` are the ends of chain i. Chains 0
-to 9 shift without inversion from pin to pin, and chain 10 inverts, since each
-scan flop gives its next neighbour its inverted output and chain 10 holds an
-odd count. The chains include the spare flops (see Spare cells). ``scan_en``
-must be held low in
-function and driven high for shift, when both clocks run at 10 ns with 5 ns
-of external delay on every port (``bfc_shift.sdc``). Inside the block
-``scan_en`` reaches every scan flop and every clock gate's test pin through its
-own buffer tree, so the parent drives one pin. The chains were traced and
-shifted by ``make check-scan`` on the final netlist. ``scan_en`` must fall
-within one shift period (10 ns) before the first functional or capture edge:
-the block's flow times that fall at every scan flop and clock gate, but its
-sign-off holds ``scan_en`` by case analysis and does not.
+domains. ``scan_in[i]`` and ``scan_out[i]`` are the ends of chain i. Each scan
+flop gives its next neighbour its inverted output, so a chain of odd length
+inverts from pin to pin. The chains include the spare flops (see Spare cells).
+``scan_en`` must be held low in function and driven high for shift, when both
+clocks run at 10 ns with 5 ns of external delay on every port
+(``bfc_shift.sdc``). Inside the block ``scan_en`` reaches every scan flop and
+every clock gate's test pin through its own buffer tree, so the parent drives
+one pin. ``scan_en`` must fall within one shift period (10 ns) before the first
+functional or capture edge: the block's flow times that fall at every scan
+flop and clock gate, but its sign-off holds ``scan_en`` by case analysis and
+does not.
 
-====== ============ ===== =================================== =====================================
-chain  domain       flops of them spare                       shift from pin to pin
-====== ============ ===== =================================== =====================================
-0 to 8 ``clk``      880   144 in all over chains 0 to 9       not inverted (1.2.1: 7 and 8 inverted)
-9      ``clk``      874                                       not inverted
-10     ``ring_clk`` 141   4                                   inverted
-====== ============ ===== =================================== =====================================
+From release 1.4 the chains follow the clock tree (specification, Scan), so
+their contents and order change with every layout. ``bfc_chains.csv`` in the
+views lists every flop with its chain, its place from ``scan_in`` and whether
+the value at its scan input is inverted against ``scan_in``. Test patterns
+must be made again from it for each release, and release 1.3.1's patterns do
+not apply. The chains were traced and shifted by ``make check-scan`` on the
+final netlist.
+
+====== ============ ===== ========= ==================== ======================================================
+chain  domain       flops of them   shift from pin to    first and last flop
+                          spare     pin
+====== ============ ===== ========= ==================== ======================================================
+0      ``clk``      879   9         inverted             ``g_lane[0].u_lane.u_mac.out_sum_q[0]``, ``[1]``
+1      ``clk``      880   12        not inverted         ``u_control.u_core_regs.g_lane[1].u_lane_config``
+                                                         ``shadow_weights[125]``, ``shadow[61]``
+2      ``clk``      880   0         not inverted         ``g_lane[0].u_lane.u_requant.saturated[1][0]``,
+                                                         ``[1][1]``
+3      ``clk``      880   19        not inverted         ``u_control.u_core_regs.g_lane[2].u_lane_config``
+                                                         ``pending[52]``, ``pending[53]``
+4      ``clk``      880   24        not inverted         ``g_lane[0]`` half-band ``g_channel[0].near[1]``,
+                                                         ``near[3]``
+5      ``clk``      880   0         not inverted         ``g_lane[1].u_lane.u_symbol_timing.out_sample[5]``,
+                                                         ``[31]``
+6      ``clk``      880   12        not inverted         ``g_lane[1].u_lane.u_resampler.out_q[15]``, ``[14]``
+7      ``clk``      880   0         not inverted         ``g_lane[1]`` half-band ``g_channel[1].history[4][11]``,
+                                                         ``history[6][11]``
+8      ``clk``      880   16        not inverted         ``u_read_path.fft_rd_data[33]``, ``[75]``
+9      ``clk``      880   52        not inverted         ``spare_06_flop_0``, ``u_read_path.request_lane[0]``
+10     ``ring_clk`` 141   4         inverted             ``spare_30_ringflop_0``,
+                                                         ``u_control.u_ring_node.ring_out_addr[2]``
+====== ============ ===== ========= ==================== ======================================================
+
+A chain's ends stand 14 to 81 um from its pins (chain 10 about 150 um, since
+the ring node sits in the north-west corner). A parent that joins a block's
+chain to another chain, its own or the other carrier's, needs a lock-up latch
+or hold repair at the join, because the two ends' clocks differ by up to the
+block's insertion delay.
+
+Parent timing
+=============
+
+``make parent-timing`` times the die's two copies of the block (``u_carrier0``
+and ``u_carrier1``) under one parent, at SS and FF, in ``func`` and ``shift``,
+each corner in a session of its own. ``clk``, ``ring_clk``, ``scan_en``,
+``rst_n`` and ``ring_rst_n`` come from one parent port each through one
+BUFx4_ASAP7_75t_R that drives both copies, and every other port is a parent
+port with the block's budgets. It times the parent flat, with each copy's
+routed netlist and SPEF, and again with the SS and FF views in place of the
+copies, and reports the difference for each port group. The run stops if a
+copy's nets lack parasitics.
+
+=============================== ========= ========= ========= =========
+worst slack of either copy, ps  setup SS  hold SS   setup FF  hold FF
+=============================== ========= ========= ========= =========
+inside a copy                   +26.85    +19.16    +446.6    +9.06
+``ant_*`` in                    +124.68   +49.56    +338.85   +7.99
+``fft_*`` in                    +252.67   +31.59    +391.45   +6.85
+``fft_*`` out                   +155.57   +79.15    +338.38   +35.45
+``ring_*`` in                   +4,208.8  +39.55    +4,605.2  +11.22
+``ring_*`` out                  +4,816.7  +84.55    +4,892.7  +39.92
+=============================== ========= ========= ========= =========
+
+Flat timing inside each copy equals the block alone in the same timer, so the
+die costs the block no hold. On the inputs the views read at most 0.9 ps more
+optimistic than flat. On the outputs they read up to 33.5 ps more pessimistic,
+because flat timing credits the clock path that a copy's launch flop shares
+with the parent's reference register, which a view cannot. The views give the
+``clk`` insertion as late 340.4 ps and early 292.5 ps at SS, and 200.9 and
+174.0 ps at FF, behind the driver. A parent that times the views against one
+mean figure in place of that pair reads its inputs up to 24 ps optimistic at
+SS, so it must use both.
 
 Power and supply
 ================
@@ -230,21 +304,21 @@ figures below were measured at the typical corner on the testbench's workload
 run. The SRAM share is the SRAM's typical Liberty power plus the 3 mW per SRAM
 that the specification takes, so the power and the drop are estimates.
 
-=========================================== =============== ============= ==============
-figure                                      release 1.3     release 1.2.1 release 1.0
-=========================================== =============== ============= ==============
-block power on the workload                 31.0 mW         30.6 mW       51.3 mW
-of which the six SRAMs                      19.0 mW         19.0 mW       34.9 mW
-of which the spare flops' clock pins        0.18 mW         none          none
-of which leakage                            0.9 mW          0.9 mW        0.9 mW
-worst static drop inside the block, VDD     5.91 mV (0.84%) 6.03 mV       6.45 mV (0.92%)
-worst static drop inside the block, VSS     5.58 mV (0.80%) 5.66 mV       6.03 mV (0.86%)
-=========================================== =============== ============= ==============
+=========================================== =============== ================ ==============
+figure                                      release 1.4     release 1.3.1    release 1.0
+=========================================== =============== ================ ==============
+block power on the workload                 31.2 mW         31.0 mW          51.3 mW
+of which the six SRAMs                      19.0 mW         19.0 mW          34.9 mW
+of which the spare flops' clock pins        0.18 mW         0.18 mW          none
+of which leakage                            0.9 mW          0.9 mW           0.9 mW
+worst static drop inside the block, VDD     5.89 mV (0.84%) 5.91 mV (0.84%)  6.45 mV (0.92%)
+worst static drop inside the block, VSS     5.58 mV (0.80%) 5.58 mV (0.80%)  6.03 mV (0.86%)
+=========================================== =============== ================ ==============
 
 The power fell with the SRAM and register gates, but the worst drop lies in
 the west part, among the MAC's registers and clock leaf buffers, which still
 switch every cycle, so the drop fell far less than the power. The block's
-current at the parent's grid is that of 31.0 mW at 0.70 V, about 44 mA on the
+current at the parent's grid is that of 31.2 mW at 0.70 V, about 45 mA on the
 workload.
 
 The specification allows 3% of static drop per rail, 21 mV at 0.70 V. The
@@ -296,13 +370,13 @@ A metal-only change uses them as follows:
 * The changed block needs new views and a new sign-off, and the parent sees
   new timing models with the same pins.
 
-Release 1.3.1 is such a change. It uses 37 spares of eight clusters in the
-south band for the half subframe bit, and changes only the masks of M1 to M4 and V1
-to V3. The base layers, every cell's place, the fill, M5 to M9 and V4 to V8
-are release 1.3's, and the LEF's outline, pin shapes and pin order are
-unchanged (``make compare-abstract``). ``make spares-used`` lists the used
-spares and the spares left in each cluster for a later fix, and
-``doc/layout_eco.png`` shows them with the new wires.
+Release 1.3.1 was such a change. It used 37 spares of eight clusters in the
+south band for the half subframe bit and changed only the masks of M1 to M4
+and V1 to V3. Release 1.4 holds that bit in its RTL, and its spares are the
+grid, mix, ties, names and clock and chain hook-up of release 1.3 again, every
+one unused (``make spares``: all 1,443 spare inputs tied in their own cluster,
+no gate output loaded). ``make spares-used`` lists the spares that a later
+change takes and those left in each cluster.
 
 Keep-outs and abutment
 ======================
@@ -322,12 +396,10 @@ while a ring reset of that instance drops them.
 Not checked
 ===========
 
-* The timing models were not read back into a parent, and no flat timing of a
-  parent with the block was run. Hold at FF inside the block is +6.77 ps,
-  and flat timing of a parent on this kit reads hold inside a block 4 to 6 ps
-  worse than the block alone. The written SDC files were read once by the
-  static timer with the view netlist and SPEF, without errors, as a trial
-  outside the project's checks.
+* The parent timing (see Parent timing) has no parent wires: each driver joins
+  its pins directly. Its clock driver sweep ran at FF only, and it uses the
+  layout tool's timer, which reads hold at FF 1.1 ps above sign-off on this
+  layout.
 * The SRAM figures rest on a typical-only view, so the setup and hold on SRAM
   paths, the power and the drop are estimates.
 * The drop figures assume ideal supplies at the block's pins. No parent grid or
@@ -337,6 +409,6 @@ Not checked
 * A 4-lane build has no status read, so there the FFT cannot tell from the
   east edge which symbol a ready flag belongs to after a broken symbol
   (design review, rows C3 and S2).
-* The metal-only change was checked by sign-off on the patched layout alone.
-  No parent was built with it, and no mask shop rules for the changed masks
-  were applied beyond the kit's DRC deck.
+* Release 1.3.1's metal-only change was checked by sign-off on the patched
+  layout alone, and no mask shop rules for its changed masks were applied
+  beyond the kit's DRC deck.

@@ -2,6 +2,50 @@
 bfc release notes
 ===================
 
+Release 1.4
+===========
+
+Release 1.4 is a new base layout of release 1.3.1's function, with the hold
+buffers recovered at their cause and the block timed in the die's context
+(runs/hold_buffers.rst).
+
+- The half subframe bit (status bit 6, ``SECOND``) is part of ``rtl/``,
+  ``model/``, ``tb/`` and ``tests/cases/``. The bench and its cases are those
+  that release 1.3.1's patches gave, byte for byte. ``eco/`` is empty, the
+  level ``bfc_subframe`` is gone, and every spare cell is unused again on
+  release 1.3's grid, mix, ties and names.
+- The scan chains are stitched again after the clock tree in the trees' order,
+  so 8,361 of the 8,940 scan links join flops on one leaf. The chain count,
+  the scan pins and the pin order are release 1.3.1's, but every chain's
+  contents and order are new, chain 0 now inverts from pin to pin, and the
+  views list the chains (``bfc_chains.csv``), from which test patterns must
+  be made again.
+- The routed repair times hold with the hand-off's margin in its uncertainty
+  and a margin just under zero, and the hold repair may use the hold cell
+  HB4xp67. The hold buffers fall from 3,884 to 464, the placed cells from
+  56,404 to 52,821 and the cell area from 8,311.1 to 8,086.3 um2.
+- ``make parent-timing`` times two copies under one parent, flat and with the
+  views. Hold inside a copy equals the block alone, and no view reads more
+  than 0.9 ps optimistic. The integration notes give the clock pin's drive
+  and the views' early and late insertion delays.
+- ``make check-chains`` checks the chains on the final layout, and ``make
+  release-1.3.1`` rebuilds release 1.3.1 from its commit.
+
+Release 1.4's layout is built by the flow of commit c0208e4. Its figures come
+from sign-off run signoff-12 (``SIGNOFF PASS bfc: 29 passed``, goals 11 of 11).
+
+================================ ============================ ================= =================
+target                           limit                        release 1.4       release 1.3.1
+================================ ============================ ================= =================
+hold buffers                     at most 1,800                464               3,884
+hold slack, FF, func and shift   at least +6.5 ps (1.2.1)     +7.95 ps          +6.77 ps
+setup slack, ``func``, SS        at least +20 ps (1.3)        +31.98 ps         +37.9 ps
+``clk`` port registers' skew, SS at most 15.5 ps (1.2.1)      8.3 ps            9.7 ps
+highest clock pin slew, TT       at most 55 ps (1.2.1)        27.5 ps           26.4 ps
+worst setup into an SRAM input   at least +232 ps (1.2.1)     +378.2 ps         +379.8 ps
+power on the workload            at most 38.0 mW (1.1 goal)   31.21 mW          31.04 mW
+================================ ============================ ================= =================
+
 Release 1.3.1
 =============
 

@@ -17,13 +17,15 @@ at the east edge, and the register ring runs along the north edge.
 
 What is seen at the ports and registers is given in the interface description
 (bfc interface). This document gives the structure, the arithmetic and the
-derived sizes and margins of the released design, release 1.3.1. Its status
+derived sizes and margins of the released design, release 1.4. Its status
 read (the unit ``bfc_symbol_status`` and the read path's status select) came
 with release 1.2 as an ECO on release 1.1's routed layout, and is part of
 ``rtl/`` from release 1.3, whose layout is built whole with spare cells (see
-Floorplan, Spare cells, and RTL freeze). Release 1.3.1 adds the half subframe
+Floorplan, Spare cells, and RTL freeze). Release 1.3.1 added the half subframe
 bit of the status word as a metal-only ECO on release 1.3's layout, made with
-those spares (see Metal-only ECO).
+those spares (see Metal-only ECO). Release 1.4 folds that bit into ``rtl/`` and
+builds a new base layout, with the scan chains in the clock trees' order and a
+tenth of release 1.3.1's hold buffers (see Scan and Hold repair).
 
 Parameters and clocks
 =====================
@@ -644,7 +646,24 @@ to 9 in the core domain and chain 10 in the ring domain, each of at most 1,000
 flops. No chain crosses domains, and no chain ends on the first flop of a
 synchronizer. ``scan_in`` and ``scan_out`` are declared in the RTL with
 ``scan_out`` tied to 0. The flow swaps in scan flops after the floorplan and
-stitches the chains by location after global placement. In ``shift`` mode both
+stitches the chains by location after global placement, so that placement sees
+short chain wires. Once the clock trees stand, the chains are stitched again in
+the order of the trees. A walk from each clock port takes the loads of every
+net nearest first from where it stands, descends through every buffer and
+clock gate, and lists the flops as it reaches them. The core domain's list is
+cut into ten parts, nine of ``ceil(N / 10)`` flops and the last with the rest,
+and the parts go to chains 0 to 9 in the order of their mean place from west to
+east, as the chains' pins stand on the south edge. Each part is turned to begin
+at its flop nearest the chain's ``scan_in`` pin, and so ends at that flop's
+neighbour on the walk. The ring domain's list is chain 10. A synchronizer's
+first stage or a spare flop is never a chain's last flop. Buffers that fed only
+scan inputs or the old chain ends are removed.
+
+Neighbours on a chain then share a leaf buffer wherever they can, and a chain
+steps to another leaf or gate only where the walk leaves a branch, or once at
+the turn. A chain of odd length inverts from pin to pin. The chains' contents
+and order follow the layout, so they change with every layout, and the views
+list them (``bfc_chains.csv``). In ``shift`` mode both
 clocks run at 10 ns. The flow's constraints leave ``scan_en`` free so that
 shift paths get hold repair, and bound every path from ``scan_en`` to 10 ns,
 one shift period, so the flow times its fall at every SE pin, the clock gates'
@@ -726,7 +745,8 @@ flavor.
 
 Spare flops are ordinary sinks of the free core clock's tree, balanced with the
 other flops at clock tree synthesis, with SE on ``scan_en`` and SI and QN
-stitched into the scan chains by location. They are held from repair once the
+stitched into the scan chains like every flop (see Scan), never as a chain's
+last flop. They are held from repair once the
 tree is built, since the tree builder refuses a sink under dont-touch. In the
 two clusters of the upper west part, beside the ring node, two of the four
 flops are on ``ring_clk`` instead (kind ``ringflop``) and are stitched into the
@@ -792,8 +812,8 @@ every cycle. A cluster can therefore serve three gated bits with its own gates.
 S5's flags are on the free clock and need only the reset gates, which the
 trial's patch contains.
 
-The 851 spare cells and 74 ties are 925 of the 56,404 placed cells of
-signoff-10 (1.6%), with 120.3 um^2 of area, 0.27% of the core.
+The 851 spare cells and 74 ties are 925 of the 52,821 placed cells of
+signoff-12 (1.8%), with 120.3 um^2 of area, 0.27% of the core.
 
 Grid and distance
 ~~~~~~~~~~~~~~~~~
@@ -850,7 +870,7 @@ core, width x height                          297.81 x 150.12 um, 44,707.2 um^2
 die, width x height                           299.97 x 152.28 um, 45,679.4 um^2
 starting utilization at commit 8f204b5        52.8% (``make check-layout``)
 starting utilization with the spare cells     53.0% (52.7% without)
-utilization of the signed-off layout          56.4% (signoff-10), 56.0% in release 1.2.1
+utilization of the signed-off layout          55.9% (signoff-12), 56.4% in release 1.3
 ============================================= ==============================================
 
 SRAM row and south band
@@ -882,7 +902,7 @@ stage between the lane channels and the east edge could take if that wire
 needs it.
 
 ================================== ==================================
-testbench figure                   measured in signoff-10
+testbench figure                   measured in signoff-12
 ================================== ==================================
 ``sample_latency_15khz``           22 cycles (``+test=latency``)
 ``sample_latency_30khz``           22 cycles (``+test=latency``)
@@ -950,11 +970,11 @@ layout leaves an SRAM input short of hold.
 
 The advance below is the SRAM clock pin's lead over the mean arrival at the
 registers, on the routed wires and parasitics of the signed-off layout,
-measured by ``make check-clock`` on the layout of signoff-10 (release 1.3).
+measured by ``make check-clock`` on the layout of signoff-12 (release 1.4).
 The figure in parentheses includes the 5% on-chip variation. The 60 ps at FF
 is a nominal figure, the tree's lead without the variation, and ``make
-check-clock`` holds it. Release 1.3 keeps 62.9 ps with the variation, where
-releases 1.1 and 1.2.1 had 59.9 ps. The advance alone does not carry the hold
+check-clock`` holds it. Release 1.4 keeps 63.4 ps with the variation, where
+release 1.3 had 62.9 ps and releases 1.1 and 1.2.1 had 59.9 ps. The advance alone does not carry the hold
 of the SRAM inputs: sign-off judges the hold of every SRAM input with the
 variation, and ``make sram-paths`` picks out the worst paths around the SRAMs
 on the flow's own extraction. The flow's constraints time the SRAM inputs
@@ -962,24 +982,19 @@ against the period less 232 ps, the setup margin that the hand-off keeps
 there, so that the repair does not leave a slow driver on them.
 
 ======================================== ==========================================
-figure                                   signoff-10 (1.2.1: signoff-9)
+figure                                   signoff-12 (1.3.1: signoff-11)
 ======================================== ==========================================
-SRAM clock advance at FF                 87.1 to 93.2 ps (62.9 to 69.4 ps)
-                                         (1.2.1: 83.6 to 90.0 ps, 59.9 to 66.6 ps)
-SRAM clock advance at SS                 152.3 to 159.1 ps (108.5 to 115.6 ps)
-                                         (1.2.1: 150.8 to 157.8 ps)
-worst hold into an SRAM input, FF        +68.3 ps (1.2.1: +63.0 ps)
-worst setup into an SRAM input, SS       +379.8 ps (1.2.1: +236.5 ps)
-worst setup of an SRAM gate enable, SS   +369.4 ps (1.2.1: +271.0 ps)
-worst hold of an SRAM gate enable, FF    +188.3 ps (1.2.1: +180.1 ps)
-worst hold out of ``rd_out``, SS and FF  +22.6 ps and +84.2 ps (1.2.1: +21.8 and +87.7 ps)
-worst hold at FF                         +6.77 ps (1.2.1: +6.54 ps)
+SRAM clock advance at FF                 87.8 to 94.0 ps (63.4 to 69.9 ps)
+                                         (1.3.1: 87.1 to 93.2 ps, 62.9 to 69.4 ps)
+SRAM clock advance at SS                 155.7 to 162.6 ps (111.6 to 118.7 ps)
+                                         (1.3.1: 152.3 to 159.1 ps)
+worst hold into an SRAM input, FF        +74.6 ps (1.3.1: +68.3 ps)
+worst setup into an SRAM input, SS       +378.2 ps (1.3.1: +379.8 ps)
+worst setup of an SRAM gate enable, SS   +334.5 ps (1.3.1: +369.4 ps)
+worst hold of an SRAM gate enable, FF    +195.7 ps (1.3.1: +188.3 ps)
+worst hold out of ``rd_out``, SS and FF  +14.6 ps and +83.0 ps (1.3.1: +22.6 and +84.2 ps)
+worst hold at FF                         +7.95 ps (1.3.1: +6.77 ps)
 ======================================== ==========================================
-
-The hold buffers rose by 1,292 with the register gates of release 1.1. Most of
-them sit on scan shift paths between flops behind different gates, whose
-branches differ by the gates' delay: 1,500 hold buffer chains end on a scan
-input, against 883 in release 1.0, and 960 on a data input, against 1,012.
 
 Release 1.2 hung the ECO's 72 flops on eleven leaves of the register tree,
 which then arrived up to 17 ps later at SS. Lane 1's write flag, on
@@ -991,6 +1006,64 @@ worst. Every start leaf carries release
 1.1's load again and arrives within 1.3 ps of its release 1.1 time. Release
 1.3 builds the whole tree again, with the status read's flops and the spare
 flops as ordinary sinks (8,794 on ``clk`` and 141 on ``ring_clk``).
+
+Hold repair
+-----------
+
+The hand-off keeps 6.5 ps of hold slack at FF in ``func`` and ``shift`` beyond
+sign-off's 10 ps hold uncertainty. The flow repairs hold after the clock tree,
+after global routing and on the routed wires. The first two repairs have a
+margin of -0.1 ps against sign-off's uncertainty, so they mend the ends that
+miss hold on estimated wires and pad no end that meets it. The routed repair
+times hold with an uncertainty of 17.7 ps and the same margin::
+
+    10 ps (sign-off) + 6.5 ps (hand-off) + 1.2 ps (flow against sign-off) = 17.7 ps
+
+The last term is the largest amount by which sign-off's worst hold at FF has
+read below the flow's on the same layout: 0.24 ps in release 1.3, 1.15 ps in
+release 1.2.1 and 1.11 ps in release 1.4. The uncertainty applies at SS as
+well, where sign-off asks only for 0 ps, and a few ends there take padding
+that they do not need. A positive margin in place of the added uncertainty
+would make the layout tool pad every end that meets hold narrowly, as
+release 1.3's 2 ps did: 2,042 buffers on ends that already met the margin.
+
+A shift path runs from a flop's QN straight to the next flop's SI, about 30 ps
+at FF. Against it stand the 10 ps uncertainty, about 6 ps of hold time and the
+5% derate on both clock branches below the point where they split. Where they
+split near the root, the common-path credit leaves about 12 ps of derate, so
+such a step needs padding, while two flops on one leaf share all but the leaf
+net. The nominal skew between gated and free branches is about 1 ps, because
+the tree builder counts the gates' delay when it balances them, so the tree
+needs no change. Ordering the chains by the tree (see Scan) removes almost
+every shift step between branches.
+
+Every west input is captured at the pin with a minimum external delay of 0 at
+the registers' mean clock arrival. The capture flops clock about 16 ps after
+the mean, and with the derate these paths need up to 30 ps of delay at FF. A
+BUFx2 gives about 13 ps there, so the repair put two or three on each west
+input. The repair may use the kit's hold cell HB4xp67 as well, about 34 ps at
+FF for 1.4 times the area of a BUFx2, which covers such a miss with one cell,
+either added or in place of the port's own input buffer. The ``rd_out`` paths
+meet hold at FF by 80 ps or more, but at SS after the clock tree, on estimated
+wires, some fall short, because the SRAM clock advance is about twice as large
+there, and they take one buffer each. On the routed layout they keep 6 ps or
+more at SS without it, against a typical-only SRAM view, so they stay.
+
+========================================= ============== ==============
+hold buffers by the path that they pad    release 1.3.1  release 1.4
+========================================= ============== ==============
+shift, between leaves, gates or branches  1,973          20
+shift, from ``scan_in``                   26             1
+shift and functional ends together        22             0
+functional, out of ``rd_out``             910            224
+functional, between registers             141            89
+functional, from input ports              812            130
+all                                       3,884          464
+========================================= ============== ==============
+
+Release 1.4 also uses 150 HB4xp67 as west input buffers, sized by the hold
+repair. The figures come from ``make hold-buffers`` on the final layouts of
+signoff-11 and signoff-12.
 
 Power
 -----
@@ -1032,15 +1105,16 @@ estimates. They were measured at the typical corner on the ``+test=workload``
 run.
 
 =========================== ================================= ================================= =========================
-figure                      signoff-10 (1.3)                  signoff-9 (1.2.1; 1.1: signoff-6) signoff-4 (1.0)
+figure                      signoff-12 (1.4)                  signoff-10 (1.3)                  signoff-4 (1.0)
 =========================== ================================= ================================= =========================
-block power on the workload 31.0 mW                           30.6 mW (30.4 mW)                 51.3 mW
+block power on the workload 31.2 mW                           31.0 mW                           51.3 mW
 of which the six SRAMs      19.0 mW (0.96 mW from their view) 19.0 mW (0.96 mW from their view) 34.9 mW (16.9 mW)
-of which registers          4.1 mW, 0.18 mW of it spare flops 3.9 mW                            7.3 mW
-of which clock buffers      2.2 mW                            1.8 mW                            3.0 mW
+of which registers          4.1 mW, 0.18 mW of it spare flops 4.1 mW, 0.18 mW of it spare flops 7.3 mW
+of which clock buffers      2.3 mW                            2.2 mW                            3.0 mW
+of which hold buffers       0.01 mW (464)                     not split                         not split
 of which leakage            0.9 mW                            0.9 mW                            0.9 mW
-worst static drop, VDD      5.91 mV (0.84%)                   6.03 mV (0.86%)                   6.45 mV (0.92%)
-worst static drop, VSS      5.58 mV (0.80%)                   5.66 mV (0.81%)                   6.03 mV (0.86%)
+worst static drop, VDD      5.89 mV (0.84%)                   5.91 mV (0.84%)                   6.45 mV (0.92%)
+worst static drop, VSS      5.58 mV (0.80%)                   5.58 mV (0.80%)                   6.03 mV (0.86%)
 =========================== ================================= ================================= =========================
 
 The drop falls less than the power, because its worst points lie in the west
@@ -1094,10 +1168,15 @@ compare-abstract`` holds them to release 1.2.1's views. The next late fix is
 to be made on this base in metal only.
 
 Release 1.3.1 adds ``SECOND`` to the status word (design review, row S5) as a
-metal-only ECO on release 1.3's routed layout. ``rtl/`` keeps release 1.3's
-RTL, and the change is kept as patches in ``eco/`` (RTL, model, cases and
-bench), which ``make eco-tree`` applies to a copy of the tree, as release 1.2.1
-kept its change (see Metal-only ECO).
+metal-only ECO on release 1.3's routed layout. Its change was kept as patches
+in ``eco/`` (RTL, model, cases and bench), which ``make eco-tree`` applied to a
+copy of the tree, as release 1.2.1 kept its change (see Metal-only ECO).
+
+Release 1.4 folds those patches into ``rtl/``, ``model/``, ``tb/`` and
+``tests/cases/`` and builds a new base layout, so ``eco/`` is empty again for
+the next late fix. The outline, the pin shapes and the pin order stay those of
+the freeze, and ``make compare-abstract`` holds them to release 1.3.1's views
+as ``make release-1.3.1`` rebuilds them.
 
 Metal-only ECO
 ==============

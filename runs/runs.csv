@@ -79,3 +79,10 @@ eco-3,final,30.49,0.00,7.01,,0,25205,,eco_subframe.rst
 eco-4,final,31.02,0.00,7.01,,0,25205,,eco_subframe.rst
 signoff-11,signoff,37.94,0.00,6.77,,0,25205,31.04,eco_subframe.rst
 release-8,signoff,37.94,0.00,6.77,,0,25205,31.04,eco_subframe.rst
+hold-0,final,21.71,0.00,7.19,,,25232,,hold_buffers.rst
+hold-1,final,31.49,0.00,7.54,,,25099,,hold_buffers.rst
+hold-2,final,31.49,0.00,8.33,,,25007,,hold_buffers.rst
+hold-3,final,30.36,0.00,8.81,,,25015,,hold_buffers.rst
+hold-4,final,26.57,0.00,9.01,,,25025,,hold_buffers.rst
+hold-5,final,26.85,0.00,9.06,,,24980,,hold_buffers.rst
+signoff-12,signoff,31.98,0.00,7.95,,0,24980,31.21,hold_buffers.rst
