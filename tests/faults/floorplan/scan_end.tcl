@@ -37,8 +37,9 @@ while {[set further [next_flop [[$last findITerm QN] getNet]]] ne "NULL"} {
 }
 set tail [[$last findITerm QN] getNet]
 
-# Layout buffers the chain's end on its way to scan_out, so the input of the first buffer behind the
-# last flop is the pin to move.
+# Layout buffers the chain's end on its way to scan_out, with buffers or, on a routed layout, an
+# inverter pair that may share a functional inverter, so the input of the first cell behind the last
+# flop is the pin to move.
 set port_input NULL
 foreach term [$block getBTerms] {
   if {![string match scan_out* [$term getName]]} continue
@@ -47,7 +48,7 @@ foreach term [$block getBTerms] {
     set input NULL
     foreach iterm [$net getITerms] {
       set master [[$iterm getInst] getMaster]
-      if {[$iterm isOutputSignal] && [regexp {^(BUF|HB)} [$master getName]]} {
+      if {[$iterm isOutputSignal] && [regexp {^(BUF|INV|HB)} [$master getName]]} {
         set input [[$iterm getInst] findITerm A]
       }
     }
