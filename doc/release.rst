@@ -34,6 +34,22 @@ buffers recovered at their cause and the block timed in the die's context
 Release 1.4's layout is built by the flow of commit c0208e4. Its figures come
 from sign-off run signoff-12 (``SIGNOFF PASS bfc: 29 passed``, goals 11 of 11).
 
+Run release-10 exported commit c07dc15 with ``git archive`` into an empty
+folder beside the lock, with no history and an empty build folder. ``make
+signoff`` there (35 minutes) rebuilt the final DEF byte for byte (sha256
+2393226c...c45053e1, as signoff-12), signed off the block and passed ``make
+checks`` (7 of 7), the two-lane cases, ``make spares`` and ``make
+parent-timing``. ``signoff run --release`` then gave::
+
+    SIGNOFF PASS bfc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+with goals 11 of 11 and the record check 19 of 19. ``make faults`` passed 11 of
+11, and ``make release-1.3.1`` rebuilt both of release 1.3.1's final DEFs, with
+whose views ``make compare-abstract`` found the outline, pin shapes and pin
+order equal. Release-9, the same run on commit 3fb1a81, passed all but ``make
+faults``, where the chain fault's damage script found no pin to move on the
+routed layout (10 of 11). Commit c07dc15 changes only that script.
+
 ================================ ============================ ================= =================
 target                           limit                        release 1.4       release 1.3.1
 ================================ ============================ ================= =================

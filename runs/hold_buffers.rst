@@ -196,6 +196,23 @@ release 1.3.1, with a new placement and tree. Trial hold-0, release 1.3.1's flow
 ended at +21.71 ps in the flow's timer against release 1.4's +26.85 ps, so the change did not cost
 the setup.
 
+Release runs
+------------
+
+Release-9 exported commit 3fb1a81 with ``git archive`` into an empty folder beside the lock, with
+an empty build folder. ``make signoff`` rebuilt signoff-12's final DEF byte for byte and passed, and
+``signoff run --release`` gave ``SIGNOFF PASS bfc: 30 passed``, but ``make faults`` failed its chain
+fault::
+
+    Error: scan_end.tcl, 64 no buffer from u_control.u_ring_node.ring_out_addr\[2\]$_DFFE_PP_ to scan_out
+
+On the routed layout chain 10's last flop reaches its ``scan_out`` port buffer through an inverter
+pair, the first of them a functional inverter on its QN, and the damage walked through buffers only.
+With inverters in the walk (commit c07dc15), release-10, the same run on that commit, passed
+``make signoff`` (35 minutes), ``signoff run --release`` (30 passed, goals 11 of 11, record 19 of 19),
+``make faults`` (11 of 11), ``make release-1.3.1`` and ``make compare-abstract``. CI (``.ci/run``
+with an empty environment and home) passed 10 of 10 on a fresh clone of c07dc15 in 520 s.
+
 Not run
 -------
 

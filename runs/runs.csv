@@ -86,3 +86,5 @@ hold-3,final,30.36,0.00,8.81,,,25015,,hold_buffers.rst
 hold-4,final,26.57,0.00,9.01,,,25025,,hold_buffers.rst
 hold-5,final,26.85,0.00,9.06,,,24980,,hold_buffers.rst
 signoff-12,signoff,31.98,0.00,7.95,,0,24980,31.21,hold_buffers.rst
+release-9,signoff,31.98,0.00,7.95,,0,24980,31.21,hold_buffers.rst
+release-10,signoff,31.98,0.00,7.95,,0,24980,31.21,hold_buffers.rst
