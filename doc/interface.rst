@@ -18,7 +18,17 @@ Ports
 The module header lists the ports in the order ``clk``, ``rst_n``,
 ``ring_clk``, ``ring_rst_n``, ``ant_*``, ``slot_*``, ``fft_*``, ``ring_in_*``,
 ``ring_out_*``, ``scan_*``. The top has one parameter, ``NUM_LANES`` (2 to 4,
-default 3).
+default 3). The four-lane derivative ``bfc4`` has no parameter and the same
+ports, in the same order, as ``bfc`` with ``NUM_LANES`` = 4. Three widths follow
+the lane count:
+
+============= ================== ================== ====================================
+``NUM_LANES`` ``fft_rd_lane``    ``fft_sym_ready``  ``scan_in``, ``scan_out``
+============= ================== ================== ====================================
+2             2, status code 3   2                  9: core chains 0 to 7, ring chain 8
+3 (``bfc``)   2, status code 3   3                  11: core chains 0 to 9, ring chain 10
+4 (``bfc4``)  3, status code 4   4                  13: core chains 0 to 11, ring chain 12
+============= ================== ================== ====================================
 
 ===== ================== === ============= ============ ===================================================================
 edge  port               dir width         clock        function
@@ -28,7 +38,7 @@ west  ``ant_data``       in  256           ``clk``      antenna a in bits [32a+3
 west  ``slot_strobe``    in  1             ``clk``      start of a half subframe (0.5 ms)
 west  ``slot_subframe``  in  1             ``clk``      with ``slot_strobe``, the half subframe also starts a 1 ms subframe
 east  ``fft_rd_en``      in  1             ``clk``      read request
-east  ``fft_rd_lane``    in  2             ``clk``      lane of the request, or 3 for a status word (``NUM_LANES`` 2 or 3)
+east  ``fft_rd_lane``    in  2 or 3        ``clk``      lane of the request, or the status code for a status word
 east  ``fft_rd_addr``    in  9             ``clk``      word of the request, 0 to 511
 east  ``fft_rd_valid``   out 1             ``clk``      response qualifier
 east  ``fft_rd_data``    out 256           ``clk``      response word
@@ -50,8 +60,8 @@ north ``ring_out_data``  out 32            ``ring_clk``
 south ``clk``            in  1                          core clock, 1.0 ns
 south ``rst_n``          in  1             ``clk``      core reset, active low
 south ``scan_en``        in  1                          scan shift enable, held low in function
-south ``scan_in``        in  11                         chains 0 to 9 on ``clk``, chain 10 on ``ring_clk``
-south ``scan_out``       out 11                         chain outputs, tied low until the chains are stitched
+south ``scan_in``        in  11 or 13                   core chains on ``clk``, the last chain on ``ring_clk``
+south ``scan_out``       out 11 or 13                   chain outputs, tied low until the chains are stitched
 ===== ================== === ============= ============ ===================================================================
 
 Antenna samples are signed 16-bit values. Antenna a has I in bits
@@ -109,7 +119,8 @@ Read port
 =========
 
 A request is sampled at edge t when ``fft_rd_en`` is high and the core is out
-of reset. It gives ``fft_rd_valid`` at edge t + 5. Requests may be made at
+of reset. It gives ``fft_rd_valid`` at edge t + 5, at every lane count and in
+both ``bfc`` and ``bfc4``, for data and for status words alike. Requests may be made at
 every edge. Words 0 to 255 of a lane come from its first SRAM, and words 256 to
 511 from its second.
 
@@ -132,9 +143,11 @@ therefore returns valid low and never the next symbol's data.
 Symbol status
 -------------
 
-With ``NUM_LANES`` at 2 or 3, lane code 3 names no lane, and a request with
-``fft_rd_lane`` = 3 reads a status word instead. A request sampled at edge t
-with ``fft_rd_lane`` = 3 and ``fft_rd_addr`` = w gives:
+The status code is the first lane code that names no lane: 3 with
+``NUM_LANES`` at 2 or 3, where ``fft_rd_lane`` has two bits, and 4 with
+``NUM_LANES`` = 4, where it has three. A request with ``fft_rd_lane`` equal to
+the status code reads a status word instead of data. A request sampled at edge
+t with the status code and ``fft_rd_addr`` = w gives:
 
 * for w below ``NUM_LANES``: ``fft_rd_valid`` 1 at edge t + 5 and, in
   ``fft_rd_data``, lane w's status word in bits [15:0], with bits [255:16] at
@@ -146,13 +159,15 @@ A status read enables no SRAM, is answered whatever the lane's
 ``fft_sym_ready`` and writes, and is never counted in ``READ_DROP_COUNT``.
 Reads of lanes 0 to ``NUM_LANES`` - 1 are answered exactly as before, and
 requests for data and for status may follow each other at every edge. With
-``NUM_LANES`` = 4, code 3 is lane 3, which is read as data, and no status word
-can be read.
+``NUM_LANES`` = 4, code 3 is lane 3, which is read as data, and codes 5 to 7
+name no lane: a request with one of them returns ``fft_rd_valid`` low at
+t + 5, enables no SRAM and is not counted, whatever its address.
 
 The status read came with release 1.2, as an ECO on release 1.1's layout, and
 from release 1.3 it is part of the RTL in ``rtl/``. Release 1.1 answers a
 request with lane code 3 as a request for a lane that does not exist:
-``fft_rd_valid`` low at t + 5, not counted.
+``fft_rd_valid`` low at t + 5, not counted. Before the four-lane derivative a
+four-lane build had two-bit lane codes and no status read.
 
 A lane's status word describes its finished symbol, the one that
 ``fft_sym_ready`` announces:
@@ -264,7 +279,8 @@ tags. In each case:
 * With ``GRID_WORDS`` = 1 the ready rises only for the first symbol after a
   reset or a broken-symbol restart, so the word keeps that symbol's
   ``SECOND`` while later half subframes pass.
-* With ``NUM_LANES`` = 4 no status word can be read, so neither can the bit.
+* With ``NUM_LANES`` = 4 the bit is read at status code 4, with the same rule
+  for each of the four lanes.
 
 A broken symbol shows in the next ready symbol's word. After a vector lost in
 symbol 13 of a 30 kHz half subframe, the next rise is symbol 0 of the next half
@@ -496,8 +512,8 @@ tag during a prefix or after the last symbol                               lane 
 read and word write on the same SRAM at edge t + 2                         write done, read valid low, ``READ_DROP_COUNT`` + 1
 read after the next symbol's first word is written                         valid low, ``READ_DROP_COUNT`` + 1
 read of a word at or above the finished symbol's grid                      valid low, ``READ_DROP_COUNT`` + 1
-read of a lane at or above ``NUM_LANES``, not a status read                valid low, not counted
-status read (code 3, ``NUM_LANES`` 2 or 3) of a word below ``NUM_LANES``   valid 1 at t + 5 with that lane's status word, not counted
+read of a lane code at or above ``NUM_LANES``, not the status code         ``NUM_LANES``, not the status code        valid low, not counted
+status read of a word below ``NUM_LANES``                                  ``NUM_LANES``                    valid 1 at t + 5 with that lane's status word, not counted
 status read of a word at or above ``NUM_LANES``                            valid low, not counted
 status read sampled from edge r - 3 on, the lane's ready rising at r       the new symbol's status word
 read before a lane's first symbol completes                                valid low, ``READ_DROP_COUNT`` + 1

@@ -33,7 +33,7 @@ Parameters and clocks
 ============= ================================ =====================
 item          value                            note
 ============= ================================ =====================
-``NUM_LANES`` 2 to 4, default 3                floorplan drawn for 3
+``NUM_LANES`` 2 to 4, default 3                floorplans drawn for 3 and 4
 ``clk``       1.0 ns                           core
 ``ring_clk``  10 ns, asynchronous to ``clk``   ring node
 ``func``      both clocks at the periods above functional mode
@@ -44,6 +44,29 @@ Synthesis of 2, 3 and 4 lanes gives 31,878, 47,633 and 61,490 cells (``make
 counts`` at commit 7996f44, record runs/synth_lanes.rst). Only 3 lanes come
 near the planned 47,000 cells, so the floorplan and outline are drawn for 3
 lanes. Another lane count needs a new floorplan and a new review.
+
+Four-lane derivative
+--------------------
+
+The four-lane derivative is its own level, ``bfc4``, for a radio unit that
+forms four beams. Its top module ``bfc4`` only sets ``NUM_LANES`` = 4 on
+``bfc``, and has its own design description, floorplan, outline and sign-off
+configuration. Clocks, modes, resets, port prefixes and pin edges are those of
+``bfc``, and the three-lane build is unchanged by it. Three things follow the
+lane count inside ``bfc``:
+
+================================ ================================ ================================
+item                             2 or 3 lanes                     4 lanes
+================================ ================================ ================================
+``fft_rd_lane``                  2 bits                           3 bits
+status code (see Read path)      3                                4
+scan chains (see Scan)           10 core chains and the ring      12 core chains and the ring
+                                 chain at 3 lanes, 8 at 2         chain
+================================ ================================ ================================
+
+Everything else, the status word and its rules among them, is that of two and
+three lanes. The read latency is 5 cycles in both levels, for data and status
+words (see Sizes and margins, Latencies).
 
 Units
 =====
@@ -391,9 +414,12 @@ request decode has one select per existing lane, so a request for a lane at or
 above ``NUM_LANES`` enables no SRAM and raises no drop event. It returns
 ``fft_rd_valid`` low and is not counted in ``READ_DROP_COUNT``.
 
-A request with lane code 3 (``NUM_LANES`` 2 or 3) is a status read (interface
-description, section Symbol status). Its decode selects the status word
-``fft_rd_addr`` where that is below ``NUM_LANES``, and the select travels in a
+A request with the status code is a status read (interface description,
+section Symbol status). The status code is the first lane code that names no
+lane: 3 with two-bit lane codes (2 or 3 lanes) and 4 with three-bit codes (4
+lanes), where codes 5 to 7 match neither a lane select nor the status select
+and so act as a lane at or above ``NUM_LANES``. The decode selects the status
+word ``fft_rd_addr`` where that is below ``NUM_LANES``, and the select travels in a
 three-stage pipeline beside the lane selects. At edge t + 4 the east output
 stage takes the selected word into bits [15:0] of its register, with the upper
 bits 0, and sets its valid flag, so the word leaves at edge t + 5 like a data
@@ -641,9 +667,12 @@ tag.
 Scan
 ====
 
-Every flop is on a scan chain. There are 11 chains (``SCAN_CHAINS``), chains 0
-to 9 in the core domain and chain 10 in the ring domain, each of at most 1,000
-flops. No chain crosses domains, and no chain ends on the first flop of a
+Every flop is on a scan chain. The core domain has ten chains at two and three
+lanes and twelve at four lanes, 2 ``NUM_LANES`` + 4 in all, and the ring domain
+one more, the last. ``bfc`` thus has 11 chains (``SCAN_CHAINS``), chains 0 to 9
+in the core domain and chain 10 in the ring domain, and ``bfc4`` has 13, chains
+0 to 11 and 12. Each chain holds at most 1,000 flops: about 8,940 core flops
+make 894 a chain at three lanes, and about 11,400 make 950 at four. No chain crosses domains, and no chain ends on the first flop of a
 synchronizer. ``scan_in`` and ``scan_out`` are declared in the RTL with
 ``scan_out`` tied to 0. The flow swaps in scan flops after the floorplan and
 stitches the chains by location after global placement, so that placement sees
@@ -651,11 +680,12 @@ short chain wires. Once the clock trees stand, the chains are stitched again in
 the order of the trees. A walk from each clock port takes the loads of every
 net nearest first from where it stands, descends through every buffer and
 clock gate, and lists the flops as it reaches them. The core domain's list is
-cut into ten parts, nine of ``ceil(N / 10)`` flops and the last with the rest,
-and the parts go to chains 0 to 9 in the order of their mean place from west to
-east, as the chains' pins stand on the south edge. Each part is turned to begin
+cut into one part for each core chain (C of them), C - 1 of ``ceil(N / C)``
+flops and the last with the rest, and the parts go to chains 0 to C - 1 in the
+order of their mean place from west to east, as the chains' pins stand on the
+south edge. The flow takes C from the design's ``scan_in`` ports. Each part is turned to begin
 at its flop nearest the chain's ``scan_in`` pin, and so ends at that flop's
-neighbour on the walk. The ring domain's list is chain 10. A synchronizer's
+neighbour on the walk. The ring domain's list is the last chain. A synchronizer's
 first stage or a spare flop is never a chain's last flop. Buffers that fed only
 scan inputs or the old chain ends are removed.
 
@@ -900,6 +930,16 @@ The six spare cycles of the sample path are kept for wire and for deeper
 multipliers. The read path keeps one spare cycle, which a further register
 stage between the lane channels and the east edge could take if that wire
 needs it.
+
+``bfc4`` keeps the read latency of 5 cycles for data and status words. Its
+longest read wire runs from lane 0's channel register (edge t + 3) to the east
+output stage (edge t + 4), about 285 um against 170 um at three lanes, with
+one cycle and only the lane select between the registers. In release 1.4's
+layout that path of lane 0 has 337 ps of setup slack at SS (layout tool's
+timer on signoff-12's database and SPEF), and a buffered M4 or M5 wire takes
+well under 1 ps a micron there, so the 115 um more leave about 200 ps. The
+floorplan review on the placed four-lane layout confirms or sets 6 cycles,
+which the limit allows.
 
 ================================== ==================================
 testbench figure                   measured in signoff-12

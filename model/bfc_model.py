@@ -5,7 +5,8 @@ import math
 NUM_LANES = 3
 WORDS = 512
 
-# lane code of a status read, where it names no lane
+# lane code of a status read, the first code that names no lane: 3 for two or three lanes (two-bit lane
+# codes) and 4 for four lanes (three-bit lane codes)
 STATUS_LANE = 3
 BROKEN_LIMIT = 7
 
@@ -124,6 +125,14 @@ def unpack_vector(word):
 
 def pack_weight(weight_i, weight_q):
     return (weight_i & 0x3FF) | ((weight_q & 0x3FF) << 16)
+
+
+def status_code(lanes):
+    return 3 if lanes < 4 else 4
+
+
+def lane_code_bits(lanes):
+    return 2 if lanes < 4 else 3
 
 
 class LaneState:
@@ -387,7 +396,8 @@ class Bfc:
     def read_request(self, edge, lane_index, address):
         """A status read's word is known only after edge + 3, so it returns data None and its response is
         filled in then."""
-        if lane_index == STATUS_LANE and self.lanes_count <= STATUS_LANE:
+        lane_index &= (1 << lane_code_bits(self.lanes_count)) - 1
+        if lane_index == status_code(self.lanes_count):
             if address >= self.lanes_count:
                 return {"valid": 0, "data": 0}
             self.schedule(edge + 3, ("status", edge + 5, self.lanes[address]))
