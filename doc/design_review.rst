@@ -39,6 +39,14 @@ notes and the design review's rows on scan and clocking, before the layout
 work. It announced and gave eleven findings (K1 to K11), one of them serious.
 Ten led to changes in the flow, its checks or the documents, and one (K2) to
 sign-off runs on each trial.
+The plan of the four-lane derivative ``bfc4`` was reviewed in one reading of
+the requirements, the plan's section on the derivative and both limits files,
+and gave three serious and six minor findings (D1 to D9), which the plan
+answers. A ninth review, of the four-lane change to the interface description,
+the specification and the model, read those and rows C3 and S1 to S5 before
+the RTL was written. It announced and gave nine findings (F1 to F9), none of
+them serious. Eight led to changes in the documents, the RTL or the bench, and
+one (F2's other code) was not taken, with its reason.
 
 The last column names the testbench run (``+test=NAME``) and the case in it
 that covers each row, quoted from the labels of the case generator
@@ -1007,3 +1015,180 @@ input classes, and what a parent's test program needs.
      - The stage reads the constraints again before its reports.
      - The routed stage's summary against the final stage's.
 
+Review of the four-lane derivative plan
+=======================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - D1
+     - ``fft_rd_lane`` was a fixed two-bit port of ``bfc``, so a wrapper
+       passing bits [1:0] would turn code 4 into a data read of lane 0 and
+       codes 5 to 7 into reads of lanes 1 to 3, while the status words sit
+       inside ``bfc``.
+     - serious
+     - The lane code's width and the status code follow ``NUM_LANES`` inside
+       ``bfc``, and the wrapper only sets the parameter. The three-lane
+       build's ports stay.
+     - The four-lane testbench runs (status reads at code 4 for every lane,
+       codes 5 to 7 valid low and not counted). The three-lane synthesized
+       netlist is equal byte for byte to release 1.4's.
+   * - D2
+     - About 11,400 core flops on ten chains is 1,140 a chain, over the
+       limit of 1,000, and the chain count, both mode constraints and the
+       stitch's ten parts were fixed.
+     - serious
+     - Twelve core chains and the ring chain at four lanes, and the
+       constraints, the pins and the stitch take the count from the design's
+       ``scan_in`` ports.
+     - ``make check LEVEL=bfc4`` and the placement log of ``bfc4`` (953
+       flops a core chain).
+   * - D3
+     - A die area goal in the project's own configuration could move later
+       unseen.
+     - serious
+     - The derivative's outline is stated at its RTL freeze, and enters the
+       locked limits before closure.
+     - The ``die_area_um2`` goal of ``bfc4``'s sign-off configuration.
+   * - D4
+     - The SRAM clock advance bar was stated with variation, where the base
+       rule is 60 ps at FF nominal.
+     - minor
+     - 60 ps at FF as ``make check-clock`` measures it; sign-off judges
+       SRAM input hold with the variation.
+     - ``make check-clock LEVEL=bfc4``, sign-off hold at FF.
+   * - D5
+     - Four thirds of 38.0 mW is 50.7 mW, not 50.0.
+     - minor
+     - 50.0 mW is the derivative's own budget, about 42 mW expected.
+     - Sign-off power of ``bfc4`` on the four-lane workload.
+   * - D6
+     - Sign-off allows 1.5 times the locked ``cells``, 184,500, which is no
+       size bar.
+     - minor
+     - ``bfc4``'s configuration tightens the size bar from its own first
+       synthesis, as ``bfc``'s does.
+     - Sign-off size check of ``bfc4``.
+   * - D7
+     - Two SRAM rows fit in 172 um but leave no band, and 2.2:1 leaves
+       34 um, too little for four MAC bands.
+     - minor
+     - The MAC and requantizer bands stand in the south band under their
+       lanes' SRAM pairs (specification, Floorplan).
+     - The floorplan review of the placed four-lane layout.
+   * - D8
+     - Lane 0's read data travels about 285 um to the east stage against
+       170 um, with 768 read data nets under the row.
+     - minor
+     - The read latency of ``bfc4`` is 5 cycles, for data and status, set
+       from the placed layout's slack on those paths.
+     - The four-lane latency run, and setup at SS into the east stage.
+   * - D9
+     - CI had no time margin for a second, larger level.
+     - minor
+     - The two levels' CI jobs run side by side, and CI is timed on a fresh
+       clone.
+     - The CI run time in the run record.
+
+Review of the four-lane change
+==============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - F1
+     - Two changed rows of the interface description's Outcomes table (codes
+       at or above ``NUM_LANES``, and the status read) kept fragments of the
+       old text in their outcome cells, with no warning from the document
+       build.
+     - moderate
+     - The cells read "valid low, not counted" and "valid 1 at t + 5 with
+       that lane's status word, not counted".
+     - The document build with warnings as errors, and the rendered table
+       read once.
+   * - F2
+     - "The first lane code that names no lane" is code 2 at two lanes,
+       where the status code is 3, so the rule made a read of code 2 a
+       status read, against the model and the two-lane cases.
+     - moderate
+     - The status code is stated as 3 with two-bit lane codes and 4 with
+       three-bit codes. The review's other form, the all-ones code (7 at four
+       lanes), has the same cost and no case that it serves better, so the
+       plan's code 4 stays.
+     - ``make bench-lanes2`` (code 2 valid low and not counted) and the
+       four-lane runs.
+   * - F3
+     - The cases' programs sent status reads as lane code 3 and packed the
+       lane code into two bits, so a four-lane program could issue no read
+       at code 4, and a four-lane run would pass with no status read in it.
+     - moderate
+     - The generator and the bench take the status code and the lane code's
+       width from the lane count, and the four-lane case files have a layout
+       of their own with a third lane bit; the three-lane case files stay as
+       released.
+     - The four-lane runs, which count the status reads at code 4 that they
+       check, and the lock check of the released case files.
+   * - F4
+     - The read latency of ``bfc4`` was stated as 5 and as open to 6 at
+       once, and its argument quoted the data path where the lane select
+       path into the same register was 143 ps worse, with an assumed wire
+       rate well below the 2.2 to 2.7 ps a micron that this flow's paths
+       show.
+     - moderate
+     - The latency is 5 cycles, stated once. On the placed four-lane layout
+       the worst paths into the east stage at SS have 269 ps (select) and
+       295 to 332 ps (lane 3 and lane 0 data) of slack (specification, Sizes
+       and margins, Latencies).
+     - The four-lane latency run, and setup at SS into the east stage on
+       ``bfc4``'s routed layout.
+   * - F5
+     - The specification counted 8,940 core flops at three lanes, where the
+       chain table has 8,799, and a sixth read stage before the lane select
+       would add 1,024 flops and overflow twelve chains.
+     - moderate
+     - The specification gives 8,799 (880 a chain) and ``bfc4``'s 11,436
+       core flops at placement (953 a chain). The latency stays 5, so no
+       stage is added.
+     - ``make check-chains LEVEL=bfc4`` on the four-lane layout.
+   * - F6
+     - The flow fixed ten core chains and the ring chain at ``scan_in[10]``,
+       which at four lanes is a core port.
+     - moderate
+     - The pins, the stitch, the chain order and the chain check count the
+       ``scan_in`` ports, and the last chain is the ring chain. The
+       three-lane ports and pin order stay.
+     - The placement log of ``bfc4`` (chains 0 to 11 in the core, chain 12
+       in the ring domain), and the three-lane final DEF byte for byte.
+   * - F7
+     - 2 ``NUM_LANES`` + 4 core chains gave the two-lane build 9 scan ports
+       where the bench declares 11.
+     - minor
+     - Ten core chains up to three lanes and twelve at four, so the two-lane
+       and three-lane ports stay.
+     - ``make bench-lanes2``.
+   * - F8
+     - Rows C3 and S2 still said that four lanes have no status read, and the
+       plan review's rows D1 to D9 were not carried.
+     - minor
+     - Rows C3 and S2 name the four-lane status read, and the two tables
+       above carry D1 to D9 and F1 to F9.
+     - The four-lane runs.
+   * - F9
+     - The specification said that a four-lane floorplan was drawn when none
+       was.
+     - minor
+     - The floorplan section gives the four-lane floorplan, drawn and
+       reviewed on the placed layout before the outline is fixed.
+     - The floorplan review of the placed four-lane layout.

@@ -25,7 +25,7 @@ the lane count:
 ============= ================== ================== ====================================
 ``NUM_LANES`` ``fft_rd_lane``    ``fft_sym_ready``  ``scan_in``, ``scan_out``
 ============= ================== ================== ====================================
-2             2, status code 3   2                  9: core chains 0 to 7, ring chain 8
+2             2, status code 3   2                  11: core chains 0 to 9, ring chain 10
 3 (``bfc``)   2, status code 3   3                  11: core chains 0 to 9, ring chain 10
 4 (``bfc4``)  3, status code 4   4                  13: core chains 0 to 11, ring chain 12
 ============= ================== ================== ====================================
@@ -143,9 +143,8 @@ therefore returns valid low and never the next symbol's data.
 Symbol status
 -------------
 
-The status code is the first lane code that names no lane: 3 with
-``NUM_LANES`` at 2 or 3, where ``fft_rd_lane`` has two bits, and 4 with
-``NUM_LANES`` = 4, where it has three. A request with ``fft_rd_lane`` equal to
+The status code is 3 where ``fft_rd_lane`` has two bits (``NUM_LANES`` at 2
+or 3) and 4 where it has three (``NUM_LANES`` = 4). A request with ``fft_rd_lane`` equal to
 the status code reads a status word instead of data. A request sampled at edge
 t with the status code and ``fft_rd_addr`` = w gives:
 
@@ -512,8 +511,8 @@ tag during a prefix or after the last symbol                               lane 
 read and word write on the same SRAM at edge t + 2                         write done, read valid low, ``READ_DROP_COUNT`` + 1
 read after the next symbol's first word is written                         valid low, ``READ_DROP_COUNT`` + 1
 read of a word at or above the finished symbol's grid                      valid low, ``READ_DROP_COUNT`` + 1
-read of a lane code at or above ``NUM_LANES``, not the status code         ``NUM_LANES``, not the status code        valid low, not counted
-status read of a word below ``NUM_LANES``                                  ``NUM_LANES``                    valid 1 at t + 5 with that lane's status word, not counted
+read of a lane code at or above ``NUM_LANES``, not the status code         valid low, not counted
+status read of a word below ``NUM_LANES``                                  valid 1 at t + 5 with that lane's status word, not counted
 status read of a word at or above ``NUM_LANES``                            valid low, not counted
 status read sampled from edge r - 3 on, the lane's ready rising at r       the new symbol's status word
 read before a lane's first symbol completes                                valid low, ``READ_DROP_COUNT`` + 1

@@ -61,12 +61,13 @@ item                             2 or 3 lanes                     4 lanes
 ``fft_rd_lane``                  2 bits                           3 bits
 status code (see Read path)      3                                4
 scan chains (see Scan)           10 core chains and the ring      12 core chains and the ring
-                                 chain at 3 lanes, 8 at 2         chain
+                                 chain                            chain
 ================================ ================================ ================================
 
 Everything else, the status word and its rules among them, is that of two and
 three lanes. The read latency is 5 cycles in both levels, for data and status
-words (see Sizes and margins, Latencies).
+words (see Sizes and margins, Latencies). The floorplan of ``bfc4`` is its own
+(see Floorplan, Four-lane floorplan).
 
 Units
 =====
@@ -415,10 +416,10 @@ above ``NUM_LANES`` enables no SRAM and raises no drop event. It returns
 ``fft_rd_valid`` low and is not counted in ``READ_DROP_COUNT``.
 
 A request with the status code is a status read (interface description,
-section Symbol status). The status code is the first lane code that names no
-lane: 3 with two-bit lane codes (2 or 3 lanes) and 4 with three-bit codes (4
-lanes), where codes 5 to 7 match neither a lane select nor the status select
-and so act as a lane at or above ``NUM_LANES``. The decode selects the status
+section Symbol status). The status code is 3 with two-bit lane codes (2 or 3
+lanes) and 4 with three-bit codes (4 lanes), where codes 5 to 7 match neither
+a lane select nor the status select and so act as a lane at or above
+``NUM_LANES``. The decode selects the status
 word ``fft_rd_addr`` where that is below ``NUM_LANES``, and the select travels in a
 three-stage pipeline beside the lane selects. At edge t + 4 the east output
 stage takes the selected word into bits [15:0] of its register, with the upper
@@ -667,12 +668,13 @@ tag.
 Scan
 ====
 
-Every flop is on a scan chain. The core domain has ten chains at two and three
-lanes and twelve at four lanes, 2 ``NUM_LANES`` + 4 in all, and the ring domain
-one more, the last. ``bfc`` thus has 11 chains (``SCAN_CHAINS``), chains 0 to 9
-in the core domain and chain 10 in the ring domain, and ``bfc4`` has 13, chains
-0 to 11 and 12. Each chain holds at most 1,000 flops: about 8,940 core flops
-make 894 a chain at three lanes, and about 11,400 make 950 at four. No chain crosses domains, and no chain ends on the first flop of a
+Every flop is on a scan chain. The core domain has ten chains up to three lanes
+and twelve at four lanes, and the ring domain one more, the last
+(``scan_chains`` in ``bfc_pkg``). ``bfc`` thus has 11 chains, chains 0 to 9 in
+the core domain and chain 10 in the ring domain, and ``bfc4`` has 13, chains 0
+to 11 and chain 12. Each chain holds at most 1,000 flops. Release 1.4 has 8,799
+core flops, spare flops included, so 880 a chain, and ``bfc4`` has 11,436 at
+placement, 953 a chain, which leaves 47 a chain for later change. No chain crosses domains, and no chain ends on the first flop of a
 synchronizer. ``scan_in`` and ``scan_out`` are declared in the RTL with
 ``scan_out`` tied to 0. The flow swaps in scan flops after the floorplan and
 stitches the chains by location after global placement, so that placement sees
@@ -931,15 +933,15 @@ multipliers. The read path keeps one spare cycle, which a further register
 stage between the lane channels and the east edge could take if that wire
 needs it.
 
-``bfc4`` keeps the read latency of 5 cycles for data and status words. Its
-longest read wire runs from lane 0's channel register (edge t + 3) to the east
-output stage (edge t + 4), about 285 um against 170 um at three lanes, with
-one cycle and only the lane select between the registers. In release 1.4's
-layout that path of lane 0 has 337 ps of setup slack at SS (layout tool's
-timer on signoff-12's database and SPEF), and a buffered M4 or M5 wire takes
-well under 1 ps a micron there, so the 115 um more leave about 200 ps. The
-floorplan review on the placed four-lane layout confirms or sets 6 cycles,
-which the limit allows.
+``bfc4`` has the same read latency of 5 cycles, for data and status words.
+Lane 0's channel register (edge t + 3) stands about 200 um west of the east
+output stage (edge t + 4), against about 120 um at three lanes, and the lane
+select fans out from the request pipeline to all 256 bits of that stage. On the
+placed four-lane layout (run bfc4-place-1, ideal clocks, estimated wires) the
+worst paths into the east stage at SS have 269 ps of slack from the lane
+select, 332 ps from lane 0's data and 295 ps from lane 3's, which places the
+stage between lanes 2 and 3 (x of 217 to 258 um). The stage after it, to the
+east edge, has 313 ps.
 
 ================================== ==================================
 testbench figure                   measured in signoff-12
