@@ -12,7 +12,7 @@ module bfc
   input  logic                   slot_strobe,
   input  logic                   slot_subframe,
   input  logic                   fft_rd_en,
-  input  logic [1:0]             fft_rd_lane,
+  input  logic [lane_code_bits(NUM_LANES)-1:0] fft_rd_lane,
   input  logic [8:0]             fft_rd_addr,
   output logic                   fft_rd_valid,
   output logic [255:0]           fft_rd_data,
@@ -31,9 +31,9 @@ module bfc
   output logic [RING_DATA_W-1:0] ring_out_data,
   input  logic                   scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [SCAN_CHAINS-1:0] scan_in,
+  input  logic [scan_chains(NUM_LANES)-1:0] scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [SCAN_CHAINS-1:0] scan_out
+  output logic [scan_chains(NUM_LANES)-1:0] scan_out
 );
 
   // chains are stitched after placement

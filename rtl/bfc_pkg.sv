@@ -1,6 +1,18 @@
 package bfc_pkg;
 
-  localparam int SCAN_CHAINS = 11;
+  // scan chains, ten on the core clock up to three lanes and twelve at four, and the ring chain last
+  function automatic int scan_chains(int lanes);
+    return lanes < 4 ? 11 : 13;
+  endfunction
+
+  // Lane codes have two bits up to three lanes and three bits at four. Code 3 or 4 reads a status word.
+  function automatic int lane_code_bits(int lanes);
+    return lanes < 4 ? 2 : 3;
+  endfunction
+
+  function automatic int status_code(int lanes);
+    return lanes < 4 ? 3 : 4;
+  endfunction
 
   // ring frame fields
   localparam int RING_HOP_W  = 4;

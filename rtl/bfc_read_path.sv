@@ -1,11 +1,13 @@
-module bfc_read_path #(
+module bfc_read_path
+  import bfc_pkg::*;
+#(
   parameter int NUM_LANES = 3
 ) (
   input  logic                          clk,
   input  logic                          rst,
   input  logic                          scan_en,
   input  logic                          fft_rd_en,
-  input  logic [1:0]                    fft_rd_lane,
+  input  logic [lane_code_bits(NUM_LANES)-1:0] fft_rd_lane,
   input  logic [8:0]                    fft_rd_addr,
   output logic                          fft_rd_valid,
   output logic [255:0]                  fft_rd_data,
@@ -24,9 +26,12 @@ module bfc_read_path #(
   input  logic                          slot_subframe_tag
 );
 
+  localparam int LANE_BITS = lane_code_bits(NUM_LANES);
+  localparam int STATUS_CODE = status_code(NUM_LANES);
+
   // request capture
-  logic       request_valid;
-  logic [1:0] request_lane;
+  logic                 request_valid;
+  logic [LANE_BITS-1:0] request_lane;
 
   always_ff @(posedge clk)
     if (rst)
@@ -42,16 +47,16 @@ module bfc_read_path #(
   // a lane number at or above NUM_LANES selects nothing, so it returns
   // valid low and is not counted as a drop
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_select
-    assign read_request[lane] = request_valid & request_lane == 2'(lane);
+    assign read_request[lane] = request_valid & request_lane == LANE_BITS'(lane);
   end
 
-  // A request for lane code 3, which names no lane when NUM_LANES is 2 or 3, reads the status word
-  // whose number is the address: word w below NUM_LANES is lane w's status. Other words select
-  // nothing. With four lanes, code 3 is lane 3 and no status word can be read.
+  // A request with the status code (3 for two or three lanes, 4 for four) reads the status word whose
+  // number is the address: word w below NUM_LANES is lane w's status. Other words select nothing, and
+  // so do codes above the status code.
   logic [NUM_LANES-1:0] status_request;
 
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_status_select
-    assign status_request[lane] = NUM_LANES < 4 & request_valid & request_lane == 2'd3 &
+    assign status_request[lane] = request_valid & request_lane == LANE_BITS'(STATUS_CODE) &
                                   read_address == 9'(lane);
   end
 

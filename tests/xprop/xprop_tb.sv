@@ -38,8 +38,8 @@ module xprop_tb;
   logic [RING_DATA_W-1:0] ring_out_data;
 
   logic scan_en = 1'b0;
-  logic [SCAN_CHAINS-1:0] scan_in = '0;
-  logic [SCAN_CHAINS-1:0] scan_out;
+  logic [scan_chains(LANES)-1:0] scan_in = '0;
+  logic [scan_chains(LANES)-1:0] scan_out;
 
   bfc #(
     .NUM_LANES (LANES)
