@@ -30,15 +30,21 @@ set_register_policy keep
 set_keep_registers
 set_tie_cells -low {TIELOx1_ASAP7_75t_L L} -high {TIEHIx1_ASAP7_75t_L H}
 
-# source list of the design description, in its order
-set text [read [open design.json]]
+# source list of the level's design description, in its order
+# The base level takes its lane count as a parameter, and a derivative's top module sets its own.
+set design $::env(DESIGN)
+set text [read [open $::env(DESIGN_JSON)]]
 regexp {"files": *\[([^]]*)\]} $text -> files
 set sources [regexp -all -inline {rtl/[^"]+} $files]
-read_rtl -top bfc -parameter NUM_LANES=$lanes {*}$sources
+if {$design eq "bfc"} {
+  read_rtl -top bfc -parameter NUM_LANES=$lanes {*}$sources
+} else {
+  read_rtl -top $design {*}$sources
+}
 read_sdc -read_dir /opt/signoff constraints/bfc_flow.sdc
 
 synthesize -effort medium -stages $out/stages
-write_netlist $out/bfc.v
+write_netlist $out/$design.v
 
 report_cell_usage -flat > $out/cells.rpt
 report_design_area > $out/area.rpt
