@@ -1,15 +1,27 @@
 include tools/tools.mk
 
+# The level is bfc (three lanes, the lane count a parameter) or the four-lane derivative bfc4, each with
+# its own design description, settings and build folder.
+# Results repeat for one thread count, and the two levels' runs go side by side on 14 threads.
+LEVEL ?= bfc
+ifeq ($(LEVEL),bfc)
 NUM_LANES ?= 3
+DESIGN_JSON ?= design.json
 THREADS ?= 8
-BUILD_DIR ?= build/bfc
+else
+NUM_LANES ?= 4
+DESIGN_JSON ?= designs/$(LEVEL).json
+THREADS ?= 6
+endif
+DESIGN := $(LEVEL)
+BUILD_DIR ?= build/$(LEVEL)
 FLOW_HOME ?= /opt/orfs/flow
 SYNTH_DIR = $(BUILD_DIR)/synth
-export NUM_LANES THREADS BUILD_DIR FLOW_HOME SYNTH_DIR
+export NUM_LANES DESIGN DESIGN_JSON THREADS BUILD_DIR FLOW_HOME SYNTH_DIR
 
-RTL := design.json $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+RTL := $(DESIGN_JSON) $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 SDC := constraints/bfc_flow.sdc constraints/bfc_func.sdc
-COMMON := flow/common.tcl flow/settings.tcl $(SDC) $(TOOL_FILES)
+COMMON := flow/common.tcl flow/settings.tcl $(wildcard flow/settings_$(DESIGN).tcl) $(SDC) $(TOOL_FILES)
 
 # A stage runs again only when the content of its inputs, or the lane count, has changed since it last
 # passed: its stamp is a hash of those files.
@@ -36,28 +48,28 @@ synth:
 	$(call stage,synth,$(RTL) $(SDC) $(TOOL_FILES),$(SYNTH))
 
 floorplan: synth
-	$(call stage,floorplan,$(SYNTH_DIR)/bfc.v $(COMMON) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl,$(LAYOUT) flow/floorplan.tcl)
+	$(call stage,floorplan,$(SYNTH_DIR)/$(DESIGN).v $(COMMON) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl,$(LAYOUT) flow/floorplan.tcl)
 
 place: floorplan
-	$(call stage,place,$(BUILD_DIR)/floorplan/bfc.odb $(COMMON) flow/place.tcl flow/slices.tcl flow/spares.tcl flow/scan_stitch.tcl flow/scan_chains.tcl flow/slice_report.tcl flow/design_checks.tcl,$(LAYOUT) flow/place.tcl)
+	$(call stage,place,$(BUILD_DIR)/floorplan/$(DESIGN).odb $(COMMON) flow/place.tcl flow/slices.tcl flow/spares.tcl flow/scan_stitch.tcl flow/scan_chains.tcl flow/slice_report.tcl flow/design_checks.tcl,$(LAYOUT) flow/place.tcl)
 
 cts: place
-	$(call stage,cts,$(BUILD_DIR)/place/bfc.odb $(COMMON) flow/cts.tcl flow/scan_chains.tcl flow/scan_order.tcl flow/slice_report.tcl,$(LAYOUT) flow/cts.tcl)
+	$(call stage,cts,$(BUILD_DIR)/place/$(DESIGN).odb $(COMMON) flow/cts.tcl flow/scan_chains.tcl flow/scan_order.tcl flow/slice_report.tcl,$(LAYOUT) flow/cts.tcl)
 
 grt: cts
-	$(call stage,grt,$(BUILD_DIR)/cts/bfc.odb $(COMMON) flow/grt.tcl flow/slice_report.tcl,$(LAYOUT) flow/grt.tcl)
+	$(call stage,grt,$(BUILD_DIR)/cts/$(DESIGN).odb $(COMMON) flow/grt.tcl flow/slice_report.tcl,$(LAYOUT) flow/grt.tcl)
 
 route: grt
-	$(call stage,route,$(BUILD_DIR)/grt/bfc.odb $(COMMON) flow/route.tcl flow/slice_report.tcl,$(LAYOUT) flow/route.tcl)
+	$(call stage,route,$(BUILD_DIR)/grt/$(DESIGN).odb $(COMMON) flow/route.tcl flow/slice_report.tcl,$(LAYOUT) flow/route.tcl)
 
 eco: route
-	$(call stage,eco,$(BUILD_DIR)/route/bfc.odb $(COMMON) flow/eco.tcl flow/slice_report.tcl,$(LAYOUT) flow/eco.tcl)
+	$(call stage,eco,$(BUILD_DIR)/route/$(DESIGN).odb $(COMMON) flow/eco.tcl flow/slice_report.tcl,$(LAYOUT) flow/eco.tcl)
 
 final: eco
-	$(call stage,final,$(BUILD_DIR)/eco/bfc.odb $(COMMON) flow/final.tcl flow/slice_report.tcl,$(LAYOUT) flow/final.tcl)
+	$(call stage,final,$(BUILD_DIR)/eco/$(DESIGN).odb $(COMMON) flow/final.tcl flow/slice_report.tcl,$(LAYOUT) flow/final.tcl)
 
 gds: final
-	$(call stage,gds,$(BUILD_DIR)/final/bfc.def flow/gds.py,python3 flow/gds.py $(BUILD_DIR)/final/bfc.def $(BUILD_DIR)/final/bfc.gds)
+	$(call stage,gds,$(BUILD_DIR)/final/$(DESIGN).def flow/gds.py,python3 flow/gds.py $(BUILD_DIR)/final/$(DESIGN).def $(BUILD_DIR)/final/$(DESIGN).gds)
 
 # A metal-only ECO takes the patches in eco/ to a copy of this tree in its own build folder, runs the
 # changed design's synthesis and bench in that copy, and patches this build's final layout with its
@@ -81,10 +93,10 @@ TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 CELL_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef
 ECO_TOP_LAYER = M4
 eco_patch: final eco-synth
-	$(call stage_in,$(ECO_DIR),eco_patch,$(START_FINAL)/bfc.v $(START_FINAL)/bfc.def $(ECO_DIR)/synth/bfc.v flow/eco_patch.py,python3 flow/eco_patch.py --start $(START_FINAL)/bfc.v --new $(ECO_DIR)/synth/bfc.v --liberty $(SS_LIBERTY) --spares spare_ --def $(START_FINAL)/bfc.def --top-layer $(ECO_TOP_LAYER) --patch $(ECO_DIR)/eco_patch/patch.txt --report $(ECO_DIR)/eco_patch/patch.rpt)
+	$(call stage_in,$(ECO_DIR),eco_patch,$(START_FINAL)/$(DESIGN).v $(START_FINAL)/$(DESIGN).def $(ECO_DIR)/synth/$(DESIGN).v flow/eco_patch.py,python3 flow/eco_patch.py --start $(START_FINAL)/$(DESIGN).v --new $(ECO_DIR)/synth/$(DESIGN).v --liberty $(SS_LIBERTY) --spares spare_ --def $(START_FINAL)/$(DESIGN).def --top-layer $(ECO_TOP_LAYER) --patch $(ECO_DIR)/eco_patch/patch.txt --report $(ECO_DIR)/eco_patch/patch.rpt)
 
 eco_spares: eco_patch
-	$(call stage_in,$(ECO_DIR),eco_spares,$(ECO_DIR)/eco_patch/patch.txt $(START_FINAL)/bfc.def flow/eco_patch.py flow/eco_spares.py $(TOOL_FILES) tools/spare_map.tcl,python3 flow/eco_spares.py --patch $(ECO_DIR)/eco_patch/patch.txt --liberty $(SS_LIBERTY) --def $(START_FINAL)/bfc.def --lef $(CELL_LEF) --map-command "$(SPARE_MAP)" --work $(ECO_DIR)/eco_spares --assign $(ECO_DIR)/eco_spares/assign.txt --rewire $(ECO_DIR)/eco_spares/rewire.txt --report $(ECO_DIR)/eco_spares/spares.rpt)
+	$(call stage_in,$(ECO_DIR),eco_spares,$(ECO_DIR)/eco_patch/patch.txt $(START_FINAL)/$(DESIGN).def flow/eco_patch.py flow/eco_spares.py $(TOOL_FILES) tools/spare_map.tcl,python3 flow/eco_spares.py --patch $(ECO_DIR)/eco_patch/patch.txt --liberty $(SS_LIBERTY) --def $(START_FINAL)/$(DESIGN).def --lef $(CELL_LEF) --map-command "$(SPARE_MAP)" --work $(ECO_DIR)/eco_spares --assign $(ECO_DIR)/eco_spares/assign.txt --rewire $(ECO_DIR)/eco_spares/rewire.txt --report $(ECO_DIR)/eco_spares/spares.rpt)
 
 # The used spares are rewired on the start database, and the touched nets are routed in a scratch
 # layout that holds every other wire, then spliced back. A trial pass finds the nets that break the
@@ -92,24 +104,24 @@ eco_spares: eco_patch
 # rewires and routes again from the start. The slice report reads the start's slot list.
 # $(call eco_pass,rewire stage,route stage,layout stage,rewire file)
 define eco_pass
-	$(call stage_in,$(ECO_DIR),$(1),$(START_FINAL)/bfc.odb $(4) $(COMMON) flow/eco_rewire.tcl,BUILD_DIR=$(ECO_DIR) ECO_STAGE=$(1) START_DB=$(START_FINAL)/bfc.odb REWIRE_FILE=$(4) $(LAYOUT) flow/eco_rewire.tcl)
-	$(call stage_in,$(ECO_DIR),$(2),$(ECO_DIR)/$(1)/bfc.def $(ECO_DIR)/$(1)/touched.txt $(ECO_DIR)/$(1)/branches.txt flow/settings.tcl flow/eco_settings.tcl flow/eco_hold.py flow/eco_route.tcl $(TOOL_FILES),{ python3 flow/eco_hold.py hold --rewired $(ECO_DIR)/$(1)/bfc.def --touched $(ECO_DIR)/$(1)/touched.txt --branches $(ECO_DIR)/$(1)/branches.txt --branched $(ECO_DIR)/$(2)/branched.txt --lef $(TECH_LEF) --out $(ECO_DIR)/$(2)/held.def && BUILD_DIR=$(ECO_DIR) ECO_STAGE=$(2) $(LAYOUT) flow/eco_route.tcl && python3 flow/eco_hold.py splice --rewired $(ECO_DIR)/$(1)/bfc.def --touched $(ECO_DIR)/$(1)/touched.txt --branched $(ECO_DIR)/$(2)/branched.txt --routed $(ECO_DIR)/$(2)/routed.def --out $(ECO_DIR)/$(2)/bfc.def; })
+	$(call stage_in,$(ECO_DIR),$(1),$(START_FINAL)/$(DESIGN).odb $(4) $(COMMON) flow/eco_rewire.tcl,BUILD_DIR=$(ECO_DIR) ECO_STAGE=$(1) START_DB=$(START_FINAL)/$(DESIGN).odb REWIRE_FILE=$(4) $(LAYOUT) flow/eco_rewire.tcl)
+	$(call stage_in,$(ECO_DIR),$(2),$(ECO_DIR)/$(1)/$(DESIGN).def $(ECO_DIR)/$(1)/touched.txt $(ECO_DIR)/$(1)/branches.txt flow/settings.tcl flow/eco_settings.tcl flow/eco_hold.py flow/eco_route.tcl $(TOOL_FILES),{ python3 flow/eco_hold.py hold --rewired $(ECO_DIR)/$(1)/$(DESIGN).def --touched $(ECO_DIR)/$(1)/touched.txt --branches $(ECO_DIR)/$(1)/branches.txt --branched $(ECO_DIR)/$(2)/branched.txt --lef $(TECH_LEF) --out $(ECO_DIR)/$(2)/held.def && BUILD_DIR=$(ECO_DIR) ECO_STAGE=$(2) $(LAYOUT) flow/eco_route.tcl && python3 flow/eco_hold.py splice --rewired $(ECO_DIR)/$(1)/$(DESIGN).def --touched $(ECO_DIR)/$(1)/touched.txt --branched $(ECO_DIR)/$(2)/branched.txt --routed $(ECO_DIR)/$(2)/routed.def --out $(ECO_DIR)/$(2)/$(DESIGN).def; })
 	@mkdir -p $(ECO_DIR)/place && cp $(BUILD_DIR)/place/slots.txt $(ECO_DIR)/place/
-	$(call stage_in,$(ECO_DIR),$(3),$(ECO_DIR)/$(2)/bfc.def $(COMMON) flow/eco_layout.tcl flow/slice_report.tcl,BUILD_DIR=$(ECO_DIR) ECO_STAGE=$(3) ROUTED_DEF=$(ECO_DIR)/$(2)/bfc.def $(LAYOUT) flow/eco_layout.tcl)
+	$(call stage_in,$(ECO_DIR),$(3),$(ECO_DIR)/$(2)/$(DESIGN).def $(COMMON) flow/eco_layout.tcl flow/slice_report.tcl,BUILD_DIR=$(ECO_DIR) ECO_STAGE=$(3) ROUTED_DEF=$(ECO_DIR)/$(2)/$(DESIGN).def $(LAYOUT) flow/eco_layout.tcl)
 endef
 
 eco_trial: eco_spares
 	$(call eco_pass,eco_rewire_trial,eco_route_trial,eco_trial,$(ECO_DIR)/eco_spares/rewire.txt)
 
 eco_repair: eco_trial
-	$(call stage_in,$(ECO_DIR),eco_repair,$(ECO_DIR)/eco_trial/bfc.odb $(ECO_DIR)/eco_trial/bfc.spef $(ECO_DIR)/eco_spares/rewire.txt $(ECO_DIR)/eco_spares/assign.txt $(COMMON) flow/eco_repair.tcl flow/eco_buffers.py,{ BUILD_DIR=$(ECO_DIR) CORNER=ss $(LAYOUT) flow/eco_repair.tcl && python3 flow/eco_buffers.py --violations $(ECO_DIR)/eco_repair/violations.rpt --trial $(ECO_DIR)/eco_trial/bfc.def --start $(START_FINAL)/bfc.def --lef $(CELL_LEF) --rewire $(ECO_DIR)/eco_spares/rewire.txt --assign $(ECO_DIR)/eco_spares/assign.txt --out-rewire $(ECO_DIR)/eco_repair/rewire.txt --out-assign $(ECO_DIR)/eco_repair/assign.txt --report $(ECO_DIR)/eco_repair/repair.rpt; })
+	$(call stage_in,$(ECO_DIR),eco_repair,$(ECO_DIR)/eco_trial/$(DESIGN).odb $(ECO_DIR)/eco_trial/$(DESIGN).spef $(ECO_DIR)/eco_spares/rewire.txt $(ECO_DIR)/eco_spares/assign.txt $(COMMON) flow/eco_repair.tcl flow/eco_buffers.py,{ BUILD_DIR=$(ECO_DIR) CORNER=ss $(LAYOUT) flow/eco_repair.tcl && python3 flow/eco_buffers.py --violations $(ECO_DIR)/eco_repair/violations.rpt --trial $(ECO_DIR)/eco_trial/$(DESIGN).def --start $(START_FINAL)/$(DESIGN).def --lef $(CELL_LEF) --rewire $(ECO_DIR)/eco_spares/rewire.txt --assign $(ECO_DIR)/eco_spares/assign.txt --out-rewire $(ECO_DIR)/eco_repair/rewire.txt --out-assign $(ECO_DIR)/eco_repair/assign.txt --report $(ECO_DIR)/eco_repair/repair.rpt; })
 
 eco-final: eco_repair
 	$(call eco_pass,eco_rewire,eco_route,final,$(ECO_DIR)/eco_repair/rewire.txt)
-	python3 scripts/wire_changes.py $(START_FINAL)/bfc.def $(ECO_DIR)/final/bfc.def --lef $(TECH_LEF) --report $(ECO_DIR)/final/wire_changes.rpt
+	python3 scripts/wire_changes.py $(START_FINAL)/$(DESIGN).def $(ECO_DIR)/final/$(DESIGN).def --lef $(TECH_LEF) --report $(ECO_DIR)/final/wire_changes.rpt
 
 eco-gds: eco-final
-	$(call stage_in,$(ECO_DIR),gds,$(ECO_DIR)/final/bfc.def flow/gds.py,python3 flow/gds.py $(ECO_DIR)/final/bfc.def $(ECO_DIR)/final/bfc.gds)
+	$(call stage_in,$(ECO_DIR),gds,$(ECO_DIR)/final/$(DESIGN).def flow/gds.py,python3 flow/gds.py $(ECO_DIR)/final/$(DESIGN).def $(ECO_DIR)/final/$(DESIGN).gds)
 
 eco-views: eco-gds
 	$(call views_of,$(ECO_DIR))
@@ -127,7 +139,7 @@ bench-lanes2:
 eco-paths: eco-final
 	@rm -f $(ECO_DIR)/final/eco_paths.rpt
 	@for mode in func shift; do for corner in ss ff; do \
-	  PATHS_DB=$(ECO_DIR)/final/bfc.odb PATHS_SPEF=$(ECO_DIR)/final/bfc.spef PATHS_SDC=constraints/bfc_$$mode.sdc \
+	  PATHS_DB=$(ECO_DIR)/final/$(DESIGN).odb PATHS_SPEF=$(ECO_DIR)/final/$(DESIGN).spef PATHS_SDC=constraints/bfc_$$mode.sdc \
 	  PATHS_MODE=$$mode CORNER=$$corner ASSIGN_FILE=$(ECO_DIR)/eco_repair/assign.txt \
 	  REWIRE_FILE=$(ECO_DIR)/eco_repair/rewire.txt PATHS_REPORT=$(ECO_DIR)/final/eco_paths.rpt \
 	  $(LAYOUT) flow/eco_paths.tcl > $(ECO_DIR)/final/eco_paths_$${mode}_$$corner.log 2>&1 || \
@@ -144,11 +156,11 @@ eco-sram-paths: eco-final
 # is handed off.
 # $(call views_of,build folder)
 define views_of
-	$(call stage_in,$(1),views_layout,$(1)/final/bfc.odb $(1)/final/bfc.spef $(COMMON) constraints/bfc_shift.sdc flow/views.tcl flow/pin_order.tcl,BUILD_DIR=$(1) $(LAYOUT) flow/views.tcl)
-	$(call stage_in,$(1),views_ss,$(1)/final/bfc.odb $(1)/final/bfc.spef $(COMMON) flow/timing_view.tcl constraints/bfc_views.sdc,BUILD_DIR=$(1) CORNER=ss $(LAYOUT) flow/timing_view.tcl)
-	$(call stage_in,$(1),views_ff,$(1)/final/bfc.odb $(1)/final/bfc.spef $(COMMON) flow/timing_view.tcl constraints/bfc_views.sdc,BUILD_DIR=$(1) CORNER=ff $(LAYOUT) flow/timing_view.tcl)
-	cp $(1)/final/bfc.gds $(1)/final/bfc.v $(1)/final/bfc.spef $(1)/final/slices.rpt flow/slices.tcl $(1)/views/
-	python3 scripts/check_scan.py $(1)/final/bfc.v $(1)/final/chains --list $(1)/views/bfc_chains.csv
+	$(call stage_in,$(1),views_layout,$(1)/final/$(DESIGN).odb $(1)/final/$(DESIGN).spef $(COMMON) constraints/bfc_shift.sdc flow/views.tcl flow/pin_order.tcl,BUILD_DIR=$(1) $(LAYOUT) flow/views.tcl)
+	$(call stage_in,$(1),views_ss,$(1)/final/$(DESIGN).odb $(1)/final/$(DESIGN).spef $(COMMON) flow/timing_view.tcl constraints/bfc_views.sdc,BUILD_DIR=$(1) CORNER=ss $(LAYOUT) flow/timing_view.tcl)
+	$(call stage_in,$(1),views_ff,$(1)/final/$(DESIGN).odb $(1)/final/$(DESIGN).spef $(COMMON) flow/timing_view.tcl constraints/bfc_views.sdc,BUILD_DIR=$(1) CORNER=ff $(LAYOUT) flow/timing_view.tcl)
+	cp $(1)/final/$(DESIGN).gds $(1)/final/$(DESIGN).v $(1)/final/$(DESIGN).spef $(1)/final/slices.rpt flow/slices.tcl $(1)/views/
+	python3 scripts/check_scan.py $(1)/final/$(DESIGN).v $(1)/final/chains --list $(1)/views/$(DESIGN)_chains.csv
 endef
 
 views: gds
@@ -158,11 +170,11 @@ views: gds
 picture: final
 	QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(BUILD_DIR)/picture.log 2>&1
 	convert $(BUILD_DIR)/layout.png -colors 48 PNG8:doc/layout.png
-	python3 scripts/spare_picture.py $(BUILD_DIR)/final/bfc.def $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef doc/layout_spares.png
+	python3 scripts/spare_picture.py $(BUILD_DIR)/final/$(DESIGN).def $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef doc/layout_spares.png
 
 # used spares and the new wires over the patched layout
 picture-eco: eco-final
-	python3 scripts/eco_picture.py $(START_FINAL)/bfc.def $(ECO_DIR)/final/bfc.def $(ECO_DIR)/eco_repair/assign.txt \
+	python3 scripts/eco_picture.py $(START_FINAL)/$(DESIGN).def $(ECO_DIR)/final/$(DESIGN).def $(ECO_DIR)/eco_repair/assign.txt \
 	  $(ECO_DIR)/final/wire_changes.rpt $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef doc/layout_eco.png
 
 # Release 1.2.1 rebuilt from its commit in a folder of its own (this needs the repository's history),
@@ -221,21 +233,21 @@ power:
 	  --macro-mw fakeram7_256x256=3.0
 
 early: place
-	signoff run signoff/bfc.toml -D build=$(BUILD_DIR) --early $(BUILD_DIR)/place/bfc.def --out build/flow/early
+	signoff run signoff/bfc.toml -D build=$(BUILD_DIR) --early $(BUILD_DIR)/place/$(DESIGN).def --out build/flow/early
 
 check: place
 	$(LAYOUT) scripts/check_floorplan.tcl
 
 # spare clusters, their ties and the largest distance from a standard cell to a spare of each kind
-SPARE_DEF ?= $(firstword $(wildcard $(BUILD_DIR)/final/bfc.def) $(BUILD_DIR)/place/bfc.def)
+SPARE_DEF ?= $(firstword $(wildcard $(BUILD_DIR)/final/$(DESIGN).def) $(BUILD_DIR)/place/$(DESIGN).def)
 SPARE_DISTANCE_LIMIT = 40
 spares:
 	python3 scripts/spare_report.py $(SPARE_DEF) --limit $(SPARE_DISTANCE_LIMIT) --report $(BUILD_DIR)/spares.rpt \
 	  --lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef
 
 # spares taken by the metal-only change, its new and changed nets, and the spares left in each cluster
-SPARE_START_DEF ?= $(START_FINAL)/bfc.def
-SPARE_PATCHED_DEF ?= $(ECO_DIR)/final/bfc.def
+SPARE_START_DEF ?= $(START_FINAL)/$(DESIGN).def
+SPARE_PATCHED_DEF ?= $(ECO_DIR)/final/$(DESIGN).def
 SPARE_ASSIGNMENT ?= $(ECO_DIR)/eco_repair/assign.txt
 SPARE_USED_REPORT ?= $(ECO_DIR)/spares_used.rpt
 SPARE_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef
@@ -254,13 +266,13 @@ SPARE_USED_FAULT = $(FAULT_BUILD)/spares_used
 fault-spares-used:
 	@rm -rf $(SPARE_USED_FAULT) && mkdir -p $(SPARE_USED_FAULT)
 	@if [ -f $(SPARE_PATCHED_DEF) ]; then \
-	  cp $(SPARE_PATCHED_DEF) $(SPARE_USED_FAULT)/bfc.def && cp $(SPARE_ASSIGNMENT) $(SPARE_USED_FAULT)/assign.txt; \
+	  cp $(SPARE_PATCHED_DEF) $(SPARE_USED_FAULT)/$(DESIGN).def && cp $(SPARE_ASSIGNMENT) $(SPARE_USED_FAULT)/assign.txt; \
 	else \
 	  echo "no $(SPARE_PATCHED_DEF), damaging a copy of $(SPARE_START_DEF)"; \
-	  cp $(SPARE_START_DEF) $(SPARE_USED_FAULT)/bfc.def && : > $(SPARE_USED_FAULT)/assign.txt; \
+	  cp $(SPARE_START_DEF) $(SPARE_USED_FAULT)/$(DESIGN).def && : > $(SPARE_USED_FAULT)/assign.txt; \
 	fi
-	@python3 tests/faults/spares_used/tie_crossed.py $(SPARE_USED_FAULT)/bfc.def $(SPARE_USED_FAULT)/assign.txt
-	@python3 scripts/spares_used.py $(SPARE_START_DEF) $(SPARE_USED_FAULT)/bfc.def $(SPARE_USED_FAULT)/assign.txt \
+	@python3 tests/faults/spares_used/tie_crossed.py $(SPARE_USED_FAULT)/$(DESIGN).def $(SPARE_USED_FAULT)/assign.txt
+	@python3 scripts/spares_used.py $(SPARE_START_DEF) $(SPARE_USED_FAULT)/$(DESIGN).def $(SPARE_USED_FAULT)/assign.txt \
 	  --lef $(SPARE_LEF) > $(SPARE_USED_FAULT)/check.log 2>&1; status=$$?; \
 	grep -h "^FAIL\|^Traceback\|^spares used:" $(SPARE_USED_FAULT)/check.log; \
 	if [ $$status -ne 0 ] && grep -qxF "$(SPARE_USED_FAULT_LINE)" $(SPARE_USED_FAULT)/check.log && \
@@ -284,7 +296,7 @@ define fault
 	@rm -rf $(FAULT_BUILD)/$(1)
 	@mkdir -p $(FAULT_BUILD)/$(1)/place $(FAULT_BUILD)/$(1)/$(or $(5),place)
 	@cp $(BUILD_DIR)/place/slots.txt $(FAULT_BUILD)/$(1)/place/
-	@cp $(BUILD_DIR)/$(or $(5),place)/bfc.odb $(FAULT_BUILD)/$(1)/$(or $(5),place)/
+	@cp $(BUILD_DIR)/$(or $(5),place)/$(DESIGN).odb $(FAULT_BUILD)/$(1)/$(or $(5),place)/
 	@STAGE=$(or $(5),place) BUILD_DIR=$(FAULT_BUILD)/$(1) $(LAYOUT) $(2) > $(FAULT_BUILD)/$(1)/damage.log 2>&1 || { tail -20 $(FAULT_BUILD)/$(1)/damage.log; exit 1; }
 	@grep -h "^damage:" $(FAULT_BUILD)/$(1)/damage.log
 	@STAGE=$(or $(5),place) BUILD_DIR=$(FAULT_BUILD)/$(1) $(LAYOUT) $(3) > $(FAULT_BUILD)/$(1)/check.log 2>&1; status=$$?; \

@@ -53,9 +53,11 @@ set_output_delay {*}$ring -max 5000 $ring_out
 set_output_delay {*}$ring -min 0 $ring_out
 
 # reset and scan, south edge
+# The chain count follows the lane count, and the last chain is the ring domain's.
+set ring_chain [expr {[llength [get_ports scan_in*]] - 1}]
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 10} {incr chain} {
+for {set chain 0} {$chain < $ring_chain} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
@@ -67,10 +69,10 @@ set_output_delay {*}$core -max 500 $south_out
 set_output_delay {*}$core -min 0 $south_out
 
 # The ring chain starts and ends in the ring domain, and scan_en reaches both domains.
-set_input_delay {*}$ring -max 500 [get_ports {scan_in[10]}]
-set_input_delay {*}$ring -min 0 [get_ports {scan_in[10]}]
-set_output_delay {*}$ring -max 500 [get_ports {scan_out[10]}]
-set_output_delay {*}$ring -min 0 [get_ports {scan_out[10]}]
+set_input_delay {*}$ring -max 500 [get_ports "scan_in\[$ring_chain\]"]
+set_input_delay {*}$ring -min 0 [get_ports "scan_in\[$ring_chain\]"]
+set_output_delay {*}$ring -max 500 [get_ports "scan_out\[$ring_chain\]"]
+set_output_delay {*}$ring -min 0 [get_ports "scan_out\[$ring_chain\]"]
 set_input_delay {*}$ring -max 500 [get_ports scan_en] -add_delay
 set_input_delay {*}$ring -min 0 [get_ports scan_en] -add_delay
 

@@ -27,9 +27,11 @@ set_load 10 [get_ports {clk rst_n fft_* ring_* scan_*}]
 
 # core domain ports
 set core [at_mean_arrival clk]
+# The chain count follows the lane count, and the last chain is the ring domain's.
+set ring_chain [expr {[llength [get_ports scan_in*]] - 1}]
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 10} {incr chain} {
+for {set chain 0} {$chain < $ring_chain} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
@@ -42,8 +44,8 @@ set_output_delay {*}$core -min 0 $core_out
 
 # ring domain ports
 set ring [at_mean_arrival ring_clk]
-set ring_in [get_ports {ring_rst_n ring_in_* scan_in[10]}]
-set ring_out [get_ports {ring_out_* scan_out[10]}]
+set ring_in [get_ports [list ring_rst_n ring_in_* "scan_in\[$ring_chain\]"]]
+set ring_out [get_ports [list ring_out_* "scan_out\[$ring_chain\]"]]
 set_input_delay {*}$ring -max 5000 $ring_in
 set_input_delay {*}$ring -min 0 $ring_in
 set_output_delay {*}$ring -max 5000 $ring_out

@@ -54,8 +54,8 @@ set sram_height [expr {double([$sram getHeight]) / $dbu}]
 set pair_width [expr {2 * $sram_width + $sram_channel}]
 set sram_bottom [expr {$core_top - $sram_height}]
 set sram_row_left [expr {$core_right - $lanes * $pair_width}]
-if {$sram_row_left < $core_left + 0.15 * $core_width} {
-  error "the SRAM row ($lanes pairs, [expr {$lanes * $pair_width}] um) leaves too little of the core width for the MAC bands"
+if {$sram_row_left < $core_left + $west_part_min} {
+  error "the SRAM row ($lanes pairs, [expr {$lanes * $pair_width}] um) leaves less than $west_part_min um of the core width west of it"
 }
 set channels {}
 for {set lane 0} {$lane < $lanes} {incr lane} {

@@ -46,7 +46,9 @@ set ring [concat [ports ring_in_*] [ports ring_clk ring_rst_n] [ports ring_out_*
 place_edge north $ring [expr {$core_left + $pin_edge_margin}] [expr {$sram_row_left - $pin_edge_margin}]
 
 # south: the ring chain at the west end, core chains in their placement order, clock near the middle
-set south [ports {scan_in\[10\]} {scan_out\[10\]}]
+# The last chain is the ring chain.
+set core_chains [expr {[llength [ports {scan_in\[*\]}]] - 1}]
+set south [ports "scan_in\\\[$core_chains\\\]" "scan_out\\\[$core_chains\\\]"]
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   if {$chain == $core_chains / 2} {
     lappend south {*}[ports rst_n clk scan_en]

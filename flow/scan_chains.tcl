@@ -1,6 +1,10 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# chains from the design's scan ports, the last one on the ring clock
+set ring_chain [expr {[llength [lmap term [$block getBTerms] { expr {[string match {scan_in\[*} [$term getName]] ? $term : [continue]} }]] - 1}]
+set core_chains $ring_chain
+
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {

@@ -1,4 +1,6 @@
-set design bfc
+set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "bfc"}]
+# instance path of bfc's own cells in the level's netlist
+set core_prefix ""
 set platform $::env(FLOW_HOME)/platforms/asap7
 set sram_master fakeram7_256x256
 set site asap7sc7p5t
@@ -14,6 +16,10 @@ set core_height 150.12
 set die_margin 1.08
 set utilization 0.53
 set sram_channel 15.0
+# The west part west of the SRAM row must hold the input register, the MAC and requantizer bands and
+# the ring node.
+set mac_bands west
+set west_part_min 40.0
 set macro_halo 1.0
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
@@ -55,10 +61,6 @@ set spare_pitch_x 40.0
 set spare_pitch_y 30.0
 set spare_slice_margin 0.5
 set spare_search 12.0
-
-# scan
-set core_chains 10
-set ring_chain 10
 
 # clock tree
 set clock_root_buffer BUFx16f_ASAP7_75t_L
@@ -103,3 +105,8 @@ set eco_hold_margin -0.1
 
 # fill
 set filler_masters {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
+
+# A derivative level changes some of these in a file of its own.
+if {[file exists flow/settings_$design.tcl]} {
+  source flow/settings_$design.tcl
+}

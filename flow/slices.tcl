@@ -101,15 +101,17 @@ set sram_row_left [expr {[[[lindex $srams 0] getBBox] xMin] / double($dbu)}]
 # Each bit sits at the height of its pin on the west edge, which spreads 256 data and 3 control pins
 # over the core height.
 set pin_step [expr {$core_height / 260.0}]
+set input_pattern "^[quote ${core_prefix}u_input.ant_vec]\\\[(\[0-9\]+)\\\]\\\$"
 dict for {name inst} $flops {
-  if {![regexp {^u_input\.ant_vec\[([0-9]+)\]\$} $name -> bit]} continue
+  if {![regexp $input_pattern $name -> bit]} continue
   set pin [expr {$bit < 128 ? $bit + 1 : $bit + 4}]
   place_bit $inst [expr {$core_left + 2.0}] [expr {$core_bottom + $pin * $pin_step}]
 }
 
 # MAC and requantizer bands
-# Each lane has a band of 40 rows in the west part, lane 0 to the south. Its registers stand in pipeline
-# order from west to east, and the arithmetic between them is placed around them.
+# Each lane has a band of 48 rows, in the west part with lane 0 to the south, or at the south edge under
+# the lane's own SRAM pair where the SRAM row leaves no west part for them. Its registers stand in
+# pipeline order from west to east, and the arithmetic between them is placed around them.
 set band_columns {
   u_mac.product_ii u_mac.product_iq u_mac.product_qi u_mac.product_qq u_mac.term_i u_mac.term_q
   u_mac.out_sum_i u_mac.out_sum_q
@@ -117,15 +119,22 @@ set band_columns {
   u_requant.g_channel[1].low_part u_requant.g_channel[1].middle_part u_requant.g_channel[1].high_part
   u_requant.scaled[0] u_requant.scaled[1] u_requant.saturated[0] u_requant.saturated[1]
 }
-set band_left [expr {$core_left + 8.0}]
-set column_step [expr {($sram_row_left - $band_left - 4.0) / [llength $band_columns]}]
 set band_rows 48
 set lanes [expr {[llength $srams] / 2}]
 for {set lane 0} {$lane < $lanes} {incr lane} {
-  set bottom [expr {$core_bottom + 4.0 + $lane * $band_rows * $row_height}]
+  if {$mac_bands eq "west"} {
+    set band_left [expr {$core_left + 8.0}]
+    set band_right [expr {$sram_row_left - 4.0}]
+    set bottom [expr {$core_bottom + 4.0 + $lane * $band_rows * $row_height}]
+  } else {
+    set band_left [expr {[[[lindex $srams [expr {2 * $lane}]] getBBox] xMin] / double($dbu) + 2.0}]
+    set band_right [expr {[[[lindex $srams [expr {2 * $lane + 1}]] getBBox] xMax] / double($dbu) - 2.0}]
+    set bottom [expr {$core_bottom + 4.0}]
+  }
+  set column_step [expr {($band_right - $band_left) / [llength $band_columns]}]
   set column 0
   foreach register $band_columns {
-    slice [quote "g_lane\[$lane\].u_lane.$register"] [expr {$band_left + ($column + 0.5) * $column_step}] $bottom
+    slice [quote "${core_prefix}g_lane\[$lane\].u_lane.$register"] [expr {$band_left + ($column + 0.5) * $column_step}] $bottom
     incr column
   }
 }
@@ -140,7 +149,7 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   set channel_middle [expr {([$west_sram xMax] / double($dbu)) + $sram_channel / 2.0}]
   set bottom [expr {$sram_bottom - $macro_halo - $fold_setback - 32 * $row_height}]
   for {set sample 0} {$sample < 8} {incr sample} {
-    slice [quote "g_lane\[$lane\].u_lane.u_word_assembly.g_slot\[$sample\].slot_data"] [expr {$channel_middle + ($sample - 3.5) * $fold_step}] $bottom
+    slice [quote "${core_prefix}g_lane\[$lane\].u_lane.u_word_assembly.g_slot\[$sample\].slot_data"] [expr {$channel_middle + ($sample - 3.5) * $fold_step}] $bottom
   }
 }
 
@@ -151,7 +160,7 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 for {set lane 0} {$lane < $lanes} {incr lane} {
   set west_sram [lindex $srams [expr {2 * $lane}]]
   set channel_middle [expr {([[$west_sram getBBox] xMax] / double($dbu)) + $sram_channel / 2.0}]
-  set pattern [quote "g_lane\[$lane\].u_lane.u_channel.read_data"]
+  set pattern [quote "${core_prefix}g_lane\[$lane\].u_lane.u_channel.read_data"]
   set placed 0
   dict for {name inst} $flops {
     if {![regexp "^$pattern\\\[(\[0-9\]+)\\\]\\\$" $name -> bit]} continue

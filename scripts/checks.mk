@@ -16,22 +16,22 @@ FAULT_DIR ?= $(CHECK_DIR)/faults
 CHECKS := xprop scan chains layout clock equiv views
 # These fault targets look for their own expected lines and pass when they see them.
 STAGE_FAULTS := floorplan slices views spares-used parent chains
-CHECK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+CHECK_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 LIBERTY_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # inputs, each replaceable on the command line
 # The scan and clock checks take the routed design once it exists.
 XPROP_RTL ?= $(CHECK_RTL)
 XPROP_DIR ?= $(CHECK_DIR)/xprop
-SCAN_NETLIST ?= $(firstword $(wildcard $(BUILD_DIR)/final/bfc.v) $(BUILD_DIR)/place/bfc.v)
+SCAN_NETLIST ?= $(firstword $(wildcard $(BUILD_DIR)/final/$(DESIGN).v) $(BUILD_DIR)/place/$(DESIGN).v)
 SCAN_DIR ?= $(CHECK_DIR)/scan
-LAYOUT_DEF ?= $(BUILD_DIR)/place/bfc.def
-CLOCK_DEF ?= $(firstword $(wildcard $(BUILD_DIR)/final/bfc.def) $(BUILD_DIR)/cts/bfc.def)
-EQUIV_NETLIST ?= $(BUILD_DIR)/place/bfc.v
+LAYOUT_DEF ?= $(BUILD_DIR)/place/$(DESIGN).def
+CLOCK_DEF ?= $(firstword $(wildcard $(BUILD_DIR)/final/$(DESIGN).def) $(BUILD_DIR)/cts/$(DESIGN).def)
+EQUIV_NETLIST ?= $(BUILD_DIR)/place/$(DESIGN).v
 EQUIV_DIR ?= $(realpath build)/checks/equiv
 EQUIV_RENAME ?=
 VIEWS_DIR ?= $(BUILD_DIR)/views
-VIEWS_DEF ?= $(BUILD_DIR)/final/bfc.def
+VIEWS_DEF ?= $(BUILD_DIR)/final/$(DESIGN).def
 
 .PHONY: checks faults $(addprefix check-,$(CHECKS)) $(addprefix fault-,$(CHECKS))
 
@@ -63,20 +63,20 @@ check-xprop:
 check-scan:
 	@mkdir -p $(SCAN_DIR)
 	@[ -f $(SCAN_NETLIST) ] || { echo "scan: FAIL, $(SCAN_NETLIST) is missing"; exit 1; }
-	@cp $(SCAN_NETLIST) $(SCAN_DIR)/bfc.v
-	@python3 scripts/check_scan.py $(SCAN_DIR)/bfc.v $(SCAN_DIR)
+	@cp $(SCAN_NETLIST) $(SCAN_DIR)/$(DESIGN).v
+	@python3 scripts/check_scan.py $(SCAN_DIR)/$(DESIGN).v $(SCAN_DIR)
 	@TMPDIR=/tmp yosys -q -p "read_liberty -ignore_miss_func -ignore_miss_dir \
 	  $(foreach flavor,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(firstword $(sort $(wildcard $(LIBERTY_DIR)/asap7sc7p5t_$(group)_$(flavor)_SS_nldm_*.lib*))))); \
 	  write_verilog -noattr $(SCAN_DIR)/cells.v" > $(SCAN_DIR)/cells.log 2>&1 || { echo "scan: FAIL, no cell models"; exit 1; }
 	@printf '%s\n' $(SCAN_DIR)/cells.v tests/xprop/ICGx1_ASAP7_75t_R.sv tests/xprop/fakeram7_256x256.sv \
-	  $(SCAN_DIR)/extra_cells.v $(SCAN_DIR)/bfc.v tests/scan/scan_tb.sv > $(SCAN_DIR)/files.f
+	  $(SCAN_DIR)/extra_cells.v $(SCAN_DIR)/$(DESIGN).v tests/scan/scan_tb.sv > $(SCAN_DIR)/files.f
 	@echo "scan: $(SCAN_NETLIST), cells from the SS Liberty files, log in $(SCAN_DIR)/sim.log"
 	@$(call simulate,scan_tb,$(SCAN_DIR)/files.f,$(SCAN_DIR),$(SCAN_DIR)/sim.log); status=$$?; \
 	grep -h "^scan:\|ERROR" $(SCAN_DIR)/sim.log | head -40; \
 	grep -q "^scan: PASS" $(SCAN_DIR)/sim.log && [ $$status -eq 0 ]
 
 # chains as the clock tree stage stitched them, on the final layout once it exists
-CHAINS_STAGE ?= $(if $(wildcard $(BUILD_DIR)/final/bfc.odb),final,cts)
+CHAINS_STAGE ?= $(if $(wildcard $(BUILD_DIR)/final/$(DESIGN).odb),final,cts)
 check-chains:
 	@mkdir -p $(CHECK_DIR)
 	@STAGE=$(CHAINS_STAGE) $(LAYOUT) scripts/check_chains.tcl > $(CHECK_DIR)/chains.log 2>&1; status=$$?; \
@@ -86,7 +86,7 @@ check-chains:
 # utilization, threshold voltage mix, pin sides and order of the placed design
 check-layout:
 	@mkdir -p $(CHECK_DIR)/layout
-	@CHECK_DEF=$(LAYOUT_DEF) CHECK_SYNTH=$(SYNTH_DIR)/bfc.v openroad -no_init -threads 1 -exit scripts/check_layout.tcl \
+	@CHECK_DEF=$(LAYOUT_DEF) CHECK_SYNTH=$(SYNTH_DIR)/$(DESIGN).v openroad -no_init -threads 1 -exit scripts/check_layout.tcl \
 	  > $(CHECK_DIR)/layout/check.log 2>&1; status=$$?; \
 	grep -h "^pass\|^FAIL\|^read\|^placed\|^not checked\|failed$$\|^Error" $(CHECK_DIR)/layout/check.log; \
 	exit $$status
@@ -146,19 +146,19 @@ fault-xprop:
 
 fault-scan:
 	@python3 tests/faults/make_faults.py scan $(FAULT_DIR)/scan --source $(SCAN_NETLIST)
-	@$(MAKE) --no-print-directory -f $(CHECKS_MK) check-scan SCAN_NETLIST=$(FAULT_DIR)/scan/bfc.v SCAN_DIR=$(FAULT_DIR)/scan/run
+	@$(MAKE) --no-print-directory -f $(CHECKS_MK) check-scan SCAN_NETLIST=$(FAULT_DIR)/scan/$(DESIGN).v SCAN_DIR=$(FAULT_DIR)/scan/run
 
 fault-layout:
 	@python3 tests/faults/make_faults.py layout $(FAULT_DIR)/layout --source $(LAYOUT_DEF)
-	@$(MAKE) --no-print-directory -f $(CHECKS_MK) check-layout LAYOUT_DEF=$(FAULT_DIR)/layout/bfc.def CHECK_DIR=$(FAULT_DIR)/layout
+	@$(MAKE) --no-print-directory -f $(CHECKS_MK) check-layout LAYOUT_DEF=$(FAULT_DIR)/layout/$(DESIGN).def CHECK_DIR=$(FAULT_DIR)/layout
 
 fault-clock:
 	@python3 tests/faults/make_faults.py clock $(FAULT_DIR)/clock --source $(CLOCK_DEF)
-	@$(MAKE) --no-print-directory -f $(CHECKS_MK) check-clock CLOCK_DEF=$(FAULT_DIR)/clock/bfc.def CHECK_DIR=$(FAULT_DIR)/clock
+	@$(MAKE) --no-print-directory -f $(CHECKS_MK) check-clock CLOCK_DEF=$(FAULT_DIR)/clock/$(DESIGN).def CHECK_DIR=$(FAULT_DIR)/clock
 
 fault-equiv:
 	@python3 tests/faults/make_faults.py equiv $(FAULT_DIR)/equiv --source $(EQUIV_NETLIST)
-	@$(MAKE) --no-print-directory -f $(CHECKS_MK) check-equiv EQUIV_NETLIST=$(FAULT_DIR)/equiv/bfc.v EQUIV_DIR=$(realpath build)/checks/faults/equiv/run
+	@$(MAKE) --no-print-directory -f $(CHECKS_MK) check-equiv EQUIV_NETLIST=$(FAULT_DIR)/equiv/$(DESIGN).v EQUIV_DIR=$(realpath build)/checks/faults/equiv/run
 
 # Each damage gets its own copy of the views and must make the check fail with the one line that it
 # names and no other, because a crash or a second fault would hide whether the item under test saw it.

@@ -6,7 +6,7 @@ HOLD_STAGES = cts grt route eco
 
 # The stage databases tell which repair added each buffer. A metal-only ECO's build has none of its
 # own and keeps the hold buffers of its start, so name the start's build here for it.
-HOLD_STAGE_BUILD ?= $(if $(wildcard $(HOLD_BUILD)/cts/bfc.def),$(HOLD_BUILD))
+HOLD_STAGE_BUILD ?= $(if $(wildcard $(HOLD_BUILD)/cts/$(DESIGN).def),$(HOLD_BUILD))
 
 .PHONY: hold-buffers
 
@@ -17,7 +17,7 @@ hold-buffers:
 	@for corner in $(HOLD_CORNERS); do for mode in $(HOLD_MODES); do \
 	  echo "hold-buffers: $$mode at $$corner, log in $(HOLD_DIR)/$${mode}_$$corner.log"; \
 	  BUILD_DIR=$(HOLD_BUILD) CORNER=$$corner HOLD_MODE=$$mode HOLD_SDC=constraints/bfc_$$mode.sdc \
-	  HOLD_DB=$(HOLD_BUILD)/final/bfc.odb HOLD_SPEF=$(HOLD_BUILD)/final/bfc.spef \
+	  HOLD_DB=$(HOLD_BUILD)/final/$(DESIGN).odb HOLD_SPEF=$(HOLD_BUILD)/final/$(DESIGN).spef \
 	  HOLD_OUT=$(HOLD_DIR)/paths_$${mode}_$$corner.tsv \
 	  $(LAYOUT) scripts/hold_buffers.tcl > $(HOLD_DIR)/$${mode}_$$corner.log 2>&1 || \
 	  { tail -20 $(HOLD_DIR)/$${mode}_$$corner.log; exit 1; }; \
@@ -25,5 +25,5 @@ hold-buffers:
 	python3 scripts/hold_classes.py $(HOLD_BUILD)/final \
 	  --paths $(foreach corner,$(HOLD_CORNERS),$(foreach mode,$(HOLD_MODES),$(HOLD_DIR)/paths_$(mode)_$(corner).tsv)) \
 	  --constraints $(foreach mode,$(HOLD_MODES),constraints/bfc_$(mode).sdc) \
-	  $(if $(HOLD_STAGE_BUILD),--stages $(foreach stage,$(HOLD_STAGES),$(stage)=$(HOLD_STAGE_BUILD)/$(stage)/bfc.def)) \
+	  $(if $(HOLD_STAGE_BUILD),--stages $(foreach stage,$(HOLD_STAGES),$(stage)=$(HOLD_STAGE_BUILD)/$(stage)/$(DESIGN).def)) \
 	  --report $(HOLD_DIR)/classes.rpt --csv $(HOLD_DIR)/classes.csv --chains $(HOLD_DIR)/chains.csv
