@@ -739,6 +739,37 @@ mesh with the block's supply pins on M9. The SRAMs get M5 straps over their M4
 supply pins. SLVT cells are used only where timing needs them, at most 35% of
 cells.
 
+Four-lane floorplan
+-------------------
+
+``bfc4`` keeps the outline's shape, the pin edges, the SRAM row and the west
+to east flow of ``bfc``, and moves the MAC and requantizer bands, for which
+the row leaves no west part. Its eight SRAMs stand upright in one row along
+the north edge, flush with it and with the east edge, as four facing pairs
+with 15 um channels, lane 0 to lane 3 from west to east. The row is 8 x 33.25
++ 4 x 15 = 326 um wide, so the core width of 342.41 um leaves a west part of
+16.4 um (against 53.3 um at three lanes). It holds the input register along
+the west pins over the whole core height, the sequencer, and the ring node
+and core registers under the ring pins in the north-west corner, which take
+the north edge west of the row (12.4 um for 102 ring pins).
+
+The south band under the row is 173.88 - 84 = 89.88 um high. Each lane's
+share of it is the 81.5 um under its SRAM pair. A lane's MAC and requantizer
+band of 48 rows stands at the south edge of that share, its registers in
+pipeline order from west to east over the share's width. The lane's copy of
+the shared sample enters at the band's west end, the resampler and symbol
+timing are placed between the band and the word-assembly fold, and the fold
+stands 14 um below the row under the lane's channel, as at three lanes. The
+shared sample thus runs east along the south band from the sequencer to each
+lane's copy register, about 300 um to lane 3 in one cycle, where at three
+lanes it ran about 50 um north to three stacked bands. The east output stage,
+which the placer puts between lanes 2 and 3, and the output registers sit in
+the south band's east part beside the east pins, which stand below the row.
+
+The power grid, the SRAM straps, the taps, the slices' rules and the spare
+cells' rules are those of ``bfc``. The spare grid follows the west part and
+the band below the row (see Spare cells).
+
 Spare cells
 -----------
 
@@ -903,6 +934,25 @@ die, width x height                           299.97 x 152.28 um, 45,679.4 um^2
 starting utilization at commit 8f204b5        52.8% (``make check-layout``)
 starting utilization with the spare cells     53.0% (52.7% without)
 utilization of the signed-off layout          55.9% (signoff-12), 56.4% in release 1.3
+============================================= ==============================================
+
+The outline of ``bfc4`` follows the same rule from its own first synthesis
+(commit 748a1a4), with the spare cells counted as well, so that the starting
+utilization is 53% with them. The floorplan stage measures the cells by their
+layout sizes, which give 9,044.9 um^2 for the 62,304 cells of the four-lane
+netlist (8,716.0 um^2 by their timing views), and the placed spare cells take
+165.8 um^2. With A_sram = 8 x 33.25 x 84 = 22,344 um^2::
+
+    A_core = (9,044.9 + 165.8 + 22,344.0) / 0.53 = 59,537 um^2
+    height = sqrt(59,537 / 2) = 172.54 um, rounded up to 173.88 um (n = 81)
+    width  = 59,537 / 173.88 = 342.40 um, rounded up to 342.414 um
+
+============================================= ==============================================
+figure (``bfc4``)                             value
+============================================= ==============================================
+A_cell at the first synthesis                 9,044.9 um^2 (layout sizes), 62,304 cells
+core, width x height                          342.414 x 173.88 um, 59,538.9 um^2 (1.97:1)
+die, width x height                           344.574 x 176.04 um, 60,658.8 um^2
 ============================================= ==============================================
 
 SRAM row and south band

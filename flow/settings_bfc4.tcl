@@ -1,11 +1,10 @@
 set core_prefix u_bfc.
 
 # floorplan
-# The outline comes from the four-lane netlist of the first synthesis: 8,716.0 um2 of cells, about
-# 160 um2 of spare cells and 22,344.0 um2 of SRAMs at 53% give 58,906 um2. The specification derives the
-# rounding as for bfc.
-set core_width 343.062
-set core_height 171.72
+# The outline comes from the four-lane netlist of the first synthesis: 9,044.9 um2 of cells, 165.8 um2
+# of spare cells and 22,344.0 um2 of SRAMs at 53% give 59,537 um2, rounded as for bfc.
+set core_width 342.414
+set core_height 173.88
 # Eight SRAMs with their channels leave 17 um west of the row, so the MAC and requantizer bands stand
 # under their lanes' SRAM pairs, and the west part keeps the input register and the ring node.
 set mac_bands south
