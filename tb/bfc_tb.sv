@@ -7,13 +7,16 @@
 
 module bfc_tb;
 
-  // A build for another lane count defines BENCH_LANES and runs that count's own case files.
+  // A build for another lane count defines BENCH_LANES and runs that count's own case files. A level
+  // with a top of its own names it in BENCH_TOP, and that top takes no parameter.
 `ifdef BENCH_LANES
   localparam int LANES = `BENCH_LANES;
 `else
   localparam int LANES = 3;
 `endif
-  localparam bit STATUS_READS = LANES < 4;
+  localparam int LANE_BITS = LANES < 4 ? 2 : 3;
+  localparam int STATUS_CODE = LANES < 4 ? 3 : 4;
+  localparam int SCAN_CHAINS = 2 * LANES + 5;
   localparam int DEPTH = 20000;
   localparam int MAX_ERRORS = 10;
 
@@ -26,6 +29,14 @@ module bfc_tb;
   localparam logic [3:0] KIND_SYNC = 4'd6;
   localparam logic [3:0] KIND_MEASURE = 4'd7;
   localparam logic [3:0] KIND_HOLD = 4'd8;
+
+  // A four-lane case file packs the lane code in three bits, so the fields above it in read and hold
+  // records sit one bit higher.
+  localparam int READ_ADDR = LANE_BITS;
+  localparam int READ_VALID = LANE_BITS + 9;
+  localparam int READ_TIMED = LANE_BITS + 10;
+  localparam int HOLD_ADDR = 2 + LANE_BITS;
+  localparam int HOLD_COUNT = 11 + LANE_BITS;
 
   localparam logic [3:0] ITEM_FRAME = 4'd0;
   localparam logic [3:0] ITEM_IDLE = 4'd1;
@@ -52,7 +63,7 @@ module bfc_tb;
   logic slot_strobe = 1'b0;
   logic slot_subframe = 1'b0;
   logic fft_rd_en = 1'b0;
-  logic [1:0] fft_rd_lane = '0;
+  logic [LANE_BITS-1:0] fft_rd_lane = '0;
   logic [8:0] fft_rd_addr = '0;
   logic fft_rd_valid;
   logic [255:0] fft_rd_data;
@@ -72,10 +83,12 @@ module bfc_tb;
   logic [31:0] ring_out_data;
 
   logic scan_en = 1'b0;
-  logic [10:0] scan_in = '0;
-  logic [10:0] scan_out;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
 
-`ifdef BENCH_LANES
+`ifdef BENCH_TOP
+  `BENCH_TOP dut (
+`elsif BENCH_LANES
   bfc #(.NUM_LANES(LANES)) dut (
 `else
   bfc dut (
@@ -325,7 +338,7 @@ module bfc_tb;
     if (unread[lane])
       fail($sformatf("lane %0d: status of the symbol ready at edge %0d never read", lane, unread_rise[lane]));
     set_word(lane, core_edge, tag_seconds[found], 1'b1);
-    unread[lane] = STATUS_READS;
+    unread[lane] = 1'b1;
     unread_rise[lane] = core_edge;
   endtask
 
@@ -368,7 +381,7 @@ module bfc_tb;
       lane = (status_turn + offset) % LANES;
       if (unread[lane] && !asked[lane]) begin
         fft_rd_en = 1'b1;
-        fft_rd_lane = 2'd3;
+        fft_rd_lane = LANE_BITS'(STATUS_CODE);
         fft_rd_addr = 9'(lane);
         entry.edge_number = core_edge + 6;
         entry.valid = 1'b1;
@@ -477,14 +490,14 @@ module bfc_tb;
     slot_strobe = 1'b0;
     slot_subframe = $urandom_range(0, 1);
     fft_rd_en = 1'b0;
-    fft_rd_lane = 2'($urandom());
+    fft_rd_lane = LANE_BITS'($urandom());
     fft_rd_addr = 9'($urandom());
     if (hold_remaining > 0) begin
       ant_valid = hold_misc[0];
       ant_data = hold_data;
       fft_rd_en = hold_misc[1];
-      fft_rd_lane = hold_misc[3:2];
-      fft_rd_addr = hold_misc[12:4];
+      fft_rd_lane = hold_misc[2+:LANE_BITS];
+      fft_rd_addr = hold_misc[HOLD_ADDR+:9];
       hold_remaining--;
     end
     if (finished)
@@ -545,16 +558,16 @@ module bfc_tb;
         KIND_READ: begin
           read_expect_t entry;
           fft_rd_en = 1'b1;
-          fft_rd_lane = misc[1:0];
-          fft_rd_addr = misc[10:2];
+          fft_rd_lane = misc[LANE_BITS-1:0];
+          fft_rd_addr = misc[READ_ADDR+:9];
           entry.edge_number = core_edge + 6;
-          entry.valid = misc[11];
+          entry.valid = misc[READ_VALID];
           entry.data = payload;
-          entry.status = STATUS_READS && misc[1:0] == 2'd3 && int'(misc[10:2]) < LANES;
+          entry.status = int'(misc[LANE_BITS-1:0]) == STATUS_CODE && int'(misc[READ_ADDR+:9]) < LANES;
           entry.own = 1'b0;
-          entry.lane = int'(misc[10:2]);
+          entry.lane = int'(misc[READ_ADDR+:9]);
           read_expects.push_back(entry);
-          if (misc[12])
+          if (misc[READ_TIMED])
             read_request_edge = core_edge + 1;
         end
         KIND_READY: begin
@@ -572,12 +585,12 @@ module bfc_tb;
         KIND_HOLD: begin
           hold_misc = misc;
           hold_data = payload;
-          hold_remaining = 8 * int'(misc[27:13]) - 1;
+          hold_remaining = 8 * int'(misc[27:HOLD_COUNT]) - 1;
           ant_valid = misc[0];
           ant_data = payload;
           fft_rd_en = misc[1];
-          fft_rd_lane = misc[3:2];
-          fft_rd_addr = misc[12:4];
+          fft_rd_lane = misc[2+:LANE_BITS];
+          fft_rd_addr = misc[HOLD_ADDR+:9];
         end
         default:
           fail($sformatf("record %0d has kind %0d", pointer, kind));

@@ -3,9 +3,9 @@
 import math
 from collections import deque
 
-from bfc_model import (Bfc, RESP_ERROR, RESP_REQUEST, STATUS_LANE, lane_address, REG_COMMIT, REG_GRID, REG_NCO,
+from bfc_model import (Bfc, RESP_ERROR, RESP_REQUEST, lane_address, lane_code_bits, REG_COMMIT, REG_GRID, REG_NCO,
                        REG_NUMEROLOGY, REG_PREFIX_FIRST, REG_PREFIX_NORMAL, REG_SCALE, REG_SYMBOLS, cut_response,
-                       pack_weight, ring_pass)
+                       pack_weight, ring_pass, status_code)
 
 KIND_END = 0
 KIND_WEST = 1
@@ -54,6 +54,11 @@ class Program:
     def __init__(self, lanes=3):
         self.model = Bfc(lanes)
         self.lanes = lanes
+        self.status_code = status_code(lanes)
+
+        # a four-lane file has three-bit lane codes, and the fields above them move up by one bit
+        self.lane_bits = lane_code_bits(lanes)
+        self.read_valid_bit = self.lane_bits + 9
         self.records = []
         self.base = 0
         self.rst_n = 0
@@ -119,9 +124,10 @@ class Program:
         if rd_en:
             valid = 0 if outcome is None else outcome["valid"]
             data = 0 if outcome is None else outcome["data"]
-            misc = (rd_lane & 3) | ((rd_addr & 0x1FF) << 2) | (valid << 11)
+            misc = ((rd_lane & ((1 << self.lane_bits) - 1)) | ((rd_addr & 0x1FF) << self.lane_bits)
+                    | (valid << self.read_valid_bit))
             if len(read) > 2 and read[2]:
-                misc |= 1 << 12
+                misc |= 1 << (self.read_valid_bit + 1)
             self.answers[self.model.edge + 5] = len(self.records)
             self.emit(KIND_READ, stamp, misc, data)
 
@@ -135,7 +141,7 @@ class Program:
                     grid = self.model.lanes[lane].completed_grid
                     self.reads[lane].extend((lane, address) for address in range(grid))
                     if self.autostatus:
-                        self.reads[lane].appendleft((STATUS_LANE, lane))
+                        self.reads[lane].appendleft((self.status_code, lane))
             self.ready = ready
             self.emit(KIND_READY, stamp, sum(bit << lane for lane, bit in enumerate(ready)))
         return outcome
@@ -148,7 +154,7 @@ class Program:
             return
         kind, stamp, misc, _ = self.records[index]
         valid = self.model.read_valid
-        misc = (misc & ~(1 << 11)) | (valid << 11)
+        misc = (misc & ~(1 << self.read_valid_bit)) | (valid << self.read_valid_bit)
         self.records[index] = (kind, stamp, misc, self.model.read_data if valid else 0)
         self.answered[edge - 5] = (valid, self.model.read_data if valid else None)
 
@@ -166,10 +172,11 @@ class Program:
 
     def hold(self, cycles, ant_data=0, ant_valid=1, read=None):
         """Inputs held for many cycles in one record; every read in it must be refused."""
-        assert cycles % 8 == 0 and cycles // 8 < (1 << 15)
+        count_bit = 11 + self.lane_bits
+        assert cycles % 8 == 0 and cycles // 8 < (1 << (28 - count_bit))
         rd_en = int(read is not None)
         lane, address = read if read else (0, 0)
-        misc = ant_valid | (rd_en << 1) | (lane << 2) | (address << 4) | ((cycles // 8) << 13)
+        misc = ant_valid | (rd_en << 1) | (lane << 2) | (address << (2 + self.lane_bits)) | ((cycles // 8) << count_bit)
         self.emit(KIND_HOLD, self.stamp(self.model.edge + 1), misc, ant_data)
         autoread = self.autoread
         self.autoread = False
