@@ -9,7 +9,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
 
 from bfc_model import (REG_COMMIT, REG_GRID, REG_NCO, REG_PREFIX_FIRST, REG_PREFIX_NORMAL,  # noqa: E402
-                       REG_SCALE, REG_SHORT, REG_STATUS, REG_SYMBOLS, STATUS_LANE, lane_address, pack_vector,
+                       REG_SCALE, REG_SHORT, REG_STATUS, REG_SYMBOLS, lane_address, pack_vector,
                        pack_weight, sine)
 from program import (ALIGNED_STAMPS, CAPTURE_OVERRUN, MEASURE_LATENCY_15KHZ, MEASURE_LATENCY_30KHZ,  # noqa: E402
                      MEASURE_READ_LATENCY, MEASURE_WINDOW_END, MEASURE_WINDOW_START, Program)
@@ -74,9 +74,9 @@ def slot(program, rng, count, subframe=1, spacing=8, amplitude=32767, strobe_ind
     program.settle()
 
 
-def test_workload(path):
+def test_workload(path, lanes=3):
     rng = random.Random(1)
-    program = Program()
+    program = Program(lanes)
     start(program)
     program.configure(0, random_weights(rng), scale=4096, numerology=0, grid=512, prefix_first=352, prefix_normal=288,
                       symbols=14)
@@ -84,6 +84,9 @@ def test_workload(path):
                       prefix_normal=288, symbols=7)
     program.configure(2, random_weights(rng), scale=6000, numerology=0, grid=64, prefix_first=32, prefix_normal=24,
                       symbols=31)
+    if lanes == 4:
+        program.configure(3, random_weights(rng), scale=5000, nco=0xF5C3, numerology=1, grid=128, prefix_first=40,
+                          prefix_normal=36, symbols=7)
     program.sync()
 
     periods = 24
@@ -101,52 +104,83 @@ def test_workload(path):
     assert program.model.overrun_count == 0
     program.ring_read(OVERRUN_COUNT, capture=CAPTURE_OVERRUN)
     program.ring_read(lane_address(1, REG_STATUS))
+    if lanes == 4:
+        program.ring_read(lane_address(3, REG_STATUS))
     program.sync()
     program.write(path)
 
 
-def test_latency(path):
+def test_latency(path, lanes=3):
     rng = random.Random(2)
-    program = Program()
+    program = Program(lanes)
     start(program)
     program.configure(0, random_weights(rng), scale=4096, numerology=0, grid=1, prefix_first=0, prefix_normal=0,
                       symbols=1)
     program.configure(1, random_weights(rng), scale=4096, nco=0x1000, numerology=1, grid=1, prefix_first=0,
                       prefix_normal=0, symbols=1)
-    program.configure(2, random_weights(rng), scale=4096, numerology=0, grid=1, prefix_first=0, prefix_normal=0,
-                      symbols=1)
+    markers = {7: 0, 14: 1}
+    if lanes == 4:
+
+        # Lanes 2 and 3 are measured as well, each with a prefix that puts its last sample on a vector of its own.
+        program.configure(2, random_weights(rng), scale=4096, numerology=0, grid=1, prefix_first=2, prefix_normal=0,
+                          symbols=1)
+        program.configure(3, random_weights(rng), scale=4096, nco=0xE800, numerology=1, grid=1, prefix_first=1,
+                          prefix_normal=0, symbols=1)
+        markers.update({9: 2, 16: 3})
+    else:
+        program.configure(2, random_weights(rng), scale=4096, numerology=0, grid=1, prefix_first=0, prefix_normal=0,
+                          symbols=1)
     program.sync()
 
     program.measure(MEASURE_LATENCY_30KHZ, lane=0, marker=0, expected=22)
     program.measure(MEASURE_LATENCY_15KHZ, lane=1, marker=1, expected=22)
+    if lanes == 4:
+        program.measure(MEASURE_LATENCY_30KHZ, lane=2, marker=2, expected=22)
+        program.measure(MEASURE_LATENCY_15KHZ, lane=3, marker=3, expected=22)
     vectors = [random_vector(rng) for _ in range(24)]
     program.autoread = False
-    program.send(vectors, strobes={0: 1}, markers={7: 0, 14: 1})
+    program.send(vectors, strobes={0: 1}, markers=markers)
     program.settle()
     program.measure(MEASURE_READ_LATENCY, expected=5)
     program.edge(read=(0, 0, True))
     program.idle(3)
     program.edge(read=(1, 0))
     program.edge(read=(2, 0))
+    if lanes == 4:
+        program.edge(read=(3, 0))
     program.edge(read=(0, 1))
     program.settle()
+    if lanes == 4:
+
+        # a status read of lane 3 measured alone, then codes that name no lane, none of them counted
+        program.measure(MEASURE_READ_LATENCY, expected=5)
+        program.edge(read=(program.status_code, 3, True))
+        program.idle(3)
+        for code in (5, 6, 7):
+            program.edge(read=(code, code - 4))
+        program.edge(read=(program.status_code, 4))
+        program.settle()
     check_counters(program, overrun=0, read_drop=1)
     program.sync()
     program.write(path)
 
 
 def configure_short(program, rng):
+    lanes = program.lanes
     program.configure(0, random_weights(rng), scale=4096, numerology=0, grid=4, prefix_first=8, prefix_normal=8,
                       symbols=30)
     program.configure(1, random_weights(rng), scale=4096, nco=0x0800, numerology=1, grid=2, prefix_first=4,
                       prefix_normal=4, symbols=30)
     program.configure(2, random_weights(rng), scale=3000, numerology=0, grid=3, prefix_first=5, prefix_normal=6,
                       symbols=30)
+    if lanes == 4:
+        program.configure(3, random_weights(rng), scale=3500, nco=0xF800, numerology=1, grid=5, prefix_first=3,
+                          prefix_normal=2, symbols=30)
 
 
-def test_reset(path):
+def test_reset(path, lanes=3):
     rng = random.Random(3)
-    program = Program()
+    program = Program(lanes)
     start(program)
     configure_short(program, rng)
     program.sync()
@@ -169,13 +203,16 @@ def test_reset(path):
     program.edge(rst_n=1)
     program.edge(1, vectors[160], read=(0, 0))
     program.edge(1, vectors[161], read=(1, 0))
-    program.edge(1, vectors[162])
+    program.edge(1, vectors[162], read=(3, 0) if lanes == 4 else None)
     program.settle()
-    check_counters(program, overrun=1, read_drop=1)
+    check_counters(program, overrun=1, read_drop=2 if lanes == 4 else 1)
     program.ring_read(lane_address(0, REG_SCALE))
     program.ring_read(lane_address(1, REG_GRID))
     program.ring_read(lane_address(2, REG_COMMIT))
     program.ring_read(lane_address(0, REG_STATUS))
+    if lanes == 4:
+        program.ring_read(lane_address(3, REG_NCO))
+        program.ring_read(lane_address(3, REG_STATUS))
     program.ring_read(NODE_STATUS)
     program.sync()
 
@@ -205,6 +242,8 @@ def test_reset(path):
     program.ring_read(lane_address(0, REG_SCALE))
     program.ring_read(lane_address(1, REG_NCO))
     program.ring_read(lane_address(2, REG_PREFIX_NORMAL))
+    if lanes == 4:
+        program.ring_read(lane_address(3, REG_SYMBOLS))
     program.sync()
     program.send(vectors[120:200], strobes={0: 1})
     program.settle()
@@ -237,7 +276,7 @@ def test_reset(path):
     program.send(untagged[1:])
     program.send(vectors[200:210], strobes={0: 1})
     program.settle()
-    check_counters(program, short=[0, 0, 0])
+    check_counters(program, short=[0] * lanes)
     program.sync()
 
     # vector dropped at m + 1, not counted
@@ -262,6 +301,8 @@ def test_reset(path):
     program.ring_read(NODE_STATUS)
     program.ring_read(lane_address(0, REG_SCALE))
     program.ring_read(lane_address(0, REG_PREFIX_FIRST))
+    if lanes == 4:
+        program.ring_read(lane_address(3, REG_GRID))
     program.ring_read(LANES)
     program.sync()
 
@@ -334,82 +375,93 @@ def access_cut_by_reset(program, value, reset_at, cycles, write=False):
     program.sync()
 
 
-def test_commit(path):
+def test_commit(path, lanes=3):
     rng = random.Random(4)
-    program = Program()
+    program = Program(lanes)
+
+    # at four lanes the commit cases run on lane 3
+    subject = 3 if lanes == 4 else 0
     start(program)
     set_a = random_weights(rng)
-    program.configure(0, set_a, scale=4096, numerology=0, grid=2, prefix_first=4, prefix_normal=4, symbols=4)
+    program.configure(subject, set_a, scale=4096, numerology=0, grid=2, prefix_first=4, prefix_normal=4, symbols=4)
     program.configure(1, random_weights(rng), scale=4096, nco=0x3000, numerology=1, grid=2, prefix_first=2,
                       prefix_normal=2, symbols=2)
     program.configure(2, random_weights(rng), scale=5000, numerology=0, grid=1, prefix_first=2, prefix_normal=1,
                       symbols=6)
+    if lanes == 4:
+        program.configure(0, random_weights(rng), scale=4096, numerology=0, grid=2, prefix_first=4, prefix_normal=4,
+                          symbols=4)
     program.sync()
     slot(program, rng, 80)
 
     # update split by a strobe: the old set stays
     set_b = random_weights(rng)
     for k in range(4):
-        program.ring_write(lane_address(0, k), pack_weight(*set_b[k]))
-    program.ring_read(lane_address(0, REG_COMMIT))
+        program.ring_write(lane_address(subject, k), pack_weight(*set_b[k]))
+    program.ring_read(lane_address(subject, REG_COMMIT))
     program.sync()
     slot(program, rng, 80, subframe=0)
 
     # the rest of the update, armed: writes refused until the strobe takes the set whole
     for k in range(4, 8):
-        program.ring_write(lane_address(0, k), pack_weight(*set_b[k]))
-    program.ring_write(lane_address(0, REG_SCALE), 2048)
-    program.ring_write(lane_address(0, REG_COMMIT), 1)
-    program.ring_read(lane_address(0, REG_COMMIT))
-    program.ring_write(lane_address(0, REG_SCALE), 9999)
-    program.ring_write(lane_address(0, 3), pack_weight(100, -100))
-    program.ring_write(lane_address(0, REG_GRID), 3)
-    program.ring_write(lane_address(0, REG_SYMBOLS), 3)
-    program.ring_read(lane_address(0, REG_SCALE))
-    program.ring_read(lane_address(0, 3))
-    program.ring_write(lane_address(0, REG_SHORT), 0)
+        program.ring_write(lane_address(subject, k), pack_weight(*set_b[k]))
+    program.ring_write(lane_address(subject, REG_SCALE), 2048)
+    program.ring_write(lane_address(subject, REG_COMMIT), 1)
+    program.ring_read(lane_address(subject, REG_COMMIT))
+    program.ring_write(lane_address(subject, REG_SCALE), 9999)
+    program.ring_write(lane_address(subject, 3), pack_weight(100, -100))
+    program.ring_write(lane_address(subject, REG_GRID), 3)
+    program.ring_write(lane_address(subject, REG_SYMBOLS), 3)
+    program.ring_read(lane_address(subject, REG_SCALE))
+    program.ring_read(lane_address(subject, 3))
+    program.ring_write(lane_address(subject, REG_SHORT), 0)
     program.sync()
     slot(program, rng, 80, subframe=0)
-    program.ring_read(lane_address(0, REG_COMMIT))
+    program.ring_read(lane_address(subject, REG_COMMIT))
 
     # ring write while the tag is in flight
-    program.configure(0, random_weights(rng), scale=8192, grid=1, prefix_first=3, prefix_normal=2, symbols=5)
+    program.configure(subject, random_weights(rng), scale=8192, grid=1, prefix_first=3, prefix_normal=2, symbols=5)
     program.sync()
     vectors = [random_vector(rng) for _ in range(80)]
     program.send(vectors[:1], strobes={0: 0})
     program.idle(3)
-    program.ring_write(lane_address(0, REG_GRID), 3)
-    program.ring_write(lane_address(0, REG_SCALE), 1000)
+    program.ring_write(lane_address(subject, REG_GRID), 3)
+    program.ring_write(lane_address(subject, REG_SCALE), 1000)
     program.send(vectors[1:])
     program.settle()
-    program.ring_read(lane_address(0, REG_GRID))
+    program.ring_read(lane_address(subject, REG_GRID))
     program.sync()
     slot(program, rng, 80, subframe=0)
-    program.ring_write(lane_address(0, REG_COMMIT), 1)
+    program.ring_write(lane_address(subject, REG_COMMIT), 1)
     program.sync()
     slot(program, rng, 80, subframe=0)
 
     # disarmed again before the strobe
-    program.ring_write(lane_address(0, REG_SCALE), 700)
-    program.ring_write(lane_address(0, REG_COMMIT), 1)
-    program.ring_write(lane_address(0, REG_COMMIT), 0)
-    program.ring_read(lane_address(0, REG_COMMIT))
+    program.ring_write(lane_address(subject, REG_SCALE), 700)
+    program.ring_write(lane_address(subject, REG_COMMIT), 1)
+    program.ring_write(lane_address(subject, REG_COMMIT), 0)
+    program.ring_read(lane_address(subject, REG_COMMIT))
     program.sync()
     slot(program, rng, 80, subframe=0)
 
     # 15 kHz lane and a set that changes numerology wait for a subframe strobe
     program.configure(1, random_weights(rng), scale=3000, nco=0x1234)
     program.configure(2, None, numerology=1, nco=0x0400, grid=1, prefix_first=1, prefix_normal=1, symbols=4)
+    changed = (2, 0) if lanes == 4 else (2,)
+    if lanes == 4:
+        program.configure(0, None, numerology=1, nco=0x0600, grid=1, prefix_first=2, prefix_normal=1, symbols=3)
     program.sync()
     slot(program, rng, 80, subframe=0)
     program.ring_read(lane_address(1, REG_COMMIT))
-    program.ring_read(lane_address(2, REG_COMMIT))
-    program.ring_read(lane_address(2, REG_STATUS))
+    for lane in changed:
+        program.ring_read(lane_address(lane, REG_COMMIT))
+        program.ring_read(lane_address(lane, REG_STATUS))
     program.sync()
     slot(program, rng, 80, subframe=1)
     program.ring_read(lane_address(1, REG_COMMIT))
-    program.ring_read(lane_address(2, REG_COMMIT))
-    program.ring_read(lane_address(2, REG_STATUS))
+    for lane in changed:
+        program.ring_read(lane_address(lane, REG_COMMIT))
+        program.ring_read(lane_address(lane, REG_STATUS))
     check_counters(program, overrun=0, read_drop=0)
     program.sync()
 
@@ -420,22 +472,22 @@ def test_commit(path):
     slot(program, rng, 80, subframe=1)
     program.sync()
 
-    # COMMIT against a tag on lane 0, which is eligible at every tag. The order is free from the edge that
+    # COMMIT against a tag on the lane under test, which is eligible at every tag. The order is free from the edge that
     # samples the request to the one that sends the response, so each tag below lies outside that window:
     # after an aligned sync the request is sampled at 14.85 ns and answered by 94.85 ns.
-    commit_against_tag(program, rng, scale=1500, commit=1, armed=False, tag_first=True)
-    commit_against_tag(program, rng, scale=2500, commit=1, armed=False, tag_first=False)
-    commit_against_tag(program, rng, scale=3500, commit=0, armed=True, tag_first=True)
-    commit_against_tag(program, rng, scale=4500, commit=0, armed=True, tag_first=False)
+    commit_against_tag(program, rng, subject, scale=1500, commit=1, armed=False, tag_first=True)
+    commit_against_tag(program, rng, subject, scale=2500, commit=1, armed=False, tag_first=False)
+    commit_against_tag(program, rng, subject, scale=3500, commit=0, armed=True, tag_first=True)
+    commit_against_tag(program, rng, subject, scale=4500, commit=0, armed=True, tag_first=False)
 
     # ring reset cuts off a COMMIT response. The request is high for three ring cycles before the reset
     # takes effect, and the core takes a request within 11 ns of its sample (see the core reset windows),
     # so the write is certain here although the interface leaves it open in general.
-    lane = program.model.lanes[0]
+    lane = program.model.lanes[subject]
     applies = lane.apply_count
-    program.ring_write(lane_address(0, REG_SCALE), 5500)
+    program.ring_write(lane_address(subject, REG_SCALE), 5500)
     program.sync(aligned=True)
-    program.ring_write(lane_address(0, REG_COMMIT), 1, cut=True)
+    program.ring_write(lane_address(subject, REG_COMMIT), 1, cut=True)
     program.ring_reset(0)
     program.ring_idle(4)
     program.ring_reset(1)
@@ -446,21 +498,21 @@ def test_commit(path):
     program.idle(52)
     slot(program, rng, 80, subframe=0)
     assert lane.apply_count == (applies + 1) & 0xFF and not lane.armed
-    program.ring_read(lane_address(0, REG_COMMIT))
-    program.ring_read(lane_address(0, REG_STATUS))
+    program.ring_read(lane_address(subject, REG_COMMIT))
+    program.ring_read(lane_address(subject, REG_STATUS))
     program.ring_read(NODE_STATUS)
     check_counters(program, overrun=0, read_drop=0)
     program.sync()
     program.write(path)
 
 
-def commit_against_tag(program, rng, scale, commit, armed, tag_first):
-    """Lane 0's COMMIT written with its request sampled after the tag's capture (tag_first) or answered
-    before it, then COMMIT, SCALE and the apply count read back after the slot."""
-    lane = program.model.lanes[0]
-    program.ring_write(lane_address(0, REG_SCALE), scale)
+def commit_against_tag(program, rng, subject, scale, commit, armed, tag_first):
+    """The subject lane's COMMIT written with its request sampled after the tag's capture (tag_first) or
+    answered before it, then COMMIT, SCALE and the apply count read back after the slot."""
+    lane = program.model.lanes[subject]
+    program.ring_write(lane_address(subject, REG_SCALE), scale)
     if armed:
-        program.ring_write(lane_address(0, REG_COMMIT), 1)
+        program.ring_write(lane_address(subject, REG_COMMIT), 1)
     applies = lane.apply_count
     program.sync(aligned=True)
     vectors = [random_vector(rng) for _ in range(80)]
@@ -468,34 +520,36 @@ def commit_against_tag(program, rng, scale, commit, armed, tag_first):
         program.edge(1, vectors[0], slot_strobe=1)
         program.idle(2)
         assert program.stamp() < ALIGNED_STAMPS
-        program.ring_write(lane_address(0, REG_COMMIT), commit)
+        program.ring_write(lane_address(subject, REG_COMMIT), commit)
         program.send(vectors[1:])
     else:
-        program.ring_write(lane_address(0, REG_COMMIT), commit)
+        program.ring_write(lane_address(subject, REG_COMMIT), commit)
         program.idle(110)
         program.send(vectors, strobes={0: 0})
     program.settle()
     taken = armed if tag_first else commit
     assert lane.apply_count == (applies + taken) & 0xFF
     assert lane.armed == bool(tag_first and commit)
-    program.ring_read(lane_address(0, REG_COMMIT))
-    program.ring_read(lane_address(0, REG_SCALE))
-    program.ring_read(lane_address(0, REG_STATUS))
+    program.ring_read(lane_address(subject, REG_COMMIT))
+    program.ring_read(lane_address(subject, REG_SCALE))
+    program.ring_read(lane_address(subject, REG_STATUS))
     program.sync()
     if lane.armed:
         slot(program, rng, 80, subframe=0)
-        program.ring_read(lane_address(0, REG_STATUS))
+        program.ring_read(lane_address(subject, REG_STATUS))
         program.sync()
 
 
-def test_numerology(path):
+def test_numerology(path, lanes=3):
     rng = random.Random(5)
-    program = Program()
+    program = Program(lanes)
     start(program)
     common = dict(grid=2, prefix_first=2, prefix_normal=2, symbols=3)
     program.configure(0, random_weights(rng), scale=4096, nco=0x0C00, numerology=0, **common)
     program.configure(1, random_weights(rng), scale=4096, nco=0x2400, numerology=1, **common)
     program.configure(2, random_weights(rng), scale=4096, nco=0xF100, numerology=1, **common)
+    if lanes == 4:
+        program.configure(3, random_weights(rng), scale=4096, nco=0x1C00, numerology=0, **common)
     program.sync()
 
     # strobes at vector indices 0, 111, 223, 336, 449 and 559 of one stream
@@ -505,6 +559,11 @@ def test_numerology(path):
         2: [(0, 0), (1, 1)],
         3: [(0, 1), (1, 0)],
     }
+    if lanes == 4:
+
+        # lane 3 goes to 15 kHz at the third strobe, back at the fourth, and to 15 kHz again at the sixth
+        for number, numerology in ((0, 1), (2, 0), (3, 1)):
+            updates[number].append((3, numerology))
     vectors = [random_vector(rng) for _ in range(680)]
     for number, (first, last, subframe) in enumerate(schedule):
         program.send(vectors[first:last], strobes={0: subframe})
@@ -514,11 +573,11 @@ def test_numerology(path):
                 program.configure(lane, random_weights(rng), scale=5000)
             else:
                 program.configure(lane, None, numerology=numerology, scale=rng.randint(2000, 8000))
-        for lane in range(3):
+        for lane in range(lanes):
             program.ring_read(lane_address(lane, REG_STATUS))
             program.ring_read(lane_address(lane, REG_COMMIT))
         program.sync()
-    check_counters(program, overrun=0, read_drop=0, short=[0, 0, 0])
+    check_counters(program, overrun=0, read_drop=0, short=[0] * lanes)
     program.sync()
 
     # slots of exactly 199 vectors in every set, so the sample before each tag is still in the lane at the apply
@@ -528,28 +587,28 @@ def test_numerology(path):
         dict(numerology=0, prefix_first=71, grid=16, symbols=1, prefix_normal=0),
         dict(numerology=1, prefix_first=36, grid=8, symbols=1, prefix_normal=0),
     ]
-    choice = [0, 1, 2]
-    for lane in range(3):
+    choice = list(range(lanes))
+    for lane in range(lanes):
         program.configure(lane, random_weights(rng), scale=4096, nco=rng.randint(0, 0xFFFF), **sets[choice[lane]])
     program.sync()
     for number in range(10):
         vectors = [random_vector(rng) for _ in range(199)]
         program.send(vectors[:4], strobes={0: 1})
         if number < 9:
-            lane = number % 3
+            lane = number % lanes
             choice[lane] = (choice[lane] + 1) % 4
             program.configure(lane, random_weights(rng) if number % 2 else None, scale=rng.randint(2000, 8000),
                               nco=rng.randint(0, 0xFFFF), **sets[choice[lane]])
         program.send(vectors[4:])
     program.settle()
-    check_counters(program, overrun=0, read_drop=0, short=[0, 0, 0])
+    check_counters(program, overrun=0, read_drop=0, short=[0] * lanes)
     program.sync()
     program.write(path)
 
 
-def test_reads(path, plan=None):
+def test_reads(path, plan=None, lanes=3):
     rng = random.Random(6)
-    program = Program()
+    program = Program(lanes)
     start(program)
     program.configure(0, random_weights(rng), scale=4096, numerology=0, grid=257, prefix_first=4, prefix_normal=300,
                       symbols=3)
@@ -557,14 +616,22 @@ def test_reads(path, plan=None):
                       prefix_normal=30, symbols=31)
     program.configure(2, random_weights(rng), scale=4096, numerology=0, grid=2, prefix_first=0, prefix_normal=40,
                       symbols=31)
+    if lanes == 4:
+        program.configure(3, random_weights(rng), scale=4096, numerology=0, grid=258, prefix_first=6,
+                          prefix_normal=296, symbols=3)
     program.sync()
 
-    # reads before any symbol, outside the grid and beyond the lanes
+    # reads before any symbol, outside the grid and beyond the lanes. Lane code 3 is a status read at three
+    # lanes and lane 3 at four, where codes 5 to 7 name no lane.
     program.edge(read=(0, 0))
     program.edge(read=(3, 0))
     program.edge(read=(2, 511))
+    if lanes == 4:
+        for code in (5, 6, 7):
+            program.edge(read=(code, 0))
+            program.edge(read=(code, 257))
     program.settle()
-    check_counters(program, read_drop=2)
+    check_counters(program, read_drop=3 if lanes == 4 else 2)
     program.sync()
 
     vectors = [random_vector(rng) for _ in range(2 * (257 * 8 + 300) + 60)]
@@ -572,8 +639,8 @@ def test_reads(path, plan=None):
     program.send(vectors[:symbol + 100], strobes={0: 1})
     program.settle()
 
-    # late burst on lane 0 over the next symbol's first words, with collisions. The edge after a ready rise
-    # is left free for the status read that the testbench makes of every ready symbol.
+    # late burst on lane 0 (and lane 3, in turns) over the next symbol's first words, with collisions. The
+    # edge after a ready rise is left free for the status read that the testbench makes of every ready symbol.
     program.autoread = False
     addresses = [0, 256, 1, 257 - 1, 2, 300, 0, 256]
     position = 0
@@ -582,7 +649,8 @@ def test_reads(path, plan=None):
         for cycle in range(8):
             read = None
             if len(program.rises) == rises:
-                read = (0, addresses[position % len(addresses)])
+                lane = 3 if lanes == 4 and position // len(addresses) % 2 else 0
+                read = (lane, addresses[position % len(addresses)])
                 position += 1
             rises = len(program.rises)
             if cycle == 7:
@@ -600,6 +668,8 @@ def test_reads(path, plan=None):
     # back-to-back symbols with reads aimed at the SRAM edges of word writes
     program.configure(0, None, grid=257, prefix_first=0, prefix_normal=0, symbols=3)
     program.configure(2, None, grid=1, prefix_first=0, prefix_normal=0, symbols=31)
+    if lanes == 4:
+        program.configure(3, None, grid=258, prefix_first=4, prefix_normal=0, symbols=3)
     program.sync()
     program.autoread = False
     writes = []
@@ -632,7 +702,7 @@ def aimed_reads(writes):
     """Reads sampled two edges before word writes: same SRAM, other SRAM, another lane, same word."""
     plan = {}
     for number, (edge, lane, address) in enumerate(writes):
-        if lane == 0 and not (address < 4 or address > 252):
+        if lane in (0, 3) and not (address < 4 or address > 252):
             continue
         choice = number % 4
         if choice == 0:
@@ -647,9 +717,9 @@ def aimed_reads(writes):
     return plan
 
 
-def test_arith(path):
+def test_arith(path, lanes=3):
     rng = random.Random(7)
-    program = Program()
+    program = Program(lanes)
     start(program)
     short = dict(grid=2, prefix_first=0, prefix_normal=0, symbols=1)
     most_negative = pack_vector([(-32768, -32768)] * 8)
@@ -664,12 +734,24 @@ def test_arith(path):
          16384, 16384, 0xFFFF, [most_negative, most_positive, mixed]),
         (None, None, None, 0x7FFF, 0x8001, 1, None),
     ]
-    for weights0, weights1, weights2, scale0, scale1, scale2, pattern in cases:
+
+    # lane 3 at 15 kHz with its own weights and reciprocals
+    fourth = [
+        ([(511, 511)] * 8, 0xFFFF),
+        ([(-512, 511)] * 8, 1),
+        ([(0, 511)] * 8, 0x8000),
+        ([(0, 0)] * 5 + [(511, -512)] + [(0, 0)] * 2, 4096),
+        (None, 0x4001),
+    ]
+    for number, (weights0, weights1, weights2, scale0, scale1, scale2, pattern) in enumerate(cases):
         if weights0 is None:
             weights0, weights1, weights2 = random_weights(rng), random_weights(rng), random_weights(rng)
         program.configure(0, weights0, scale=scale0, numerology=0, **short)
         program.configure(1, weights1, scale=scale1, nco=0x2000, numerology=1, **short)
         program.configure(2, weights2, scale=scale2, numerology=0, **short)
+        if lanes == 4:
+            weights3, scale3 = fourth[number]
+            program.configure(3, weights3 or random_weights(rng), scale=scale3, nco=0xE000, numerology=1, **short)
         program.sync()
         if pattern is None:
             vectors = [random_vector(rng) for _ in range(40)]
@@ -681,9 +763,9 @@ def test_arith(path):
     # full scale at 45 degrees and alternating full scale through the half-band
     for nco, pattern in [(0x2000, [most_positive]), (0xE000, [most_negative]), (0x2000, [most_positive, most_negative]),
                          (0x6000, [most_negative, most_positive]), (0x0000, [most_positive, most_negative])]:
-        for lane in range(3):
-            program.configure(lane, [(511, 0)] * 8 if lane != 2 else [(0, -512)] * 8, scale=0xFFFF, nco=nco,
-                              numerology=1, **short)
+        for lane in range(lanes):
+            weights = {2: [(0, -512)] * 8, 3: [(-512, 0)] * 8}.get(lane, [(511, 0)] * 8)
+            program.configure(lane, weights, scale=0xFFFF, nco=nco, numerology=1, **short)
         program.sync()
         vectors = [pattern[index % len(pattern)] for index in range(40)]
         program.send(vectors, strobes={0: 1})
@@ -693,7 +775,7 @@ def test_arith(path):
 
     # inputs that put both rotator sums on a rounding boundary, so an error of one in any product shows
     for increment in (0x0D40, 0x3A7C, 0xF00D):
-        for lane in range(3):
+        for lane in range(lanes):
             program.configure(lane, [(-512, 0)] + [(0, 0)] * 7, scale=32768, nco=increment, numerology=1, **short)
         program.sync()
         vectors = [pack_vector([(-value_i, -value_q)] + [(0, 0)] * 7)
@@ -730,9 +812,9 @@ def rotator_boundaries(rng, increment, count):
     return values
 
 
-def test_strobe(path):
+def test_strobe(path, lanes=3):
     rng = random.Random(8)
-    program = Program()
+    program = Program(lanes)
     start(program)
     program.configure(0, random_weights(rng), scale=4096, numerology=0, grid=1, prefix_first=3, prefix_normal=1,
                       symbols=4)
@@ -740,6 +822,9 @@ def test_strobe(path):
                       prefix_normal=0, symbols=2)
     program.configure(2, random_weights(rng), scale=4096, numerology=0, grid=2, prefix_first=0, prefix_normal=0,
                       symbols=2)
+    if lanes == 4:
+        program.configure(3, random_weights(rng), scale=4096, nco=0xF100, numerology=1, grid=1, prefix_first=2,
+                          prefix_normal=1, symbols=2)
     program.sync()
 
     def vectors(count):
@@ -774,7 +859,7 @@ def test_strobe(path):
     program.send(vectors(38), strobes={0: 1}, drops={20})
     program.send(vectors(38), strobes={0: 1})
     program.settle()
-    check_counters(program, overrun=1, short=[1, 0, 0])
+    check_counters(program, overrun=1, short=[1, 0, 0, 0][:lanes])
     program.sync()
 
     # strobe on a vector that is itself dropped, with the strobe bit set again before the next one
@@ -796,11 +881,11 @@ def test_strobe(path):
     program.send(vectors(37))
     program.send(vectors(38), strobes={0: 1})
     program.settle()
-    check_counters(program, overrun=0, short=[1, 0, 1])
+    check_counters(program, overrun=0, short=[1, 0, 1, 0][:lanes])
     program.sync()
 
     # a tag every second vector breaks every symbol
-    for lane in range(3):
+    for lane in range(lanes):
         program.configure(lane, None, grid=4, prefix_first=0, prefix_normal=0, symbols=2)
     program.sync()
     program.send(vectors(82), strobes={index: 1 for index in range(0, 82, 2)})
@@ -823,8 +908,8 @@ def test_strobe(path):
     program.write(path)
 
 
-def test_ring(path):
-    program = Program()
+def test_ring(path, lanes=3):
+    program = Program(lanes)
     start(program)
 
     # node registers, with NODE_STATUS bit 1 kept through a write and cleared by the read that returns it
@@ -835,14 +920,14 @@ def test_ring(path):
     program.ring_read(NODE_STATUS)
 
     # reset values, then every field written with all ones
-    for lane in range(3):
+    for lane in range(lanes):
         for offset in range(0x12):
             program.ring_read(lane_address(lane, offset))
     program.ring_read(LANES)
     program.ring_read(OVERRUN_COUNT)
     program.ring_read(READ_DROP_COUNT)
     program.sync()
-    for lane in range(3):
+    for lane in range(lanes):
         for offset in range(0x0F):
             program.ring_write(lane_address(lane, offset), 0xFFFFFFFF)
         for offset in range(0x12):
@@ -854,35 +939,47 @@ def test_ring(path):
         program.sync()
 
     # field limits
-    for value, lane in [(0, 0), (513, 1), (1023, 2), (1, 0), (512, 1), (0x200, 2)]:
+    grids = [(0, 0), (513, 1), (1023, 2), (1, 0), (512, 1), (0x200, 2)]
+    symbols = [(0, 0), (31, 1), (0x20, 2), (1, 2)]
+    if lanes == 4:
+        grids += [(0x400, 3), (511, 3), (0, 3)]
+        symbols += [(0, 3), (0x3F, 3), (0x40, 3)]
+    for value, lane in grids:
         program.ring_write(lane_address(lane, REG_GRID), value)
         program.ring_read(lane_address(lane, REG_GRID))
-    for value, lane in [(0, 0), (31, 1), (0x20, 2), (1, 2)]:
+    for value, lane in symbols:
         program.ring_write(lane_address(lane, REG_SYMBOLS), value)
         program.ring_read(lane_address(lane, REG_SYMBOLS))
     program.sync()
 
     # refused addresses and read-only registers
-    for address in [0x002, 0x00F, 0x013, 0x0FF, 0x112, 0x11F, 0x132, 0x15E, 0x160, 0x16F, 0x17F, 0x1A0, 0x2FF,
-                    0x300, 0x3FF]:
+    refused = [0x002, 0x00F, 0x013, 0x0FF, 0x112, 0x11F, 0x132, 0x15E, 0x160, 0x16F, 0x17F, 0x1A0, 0x2FF, 0x300,
+               0x3FF]
+    if lanes == 4:
+        refused = [0x002, 0x00F, 0x013, 0x0FF, 0x112, 0x11F, 0x132, 0x15E, 0x172, 0x17E, 0x17F, 0x180, 0x18B, 0x19F,
+                   0x1A0, 0x1C0, 0x2FF, 0x300, 0x3FF]
+    for address in refused:
         program.ring_read(address)
         program.ring_write(address, 0x13572468)
     program.ring_write(LANES, 4)
     program.ring_write(lane_address(1, REG_STATUS), 3)
+    if lanes == 4:
+        program.ring_write(lane_address(3, REG_STATUS), 3)
     program.ring_read(LANES)
     program.sync()
 
     # commit arms and disarms, writes refused while armed
-    program.ring_write(lane_address(2, REG_COMMIT), 0xFFFFFFFE)
-    program.ring_read(lane_address(2, REG_COMMIT))
-    program.ring_write(lane_address(2, REG_COMMIT), 3)
-    program.ring_read(lane_address(2, REG_COMMIT))
+    last = lanes - 1
+    program.ring_write(lane_address(last, REG_COMMIT), 0xFFFFFFFE)
+    program.ring_read(lane_address(last, REG_COMMIT))
+    program.ring_write(lane_address(last, REG_COMMIT), 3)
+    program.ring_read(lane_address(last, REG_COMMIT))
     for offset in range(0x0F):
-        program.ring_write(lane_address(2, offset), 0x77)
-    program.ring_write(lane_address(2, REG_SHORT), 1)
-    program.ring_write(lane_address(2, REG_COMMIT), 0)
-    program.ring_write(lane_address(2, REG_SCALE), 0x77)
-    program.ring_read(lane_address(2, REG_SCALE))
+        program.ring_write(lane_address(last, offset), 0x77)
+    program.ring_write(lane_address(last, REG_SHORT), 1)
+    program.ring_write(lane_address(last, REG_COMMIT), 0)
+    program.ring_write(lane_address(last, REG_SCALE), 0x77)
+    program.ring_read(lane_address(last, REG_SCALE))
     program.sync()
 
     # frames for other nodes and responses pass with one cycle of delay
@@ -912,8 +1009,8 @@ def test_ring(path):
     program.write(path)
 
 
-STATUS_GEOMETRY = [(0, 2, 3, 2, 14), (1, 2, 2, 1, 7), (0, 2, 0, 0, 31)]
-NUMEROLOGY_SWAP = {0: (1, 2, 2, 1, 7), 1: (0, 2, 3, 2, 14)}
+STATUS_GEOMETRY = [(0, 2, 3, 2, 14), (1, 2, 2, 1, 7), (0, 2, 0, 0, 31), (1, 2, 1, 1, 7)]
+NUMEROLOGY_SWAP = {0: (1, 2, 2, 1, 7), 1: (0, 2, 3, 2, 14), 3: (0, 2, 2, 2, 14)}
 
 
 def status_word(symbol, numerology, second, tags, broken):
@@ -949,7 +1046,7 @@ def status_slot(program, rng, count, strobes, drops=(), around=()):
         rise = captures[index] + 24
         for offset in range(-5, 2):
             assert rise + offset not in program.planned
-            program.planned[rise + offset] = (STATUS_LANE, lane)
+            program.planned[rise + offset] = (program.status_code, lane)
         rises.append(rise)
 
     vectors = [random_vector(rng) for _ in range(count)]
@@ -968,77 +1065,103 @@ def check_rise(program, rise, before, after):
 
 
 def status_read(program, word):
-    program.edge(read=(STATUS_LANE, word))
+    program.edge(read=(program.status_code, word))
     return program.model.edge
 
 
-def test_status(path):
+def test_status(path, lanes=3):
     rng = random.Random(9)
-    program = Program()
+    program = Program(lanes)
     start(program)
     program.autostatus = True
-    geometry = list(STATUS_GEOMETRY)
+    code = program.status_code
+    geometry = list(STATUS_GEOMETRY[:lanes])
+    four = lanes == 4
 
     # before the first symbol: the reset word, and no response for words at or above the lane count
-    edges = [status_read(program, word) for word in (0, 1, 2, 3, 4, 511)]
+    words = tuple(range(lanes + 2)) + (511,)
+    edges = [status_read(program, word) for word in words]
     program.settle()
-    assert [program.answered[edge] for edge in edges] == [(1, 0)] * 3 + [(0, None)] * 3
+    assert [program.answered[edge] for edge in edges] == [(1, 0)] * lanes + [(0, None)] * (len(words) - lanes)
+    if four:
+
+        # codes 5 to 7 name no lane and are not counted, and code 3 reads lane 3 and is counted
+        for read in ((5, 0), (6, 1), (7, 2), (3, 0)):
+            program.edge(read=read)
+        program.settle()
+        check_counters(program, read_drop=1)
     configure_status(program, rng, geometry)
     program.sync()
 
     # first half subframe, TAGS 1, and the first rise of each lane
-    around = [(0, last_sample_vector(geometry[0], 0)), (1, last_sample_vector(geometry[1], 0)),
-              (2, last_sample_vector(geometry[2], 0))]
+    around = [(lane, last_sample_vector(geometry[lane], 0)) for lane in range(lanes)]
     rises = status_slot(program, rng, 253, {0: 1}, around=around)
     for lane, rise in enumerate(rises):
         check_rise(program, rise, 0, status_word(0, geometry[lane][0], 0, 1, 0))
     assert [lane.status for lane in program.model.lanes] == [status_word(13, 0, 0, 1, 0), status_word(6, 1, 0, 1, 0),
-                                                             status_word(14, 0, 0, 1, 0)]
+                                                             status_word(14, 0, 0, 1, 0),
+                                                             status_word(6, 1, 0, 1, 0)][:lanes]
 
     # lane 2 loses symbol 15 at every tag, since its half subframe is longer than the slot
     status_slot(program, rng, 253, {0: 0})
     assert program.model.lanes[2].status == status_word(14, 0, 1, 2, 0)
+    assert not four or program.model.lanes[3].status == status_word(6, 1, 1, 2, 0)
 
-    # a vector dropped in lane 0's symbol 13, so the next rise is symbol 0 of the next half subframe
+    # A vector dropped in lane 0's symbol 13, so the next rise is symbol 0 of the next half subframe. Lane 3
+    # has finished its half subframe by then.
     rises = status_slot(program, rng, 253, {0: 0}, drops=(240,), around=[(0, last_sample_vector(geometry[0], 12))])
     check_rise(program, rises[0], status_word(11, 0, 1, 3, 0), status_word(12, 0, 1, 3, 0))
     assert program.model.lanes[0].status == status_word(12, 0, 1, 3, 0)
-    check_counters(program, overrun=1, short=[0, 0, 2])
+    check_counters(program, overrun=1, short=[0, 0, 2, 0][:lanes])
     program.sync()
-    rises = status_slot(program, rng, 253, {0: 0}, around=[(0, last_sample_vector(geometry[0], 0)),
-                                                          (2, last_sample_vector(geometry[2], 0))])
+    around = [(0, last_sample_vector(geometry[0], 0)), (2, last_sample_vector(geometry[2], 0))]
+    if four:
+        around.append((3, last_sample_vector(geometry[3], 0)))
+    rises = status_slot(program, rng, 253, {0: 0}, around=around)
     check_rise(program, rises[0], status_word(12, 0, 1, 3, 0), status_word(0, 0, 1, 4, 1))
     check_rise(program, rises[1], status_word(14, 0, 1, 3, 0), status_word(0, 0, 1, 4, 1))
-    check_counters(program, overrun=0, short=[1, 0, 1])
+    if four:
+        check_rise(program, rises[2], status_word(6, 1, 1, 3, 0), status_word(0, 1, 1, 4, 0))
+    check_counters(program, overrun=0, short=[1, 0, 1, 0][:lanes])
     program.sync()
 
-    # lanes 0 and 1 swap numerology, armed over a half subframe without the subframe flag
-    configure_status(program, rng, [NUMEROLOGY_SWAP[0], NUMEROLOGY_SWAP[1], geometry[2]])
+    # lanes 0 and 1 swap numerology, and lane 3 goes to 30 kHz, armed over a half subframe without the
+    # subframe flag
+    swapped = [NUMEROLOGY_SWAP[0], NUMEROLOGY_SWAP[1], geometry[2]] + [NUMEROLOGY_SWAP[3]] * four
+    configure_status(program, rng, swapped)
     program.sync()
-    rises = status_slot(program, rng, 253, {0: 0}, around=[(0, last_sample_vector(geometry[0], 13)),
-                                                          (1, last_sample_vector(geometry[1], 6))])
+    around = [(0, last_sample_vector(geometry[0], 13)), (1, last_sample_vector(geometry[1], 6))]
+    if four:
+        around.append((3, last_sample_vector(geometry[3], 6)))
+    rises = status_slot(program, rng, 253, {0: 0}, around=around)
     check_rise(program, rises[0], status_word(12, 0, 1, 5, 0), status_word(13, 0, 1, 5, 0))
     check_rise(program, rises[1], status_word(5, 1, 1, 5, 0), status_word(6, 1, 1, 5, 0))
-    program.ring_read(lane_address(0, REG_COMMIT))
-    program.ring_read(lane_address(1, REG_COMMIT))
+    if four:
+        check_rise(program, rises[2], status_word(5, 1, 1, 5, 0), status_word(6, 1, 1, 5, 0))
+    for lane in (0, 1, 3)[:lanes - 1]:
+        program.ring_read(lane_address(lane, REG_COMMIT))
     program.sync()
-    geometry = [NUMEROLOGY_SWAP[0], NUMEROLOGY_SWAP[1], geometry[2]]
-    rises = status_slot(program, rng, 253, {0: 1}, around=[(0, last_sample_vector(geometry[0], 0)),
-                                                          (1, last_sample_vector(geometry[1], 0))])
+    geometry = swapped
+    around = [(0, last_sample_vector(geometry[0], 0)), (1, last_sample_vector(geometry[1], 0))]
+    if four:
+        around.append((3, last_sample_vector(geometry[3], 0)))
+    rises = status_slot(program, rng, 253, {0: 1}, around=around)
     check_rise(program, rises[0], status_word(13, 0, 1, 5, 0), status_word(0, 1, 0, 6, 0))
     check_rise(program, rises[1], status_word(6, 1, 1, 5, 0), status_word(0, 0, 0, 6, 0))
-    program.ring_read(lane_address(0, REG_STATUS))
-    program.ring_read(lane_address(1, REG_STATUS))
+    if four:
+        check_rise(program, rises[2], status_word(6, 1, 1, 5, 0), status_word(0, 0, 0, 6, 0))
+    for lane in (0, 1, 3)[:lanes - 1]:
+        program.ring_read(lane_address(lane, REG_STATUS))
     program.sync()
 
     # tags every 5 vectors break every symbol. Three or four broken, then eleven, which saturate
     # BROKEN, with TAGS passing 15.
-    for tags, broken in ((4, [3, 3, 4]), (11, [7, 7, 7])):
+    for tags, broken in ((4, [3, 3, 4, 3]), (11, [7, 7, 7, 7])):
         before = [lane.status for lane in program.model.lanes]
         first_tags = program.model.lanes[0].tags + tags
         start_index = 5 * (tags - 1)
         strobes = {5 * number: 0 for number in range(tags)}
-        around = [(lane, start_index + last_sample_vector(geometry[lane], 0)) for lane in range(3)]
+        around = [(lane, start_index + last_sample_vector(geometry[lane], 0)) for lane in range(lanes)]
         rises = status_slot(program, rng, start_index + 253, strobes, around=around)
         for lane, rise in enumerate(rises):
             check_rise(program, rise, before[lane], status_word(0, geometry[lane][0], 1, first_tags, broken[lane]))
@@ -1050,7 +1173,7 @@ def test_status(path):
     program.idle(7)
     program.edge(1, random_vector(rng), slot_strobe=1, slot_subframe=1)
     program.edge(slot_strobe=1)
-    around = [(lane, last_sample_vector(geometry[lane], 0)) for lane in range(3)]
+    around = [(lane, last_sample_vector(geometry[lane], 0)) for lane in range(lanes)]
     rises = status_slot(program, rng, 253, {}, around=around)
     assert all(program.answered[rise][1] >> 8 & 0xF == (tags + 2) & 0xF for rise in rises)
 
@@ -1061,11 +1184,12 @@ def test_status(path):
     program.idle(3)
     program.edge(slot_strobe=1, slot_subframe=1)
     program.edge(slot_strobe=1)
-    reads = [(STATUS_LANE, word) for word in (0, 3, 1, 4, 2, 7, 256, 259, 511, 0x1FC)]
+    reads = [(code, word) for word in (0, 3, 1, 4, 2, 7, 256, 259, 511, 0x1FC)]
     position = program.model.edge + 300
     for number in range(800):
         if number % 2:
-            program.planned[position + number] = (number % 3, number % 5)
+            lane_code = number // 2 % 8 if four else number % 3
+            program.planned[position + number] = (lane_code, number % 5)
         else:
             program.planned[position + number] = reads[(number // 2) % len(reads)]
     rises = status_slot(program, rng, 500, {}, around=[(2, last_sample_vector(geometry[2], 0))])
@@ -1074,22 +1198,24 @@ def test_status(path):
     check_counters(program, read_drop=program.model.read_drop_count)
     program.sync()
 
-    # every lane ready: status reads of every word between data reads, which alone are counted
+    # every lane ready: status reads of every word between data reads, of which only those of a lane are counted
     program.autoread = False
     drops = 0
     checks = []
+    data_codes = (0, 1, 2, 3, 5, 6, 7) if four else (0, 1, 2)
     for number in range(96):
         if number % 2:
             address = (0, 1, 2, 256, 511, 1)[number % 6]
-            program.edge(read=(number % 3, address))
-            drops += address >= 2
+            lane_code = data_codes[number % len(data_codes)]
+            program.edge(read=(lane_code, address))
+            drops += lane_code < lanes and address >= 2
         else:
             word = (0, 1, 2, 3, 4, 5, 6, 7, 8, 256, 257, 258, 259, 511, 0x1FD, 0x1FE)[(number // 2) % 16]
             checks.append((program.model.edge + 1, word))
-            program.edge(read=(STATUS_LANE, word))
+            program.edge(read=(code, word))
     program.settle()
     for edge, word in checks:
-        if word < 3:
+        if word < lanes:
             assert program.answered[edge] == (1, program.model.lanes[word].status)
         else:
             assert program.answered[edge] == (0, None)
@@ -1104,11 +1230,12 @@ def test_status(path):
     m = program.model.edge + 20
     program.edge(1, random_vector(rng), slot_strobe=1, slot_subframe=1)
     program.idle(m - 7 - program.model.edge)
-    sequence = [(1, (STATUS_LANE, 0)), (1, (0, 0)), (1, (STATUS_LANE, 1)), (1, (STATUS_LANE, 2)),
-                (1, (STATUS_LANE, 0)), (1, (1, 1)), (0, (STATUS_LANE, 1)), (0, (STATUS_LANE, 2)),
-                (0, (STATUS_LANE, 0)), (0, (STATUS_LANE, 1)), (1, (STATUS_LANE, 2)), (1, (STATUS_LANE, 0)),
-                (1, (STATUS_LANE, 1)), (1, (STATUS_LANE, 2)), (1, (0, 0)), (1, (STATUS_LANE, 0)),
-                (1, (STATUS_LANE, 3))]
+    last = lanes - 1
+    sequence = [(1, (code, 0)), (1, (0, 0)), (1, (code, 1)), (1, (code, 2)),
+                (1, (code, 0)), (1, (1, 1)), (0, (code, 1)), (0, (code, last)),
+                (0, (code, 0)), (0, (code, 1)), (1, (code, 2)), (1, (code, 0)),
+                (1, (code, 1)), (1, (code, last)), (1, (0, 0)), (1, (code, 0)),
+                (1, (code, lanes))]
     for offset, (level, read) in zip(range(-6, 11), sequence):
         tagged = int(offset == 1)
         program.edge(tagged, random_vector(rng) if tagged else 0, tagged, tagged, read=read, rst_n=level)
@@ -1122,28 +1249,32 @@ def test_status(path):
 
     # first half subframe after the reset: reset word until the first rise, which shows TAGS 2 and the
     # symbol broken by the second tag
-    configure_status(program, rng, STATUS_GEOMETRY)
+    configure_status(program, rng, STATUS_GEOMETRY[:lanes])
     program.sync()
     tag_edge = program.model.edge + 8
-    program.planned[tag_edge + 25] = (STATUS_LANE, 0)
-    program.planned[tag_edge + 26] = (STATUS_LANE, 2)
-    around = [(lane, 5 + last_sample_vector(STATUS_GEOMETRY[lane], 0)) for lane in range(3)]
+    program.planned[tag_edge + 25] = (code, 0)
+    program.planned[tag_edge + 26] = (code, 2)
+    around = [(lane, 5 + last_sample_vector(STATUS_GEOMETRY[lane], 0)) for lane in range(lanes)]
     rises = status_slot(program, rng, 258, {0: 1, 5: 0}, around=around)
     assert program.answered[tag_edge + 25] == (1, 0) and program.answered[tag_edge + 26] == (1, 0)
     for lane, rise in enumerate(rises):
         check_rise(program, rise, 0, status_word(0, STATUS_GEOMETRY[lane][0], 1, 2, 1))
-    check_counters(program, overrun=0, read_drop=program.model.read_drop_count, short=[1, 1, 1])
+    check_counters(program, overrun=0, read_drop=program.model.read_drop_count, short=[1] * lanes)
     program.sync()
-    subframe_cases(program, rng)
+
+    # at four lanes the half subframe cases have a file of their own, which keeps each program within the
+    # testbench's memory
+    if not four:
+        subframe_cases(program, rng)
     program.write(path)
 
 
 # Lanes 0 and 1 end each half subframe of SUBFRAME_SLOT vectors on the vector before the next tag, in
-# either numerology, so the last symbol's ready rises 16 edges after the next tag's capture. Lane 2 ends
-# its half subframe early.
+# either numerology, so the last symbol's ready rises 16 edges after the next tag's capture. Lanes 2 and 3
+# end their half subframes early.
 SUBFRAME_30KHZ = (0, 2, 4, 1, 14)
 SUBFRAME_15KHZ = (1, 2, 3, 1, 7)
-SUBFRAME_GEOMETRY = [SUBFRAME_30KHZ, SUBFRAME_15KHZ, (1, 2, 5, 3, 3)]
+SUBFRAME_GEOMETRY = [SUBFRAME_30KHZ, SUBFRAME_15KHZ, (1, 2, 5, 3, 3), (0, 2, 6, 2, 13)]
 SUBFRAME_SLOT = 241
 
 
@@ -1182,7 +1313,7 @@ def subframe_stream(program, rng, halves, lead=()):
     for rise, lane in firsts:
         for offset in range(-5, 2):
             assert rise + offset not in program.planned
-            program.planned[rise + offset] = (STATUS_LANE, lane)
+            program.planned[rise + offset] = (program.status_code, lane)
 
     strobes = {half * SUBFRAME_SLOT: flag for half, (flag, _) in enumerate(halves) if half or not lead}
     program.send([random_vector(rng) for _ in range(count)], strobes=strobes)
@@ -1205,8 +1336,8 @@ def subframe_cases(program, rng):
     program.autostatus = True
 
     # core reset, then half subframes before the first slot_subframe. The 15 kHz sets wait for that tag, and
-    # the lanes make no symbol with the reset values until then.
-    waiting = [SUBFRAME_30KHZ] + [None] * (program.lanes - 1)
+    # their lanes make no symbol with the reset values until then.
+    waiting = [settings if settings[0] == 0 else None for settings in geometry]
     core_reset(program, cycles=4)
     program.idle(1)
     edges = [status_read(program, word) for word in range(program.lanes + 1)]
@@ -1267,7 +1398,7 @@ def subframe_cases(program, rng):
 # ready rises 16 edges after the next vector's capture. The single-word and zero-prefix sets end earlier.
 BOUNDARY_30KHZ = (0, 2, 4, 1, 6)
 BOUNDARY_15KHZ = (1, 2, 3, 1, 3)
-BOUNDARY_GEOMETRY = [BOUNDARY_30KHZ, BOUNDARY_15KHZ, (1, 2, 5, 3, 2)]
+BOUNDARY_GEOMETRY = [BOUNDARY_30KHZ, BOUNDARY_15KHZ, (1, 2, 5, 3, 2), (0, 2, 6, 2, 4)]
 BOUNDARY_SLOT = 105
 SINGLE_WORD = [(0, 1, 4, 4, 8), (1, 1, 3, 2, 5)]
 NO_PREFIX = [(0, 2, 0, 1, 6), (1, 2, 0, 1, 3)]
@@ -1331,10 +1462,10 @@ def boundary_stream(program, rng, halves):
     for rise, lane in windows:
         for offset in range(-5, 2):
             assert rise + offset not in program.planned
-            program.planned[rise + offset] = (STATUS_LANE, lane)
+            program.planned[rise + offset] = (program.status_code, lane)
     for edge, lane in probes:
         assert edge not in program.planned
-        program.planned[edge] = (STATUS_LANE, lane)
+        program.planned[edge] = (program.status_code, lane)
     for edge in range(start_edge + 1, previous + 1):
         ant_valid, strobe, subframe = schedule.get(edge, (0, 0, 0))
         program.edge(ant_valid, random_vector(rng) if ant_valid else 0, strobe, subframe)
@@ -1404,16 +1535,19 @@ def boundary_cases(program, rng):
     program.sync()
 
 
-def test_status_lanes2(path):
+def test_subframe(path, lanes):
     rng = random.Random(10)
-    program = Program(lanes=2)
+    program = Program(lanes)
     start(program)
 
-    # lane code 2 names no lane and is not counted, code 3 reads the status of words 0 and 1
-    edges = [status_read(program, word) for word in (0, 1, 2, 3)]
-    program.edge(read=(2, 0))
+    # Lane codes between the last lane and the status code name no lane and are not counted (code 2 at two
+    # lanes, 5 to 7 at four), and the status code reads the status of each lane's word.
+    edges = [status_read(program, word) for word in range(lanes + 2)]
+    for lane_code in range(lanes, 1 << program.lane_bits):
+        if lane_code != program.status_code:
+            program.edge(read=(lane_code, lane_code - lanes))
     program.settle()
-    assert [program.answered[edge] for edge in edges] == [(1, 0)] * 2 + [(0, None)] * 2
+    assert [program.answered[edge] for edge in edges] == [(1, 0)] * lanes + [(0, None)] * 2
     check_counters(program, read_drop=0)
     program.ring_read(LANES)
     program.sync()
@@ -1428,11 +1562,22 @@ TESTS = {
     "commit": test_commit,
     "numerology": test_numerology,
     "reads": lambda path: test_reads(path, aimed_reads(test_reads(path))),
+    "reads_lanes4": lambda path: test_reads(path, aimed_reads(test_reads(path, lanes=4)), lanes=4),
     "arith": test_arith,
     "strobe": test_strobe,
     "ring": test_ring,
     "status": test_status,
-    "status_lanes2": test_status_lanes2,
+    "status_lanes2": lambda path: test_subframe(path, 2),
+    "workload_lanes4": lambda path: test_workload(path, 4),
+    "latency_lanes4": lambda path: test_latency(path, 4),
+    "reset_lanes4": lambda path: test_reset(path, 4),
+    "commit_lanes4": lambda path: test_commit(path, 4),
+    "numerology_lanes4": lambda path: test_numerology(path, 4),
+    "arith_lanes4": lambda path: test_arith(path, 4),
+    "strobe_lanes4": lambda path: test_strobe(path, 4),
+    "ring_lanes4": lambda path: test_ring(path, 4),
+    "status_lanes4": lambda path: test_status(path, 4),
+    "subframe_lanes4": lambda path: test_subframe(path, 4),
 }
 
 
