@@ -64,16 +64,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=latency",
-      "+test=reset",
-      "+test=commit",
-      "+test=numerology",
-      "+test=reads",
-      "+test=arith",
-      "+test=strobe",
-      "+test=ring",
-      "+test=status"
+      "+test=workload_lanes4",
+      "+test=latency_lanes4",
+      "+test=reset_lanes4",
+      "+test=commit_lanes4",
+      "+test=numerology_lanes4",
+      "+test=reads_lanes4",
+      "+test=arith_lanes4",
+      "+test=strobe_lanes4",
+      "+test=ring_lanes4",
+      "+test=status_lanes4",
+      "+test=subframe_lanes4"
     ],
     "defines": [
       "BENCH_LANES=4",

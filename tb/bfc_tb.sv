@@ -16,7 +16,7 @@ module bfc_tb;
 `endif
   localparam int LANE_BITS = LANES < 4 ? 2 : 3;
   localparam int STATUS_CODE = LANES < 4 ? 3 : 4;
-  localparam int SCAN_CHAINS = 2 * LANES + 5;
+  localparam int SCAN_CHAINS = LANES < 4 ? 11 : 13;
   localparam int DEPTH = 20000;
   localparam int MAX_ERRORS = 10;
 
