@@ -82,11 +82,16 @@ def test_workload(path, lanes=3):
                       symbols=14)
     program.configure(1, random_weights(rng), scale=4096, nco=0x0A3D, numerology=1, grid=512, prefix_first=320,
                       prefix_normal=288, symbols=7)
-    program.configure(2, random_weights(rng), scale=6000, numerology=0, grid=64, prefix_first=32, prefix_normal=24,
-                      symbols=31)
     if lanes == 4:
-        program.configure(3, random_weights(rng), scale=5000, nco=0xF5C3, numerology=1, grid=128, prefix_first=40,
+
+        # every lane's grid reaches its second SRAM
+        program.configure(2, random_weights(rng), scale=6000, numerology=0, grid=300, prefix_first=32,
+                          prefix_normal=24, symbols=31)
+        program.configure(3, random_weights(rng), scale=5000, nco=0xF5C3, numerology=1, grid=272, prefix_first=40,
                           prefix_normal=36, symbols=7)
+    else:
+        program.configure(2, random_weights(rng), scale=6000, numerology=0, grid=64, prefix_first=32,
+                          prefix_normal=24, symbols=31)
     program.sync()
 
     periods = 24
@@ -326,6 +331,10 @@ def test_reset(path, lanes=3):
 
     # core reset after the node has seen the acknowledge of a write
     access_cut_by_reset(program, 0x6DEF, reset_at=24, cycles=4, write=True)
+    if lanes == 4:
+
+        # core reset before the core takes a read, with frames passing until the error response can go
+        access_cut_by_reset(program, 0x2B3C, reset_at=15, cycles=60, passing=8)
     program.write(path)
 
 
@@ -354,9 +363,10 @@ def short_reset_at_phase(program, phase):
     program.sync()
 
 
-def access_cut_by_reset(program, value, reset_at, cycles, write=False):
+def access_cut_by_reset(program, value, reset_at, cycles, write=False, passing=0):
     """A read or write of lane 0's SCALE at a known ring phase, a core reset sampled low from stamp reset_at,
-    then NODE_STATUS and a read-back."""
+    then NODE_STATUS and a read-back. passing: frames for other nodes right behind the request, which hold
+    its response back until the first empty slot."""
     address = lane_address(0, REG_SCALE)
     if write:
         program.ring_read(NODE_STATUS)
@@ -366,7 +376,9 @@ def access_cut_by_reset(program, value, reset_at, cycles, write=False):
         program.ring_write(address, value)
         program.ring_read(NODE_STATUS)
         program.sync(aligned=True)
-        program.ring_read(address, reset_at=reset_at)
+        program.ring_read(address, reset_at=reset_at, nowait=int(passing > 0))
+    for hop in range(1, passing + 1):
+        program.frame(address=0x3A0 + hop, data=0x7E000000 | hop, hop=hop)
     program.idle(reset_at - 1)
     core_reset(program, cycles)
     program.sync()
@@ -603,6 +615,26 @@ def test_numerology(path, lanes=3):
     program.settle()
     check_counters(program, overrun=0, read_drop=0, short=[0] * lanes)
     program.sync()
+    if lanes == 4:
+
+        # Eligibility on every lane. A lane at 30 kHz takes a 30 kHz set at a tag without the subframe flag, and
+        # a change of numerology either way waits for a tag with the flag. Each step gives the flag of its tag
+        # and the set that each lane commits before it.
+        steps = [(1, {0: 0, 1: 2, 2: 0, 3: 2}), (0, {0: 2, 1: 0, 2: 2, 3: 0}), (0, {0: 1, 1: 0, 2: 3, 3: 2}),
+                 (1, {}), (0, {0: 0, 1: 1, 2: 2, 3: 0}), (0, {3: 2}), (1, {})]
+        for flag, commits in steps:
+            for lane, choice in commits.items():
+                program.configure(lane, random_weights(rng), scale=rng.randint(2000, 8000), nco=rng.randint(0, 0xFFFF),
+                                  **sets[choice])
+            program.sync()
+            program.send([random_vector(rng) for _ in range(199)], strobes={0: flag})
+            program.settle()
+            for lane in range(lanes):
+                program.ring_read(lane_address(lane, REG_STATUS))
+                program.ring_read(lane_address(lane, REG_COMMIT))
+            program.sync()
+        check_counters(program, overrun=0, read_drop=0, short=[0] * lanes)
+        program.sync()
     program.write(path)
 
 
