@@ -35,6 +35,10 @@ set slice_limit 1.0
 # The word-assembly fold stands this far below the SRAM halo. The rows above it carry the read data of
 # lanes 0 and 1 east to the output stage, and the fold's flops block most of M2 with their own shapes.
 set fold_setback 14.0
+# Placed only where a level sets them: the synchronizer pairs in a column this far from the core's west
+# edge, and the read port's output registers this far from the east edge, each at its pin's height.
+set synchronizer_column {}
+set output_column {}
 
 # spare cells
 # Each cluster holds these cells, named spare_NN_KIND_INDEX, with one tie of each kind for their inputs.

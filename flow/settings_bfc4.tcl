@@ -10,5 +10,12 @@ set core_height 173.88
 set mac_bands south
 set west_part_min 15.0
 
+# placement
+# The placer split two synchronizers' stages by over 60 um and put the output registers 76 to 108 um from
+# their pins, so both are placed by the slice script at this level.
+set synchronizer_column 10.0
+set output_column 3.0
+
 # clock tree
-set sram_trunk_heights {50 110}
+# The trunk stays below the SRAM row, whose south edge is at 90.96 um.
+set sram_trunk_heights {45 85}

@@ -119,6 +119,16 @@ set band_columns {
   u_requant.g_channel[1].low_part u_requant.g_channel[1].middle_part u_requant.g_channel[1].high_part
   u_requant.scaled[0] u_requant.scaled[1] u_requant.saturated[0] u_requant.saturated[1]
 }
+
+# Under a lane's SRAM pair the band also holds the lane's copy of the shared sample and of the antenna's
+# weight, ahead of the products, and its active weights (eight antennas of 20 bits) folded into four
+# columns of 40 rows at its west end, so that the lane's multiplier inputs stay in its own share.
+if {$mac_bands ne "west"} {
+  set band_columns [concat {u_mac.copy_i u_mac.copy_q u_mac.copy_weight_i u_mac.copy_weight_q} $band_columns]
+}
+set weight_bits 20
+set weight_columns 4
+set weight_rows 40
 set band_rows 48
 set lanes [expr {[llength $srams] / 2}]
 for {set lane 0} {$lane < $lanes} {incr lane} {
@@ -130,6 +140,20 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
     set band_left [expr {[[[lindex $srams [expr {2 * $lane}]] getBBox] xMin] / double($dbu) + 2.0}]
     set band_right [expr {[[[lindex $srams [expr {2 * $lane + 1}]] getBBox] xMax] / double($dbu) - 2.0}]
     set bottom [expr {$core_bottom + 4.0}]
+    set weight_step 2.0
+    set pattern [quote "${core_prefix}g_lane\[$lane\].u_lane.u_mac.active_weight"]
+    set placed 0
+    dict for {name inst} $flops {
+      if {![regexp "^$pattern\\\[(\[0-9\]+)\\\]\\\[(\[0-9\]+)\\\]\\\$" $name -> antenna bit]} continue
+      set row [expr {$antenna * $weight_bits + $bit}]
+      set x [expr {$band_left + ($row / $weight_rows + 0.5) * $weight_step}]
+      place_bit $inst $x [expr {$bottom + ($row % $weight_rows) * $row_height}]
+      incr placed
+    }
+    if {!$placed} {
+      error "slices: no active weight register in lane $lane"
+    }
+    set band_left [expr {$band_left + $weight_columns * $weight_step}]
   }
   set column_step [expr {($band_right - $band_left) / [llength $band_columns]}]
   set column 0
@@ -172,6 +196,44 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   }
   if {!$placed} {
     error "slices: no read data register in lane $lane"
+  }
+}
+
+# synchronizers
+# Both stages of each two-flop synchronizer stand in abutting rows of one column under the ring pins, so
+# that no wire between them eats into the time to resolve.
+if {$synchronizer_column ne ""} {
+  set row [expr {$core_bottom + $core_height - 4.0}]
+  foreach name [lsort [dict keys $flops]] {
+    if {![regexp {^(.*\.u_[a-z_]*sync)\.first} $name -> synchronizer]} continue
+    foreach flop {first q} {
+      set found [lmap key [dict keys $flops] { expr {[string match "$synchronizer.$flop*" $key] ? $key : [continue]} }]
+      if {[llength $found] != 1} {
+        error "slices: [llength $found] flops for $synchronizer.$flop"
+      }
+      place_bit [dict get $flops [lindex $found 0]] [expr {$core_left + $synchronizer_column}] $row
+      set row [expr {$row - $row_height}]
+    }
+    set row [expr {$row - $row_height}]
+  }
+}
+
+# read port output registers
+# Each bit of the read data stands beside its pin on the east edge.
+if {$output_column ne ""} {
+  set core_right [expr {[$core xMax] / double($dbu)}]
+  set pattern [quote "${core_prefix}u_read_path.fft_rd_data"]
+  set placed 0
+  dict for {name inst} $flops {
+    if {![regexp "^$pattern\\\[(\[0-9\]+)\\\]\\\$" $name -> bit]} continue
+    set pin [$block findBTerm "fft_rd_data\[$bit\]"]
+    set pin_y [expr {([[$pin getBBox] yMin] + [[$pin getBBox] yMax]) / 2.0 / $dbu}]
+    set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+    place_bit $inst [expr {$core_right - $output_column - $width}] [expr {$pin_y - $row_height / 2.0}]
+    incr placed
+  }
+  if {!$placed} {
+    error "slices: no read port output register"
   }
 }
 

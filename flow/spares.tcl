@@ -252,6 +252,13 @@ for {set x [expr {$core_left + $pitch_x / 2.0}]} {$x < $core_right} {set x [expr
     }
   }
 }
+# A west part narrower than half a pitch gets no grid point, so it gets a column of its own at the
+# dense grid's spacing, down its middle.
+if {$core_left + $pitch_x / 2.0 > $sram_row_left} {
+  for {set y [expr {$core_bottom + $pitch_y / 4.0}]} {$y < $core_top} {set y [expr {$y + $pitch_y / 2.0}]} {
+    lappend points [list [expr {($core_left + $sram_row_left) / 2.0}] $y]
+  }
+}
 set index 0
 foreach point [lsort -real -index 1 [lsort -real -index 0 $points]] {
   lassign $point x y
