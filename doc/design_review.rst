@@ -46,7 +46,12 @@ answers. A ninth review, of the four-lane change to the interface description,
 the specification and the model, read those and rows C3 and S1 to S5 before
 the RTL was written. It announced and gave nine findings (F1 to F9), none of
 them serious. Eight led to changes in the documents, the RTL or the bench, and
-one (F2's other code) was not taken, with its reason.
+one (F2's other code) was not taken, with its reason. A tenth review read the
+four-lane floorplan on the placed layout after the clock tree and global route
+(the specification's floorplan sections, the layout picture, the congestion
+map and the worst paths), before detailed routing. It announced and gave seven
+findings (L1 to L7), one of them serious. Six led to changes in the flow or
+the specification, and one (L4's east stage) is kept with its reason.
 
 The last column names the testbench run (``+test=NAME``) and the case in it
 that covers each row, quoted from the labels of the case generator
@@ -1192,3 +1197,85 @@ Review of the four-lane change
      - The floorplan section gives the four-lane floorplan, drawn and
        reviewed on the placed layout before the outline is fixed.
      - The floorplan review of the placed four-lane layout.
+
+Review of the four-lane floorplan
+=================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - L1
+     - The spare grid's pitch, stretched to 38.0 um, put its first column at
+       x = 20.1 um, east of the SRAM row's west edge at 17.5 um, so no
+       cluster stood in the west part and no spare flop was on ``ring_clk``.
+       1,267 cells in the west part lay over 40 um from a spare of some
+       kind (76.5 um at worst).
+     - serious
+     - A west part narrower than half a pitch gets its own column of
+       clusters at the dense grid's spacing, and those in its north give
+       flops to ``ring_clk`` (63 clusters in all, 3 with ring flops).
+     - ``make spares LEVEL=bfc4`` on the layout.
+   * - L2
+     - The core registers stood in the south band, not in the north-west as
+       the specification said, and two synchronizers had their stages 66.2
+       and 62.7 um apart, with the core side's request synchronizer inside
+       lane 0's channel.
+     - moderate
+     - Both stages of every synchronizer are placed in abutting rows of one
+       column under the ring pins and locked. The specification says that
+       the lanes' shadow and pending sets are placed near their lanes.
+     - The slice report of every stage (the six synchronizer flops are
+       among the locked registers), and sign-off's crossings check.
+   * - L3
+     - Lane 3's copy registers stood under lane 2 and its active weights
+       under lanes 0 and 1, and its copy to product path was the block's
+       worst at +22.9 ps at SS after global route.
+     - moderate
+     - Each lane's band holds its sample and weight copies and its active
+       weights folded into four columns of 40 rows, under its own pair.
+       The copy to product paths of lanes 0 to 3 then have +37.1, +48.3,
+       +31.6 and +52.5 ps.
+     - Setup at SS after global route, and sign-off's slack check.
+   * - L4
+     - All gcell edges over the adjusted capacity lay at lane 2's channel
+       mouth, where 28 of the 256 east stage registers stood, and the output
+       registers stood 76 to 108 um from their pins.
+     - moderate
+     - The output registers stand beside their pins. The east stage is left
+       to the placer, because it must sit between the lanes' channels and
+       the pins, and after the change the seven edges over the adjusted
+       capacity are spread over the die, each with free tracks.
+     - The global route's congestion report, and sign-off's routing check.
+   * - L5
+     - The upper SRAM clock trunk point (183.7, 110) lay inside lane 2's
+       SRAM 0, and legalization moved the buffer 20.6 um after the advance
+       was measured.
+     - minor
+     - The trunk stands below the row, at 45 and 85 um against the row's
+       south edge at 90.96 um. The SRAM advance at FF is 71.0 to 81.3 ps.
+     - ``make check-clock LEVEL=bfc4``.
+   * - L6
+     - The specification's read path slacks came from ideal clocks, about
+       twice those with the tree (+125.8 ps select, +189.8 ps lane 0 data).
+     - minor
+     - The figures are given from the global routed layout with the tree,
+       with the output registers at their pins (specification, Latencies).
+     - Sign-off's slack check on the routed layout, and the four-lane
+       latency run.
+   * - L7
+     - Chain 8 ended 149.6 um from its ``scan_in`` where it began 50.6 um
+       away, the ring chain's ends lay 101.9 and 175.4 um from its pins, and
+       the core flop count was 11,431, not 11,436.
+     - minor
+     - After the placement changes chain 8 ends 31.7 um from its pin. The
+       ring chain (143 flops with its spare flops) runs from the ring node
+       in the north-west to its pins at the south edge's west end, 122.6 and
+       145.5 um away, as at three lanes, which the integration notes give.
+       The count is taken from the layout.
+     - The clock tree stage's log, ``make check-chains LEVEL=bfc4``.

@@ -673,8 +673,9 @@ and twelve at four lanes, and the ring domain one more, the last
 (``scan_chains`` in ``bfc_pkg``). ``bfc`` thus has 11 chains, chains 0 to 9 in
 the core domain and chain 10 in the ring domain, and ``bfc4`` has 13, chains 0
 to 11 and chain 12. Each chain holds at most 1,000 flops. Release 1.4 has 8,799
-core flops, spare flops included, so 880 a chain, and ``bfc4`` has 11,436 at
-placement, 953 a chain, which leaves 47 a chain for later change. No chain crosses domains, and no chain ends on the first flop of a
+core flops, spare flops included, so 880 a chain, and ``bfc4`` has 11,473
+after its clock tree, 957 a chain at most, which leaves 43 a chain for later
+change. No chain crosses domains, and no chain ends on the first flop of a
 synchronizer. ``scan_in`` and ``scan_out`` are declared in the RTL with
 ``scan_out`` tied to 0. The flow swaps in scan flops after the floorplan and
 stitches the chains by location after global placement, so that placement sees
@@ -750,25 +751,34 @@ with 15 um channels, lane 0 to lane 3 from west to east. The row is 8 x 33.25
 + 4 x 15 = 326 um wide, so the core width of 342.41 um leaves a west part of
 16.4 um (against 53.3 um at three lanes). It holds the input register along
 the west pins over the whole core height, the sequencer, and the ring node
-and core registers under the ring pins in the north-west corner, which take
-the north edge west of the row (12.4 um for 102 ring pins).
+under the ring pins in the north-west corner, which take the north edge west
+of the row (12.4 um for 102 ring pins). Both stages of each of the three
+synchronizers stand in abutting rows of one column there, locked like the
+slices. The lanes' shadow and pending sets in the register block are placed
+by the placer, near their lanes in the south band.
 
 The south band under the row is 173.88 - 84 = 89.88 um high. Each lane's
 share of it is the 81.5 um under its SRAM pair. A lane's MAC and requantizer
 band of 48 rows stands at the south edge of that share, its registers in
-pipeline order from west to east over the share's width. The lane's copy of
-the shared sample enters at the band's west end, the resampler and symbol
+pipeline order from west to east over the share's width. At its west end
+stand the lane's active weights (eight antennas of 20 bits, folded into four
+columns of 40 rows) and its copies of the shared sample and of the antenna's
+weight, so that the multiplier's inputs stay in the lane's share. The
+resampler and symbol
 timing are placed between the band and the word-assembly fold, and the fold
 stands 14 um below the row under the lane's channel, as at three lanes. The
 shared sample thus runs east along the south band from the sequencer to each
 lane's copy register, about 300 um to lane 3 in one cycle, where at three
-lanes it ran about 50 um north to three stacked bands. The east output stage,
-which the placer puts between lanes 2 and 3, and the output registers sit in
-the south band's east part beside the east pins, which stand below the row.
+lanes it ran about 50 um north to three stacked bands. The east output stage
+is placed by the placer between the lanes' channels and the pins, below lane
+2's channel, and the read port's output registers stand beside their pins on
+the east edge, which stand below the row.
 
 The power grid, the SRAM straps, the taps, the slices' rules and the spare
-cells' rules are those of ``bfc``. The spare grid follows the west part and
-the band below the row (see Spare cells).
+cells' rules are those of ``bfc``. The spare grid's first column falls east
+of the row's west edge at four lanes, so the west part gets a column of its
+own at the dense grid's spacing, whose clusters in the north give two of
+their flops each to ``ring_clk`` (63 clusters in all).
 
 Spare cells
 -----------
@@ -984,14 +994,14 @@ stage between the lane channels and the east edge could take if that wire
 needs it.
 
 ``bfc4`` has the same read latency of 5 cycles, for data and status words.
-Lane 0's channel register (edge t + 3) stands about 200 um west of the east
+Lane 0's channel register (edge t + 3) stands about 160 um west of the east
 output stage (edge t + 4), against about 120 um at three lanes, and the lane
 select fans out from the request pipeline to all 256 bits of that stage. On the
-placed four-lane layout (run bfc4-place-1, ideal clocks, estimated wires) the
-worst paths into the east stage at SS have 269 ps of slack from the lane
-select, 332 ps from lane 0's data and 295 ps from lane 3's, which places the
-stage between lanes 2 and 3 (x of 217 to 258 um). The stage after it, to the
-east edge, has 313 ps.
+four-lane layout after its clock tree and global route (run bfc4-grt-2,
+estimated wires), the worst paths into the east stage at SS have 169.3 ps of
+slack from the lane select, 227.9 ps from lane 0's data and 290.6 ps from lane
+3's, with the stage placed below lane 2's channel (x of 215 to 249 um). The
+stage after it, to the output registers beside the east pins, has 262.3 ps.
 
 ================================== ==================================
 testbench figure                   measured in signoff-12
