@@ -46,10 +46,11 @@ def strip_scan_out(source, target):
         fail(f"{source} has no scan_out port")
     ports = ports.replace(",\n    scan_out", "").replace(", scan_out", "")
     body = text[header:]
-    declaration = " output [10:0] scan_out;"
-    if declaration not in body:
+    declaration = re.search(r"^ output (\[\d+:0\]) scan_out;$", body, re.M)
+    if not declaration:
         fail(f"{source} declares scan_out in an unexpected form")
-    target.write_text(ports + body.replace(declaration, " wire [10:0] scan_out;", 1))
+    wire = f" wire {declaration.group(1)} scan_out;"
+    target.write_text(ports + body[:declaration.start()] + wire + body[declaration.end():])
 
 
 # A metal-only ECO holds new registers in spare flops, whose names the checker cannot pair with the
@@ -71,17 +72,20 @@ def main():
     parser.add_argument("--netlist", type=Path, required=True)
     parser.add_argument("--stages", type=Path, required=True)
     parser.add_argument("--folder", type=Path, required=True)
-    parser.add_argument("--lanes", default="3")
+    parser.add_argument("--design", type=Path, default=Path("design.json"), help="the level's design description")
+    parser.add_argument("--lanes", default="3", help="lane count, a parameter of bfc alone")
     parser.add_argument("--budget", type=int, default=600)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--rename", type=Path, help="spare flops and the registers that they hold")
     args = parser.parse_args()
 
     platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
-    for path in (args.netlist, args.stages, Path("design.json")):
+    for path in (args.netlist, args.stages, args.design):
         if not path.exists():
             fail(f"{path} is missing")
-    sources = json.loads(Path("design.json").read_text())["files"]
+    design = json.loads(args.design.read_text())
+    top = design["top"]
+    sources = design["files"]
     libs = libraries(platform)
 
     # The checker refuses paths through a link and inputs in its own folder.
@@ -91,12 +95,15 @@ def main():
         shutil.rmtree(inputs)
     inputs.mkdir(parents=True)
     shutil.copytree(args.stages, inputs / "stages")
-    strip_scan_out(args.netlist, inputs / "bfc.v")
+    netlist = inputs / f"{top}.v"
+    strip_scan_out(args.netlist, netlist)
     if args.rename:
-        rename_instances(inputs / "bfc.v", args.rename)
+        rename_instances(netlist, args.rename)
 
+    # As in synthesis, a derivative's top module sets its own lane count.
+    parameters = ["-G", f"NUM_LANES={args.lanes}"] if top == "bfc" else []
     reference = [
-        "gatesyn", "ref", "--top", "bfc", "-G", f"NUM_LANES={args.lanes}",
+        "gatesyn", "ref", "--top", top, *parameters,
         "--lib", str(platform / "lib" / "NLDM" / "asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib"),
         "--lib", str(libs[-1]),
         "--remove-port", "scan_out",
@@ -123,9 +130,9 @@ def main():
     job = [
         "input_paths:",
         "  - ['in/ref.v', 'in/ref.v.boxes']",
-        "  - ['in/bfc.v', 'in/ref.v.boxes']",
-        "verilog_design1_top: 'bfc'",
-        "verilog_design2_top: 'bfc'",
+        f"  - ['in/{top}.v', 'in/ref.v.boxes']",
+        f"verilog_design1_top: '{top}'",
+        f"verilog_design2_top: '{top}'",
         f"liberty_files: [{quoted}]",
         "mode: replace",
         "reset: {" + ", ".join(f"{name}: {value}" for name, value in RESETS.items()) + "}",
@@ -142,7 +149,7 @@ def main():
         "log_file: eqcheck.log",
     ]
     (folder / "job.yaml").write_text("\n".join(job) + "\n")
-    print(f"equiv: {args.netlist} against the RTL of design.json, job in {folder / 'job.yaml'}")
+    print(f"equiv: {args.netlist} against the RTL of {args.design}, job in {folder / 'job.yaml'}")
     print("equiv: scan_en held at 0 and the scan outputs removed, so the scan path itself is not compared")
     print("equiv: two clocks with control_rule off, so glitches and crossings are not judged here")
 
