@@ -233,7 +233,7 @@ power:
 	  --macro-mw fakeram7_256x256=3.0
 
 early: place
-	signoff run signoff/bfc.toml -D build=$(BUILD_DIR) --early $(BUILD_DIR)/place/$(DESIGN).def --out build/flow/early
+	signoff run signoff/$(LEVEL).toml -D build=$(BUILD_DIR) --early $(BUILD_DIR)/place/$(DESIGN).def --out build/flow/early$(LEVEL_SUFFIX)
 
 check: place
 	$(LAYOUT) scripts/check_floorplan.tcl
@@ -242,7 +242,7 @@ check: place
 SPARE_DEF ?= $(firstword $(wildcard $(BUILD_DIR)/final/$(DESIGN).def) $(BUILD_DIR)/place/$(DESIGN).def)
 SPARE_DISTANCE_LIMIT = 40
 spares:
-	python3 scripts/spare_report.py $(SPARE_DEF) --limit $(SPARE_DISTANCE_LIMIT) --report $(BUILD_DIR)/spares.rpt \
+	python3 scripts/spare_report.py $(SPARE_DEF) --limit $(SPARE_DISTANCE_LIMIT) --report $(BUILD_DIR)/spares.rpt --prefix '$(CORE_PREFIX)' \
 	  --lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef
 
 # spares taken by the metal-only change, its new and changed nets, and the spares left in each cluster

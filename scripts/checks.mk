@@ -6,18 +6,26 @@ include tools/tools.mk
 endif
 
 NUM_LANES ?= 3
-BUILD_DIR ?= build/bfc
+DESIGN ?= bfc
+DESIGN_JSON ?= design.json
+BUILD_DIR ?= build/$(DESIGN)
 FLOW_HOME ?= /opt/orfs/flow
 SYNTH_DIR ?= $(BUILD_DIR)/synth
-export NUM_LANES FLOW_HOME
+export NUM_LANES DESIGN DESIGN_JSON FLOW_HOME
 
-CHECK_DIR ?= build/checks
+# bfc keeps its folders, and another level's checks work beside them
+LEVEL_SUFFIX := $(if $(filter bfc,$(DESIGN)),,-$(DESIGN))
+CHECK_DIR ?= build/checks$(LEVEL_SUFFIX)
 FAULT_DIR ?= $(CHECK_DIR)/faults
 CHECKS := xprop scan chains layout clock equiv views
 # These fault targets look for their own expected lines and pass when they see them.
 STAGE_FAULTS := floorplan slices views spares-used parent chains
 CHECK_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 LIBERTY_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# instance path of bfc's own cells, and the ring chain, the last of the scan ports
+CORE_PREFIX := $(shell echo 'source flow/settings.tcl; puts $$core_prefix' | DESIGN=$(DESIGN) FLOW_HOME=$(FLOW_HOME) tclsh)
+RING_CHAIN = $(shell sed -n 's/^ *input \[\([0-9]*\):0\] scan_in;$$/\1/p' $(SYNTH_DIR)/$(DESIGN).v)
 
 # inputs, each replaceable on the command line
 # The scan and clock checks take the routed design once it exists.
@@ -28,7 +36,7 @@ SCAN_DIR ?= $(CHECK_DIR)/scan
 LAYOUT_DEF ?= $(BUILD_DIR)/place/$(DESIGN).def
 CLOCK_DEF ?= $(firstword $(wildcard $(BUILD_DIR)/final/$(DESIGN).def) $(BUILD_DIR)/cts/$(DESIGN).def)
 EQUIV_NETLIST ?= $(BUILD_DIR)/place/$(DESIGN).v
-EQUIV_DIR ?= $(realpath build)/checks/equiv
+EQUIV_DIR ?= $(realpath build)/checks$(LEVEL_SUFFIX)/equiv
 EQUIV_RENAME ?=
 VIEWS_DIR ?= $(BUILD_DIR)/views
 VIEWS_DEF ?= $(BUILD_DIR)/final/$(DESIGN).def

@@ -12,6 +12,7 @@ parser.add_argument("def_file", type=Path)
 parser.add_argument("--lef", type=Path, nargs="+", required=True)
 parser.add_argument("--limit", type=float, required=True, help="largest distance to a spare of each kind, um")
 parser.add_argument("--report", type=Path, required=True)
+parser.add_argument("--prefix", default="", help="instance path of bfc's own cells")
 args = parser.parse_args()
 
 sizes = {}
@@ -53,7 +54,7 @@ for match in place.finditer(components):
         status[name] = how
     elif not re.match(r"(TAPCELL|FILLER|DECAP|fakeram)", master):
         others.append(centre)
-        if name.startswith("u_control.u_ring_node."):
+        if name.startswith(f"{args.prefix}u_control.u_ring_node."):
             ring_cells.append(centre)
 if not spares:
     sys.exit("spares: FAIL, no cell named spare_*")
@@ -140,6 +141,9 @@ for (kind, master), centres in sorted(by_kind.items()):
     failed += largest > args.limit
     lines.append(f"{kind:8} {master:24} {len(centres):5d}  {largest:8.1f}  {numpy.percentile(nearest, 95):7.1f}  {area[kind]:8.2f}"
                  f"  ({points[worst][0]:.1f}, {points[worst][1]:.1f}){verdict}")
+if not any(kind == "ringflop" for kind, _master in by_kind):
+    lines.append(f"{'ringflop':8} {'':24} no spare flop on ring_clk")
+    failed += 1
 
 lines.append("")
 lines.append("spares: PASS" if failed == 0 else f"spares: FAIL, {failed} items")
