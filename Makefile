@@ -160,7 +160,7 @@ define views_of
 	$(call stage_in,$(1),views_ss,$(1)/final/$(DESIGN).odb $(1)/final/$(DESIGN).spef $(COMMON) flow/timing_view.tcl constraints/bfc_views.sdc,BUILD_DIR=$(1) CORNER=ss $(LAYOUT) flow/timing_view.tcl)
 	$(call stage_in,$(1),views_ff,$(1)/final/$(DESIGN).odb $(1)/final/$(DESIGN).spef $(COMMON) flow/timing_view.tcl constraints/bfc_views.sdc,BUILD_DIR=$(1) CORNER=ff $(LAYOUT) flow/timing_view.tcl)
 	cp $(1)/final/$(DESIGN).gds $(1)/final/$(DESIGN).v $(1)/final/$(DESIGN).spef $(1)/final/slices.rpt flow/slices.tcl $(1)/views/
-	python3 scripts/check_scan.py $(1)/final/$(DESIGN).v $(1)/final/chains --list $(1)/views/$(DESIGN)_chains.csv
+	python3 scripts/check_scan.py $(1)/final/$(DESIGN).v $(1)/final/chains --top $(DESIGN) --list $(1)/views/$(DESIGN)_chains.csv
 endef
 
 views: gds

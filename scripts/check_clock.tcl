@@ -1,6 +1,6 @@
 source flow/settings.tcl
 
-set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "build/bfc/cts/bfc.def"}]
+set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "build/$design/cts/$design.def"}]
 set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "ff"}]
 set minimum_advance 60.0
 set tree_fanout 64

@@ -1,7 +1,7 @@
 source flow/settings.tcl
 
-set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "build/bfc/place/bfc.def"}]
-set synth_file [expr {[info exists ::env(CHECK_SYNTH)] ? $::env(CHECK_SYNTH) : "build/bfc/synth/bfc.v"}]
+set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "build/$design/place/$design.def"}]
+set synth_file [expr {[info exists ::env(CHECK_SYNTH)] ? $::env(CHECK_SYNTH) : "build/$design/synth/$design.v"}]
 set failures 0
 
 proc check {condition text} {
@@ -171,9 +171,12 @@ set expected [dict create]
 dict set expected west [concat [lrange [bus ant_data] 0 127] ant_valid slot_strobe slot_subframe [lrange [bus ant_data] 128 end]]
 dict set expected east [concat [bus fft_rd_data] fft_rd_valid [bus fft_sym_ready] fft_rd_en [bus fft_rd_lane] [bus fft_rd_addr]]
 dict set expected north [concat [fields ring_in] ring_clk ring_rst_n [fields ring_out]]
-set south [list {scan_in[10]} {scan_out[10]}]
-for {set chain 0} {$chain < 10} {incr chain} {
-  if {$chain == 5} {
+# The ring chain is the last of the design's scan ports, at the west end, and the clock stands after
+# the first half of the core chains.
+set core_chains [expr {[llength [bus scan_in]] - 1}]
+set south [list "scan_in\[$core_chains\]" "scan_out\[$core_chains\]"]
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  if {$chain == $core_chains / 2} {
     lappend south rst_n clk scan_en
   }
   lappend south "scan_in\[$chain\]" "scan_out\[$chain\]"

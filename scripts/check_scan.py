@@ -6,7 +6,6 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
-CHAINS = 11
 SCAN_FLOP = re.compile(r"^SDFH")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^INV")
@@ -25,12 +24,21 @@ def fail(message):
     sys.exit(1)
 
 
-def read_netlist(path):
+# The width of a port of the top module, from its declaration.
+def port_width(body, name, path):
+    found = re.search(rf"^\s*(?:input|output)\s+(?:\[(\d+):0\]\s+)?{name}\s*;", body, re.M)
+    if not found:
+        fail(f"no port {name} in {path}")
+    return int(found.group(1)) + 1 if found.group(1) else 1
+
+
+def read_netlist(path, top):
     text = path.read_text()
-    module = re.search(r"^module\s+bfc\b.*?^endmodule", text, re.S | re.M)
+    module = re.search(rf"^module\s+{top}\b.*?^endmodule", text, re.S | re.M)
     if not module:
-        fail(f"no module bfc in {path}")
+        fail(f"no module {top} in {path}")
     body = module.group(0)
+    widths = {name: port_width(body, name, path) for name in ("scan_in", "fft_rd_lane", "fft_sym_ready")}
     header_end = body.index(");") + 2
     masters = {}
     pins = {}
@@ -59,7 +67,7 @@ def read_netlist(path):
                 loads[net].append((name, pin))
     if unread:
         fail(f"{unread} statements of {path} not read")
-    return masters, pins, loads
+    return masters, pins, loads, widths
 
 
 def follow(net, masters, pins, loads, port):
@@ -89,13 +97,15 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist", type=Path)
     parser.add_argument("out", type=Path)
+    parser.add_argument("--top", default="bfc", help="top module of the netlist")
     parser.add_argument("--list", type=Path, help="chain list to write: chain, position from scan_in, flop, "
                         "inversions between scan_in and the flop's SI pin")
     args = parser.parse_args()
     if not args.netlist.is_file():
         fail(f"{args.netlist} is missing")
 
-    masters, pins, loads = read_netlist(args.netlist)
+    masters, pins, loads, widths = read_netlist(args.netlist, args.top)
+    chains = widths["scan_in"]
     flops = {name for name, master in masters.items() if SCAN_FLOP.match(master)}
     plain = [name for name, master in masters.items() if re.match(r"^DFF", master)]
     print(f"check_scan: read {args.netlist}, {len(masters)} instances, {len(flops)} scan flops, {len(plain)} plain flops")
@@ -105,7 +115,7 @@ def main():
     listed = []
     chained = set()
     problems = []
-    for chain in range(CHAINS):
+    for chain in range(chains):
         net = f"scan_in[{chain}]"
         port = f"scan_out[{chain}]"
         length = 0
@@ -155,9 +165,15 @@ def main():
         fail(f"{len(problems)} problems in the chain structure")
 
     args.out.mkdir(parents=True, exist_ok=True)
+    # The bench takes the top module and its port widths from here, and the last chain is the ring chain.
     lines = [
-        f"localparam int CHAIN_LENGTH [{CHAINS}] = '{{{', '.join(str(value) for value in lengths)}}};",
-        f"localparam bit CHAIN_INVERT [{CHAINS}] = '{{{', '.join(str(value % 2) for value in inversions)}}};",
+        f"`define SCAN_TOP {args.top}",
+        f"localparam int CHAINS = {chains};",
+        f"localparam int RING_CHAIN = {chains - 1};",
+        f"localparam int LANE_BITS = {widths['fft_rd_lane']};",
+        f"localparam int READY_BITS = {widths['fft_sym_ready']};",
+        f"localparam int CHAIN_LENGTH [{chains}] = '{{{', '.join(str(value) for value in lengths)}}};",
+        f"localparam bit CHAIN_INVERT [{chains}] = '{{{', '.join(str(value % 2) for value in inversions)}}};",
         f"localparam int LONGEST_CHAIN = {max(lengths)};",
     ]
     (args.out / "chains.svh").write_text("\n".join(lines) + "\n")

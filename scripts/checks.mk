@@ -72,7 +72,7 @@ check-scan:
 	@mkdir -p $(SCAN_DIR)
 	@[ -f $(SCAN_NETLIST) ] || { echo "scan: FAIL, $(SCAN_NETLIST) is missing"; exit 1; }
 	@cp $(SCAN_NETLIST) $(SCAN_DIR)/$(DESIGN).v
-	@python3 scripts/check_scan.py $(SCAN_DIR)/$(DESIGN).v $(SCAN_DIR)
+	@python3 scripts/check_scan.py $(SCAN_DIR)/$(DESIGN).v $(SCAN_DIR) --top $(DESIGN)
 	@TMPDIR=/tmp yosys -q -p "read_liberty -ignore_miss_func -ignore_miss_dir \
 	  $(foreach flavor,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(firstword $(sort $(wildcard $(LIBERTY_DIR)/asap7sc7p5t_$(group)_$(flavor)_SS_nldm_*.lib*))))); \
 	  write_verilog -noattr $(SCAN_DIR)/cells.v" > $(SCAN_DIR)/cells.log 2>&1 || { echo "scan: FAIL, no cell models"; exit 1; }

@@ -4,8 +4,6 @@ module scan_tb;
 
   `include "chains.svh"
 
-  localparam int CHAINS = 11;
-  localparam int RING_CHAIN = 10;
   localparam int EXTRA_BITS = 64;
   localparam int HOLD_CYCLES = 16;
 
@@ -16,7 +14,7 @@ module scan_tb;
   logic [CHAINS-1:0] scan_out;
   logic fft_rd_valid;
   logic [255:0] fft_rd_data;
-  logic [2:0] fft_sym_ready;
+  logic [READY_BITS-1:0] fft_sym_ready;
   logic ring_out_valid;
   logic [1:0] ring_out_resp;
   logic [3:0] ring_out_hop;
@@ -25,7 +23,7 @@ module scan_tb;
   logic [31:0] ring_out_data;
 
   // functional inputs at rest, resets asserted
-  bfc dut (
+  `SCAN_TOP dut (
     .clk            (clk),
     .rst_n          (1'b0),
     .ring_clk       (ring_clk),
@@ -35,7 +33,7 @@ module scan_tb;
     .slot_strobe    (1'b0),
     .slot_subframe  (1'b0),
     .fft_rd_en      (1'b0),
-    .fft_rd_lane    (2'd0),
+    .fft_rd_lane    (LANE_BITS'(0)),
     .fft_rd_addr    (9'd0),
     .fft_rd_valid   (fft_rd_valid),
     .fft_rd_data    (fft_rd_data),
