@@ -57,12 +57,17 @@ checks:
 	[ $$failed -eq 0 ]
 
 # four-state simulation of the RTL after reset
+# A derivative's top module sets its lane count, and bfc takes it as a parameter.
+XPROP_TOP := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' $(DESIGN_JSON) 2>/dev/null)
+XPROP_DEFINES := $(if $(filter bfc,$(XPROP_TOP)),,+define+XPROP_TOP=$(XPROP_TOP) +define+XPROP_LANES=$(NUM_LANES))
 check-xprop:
 	@mkdir -p $(XPROP_DIR)
-	@for file in $(XPROP_RTL) tests/xprop/fakeram7_256x256.sv tests/xprop/ICGx1_ASAP7_75t_R.sv tests/xprop/clock_gate_watch.sv tests/xprop/xprop_tb.sv; do \
+	@[ -n "$(XPROP_TOP)" ] || { echo "xprop: FAIL, no top module in $(DESIGN_JSON)"; exit 1; }
+	@{ for define in $(XPROP_DEFINES); do echo $$define; done; \
+	for file in $(XPROP_RTL) tests/xprop/fakeram7_256x256.sv tests/xprop/ICGx1_ASAP7_75t_R.sv tests/xprop/clock_gate_watch.sv tests/xprop/xprop_tb.sv; do \
 	  [ -f $$file ] || { echo "xprop: FAIL, $$file is missing"; exit 1; }; echo $$file; \
-	done > $(XPROP_DIR)/files.f
-	@echo "xprop: $(words $(XPROP_RTL)) RTL files, log in $(XPROP_DIR)/sim.log"
+	done; } > $(XPROP_DIR)/files.f
+	@echo "xprop: $(words $(XPROP_RTL)) RTL files$(if $(XPROP_DEFINES), of $(XPROP_TOP)), log in $(XPROP_DIR)/sim.log"
 	@$(call simulate,xprop_tb,$(XPROP_DIR)/files.f,tests/xprop,$(XPROP_DIR)/sim.log); status=$$?; \
 	grep -h "^xprop:\|ERROR" $(XPROP_DIR)/sim.log | head -40; \
 	grep -q "^xprop: PASS" $(XPROP_DIR)/sim.log && [ $$status -eq 0 ]

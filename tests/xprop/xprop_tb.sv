@@ -4,7 +4,12 @@ module xprop_tb;
 
   import bfc_pkg::*;
 
-  localparam int LANES = 3;
+  // A derivative level's top module sets its own lane count, which XPROP_LANES repeats.
+`ifndef XPROP_LANES
+`define XPROP_LANES 3
+`endif
+  localparam int LANES = `XPROP_LANES;
+  localparam int LANE_BITS = lane_code_bits(LANES);
   localparam int SETTLE_CYCLES = 4;
   localparam logic [31:0] ID_VALUE = 32'h4246_4331;
 
@@ -18,7 +23,7 @@ module xprop_tb;
   logic slot_strobe = 1'b0;
   logic slot_subframe = 1'b0;
   logic fft_rd_en = 1'b0;
-  logic [1:0] fft_rd_lane = '0;
+  logic [LANE_BITS-1:0] fft_rd_lane = '0;
   logic [8:0] fft_rd_addr = '0;
   logic fft_rd_valid;
   logic [255:0] fft_rd_data;
@@ -41,9 +46,13 @@ module xprop_tb;
   logic [scan_chains(LANES)-1:0] scan_in = '0;
   logic [scan_chains(LANES)-1:0] scan_out;
 
+`ifdef XPROP_TOP
+  `XPROP_TOP dut (
+`else
   bfc #(
     .NUM_LANES (LANES)
   ) dut (
+`endif
     .clk            (clk),
     .rst_n          (rst_n),
     .ring_clk       (ring_clk),
@@ -219,7 +228,7 @@ module xprop_tb;
   int valid_reads = 0;
   logic [255:0] last_data;
 
-  task automatic fft_read(input logic [1:0] lane, input logic [8:0] address);
+  task automatic fft_read(input logic [LANE_BITS-1:0] lane, input logic [8:0] address);
     @(negedge clk);
     fft_rd_en = 1'b1;
     fft_rd_lane = lane;
@@ -288,13 +297,15 @@ module xprop_tb;
     if (fft_sym_ready[0] !== 1'b1)
       $error("xprop: lane 0 never became ready, so no valid read was seen");
 
-    // reads: the finished word, past the grid, idle lanes, a missing lane
-    fft_read(2'd0, 9'd0);
-    fft_read(2'd0, 9'd5);
-    fft_read(2'd1, 9'd0);
-    fft_read(2'd2, 9'd300);
-    fft_read(2'd3, 9'd0);
-    fft_read(2'd0, 9'd0);
+    // reads: the finished word, past the grid, idle lanes, the status word, a missing lane
+    fft_read(LANE_BITS'(0), 9'd0);
+    fft_read(LANE_BITS'(0), 9'd5);
+    fft_read(LANE_BITS'(1), 9'd0);
+    fft_read(LANE_BITS'(LANES - 1), 9'd300);
+    fft_read(LANE_BITS'(status_code(LANES)), 9'd0);
+    if (status_code(LANES) + 1 < 2 ** LANE_BITS)
+      fft_read(LANE_BITS'(status_code(LANES) + 1), 9'd0);
+    fft_read(LANE_BITS'(0), 9'd0);
     repeat (20)
       @(negedge clk);
 
@@ -308,8 +319,8 @@ module xprop_tb;
       send_vector(1'b1, 1'b1, vector);
     join
     send_vector(1'b0, 1'b0, vector);
-    fft_read(2'd0, 9'd0);
-    fft_read(2'd1, 9'd1);
+    fft_read(LANE_BITS'(0), 9'd0);
+    fft_read(LANE_BITS'(1), 9'd1);
 
     // ring reset alone, then a read of a core register
     ring_reset(6);
