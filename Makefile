@@ -283,9 +283,9 @@ fault-spares-used:
 	fi
 
 # floorplan check and slice report on damaged copies
-FAULT_BUILD = build/faults
+FAULT_BUILD = build/faults$(LEVEL_SUFFIX)
 SRAM_FAULT_LINE = FAIL: lane 1 SRAMs face each other (R0, R0)
-SCAN_FAULT_LINE = FAIL: chain 10 does not end on a synchronizer's first stage
+SCAN_FAULT_LINE = FAIL: chain $(RING_CHAIN) does not end on a synchronizer's first stage
 SPARE_FAULT_LINE = FAIL: every spare input tied within its own cluster (1 not)
 SLICE_FAULT_LINE = slices: worst displacement 2.000 um, 1 over 1.0 um, 0 missing
 

@@ -154,7 +154,7 @@ $(FAULT_DIR):
 faults: | $(FAULT_DIR)
 
 fault-xprop:
-	@python3 tests/faults/make_faults.py xprop $(FAULT_DIR)/xprop
+	@python3 tests/faults/make_faults.py xprop $(FAULT_DIR)/xprop --design $(DESIGN_JSON)
 	@$(MAKE) --no-print-directory -f $(CHECKS_MK) check-xprop XPROP_DIR=$(FAULT_DIR)/xprop XPROP_RTL="$$(cat $(FAULT_DIR)/xprop/rtl.txt)"
 
 fault-scan:
@@ -166,12 +166,12 @@ fault-layout:
 	@$(MAKE) --no-print-directory -f $(CHECKS_MK) check-layout LAYOUT_DEF=$(FAULT_DIR)/layout/$(DESIGN).def CHECK_DIR=$(FAULT_DIR)/layout
 
 fault-clock:
-	@python3 tests/faults/make_faults.py clock $(FAULT_DIR)/clock --source $(CLOCK_DEF)
+	@python3 tests/faults/make_faults.py clock $(FAULT_DIR)/clock --source $(CLOCK_DEF) --prefix '$(CORE_PREFIX)'
 	@$(MAKE) --no-print-directory -f $(CHECKS_MK) check-clock CLOCK_DEF=$(FAULT_DIR)/clock/$(DESIGN).def CHECK_DIR=$(FAULT_DIR)/clock
 
 fault-equiv:
 	@python3 tests/faults/make_faults.py equiv $(FAULT_DIR)/equiv --source $(EQUIV_NETLIST)
-	@$(MAKE) --no-print-directory -f $(CHECKS_MK) check-equiv EQUIV_NETLIST=$(FAULT_DIR)/equiv/$(DESIGN).v EQUIV_DIR=$(realpath build)/checks/faults/equiv/run
+	@$(MAKE) --no-print-directory -f $(CHECKS_MK) check-equiv EQUIV_NETLIST=$(FAULT_DIR)/equiv/$(DESIGN).v EQUIV_DIR=$(realpath build)/checks$(LEVEL_SUFFIX)/faults/equiv/run
 
 # Each damage gets its own copy of the views and must make the check fail with the one line that it
 # names and no other, because a crash or a second fault would hide whether the item under test saw it.

@@ -16,7 +16,7 @@ proc next_flop {net} {
 # synchronizer first stage and its neighbours
 set sync NULL
 foreach inst [$block getInsts] {
-  if {[string match {u_control.u_ring_node.u_ack_sync.first*} [$inst getName]]} {
+  if {[string match "${core_prefix}u_control.u_ring_node.u_ack_sync.first*" [$inst getName]]} {
     set sync $inst
   }
 }

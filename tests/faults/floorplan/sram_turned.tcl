@@ -4,7 +4,7 @@ read_db $build/place/$design.odb
 set block [ord::get_db_block]
 
 # west SRAM of lane 1 turned to R0 in its own box
-set sram [$block findInst {g_lane\[1\].u_lane.g_sram\[0\].u_sram.u_ram}]
+set sram [$block findInst "${core_prefix}g_lane\\\[1\\\].u_lane.g_sram\\\[0\\\].u_sram.u_ram"]
 if {$sram eq "NULL" || [$sram getOrient] ne "MY"} {
   error "no west SRAM in MY for lane 1"
 }
