@@ -160,7 +160,7 @@ define views_of
 	$(call stage_in,$(1),views_ss,$(1)/final/$(DESIGN).odb $(1)/final/$(DESIGN).spef $(COMMON) flow/timing_view.tcl constraints/bfc_views.sdc,BUILD_DIR=$(1) CORNER=ss $(LAYOUT) flow/timing_view.tcl)
 	$(call stage_in,$(1),views_ff,$(1)/final/$(DESIGN).odb $(1)/final/$(DESIGN).spef $(COMMON) flow/timing_view.tcl constraints/bfc_views.sdc,BUILD_DIR=$(1) CORNER=ff $(LAYOUT) flow/timing_view.tcl)
 	cp $(1)/final/$(DESIGN).gds $(1)/final/$(DESIGN).v $(1)/final/$(DESIGN).spef $(1)/final/slices.rpt flow/slices.tcl $(1)/views/
-	python3 scripts/check_scan.py $(1)/final/$(DESIGN).v $(1)/final/chains --list $(1)/views/$(DESIGN)_chains.csv
+	python3 scripts/check_scan.py $(1)/final/$(DESIGN).v $(1)/final/chains --top $(DESIGN) --list $(1)/views/$(DESIGN)_chains.csv
 endef
 
 views: gds
@@ -233,7 +233,7 @@ power:
 	  --macro-mw fakeram7_256x256=3.0
 
 early: place
-	signoff run signoff/bfc.toml -D build=$(BUILD_DIR) --early $(BUILD_DIR)/place/$(DESIGN).def --out build/flow/early
+	signoff run signoff/$(LEVEL).toml -D build=$(BUILD_DIR) --early $(BUILD_DIR)/place/$(DESIGN).def --out build/flow/early$(LEVEL_SUFFIX)
 
 check: place
 	$(LAYOUT) scripts/check_floorplan.tcl
@@ -242,7 +242,7 @@ check: place
 SPARE_DEF ?= $(firstword $(wildcard $(BUILD_DIR)/final/$(DESIGN).def) $(BUILD_DIR)/place/$(DESIGN).def)
 SPARE_DISTANCE_LIMIT = 40
 spares:
-	python3 scripts/spare_report.py $(SPARE_DEF) --limit $(SPARE_DISTANCE_LIMIT) --report $(BUILD_DIR)/spares.rpt \
+	python3 scripts/spare_report.py $(SPARE_DEF) --limit $(SPARE_DISTANCE_LIMIT) --report $(BUILD_DIR)/spares.rpt --prefix '$(CORE_PREFIX)' \
 	  --lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef
 
 # spares taken by the metal-only change, its new and changed nets, and the spares left in each cluster
@@ -283,9 +283,9 @@ fault-spares-used:
 	fi
 
 # floorplan check and slice report on damaged copies
-FAULT_BUILD = build/faults
+FAULT_BUILD = build/faults$(LEVEL_SUFFIX)
 SRAM_FAULT_LINE = FAIL: lane 1 SRAMs face each other (R0, R0)
-SCAN_FAULT_LINE = FAIL: chain 10 does not end on a synchronizer's first stage
+SCAN_FAULT_LINE = FAIL: chain $(RING_CHAIN) does not end on a synchronizer's first stage
 SPARE_FAULT_LINE = FAIL: every spare input tied within its own cluster (1 not)
 SLICE_FAULT_LINE = slices: worst displacement 2.000 um, 1 over 1.0 um, 0 missing
 

@@ -6,18 +6,26 @@ include tools/tools.mk
 endif
 
 NUM_LANES ?= 3
-BUILD_DIR ?= build/bfc
+DESIGN ?= bfc
+DESIGN_JSON ?= design.json
+BUILD_DIR ?= build/$(DESIGN)
 FLOW_HOME ?= /opt/orfs/flow
 SYNTH_DIR ?= $(BUILD_DIR)/synth
-export NUM_LANES FLOW_HOME
+export NUM_LANES DESIGN DESIGN_JSON FLOW_HOME
 
-CHECK_DIR ?= build/checks
+# bfc keeps its folders, and another level's checks work beside them
+LEVEL_SUFFIX := $(if $(filter bfc,$(DESIGN)),,-$(DESIGN))
+CHECK_DIR ?= build/checks$(LEVEL_SUFFIX)
 FAULT_DIR ?= $(CHECK_DIR)/faults
 CHECKS := xprop scan chains layout clock equiv views
 # These fault targets look for their own expected lines and pass when they see them.
 STAGE_FAULTS := floorplan slices views spares-used parent chains
 CHECK_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 LIBERTY_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# instance path of bfc's own cells, and the ring chain, the last of the scan ports
+CORE_PREFIX := $(shell echo 'source flow/settings.tcl; puts $$core_prefix' | DESIGN=$(DESIGN) FLOW_HOME=$(FLOW_HOME) tclsh)
+RING_CHAIN = $(shell sed -n 's/^ *input \[\([0-9]*\):0\] scan_in;$$/\1/p' $(SYNTH_DIR)/$(DESIGN).v)
 
 # inputs, each replaceable on the command line
 # The scan and clock checks take the routed design once it exists.
@@ -28,7 +36,7 @@ SCAN_DIR ?= $(CHECK_DIR)/scan
 LAYOUT_DEF ?= $(BUILD_DIR)/place/$(DESIGN).def
 CLOCK_DEF ?= $(firstword $(wildcard $(BUILD_DIR)/final/$(DESIGN).def) $(BUILD_DIR)/cts/$(DESIGN).def)
 EQUIV_NETLIST ?= $(BUILD_DIR)/place/$(DESIGN).v
-EQUIV_DIR ?= $(realpath build)/checks/equiv
+EQUIV_DIR ?= $(realpath build)/checks$(LEVEL_SUFFIX)/equiv
 EQUIV_RENAME ?=
 VIEWS_DIR ?= $(BUILD_DIR)/views
 VIEWS_DEF ?= $(BUILD_DIR)/final/$(DESIGN).def
@@ -49,12 +57,17 @@ checks:
 	[ $$failed -eq 0 ]
 
 # four-state simulation of the RTL after reset
+# A derivative's top module sets its lane count, and bfc takes it as a parameter.
+XPROP_TOP := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' $(DESIGN_JSON) 2>/dev/null)
+XPROP_DEFINES := $(if $(filter bfc,$(XPROP_TOP)),,+define+XPROP_TOP=$(XPROP_TOP) +define+XPROP_LANES=$(NUM_LANES))
 check-xprop:
 	@mkdir -p $(XPROP_DIR)
-	@for file in $(XPROP_RTL) tests/xprop/fakeram7_256x256.sv tests/xprop/ICGx1_ASAP7_75t_R.sv tests/xprop/clock_gate_watch.sv tests/xprop/xprop_tb.sv; do \
+	@[ -n "$(XPROP_TOP)" ] || { echo "xprop: FAIL, no top module in $(DESIGN_JSON)"; exit 1; }
+	@{ for define in $(XPROP_DEFINES); do echo $$define; done; \
+	for file in $(XPROP_RTL) tests/xprop/fakeram7_256x256.sv tests/xprop/ICGx1_ASAP7_75t_R.sv tests/xprop/clock_gate_watch.sv tests/xprop/xprop_tb.sv; do \
 	  [ -f $$file ] || { echo "xprop: FAIL, $$file is missing"; exit 1; }; echo $$file; \
-	done > $(XPROP_DIR)/files.f
-	@echo "xprop: $(words $(XPROP_RTL)) RTL files, log in $(XPROP_DIR)/sim.log"
+	done; } > $(XPROP_DIR)/files.f
+	@echo "xprop: $(words $(XPROP_RTL)) RTL files$(if $(XPROP_DEFINES), of $(XPROP_TOP)), log in $(XPROP_DIR)/sim.log"
 	@$(call simulate,xprop_tb,$(XPROP_DIR)/files.f,tests/xprop,$(XPROP_DIR)/sim.log); status=$$?; \
 	grep -h "^xprop:\|ERROR" $(XPROP_DIR)/sim.log | head -40; \
 	grep -q "^xprop: PASS" $(XPROP_DIR)/sim.log && [ $$status -eq 0 ]
@@ -64,7 +77,7 @@ check-scan:
 	@mkdir -p $(SCAN_DIR)
 	@[ -f $(SCAN_NETLIST) ] || { echo "scan: FAIL, $(SCAN_NETLIST) is missing"; exit 1; }
 	@cp $(SCAN_NETLIST) $(SCAN_DIR)/$(DESIGN).v
-	@python3 scripts/check_scan.py $(SCAN_DIR)/$(DESIGN).v $(SCAN_DIR)
+	@python3 scripts/check_scan.py $(SCAN_DIR)/$(DESIGN).v $(SCAN_DIR) --top $(DESIGN)
 	@TMPDIR=/tmp yosys -q -p "read_liberty -ignore_miss_func -ignore_miss_dir \
 	  $(foreach flavor,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(firstword $(sort $(wildcard $(LIBERTY_DIR)/asap7sc7p5t_$(group)_$(flavor)_SS_nldm_*.lib*))))); \
 	  write_verilog -noattr $(SCAN_DIR)/cells.v" > $(SCAN_DIR)/cells.log 2>&1 || { echo "scan: FAIL, no cell models"; exit 1; }
@@ -141,7 +154,7 @@ $(FAULT_DIR):
 faults: | $(FAULT_DIR)
 
 fault-xprop:
-	@python3 tests/faults/make_faults.py xprop $(FAULT_DIR)/xprop
+	@python3 tests/faults/make_faults.py xprop $(FAULT_DIR)/xprop --design $(DESIGN_JSON)
 	@$(MAKE) --no-print-directory -f $(CHECKS_MK) check-xprop XPROP_DIR=$(FAULT_DIR)/xprop XPROP_RTL="$$(cat $(FAULT_DIR)/xprop/rtl.txt)"
 
 fault-scan:
@@ -153,12 +166,12 @@ fault-layout:
 	@$(MAKE) --no-print-directory -f $(CHECKS_MK) check-layout LAYOUT_DEF=$(FAULT_DIR)/layout/$(DESIGN).def CHECK_DIR=$(FAULT_DIR)/layout
 
 fault-clock:
-	@python3 tests/faults/make_faults.py clock $(FAULT_DIR)/clock --source $(CLOCK_DEF)
+	@python3 tests/faults/make_faults.py clock $(FAULT_DIR)/clock --source $(CLOCK_DEF) --prefix '$(CORE_PREFIX)'
 	@$(MAKE) --no-print-directory -f $(CHECKS_MK) check-clock CLOCK_DEF=$(FAULT_DIR)/clock/$(DESIGN).def CHECK_DIR=$(FAULT_DIR)/clock
 
 fault-equiv:
 	@python3 tests/faults/make_faults.py equiv $(FAULT_DIR)/equiv --source $(EQUIV_NETLIST)
-	@$(MAKE) --no-print-directory -f $(CHECKS_MK) check-equiv EQUIV_NETLIST=$(FAULT_DIR)/equiv/$(DESIGN).v EQUIV_DIR=$(realpath build)/checks/faults/equiv/run
+	@$(MAKE) --no-print-directory -f $(CHECKS_MK) check-equiv EQUIV_NETLIST=$(FAULT_DIR)/equiv/$(DESIGN).v EQUIV_DIR=$(realpath build)/checks$(LEVEL_SUFFIX)/faults/equiv/run
 
 # Each damage gets its own copy of the views and must make the check fail with the one line that it
 # names and no other, because a crash or a second fault would hide whether the item under test saw it.
