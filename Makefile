@@ -167,10 +167,12 @@ views: gds
 	$(call views_of,$(BUILD_DIR))
 
 # layout picture for the documents, and the spare cells over the placed cells
+# bfc's pictures are doc/layout.png and doc/layout_spares.png, a derivative's carry its name
+PICTURE_NAME = $(if $(filter bfc,$(DESIGN)),layout,layout_$(DESIGN))
 picture: final
 	QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(BUILD_DIR)/picture.log 2>&1
-	convert $(BUILD_DIR)/layout.png -colors 48 PNG8:doc/layout.png
-	python3 scripts/spare_picture.py $(BUILD_DIR)/final/$(DESIGN).def $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef doc/layout_spares.png
+	convert $(BUILD_DIR)/layout.png -colors 48 PNG8:doc/$(PICTURE_NAME).png
+	python3 scripts/spare_picture.py $(BUILD_DIR)/final/$(DESIGN).def $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef doc/$(PICTURE_NAME)_spares.png
 
 # used spares and the new wires over the patched layout
 picture-eco: eco-final
