@@ -15,6 +15,9 @@ set west_part_min 15.0
 # their pins, so both are placed by the slice script at this level.
 set synchronizer_column 10.0
 set output_column 3.0
+# The placer put the ring node's access registers in lane 0's channel, 97 um from the nearest spare flop
+# on ring_clk, so the ring node is held to the west part beside its pins.
+set ring_node_region 1
 
 # clock tree
 # The trunk stays below the SRAM row, whose south edge is at 90.96 um.

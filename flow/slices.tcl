@@ -237,6 +237,22 @@ if {$output_column ne ""} {
   }
 }
 
+# ring node region
+if {$ring_node_region} {
+  set region [odb::dbRegion_create $block ring_node]
+  odb::dbBox_create $region [$core xMin] [expr {round($sram_bottom * $dbu)}] \
+    [expr {round($sram_row_left * $dbu)}] [$core yMax]
+  set group [odb::dbGroup_create $region ring_node]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string match "${core_prefix}u_control.u_ring_node.*" [$inst getName]] && ![$inst isFixed]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  puts "slices: $members ring node cells held to the west part"
+}
+
 # slots for the displacement report
 file mkdir $build/place
 set file [open $build/place/slots.txt w]
