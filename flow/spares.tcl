@@ -253,19 +253,23 @@ for {set x [expr {$core_left + $pitch_x / 2.0}]} {$x < $core_right} {set x [expr
   }
 }
 # A west part narrower than half a pitch gets no grid point, so it gets a column of its own at the
-# dense grid's spacing, down its middle.
+# dense grid's spacing, down its middle. The ring node then lies anywhere in the column's part beside
+# the SRAM row, so every cluster there gives flops to the ring clock.
 if {$core_left + $pitch_x / 2.0 > $sram_row_left} {
   for {set y [expr {$core_bottom + $pitch_y / 4.0}]} {$y < $core_top} {set y [expr {$y + $pitch_y / 2.0}]} {
-    lappend points [list [expr {($core_left + $sram_row_left) / 2.0}] $y]
+    lappend points [list [expr {($core_left + $sram_row_left) / 2.0}] $y west]
   }
 }
 set index 0
 foreach point [lsort -real -index 1 [lsort -real -index 0 $points]] {
-  lassign $point x y
+  lassign $point x y column
   if {$x > $sram_row_left && $y > $sram_bottom - $spare_cluster_rows * $row_height} continue
   # The clusters in the upper half of the west part, beside the ring node, give some of their flops to
   # the ring clock, so that a fix in the ring node needs no flop taken from the core clock's tree.
   set ring [expr {$x < max($ring_right, $sram_row_left) && $y > ($sram_bottom + $core_top) / 2.0}]
+  if {$column eq "west" && $y > $sram_bottom} {
+    set ring 1
+  }
   place_cluster [format "spare_%02d" $index] $x $y $spare_cluster_rows [concat $keep_outs $channel_blockages] \
     [expr {$ring ? $spare_ring_flops : 0}]
   incr index
