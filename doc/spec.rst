@@ -1280,6 +1280,17 @@ the next late fix. The outline, the pin shapes and the pin order stay those of
 the freeze, and ``make compare-abstract`` holds them to release 1.3.1's views
 as ``make release-1.3.1`` rebuilds them.
 
+Four-lane derivative freeze
+---------------------------
+
+The RTL of ``bfc4`` was frozen at commit 748a1a4, after its first full pass
+(run record runs/bfc4_first_pass.rst), which called for no RTL change. Its
+outline is fixed with it, as a core of 342.414 x 173.88 um in a die of
+344.574 x 176.04 um (60,658.8 um^2, see Sizes and margins, Outline), which
+the sign-off configuration of ``bfc4`` holds as a goal on the die area. The
+first pass changed the floorplan and placement scripts alone. A later change to the RTL of ``bfc4`` needs a
+reason from a report, a review or a failing test.
+
 Metal-only ECO
 ==============
 
