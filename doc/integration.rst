@@ -260,6 +260,33 @@ chain to another chain, its own or the other carrier's, needs a lock-up latch
 or hold repair at the join, because the two ends' clocks differ by up to the
 block's insertion delay.
 
+Four-lane derivative
+====================
+
+``bfc4`` has the ports of ``bfc`` with ``NUM_LANES`` = 4: ``fft_rd_lane`` of
+three bits (status code 4), ``fft_sym_ready`` of four bits, and 13 scan
+chains. Its pins follow the same rules on the same edges:
+
+===== ===== ===== ==================== ==========================================================================================================================
+edge  pins  layer span                 order, first to last
+===== ===== ===== ==================== ==========================================================================================================================
+west  259   M4    the core height      as ``bfc``
+east  274   M4    below the SRAM row   ``fft_rd_data``, ``fft_rd_valid``, ``fft_sym_ready[0]`` to ``[3]``, ``fft_rd_en``, ``fft_rd_lane[0]`` to ``[2]``,
+                                       ``fft_rd_addr``
+north 102   M5    west of the SRAM row as ``bfc``
+south 29    M5    the core width       ``scan_in[12]``, ``scan_out[12]``, chains 0 to 5, ``rst_n``, ``clk``, ``scan_en``, chains 6 to 11
+===== ===== ===== ==================== ==========================================================================================================================
+
+The east pins stay below the SRAM row, whose lower edge is at y = 90.96 um,
+and the north pins west of it, at x < 17.49 um. Chains 0 to 11 are in the
+``clk`` domain and chain 12 in the ``ring_clk`` domain. On the layout of run
+bfc4-final-3 chain 0 holds 951 flops and inverts from pin to pin, chains 1 to
+11 hold 956 each and do not invert, and chain 12 holds 149 and inverts. The
+core chains' ends stand 6 to 87 um from their pins, and the ring chain's about
+93 um, since the ring node sits in the north-west corner. As for ``bfc``, the
+chains' contents change with every layout. ``bfc4`` is not released, so it has
+no hand-off views yet.
+
 Parent timing
 =============
 

@@ -948,10 +948,8 @@ utilization of the signed-off layout          55.9% (signoff-12), 56.4% in relea
 
 The outline of ``bfc4`` follows the same rule from its own first synthesis
 (commit 748a1a4), with the spare cells counted as well, so that the starting
-utilization is 53% with them. The floorplan stage measures the cells by their
-layout sizes, which give 9,044.9 um^2 for the 62,304 cells of the four-lane
-netlist (8,716.0 um^2 by their timing views), and the placed spare cells take
-165.8 um^2. With A_sram = 8 x 33.25 x 84 = 22,344 um^2::
+utilization is 53% with them. The 62,304 standard cells of the four-lane
+netlist take 9,044.9 um^2, and the placed spare cells 165.8 um^2. With A_sram = 8 x 33.25 x 84 = 22,344 um^2::
 
     A_core = (9,044.9 + 165.8 + 22,344.0) / 0.53 = 59,537 um^2
     height = sqrt(59,537 / 2) = 172.54 um, rounded up to 173.88 um (n = 81)
