@@ -22,7 +22,7 @@ hold-buffers:
 	  $(LAYOUT) scripts/hold_buffers.tcl > $(HOLD_DIR)/$${mode}_$$corner.log 2>&1 || \
 	  { tail -20 $(HOLD_DIR)/$${mode}_$$corner.log; exit 1; }; \
 	done; done
-	python3 scripts/hold_classes.py $(HOLD_BUILD)/final \
+	python3 scripts/hold_classes.py $(HOLD_BUILD)/final --design $(DESIGN) \
 	  --paths $(foreach corner,$(HOLD_CORNERS),$(foreach mode,$(HOLD_MODES),$(HOLD_DIR)/paths_$(mode)_$(corner).tsv)) \
 	  --constraints $(foreach mode,$(HOLD_MODES),constraints/bfc_$(mode).sdc) \
 	  $(if $(HOLD_STAGE_BUILD),--stages $(foreach stage,$(HOLD_STAGES),$(stage)=$(HOLD_STAGE_BUILD)/$(stage)/$(DESIGN).def)) \

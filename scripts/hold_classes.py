@@ -9,7 +9,8 @@ import sys
 from pathlib import Path
 
 parser = argparse.ArgumentParser()
-parser.add_argument("layout", type=Path, help="final folder with bfc.def, bfc.odb and bfc.spef")
+parser.add_argument("layout", type=Path, help="final folder with the level's DEF, database and SPEF")
+parser.add_argument("--design", default="bfc", help="level, the name of the final folder's files")
 parser.add_argument("--paths", type=Path, nargs="+", required=True, help="path files of the timing sessions")
 parser.add_argument("--constraints", type=Path, nargs="+", required=True)
 parser.add_argument("--stages", nargs="*", default=[], help="NAME=DEF of each earlier stage, in flow order")
@@ -142,12 +143,12 @@ def classify(paths):
 
 
 # layout and its hold buffers
-layout_def = args.layout / "bfc.def"
+layout_def = args.layout / f"{args.design}.def"
 in_layout = hold_names(layout_def)
 if not in_layout:
     fail(f"{layout_def} holds no instance named hold*")
 inputs = [(path, sha256(path)) for path in
-          [layout_def, args.layout / "bfc.odb", args.layout / "bfc.spef"] + args.constraints]
+          [layout_def, args.layout / f"{args.design}.odb", args.layout / f"{args.design}.spef"] + args.constraints]
 
 # stage that added each buffer, by the first stage database that holds its name
 stage_of = {}
