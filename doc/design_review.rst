@@ -188,7 +188,9 @@ Plan review
        before the outline is fixed.
      - ``make check`` (floorplan check, in CI) and ``make check-layout`` at 3
        lanes, the count chosen from ``make counts`` (runs/synth_lanes.rst).
-       Two and four lanes were synthesized but not laid out.
+       Four lanes have their own floorplan in the level ``bfc4``, reviewed
+       on its placed layout (rows L1 to L7), with ``make check LEVEL=bfc4``
+       in CI.
    * - 12
      - Buffers give about 27 ps of a 50 ps SS advance at FF, leaving about
        -8 ps of hold on 1,596 SRAM inputs.
@@ -383,7 +385,8 @@ Review of the changed plan
        code 3 returns the lane's status word, with the finished symbol's index,
        its numerology, a tag count and the broken symbols since the previous
        ready (interface description, Read port, Symbol status). No port
-       changes. Open for ``NUM_LANES`` = 4, where no lane code is free (row S2).
+       changes. For ``NUM_LANES`` = 4 the lane code has three bits and code 4
+       reads the status word (row S2).
      - ``+test=status``, "a vector dropped in lane 0's symbol 13, so the next
        rise is symbol 0 of the next half subframe" (symbol 12 reads 0x830C,
        symbol 0 then 0x9400: ``TAGS`` 3 to 4, ``BROKEN`` 1).
@@ -611,10 +614,15 @@ the case generator.
      - With ``NUM_LANES`` = 4, code 3 is lane 3 and every address is a data
        word, so no status can be read and C3 stays as it was.
      - serious
-     - Open for four lanes. The requirements fix the east ports, and with
-       four lanes no lane code is free. The interface description says so.
-     - Not covered: the testbench runs three lanes. The reference model
-       keeps code 3 as a data read with four lanes.
+     - Closed at four lanes: inside ``bfc`` the lane code has three bits at
+       four lanes and code 4 reads the status word, with codes 5 to 7 as a
+       missing lane (interface description, Symbol status). The three-lane
+       ports stay, and the four-lane derivative ``bfc4`` carries it.
+     - ``bfc4``'s sign-off bench (run bfc4-signoff-1): ``+test=status_lanes4``
+       reads the status of every lane at code 4 and words at or above 4 valid
+       low, codes 5 to 7 valid low and not counted, and code 3 as lane 3's
+       data, and ``+test=subframe_lanes4`` the half subframe bit at four
+       lanes.
    * - S3
      - A strobe held high at two edges, with a vector accepted at the first,
        gives two tags, so ``TAGS`` steps by two over one half subframe, which
@@ -841,8 +849,8 @@ generator.
      - Interface text only.
    * - H6
      - The text left out single-word grids (the word keeps the first
-       symbol's ``SECOND`` over later half subframes), four lanes (no status
-       read), and that a change to or from 15 kHz applies only at a
+       symbol's ``SECOND`` over later half subframes), four lanes (then
+       without a status read), and that a change to or from 15 kHz applies only at a
        flagged tag, so its first symbol reads 0.
      - minor
      - One sentence each in the interface description.
