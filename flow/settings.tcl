@@ -39,8 +39,9 @@ set fold_setback 14.0
 # edge, and the read port's output registers this far from the east edge, each at its pin's height.
 set synchronizer_column {}
 set output_column {}
-# where set, the ring node's cells are held to the west part north of the SRAM row's south edge
-set ring_node_region 0
+# where set, the ring node's cells are held to the west part north of the SRAM row's south edge, from
+# this far off the core's west edge
+set ring_node_region {}
 
 # spare cells
 # Each cluster holds these cells, named spare_NN_KIND_INDEX, with one tie of each kind for their inputs.

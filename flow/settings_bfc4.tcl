@@ -16,8 +16,11 @@ set west_part_min 15.0
 set synchronizer_column 10.0
 set output_column 3.0
 # The placer put the ring node's access registers in lane 0's channel, 97 um from the nearest spare flop
-# on ring_clk, so the ring node is held to the west part beside its pins.
-set ring_node_region 1
+# on ring_clk, so the ring node is held to the west part beside its pins. Other cells may not enter the
+# region, so it leaves the input register's column and the clock leaves that drive it outside: with the
+# region at the west edge a leaf buffer stood 48 um away in lane 0's channel, and its input register
+# bits took their clock 26 ps late.
+set ring_node_region 6.0
 
 # clock tree
 # The trunk stays below the SRAM row, whose south edge is at 90.96 um.

@@ -238,9 +238,9 @@ if {$output_column ne ""} {
 }
 
 # ring node region
-if {$ring_node_region} {
+if {$ring_node_region ne ""} {
   set region [odb::dbRegion_create $block ring_node]
-  odb::dbBox_create $region [$core xMin] [expr {round($sram_bottom * $dbu)}] \
+  odb::dbBox_create $region [expr {[$core xMin] + round($ring_node_region * $dbu)}] [expr {round($sram_bottom * $dbu)}] \
     [expr {round($sram_row_left * $dbu)}] [$core yMax]
   set group [odb::dbGroup_create $region ring_node]
   set members 0
