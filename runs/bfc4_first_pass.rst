@@ -113,6 +113,25 @@ Power is the four-lane workload's (``+test=workload_lanes4``), 25.2 mW of it in 
 derivative's own budget of 50.0 mW. The workload, coverage (878 of 878 lines, 532 of 532 branches)
 and mutants (30 of 30 and 20 of 20) are the four-lane bench's.
 
+Second pass
+-----------
+
+bfc4-final-3, with the review's fixes, the ring node's region and the ring spare flops, was judged
+with ``--record`` (run bfc4-signoff-2)::
+
+    PASS  slack        36 of 36 items passed, 2256 s
+    FAIL  goals        10 of 11 items passed, 0 s
+            fail port_skew_ns: 0.027717 (at most 0.0155)
+    SIGNOFF FAIL bfc4 (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, record
+
+Setup came out at +35.99 ps and hold at +6.90 ps, and the port registers' skew at 27.7 ps against
+the 15.5 ps goal, where bfc4-signoff-1 had 9.1 ps. The input register's 16 northern bits took their
+clock 26 ps later than the rest, from a leaf buffer at (51.9, 168.8) um in lane 0's channel, 48 um
+east of them. The placement region that holds the ring node is a fence that no other cell may
+enter, and it reached the core's west edge, so the legalizer had found no place for the leaf
+buffer beside its input register bits. The region now starts 6 um off the west edge, which leaves
+the input register's column and its clock leaves outside it.
+
 Hold buffers
 ------------
 
@@ -142,6 +161,24 @@ RTL freeze
 The first full pass called for no RTL change, so the RTL of commit 748a1a4 was frozen and the outline
 with it (specification, Four-lane derivative freeze). ``signoff/bfc4.toml`` holds the die area of
 60,658.8 um2 as a goal.
+
+Three-lane build
+----------------
+
+The lane code's width, the status code and the scan port count became functions of the lane count
+in ``bfc_pkg``, and the constraints, the pins, the stitch and the checks take the chain count from the
+ports. At three lanes the synthesized netlist stayed byte for byte release 1.4's (sha256
+b77361cf...). Run release-11 exported commit 37891fa with ``git archive`` into an empty folder beside
+the lock. There ``make signoff`` took 59 minutes beside the ``bfc4`` runs, rebuilt release 1.4's final
+DEF byte for byte (sha256 2393226c...c45053e1) and exited 0::
+
+    SIGNOFF PASS bfc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    checks: 7 passed, 0 failed
+    hold >= +6.5 ps at 16 of 16 points, clock pin transition 12.6 to 155.9 ps
+
+``signoff run signoff/bfc.toml --release`` on that build (41 minutes) gave ``SIGNOFF PASS bfc: 30
+passed`` with goals 11 of 11 and record 19 of 19. The later commits change the layout scripts for
+``bfc4`` alone, and ``make final`` in an export of commit 710fa45 rebuilt the same DEF.
 
 Not run
 -------

@@ -88,3 +88,16 @@ hold-5,final,26.85,0.00,9.06,,,24980,,hold_buffers.rst
 signoff-12,signoff,31.98,0.00,7.95,,0,24980,31.21,hold_buffers.rst
 release-9,signoff,31.98,0.00,7.95,,0,24980,31.21,hold_buffers.rst
 release-10,signoff,31.98,0.00,7.95,,0,24980,31.21,hold_buffers.rst
+bfc4-synth-1,synth,-156.65,-30795.12,,,,31060,,bfc4_first_pass.rst
+bfc4-place-1,place,14.46,0.00,6.82,,,32979,,bfc4_first_pass.rst
+bfc4-grt-1,grt,21.42,0.00,4.67,30,,33278,,bfc4_first_pass.rst
+bfc4-grt-2,grt,22.86,0.00,1.65,5,,33268,,bfc4_first_pass.rst
+bfc4-grt-3,grt,24.60,0.00,3.31,7,,33351,,bfc4_first_pass.rst
+bfc4-final-1,final,22.77,0.00,8.66,,0,33353,,bfc4_first_pass.rst
+bfc4-signoff-1,signoff,32.48,0.00,8.16,,0,33353,41.59,bfc4_first_pass.rst
+bfc4-grt-4,grt,21.48,0.00,4.15,7,,33348,,bfc4_first_pass.rst
+bfc4-final-2,final,23.67,0.00,7.60,,0,33350,,bfc4_first_pass.rst
+bfc4-grt-5,grt,27.42,0.00,1.27,7,,33349,,bfc4_first_pass.rst
+bfc4-final-3,final,31.41,0.00,7.80,,0,33351,,bfc4_first_pass.rst
+release-11,signoff,31.98,0.00,7.95,,0,24980,31.21,bfc4_first_pass.rst
+bfc4-signoff-2,signoff,35.99,0.00,6.90,,0,33351,41.34,bfc4_first_pass.rst
