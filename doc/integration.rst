@@ -280,10 +280,10 @@ south 29    M5    the core width       ``scan_in[12]``, ``scan_out[12]``, chains
 The east pins stay below the SRAM row, whose lower edge is at y = 90.96 um,
 and the north pins west of it, at x < 17.49 um. Chains 0 to 11 are in the
 ``clk`` domain and chain 12 in the ``ring_clk`` domain. On the layout of run
-bfc4-final-3 chain 0 holds 951 flops and inverts from pin to pin, chains 1 to
+bfc4-final-4 chain 0 holds 951 flops and inverts from pin to pin, chains 1 to
 11 hold 956 each and do not invert, and chain 12 holds 149 and inverts. The
-core chains' ends stand 6 to 87 um from their pins, and the ring chain's about
-93 um, since the ring node sits in the north-west corner. As for ``bfc``, the
+core chains' ends stand 6 to 43 um from their pins, and the ring chain's about
+92 um, since the ring node sits in the north-west corner. As for ``bfc``, the
 chains' contents change with every layout. ``bfc4`` is not released, so it has
 no hand-off views yet.
 

@@ -101,3 +101,5 @@ bfc4-grt-5,grt,27.42,0.00,1.27,7,,33349,,bfc4_first_pass.rst
 bfc4-final-3,final,31.41,0.00,7.80,,0,33351,,bfc4_first_pass.rst
 release-11,signoff,31.98,0.00,7.95,,0,24980,31.21,bfc4_first_pass.rst
 bfc4-signoff-2,signoff,35.99,0.00,6.90,,0,33351,41.34,bfc4_first_pass.rst
+bfc4-grt-6,grt,24.38,0.00,2.90,3,,33335,,bfc4_first_pass.rst
+bfc4-final-4,final,21.03,0.00,8.66,,0,33337,,bfc4_first_pass.rst
