@@ -1272,8 +1272,10 @@ Review of the four-lane floorplan
      - The specification's read path slacks came from ideal clocks, about
        twice those with the tree (+125.8 ps select, +189.8 ps lane 0 data).
      - minor
-     - The figures are given from the global routed layout with the tree,
-       with the output registers at their pins (specification, Latencies).
+     - The figures are given from the routed layout with its extracted
+       parasitics (run bfc4-final-4: +245.7 ps select, +268.5 ps lane 0
+       data at SS), with the output registers at their pins (specification,
+       Latencies).
      - Sign-off's slack check on the routed layout, and the four-lane
        latency run.
    * - L7

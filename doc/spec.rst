@@ -752,7 +752,11 @@ with 15 um channels, lane 0 to lane 3 from west to east. The row is 8 x 33.25
 16.4 um (against 53.3 um at three lanes). It holds the input register along
 the west pins over the whole core height, the sequencer, and the ring node
 under the ring pins in the north-west corner, which take the north edge west
-of the row (12.4 um for 102 ring pins). Both stages of each of the three
+of the row (12.4 um for 102 ring pins). A placement region holds the ring
+node's cells to the west part north of the row's south edge, from 6 um off
+the core's west edge. No other cell may enter the region, so it leaves the
+input register's column and the clock leaves that drive it outside. Both
+stages of each of the three
 synchronizers stand in abutting rows of one column there, locked like the
 slices. The lanes' shadow and pending sets in the register block are placed
 by the placer, near their lanes in the south band.
@@ -777,8 +781,9 @@ the east edge, which stand below the row.
 The power grid, the SRAM straps, the taps, the slices' rules and the spare
 cells' rules are those of ``bfc``. The spare grid's first column falls east
 of the row's west edge at four lanes, so the west part gets a column of its
-own at the dense grid's spacing, whose clusters in the north give two of
-their flops each to ``ring_clk`` (63 clusters in all).
+own at the dense grid's spacing, whose clusters beside the row give two of
+their flops each to ``ring_clk`` (63 clusters in all, six of them with ring
+flops).
 
 Spare cells
 -----------
@@ -994,12 +999,13 @@ needs it.
 ``bfc4`` has the same read latency of 5 cycles, for data and status words.
 Lane 0's channel register (edge t + 3) stands about 160 um west of the east
 output stage (edge t + 4), against about 120 um at three lanes, and the lane
-select fans out from the request pipeline to all 256 bits of that stage. On the
-four-lane layout after its clock tree and global route (run bfc4-grt-2,
-estimated wires), the worst paths into the east stage at SS have 169.3 ps of
-slack from the lane select, 227.9 ps from lane 0's data and 290.6 ps from lane
-3's, with the stage placed below lane 2's channel (x of 215 to 249 um). The
-stage after it, to the output registers beside the east pins, has 262.3 ps.
+select fans out from the request pipeline to all 256 bits of that stage. On
+the routed four-lane layout (run bfc4-final-4, the layout tool's timer with
+its extracted parasitics), the worst paths into the east stage at SS have
+245.7 ps of slack from the lane select, 268.5 ps from lane 0's data and 383.7
+ps from lane 3's, with the stage placed below lane 2's channel (x of 217 to
+256 um). The stage after it, to the output registers beside the east pins,
+has 284.3 ps.
 
 ================================== ==================================
 testbench figure                   measured in signoff-12

@@ -70,8 +70,8 @@ then gathered at the region's south end, 55 um from the northern clusters' ring 
 cluster beside the row gives flops to ``ring_clk`` (bfc4-grt-5). ``make spares`` then passes, with
 every kind within 35.2 um and the ring flops within 14.0 um of the ring node.
 
-Placed timing met the period at every stage, the worst being +7.57 ps at placement with ideal clocks
-on bfc4-grt-4's placement, so no RTL change was needed for timing.
+Placed timing stayed within 1 ps of the period at every stage (the worst, -0.24 ps at placement
+with ideal clocks on bfc4-final-4's placement), against the 5% that would call for an RTL change.
 
 First full pass
 ---------------
@@ -132,11 +132,45 @@ enter, and it reached the core's west edge, so the legalizer had found no place 
 buffer beside its input register bits. The region now starts 6 um off the west edge, which leaves
 the input register's column and its clock leaves outside it.
 
+Third pass
+----------
+
+With that region the layout was built again from placement (runs bfc4-grt-6 and bfc4-final-4:
+placement at -0.24 ps with ideal clocks, global route +24.38 ps with 3 tracks over the adjusted
+capacity, routed with no violation). Sign-off's clocks check alone gave a port skew of 9.8 ps, and the
+whole run with ``--record`` (run bfc4-signoff-3, 45 minutes) passed::
+
+    PASS  slack        36 of 36 items passed, 1417 s
+    PASS  clocks       16 of 16 items passed, 2558 s
+    PASS  goals        11 of 11 items passed, 0 s
+    PASS  faults       3 of 3 items passed, 96 s
+    SIGNOFF PASS bfc4: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+It wrote ``bfc4``'s rows into runs/signoff.csv, so the record check has a row to hold the next run to.
+
+================================== ================ ================ ================
+figure                             bfc4-signoff-1   bfc4-signoff-3   ``bfc`` signoff-12
+================================== ================ ================ ================
+setup at SS, func                  +32.48 ps        +25.09 ps        +31.98 ps
+hold at FF, func and shift         +8.16 ps         +8.18 ps         +7.95 ps
+port skew                          9.1 ps           9.8 ps           8.3 ps
+clock pin slew (TT)                30.9 ps          30.8 ps          27.5 ps
+power on the workload              41.59 mW         41.40 mW         31.21 mW
+static drop                        0.73%            0.59%            0.84%
+placed cells                       71,981           71,663           52,821
+die area                           60,658.8 um2     60,658.8 um2     45,679.4 um2
+================================== ================ ================ ================
+
+The own checks on bfc4-final-4 passed: the floorplan and scan targets (``make check``), the
+chains, the scan shift through all 13 chains, the layout check (starting utilization 52.7% without
+the spares, 55.2% placed), the spare report and the SRAM clock advance at FF of 104.6 to 111.5 ps
+(76.3 to 83.5 ps with the variation) against 60 ps.
+
 Hold buffers
 ------------
 
-bfc4-final-1 has 1,420 hold buffers and bfc4-final-3 1,563 (1,258 of them the kit's HB4xp67), against
-464 in release 1.4's ``bfc``. ``make hold-buffers LEVEL=bfc4`` on bfc4-final-3 sorts them by class
+bfc4-final-1 has 1,420 hold buffers, bfc4-final-3 1,563 (1,258 of them the kit's HB4xp67) and
+bfc4-final-4 1,447, against 464 in release 1.4's ``bfc``. ``make hold-buffers LEVEL=bfc4`` on bfc4-final-3 sorts them by class
 (slack without the buffers, worst over each class, in ps)::
 
     class                       chains  buffers   at FF   at SS

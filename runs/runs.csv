@@ -103,3 +103,4 @@ release-11,signoff,31.98,0.00,7.95,,0,24980,31.21,bfc4_first_pass.rst
 bfc4-signoff-2,signoff,35.99,0.00,6.90,,0,33351,41.34,bfc4_first_pass.rst
 bfc4-grt-6,grt,24.38,0.00,2.90,3,,33335,,bfc4_first_pass.rst
 bfc4-final-4,final,21.03,0.00,8.66,,0,33337,,bfc4_first_pass.rst
+bfc4-signoff-3,signoff,25.09,0.00,8.18,,0,33337,41.40,bfc4_first_pass.rst
