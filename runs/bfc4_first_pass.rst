@@ -212,7 +212,7 @@ DEF byte for byte (sha256 2393226c...c45053e1) and exited 0::
 
 ``signoff run signoff/bfc.toml --release`` on that build (41 minutes) gave ``SIGNOFF PASS bfc: 30
 passed`` with goals 11 of 11 and record 19 of 19. The later commits change the layout scripts for
-``bfc4`` alone, and ``make final`` in an export of commit 710fa45 rebuilt the same DEF.
+``bfc4`` alone, and ``make final`` in exports of commits 710fa45 and a662d45 rebuilt the same DEF.
 
 Not run
 -------
