@@ -214,6 +214,14 @@ DEF byte for byte (sha256 2393226c...c45053e1) and exited 0::
 passed`` with goals 11 of 11 and record 19 of 19. The later commits change the layout scripts for
 ``bfc4`` alone, and ``make final`` in exports of commits 710fa45 and a662d45 rebuilt the same DEF.
 
+CI
+--
+
+``.ci/run`` with an empty environment and HOME ran both levels side by side on fresh clones: 19 of 19
+steps passed in 589 s on commit c362d0c and in 718 s on commit 2c11661, within the 20 minutes. Each
+level's sign-off of lock, design, bench, coverage and mutants took 182 to 210 s, and the early
+sign-off 245 to 254 s.
+
 Not run
 -------
 
