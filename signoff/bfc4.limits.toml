@@ -91,3 +91,8 @@ max = 28
 [[goal]]
 figure = "bench_read_latency"
 max = 6
+
+# outline frozen at the derivative's RTL freeze: die 344.574 x 176.04 um
+[[goal]]
+figure = "die_area_um2"
+max = 60659

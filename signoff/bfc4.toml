@@ -90,8 +90,3 @@ max = 0.0155
 [[goal]]
 figure = "clock_slew_ps"
 max = 55
-
-# outline fixed at the derivative's RTL freeze: die 344.574 x 176.04 um
-[[goal]]
-figure = "die_area_um2"
-max = 60659
