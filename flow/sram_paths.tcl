@@ -10,11 +10,13 @@ set_propagated_clock [all_clocks]
 read_spef -corner ss $build/final/$design.spef
 read_spef -corner ff $build/final/$design.spef
 
+set srams 0
 set gates {}
 set inputs {}
 set outputs {}
 foreach inst [get_cells -hierarchical *] {
   if {[get_property $inst ref_name] ne $sram_master} continue
+  incr srams
   foreach pin [get_pins -of_objects $inst] {
     if {[get_property $pin lib_pin_name] eq "clk"} {
       set clock_net [get_nets -of_objects $pin]
@@ -28,8 +30,8 @@ foreach inst [get_cells -hierarchical *] {
     }
   }
 }
-if {[llength $gates] != 6 || [llength $inputs] == 0 || [llength $outputs] == 0} {
-  error "sram_paths: found [llength $gates] gates, [llength $inputs] SRAM inputs and [llength $outputs] outputs"
+if {$srams == 0 || [llength $gates] != $srams || [llength $inputs] == 0 || [llength $outputs] == 0} {
+  error "sram_paths: found $srams SRAMs, [llength $gates] gates, [llength $inputs] SRAM inputs and [llength $outputs] outputs"
 }
 
 set out [open $build/final/sram_paths.rpt w]
