@@ -25,3 +25,10 @@ set ring_node_region 6.0
 # clock tree
 # The trunk stays below the SRAM row, whose south edge is at 90.96 um.
 set sram_trunk_heights {45 85}
+# The placed-wire estimate reads 15 to 19 ps below the routed advance at FF, and each root delay buffer
+# adds about 14 ps. With the lane buffers of the three-lane tree the fourth buffer left 60.5 ps routed
+# and the fifth 74.9 ps, where 906 read data bits needed hold buffers at SS. The larger lane buffer
+# slows the branch by about 6 ps, so five root buffers reach an estimate of 49.7 ps and 68.7 ps routed,
+# 8.7 ps over the 60 ps that the SRAM inputs need at FF.
+set sram_clock_buffer BUFx16f_ASAP7_75t_L
+set sram_clock_advance 48
