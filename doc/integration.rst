@@ -7,11 +7,13 @@ the radio unit. Each instance serves one 100 MHz carrier, and the die holds two.
 The block is flat and contains six ``fakeram7_256x256`` SRAMs. It takes antenna
 vectors from the DFE on its west edge, gives finished symbols to the FFT on its
 east edge, and joins the configuration ring on its north edge. Its function,
-ports and registers are described in the specification (doc/spec.rst) and the
-interface description (doc/interface.rst).
+ports and registers are described in the specification and in the interface
+description. The four-lane derivative ``bfc4`` has a section of its own at the
+end of these notes.
 
 Figures on this page come from the layout of release 1.4, sign-off run
-signoff-12 (runs/hold_buffers.rst), unless another run is named. Release 1.3.1
+signoff-12 (run record, Hold buffers at their cause), unless another run is
+named. Release 1.3.1
 (signoff-11) is given beside them where a figure moved. Release 1.4 is a new
 base layout of release 1.3.1's function, with the scan chains in the clock
 trees' order and 464 hold buffers in place of 3,884. Its outline, pin shapes
@@ -112,7 +114,8 @@ An FFT uses it as follows:
   must raise ``slot_subframe`` with the strobe that starts each subframe, and
   at its last edge if the strobe is held longer than one cycle.
 
-A 4-lane build has no free lane code and no status read.
+The four-lane derivative reads status words at lane code 4 (see Four-lane
+derivative bfc4, FFT status reads).
 
 Clocks
 ======
@@ -162,15 +165,17 @@ The constraints assume the external delays below, with a minimum of 0 on
 every port, taken from the clock edge at the block's boundary. The neighbours
 must meet them.
 
-========================== ============ ====== ================= =================
-ports                      clock        period external delay    mode
-========================== ============ ====== ================= =================
-``ant_*``, ``slot_*``      ``clk``      1 ns   400 ps            ``func``
-``fft_*``, in and out      ``clk``      1 ns   450 ps            ``func``
-``rst_n``, ``scan_*``      ``clk``      1 ns   500 ps            ``func``
-``ring_*``                 ``ring_clk`` 10 ns  5 ns              ``func``
-every port                 both         10 ns  5 ns              ``shift``
-========================== ============ ====== ================= =================
+===================================================================== ============ ====== ============== =========
+ports                                                                 clock        period external delay mode
+===================================================================== ============ ====== ============== =========
+``ant_*``, ``slot_*``                                                 ``clk``      1 ns   400 ps         ``func``
+``fft_*``, in and out                                                 ``clk``      1 ns   450 ps         ``func``
+``rst_n``, ``scan_en``, ``scan_in`` and ``scan_out`` of chains 0 to 9 ``clk``      1 ns   500 ps         ``func``
+``scan_en``, ``scan_in[10]``, ``scan_out[10]``                        ``ring_clk`` 10 ns  500 ps         ``func``
+``ring_*``                                                            ``ring_clk`` 10 ns  5 ns           ``func``
+``ring_*``, ``scan_in[10]``, ``scan_out[10]``                         ``ring_clk`` 10 ns  5 ns           ``shift``
+every other port                                                      ``clk``      10 ns  5 ns           ``shift``
+===================================================================== ============ ====== ============== =========
 
 * The DFE abuts the west edge. Its launch flop and the wire to the block's pin
   must fit within the west input delay, and its clock must not lag the block's
@@ -181,7 +186,13 @@ every port                 both         10 ns  5 ns              ``shift``
   directions.
 * The ring pins have half of the ring period on each side of the block.
 
-``scan_en`` is held at 0 in ``func`` and at 1 in ``shift`` by case analysis.
+The ring chain (chain 10) starts and ends in the ``ring_clk`` domain, so its
+``scan_in`` and ``scan_out`` pins are timed on ``ring_clk`` in both modes.
+``scan_en`` reaches both domains, so in ``func`` it has its budget on both
+clocks.
+Sign-off holds ``scan_en`` at 0 in ``func`` and at 1 in ``shift`` by case
+analysis. The timing views leave it free, so they carry its checks at the
+scan flops and clock gates against both clocks.
 
 Resets
 ======
@@ -259,33 +270,6 @@ the ring node sits in the north-west corner). A parent that joins a block's
 chain to another chain, its own or the other carrier's, needs a lock-up latch
 or hold repair at the join, because the two ends' clocks differ by up to the
 block's insertion delay.
-
-Four-lane derivative
-====================
-
-``bfc4`` has the ports of ``bfc`` with ``NUM_LANES`` = 4: ``fft_rd_lane`` of
-three bits (status code 4), ``fft_sym_ready`` of four bits, and 13 scan
-chains. Its pins follow the same rules on the same edges:
-
-===== ===== ===== ==================== ==========================================================================================================================
-edge  pins  layer span                 order, first to last
-===== ===== ===== ==================== ==========================================================================================================================
-west  259   M4    the core height      as ``bfc``
-east  274   M4    below the SRAM row   ``fft_rd_data``, ``fft_rd_valid``, ``fft_sym_ready[0]`` to ``[3]``, ``fft_rd_en``, ``fft_rd_lane[0]`` to ``[2]``,
-                                       ``fft_rd_addr``
-north 102   M5    west of the SRAM row as ``bfc``
-south 29    M5    the core width       ``scan_in[12]``, ``scan_out[12]``, chains 0 to 5, ``rst_n``, ``clk``, ``scan_en``, chains 6 to 11
-===== ===== ===== ==================== ==========================================================================================================================
-
-The east pins stay below the SRAM row, whose lower edge is at y = 90.96 um,
-and the north pins west of it, at x < 17.49 um. Chains 0 to 11 are in the
-``clk`` domain and chain 12 in the ``ring_clk`` domain. On the layout of run
-bfc4-final-4 chain 0 holds 951 flops and inverts from pin to pin, chains 1 to
-11 hold 956 each and do not invert, and chain 12 holds 149 and inverts. The
-core chains' ends stand 6 to 43 um from their pins, and the ring chain's about
-92 um, since the ring node sits in the north-west corner. As for ``bfc``, the
-chains' contents change with every layout. ``bfc4`` is not released, so it has
-no hand-off views yet.
 
 Parent timing
 =============
@@ -433,9 +417,241 @@ Not checked
   bump plan was analysed.
 * Capture-mode scan at speed and ATPG were not run. The chains were shifted in
   simulation only.
-* A 4-lane build has no status read, so there the FFT cannot tell from the
-  east edge which symbol a ready flag belongs to after a broken symbol
-  (design review, rows C3 and S2).
 * Release 1.3.1's metal-only change was checked by sign-off on the patched
   layout alone, and no mask shop rules for its changed masks were applied
   beyond the kit's DRC deck.
+
+Four-lane derivative bfc4
+=========================
+
+``bfc4`` is the block with four beam lanes, for a radio unit that forms four
+beams. Its top module sets ``NUM_LANES`` = 4 on ``bfc``, so it has the
+function, clocks, modes, resets and pin edges of ``bfc``, with a fourth lane,
+eight ``fakeram7_256x256`` SRAMs and a larger die of 344.574 x 176.04 um. The
+SRAMs stand in one row along the north edge as four facing pairs, lane 0 to
+lane 3 from west to east, and each lane's logic stands under its pair
+(specification, Floorplan, Four-lane floorplan). This section is complete in
+itself for an integration of ``bfc4``. Its figures come from the layout of
+run bfc4-final-5 unless another run is named.
+
+Views
+-----
+
+``make views LEVEL=bfc4`` writes the views into ``build/bfc4/views``, made as
+for ``bfc`` and named after the level: ``bfc4.gds``, ``bfc4.lef``,
+``bfc4_ss.lib``, ``bfc4_ff.lib``, ``bfc4.v``, ``bfc4.spef``,
+``bfc4_func.sdc``, ``bfc4_shift.sdc``, ``bfc4_pins.csv``, ``slices.tcl``,
+``slices.rpt`` and ``bfc4_chains.csv``. Each timing model is written with
+one corner loaded and without driving cells on the inputs. Every arc through
+an SRAM rests on the SRAM's typical-only view and is an estimate at SS and FF.
+``make check-views LEVEL=bfc4`` holds the views to the layout and the
+constraints.
+
+Ports and pins
+--------------
+
+The ports are those of ``bfc`` with three widths that follow the lane count:
+``fft_rd_lane`` has three bits, ``fft_sym_ready`` four, and ``scan_in`` and
+``scan_out`` thirteen, chains 0 to 11 on ``clk`` and chain 12 on
+``ring_clk``. The interface description (Ports) gives every port, and its
+Read port section the cycle-exact read and status behaviour.
+
+Pins sit on M4 on the west and east edges and on M5 on the north and south
+edges, on the track grid. West and east pins are counted from the south, north
+and south pins from the west, and buses run in bit order, bit 0 first.
+``bfc4_pins.csv`` and the LEF give every position.
+
+===== ===== ===== ==================== ==========================================================================================================================
+edge  pins  layer span                 order, first to last
+===== ===== ===== ==================== ==========================================================================================================================
+west  259   M4    the core height      ``ant_data[0]`` to ``ant_data[127]``, ``ant_valid``, ``slot_strobe``, ``slot_subframe``, ``ant_data[128]`` to ``ant_data[255]``
+east  274   M4    below the SRAM row   ``fft_rd_data``, ``fft_rd_valid``, ``fft_sym_ready[0]`` to ``[3]``, ``fft_rd_en``, ``fft_rd_lane[0]`` to ``[2]``,
+                                       ``fft_rd_addr``
+north 102   M5    west of the SRAM row ``ring_in_addr``, ``ring_in_data``, ``ring_in_hop``, ``ring_in_resp``, ``ring_in_valid``, ``ring_in_write``, ``ring_clk``,
+                                       ``ring_rst_n``, then the ``ring_out_*`` fields in the same order
+south 29    M5    the core width       ``scan_in[12]``, ``scan_out[12]``, chains 0 to 5, ``rst_n``, ``clk``, ``scan_en``, chains 6 to 11
+===== ===== ===== ==================== ==========================================================================================================================
+
+On the south edge each chain's ``scan_in`` and ``scan_out`` pins stand
+together, in chain order. The east pins stay below the SRAM row, whose lower
+edge is at y = 90.96 um, and the north pins west of it, at x < 17.49 um.
+
+FFT status reads
+----------------
+
+``fft_rd_lane`` codes 0 to 3 read the data of lanes 0 to 3, and code 4 is the
+status code. A request sampled at edge t with code 4 and ``fft_rd_addr`` = w
+below 4 returns lane w's status word in ``fft_rd_data[15:0]`` at t + 5, with
+``fft_rd_valid`` high and the upper bits 0. With w at 4 or above, and with
+codes 5 to 7 at any address, ``fft_rd_valid`` is low at t + 5, no SRAM is
+enabled and ``READ_DROP_COUNT`` does not count the request. Data and status
+words both come 5 cycles after the request, and data and status requests may
+follow each other at every edge.
+
+The status word is the one of two and three lanes (interface description,
+Read port, Symbol status). The FFT reads a lane's word once after each rise of
+the lane's ``fft_sym_ready``, before or between the symbol's 512 data reads,
+and the word is held until the next rise. ``SYMBOL``, ``TAGS`` and ``BROKEN``
+tell which symbol of which half subframe is ready and whether symbols were
+discarded, ``NUM_15KHZ`` gives its numerology and ``SECOND`` its half of the
+1 ms subframe, for which the slot timing must raise ``slot_subframe`` with the
+strobe that starts each subframe.
+
+Clocks
+------
+
+``clk`` (1.0 ns) must come from the same tree as the DFE's and the FFT's
+clocks, and the parent balances its tree to the block's insertion delay,
+because the port budgets count from the mean clock arrival at the block's
+registers. ``ring_clk`` (10 ns) has no phase relation to ``clk`` and is only
+taken by the ring node. In ``shift`` mode both clocks run at 10 ns. Each SRAM
+and the groups of registers that load rarely are clocked through clock gates
+inside the block, every gate open while ``scan_en`` is high, and the parent
+sees only the ``clk`` pin.
+
+Port budgets
+------------
+
+The constraints assume the external delays below, with a minimum of 0 on every
+port, taken from the clock edge at the block's boundary. They are those of
+``bfc``, with the chain numbers of four lanes.
+
+====================================================================== ============ ====== ============== =========
+ports                                                                  clock        period external delay mode
+====================================================================== ============ ====== ============== =========
+``ant_*``, ``slot_*``                                                  ``clk``      1 ns   400 ps         ``func``
+``fft_*``, in and out                                                  ``clk``      1 ns   450 ps         ``func``
+``rst_n``, ``scan_en``, ``scan_in`` and ``scan_out`` of chains 0 to 11 ``clk``      1 ns   500 ps         ``func``
+``scan_en``, ``scan_in[12]``, ``scan_out[12]``                         ``ring_clk`` 10 ns  500 ps         ``func``
+``ring_*``                                                             ``ring_clk`` 10 ns  5 ns           ``func``
+``ring_*``, ``scan_in[12]``, ``scan_out[12]``                          ``ring_clk`` 10 ns  5 ns           ``shift``
+every other port                                                       ``clk``      10 ns  5 ns           ``shift``
+====================================================================== ============ ====== ============== =========
+
+The DFE abuts the west edge, so its launch flop and the wire to the pin must
+fit within 400 ps. The FFT sits across a channel from the east edge, and the
+wire across it with the FFT's launch or capture must fit within 450 ps in both
+directions. The ring pins have half of the ring period on each side of the
+block. The ring chain's ``scan_in[12]`` and ``scan_out[12]`` are timed on
+``ring_clk`` in both modes. Sign-off holds ``scan_en`` at 0 in ``func`` and at
+1 in ``shift`` by case analysis, and the timing views leave it free, so they
+carry its checks against both clocks.
+
+Resets
+------
+
+Both resets are synchronous and active low, and each must be held for at least
+4 cycles of its clock. The parent delivers ``rst_n`` synchronized to ``clk``
+and ``ring_rst_n`` to ``ring_clk``, and either can be asserted alone. A core
+reset alone leaves the ring passing frames, and a ring reset alone leaves the
+core running on its lane sets. The interface description (Resets) gives what
+each reset does at the ports, cycle by cycle.
+
+Scan
+----
+
+Every flop is on one of 13 chains, chains 0 to 11 in the ``clk`` domain and
+chain 12 in the ``ring_clk`` domain, and no chain crosses domains.
+``scan_in[i]`` and ``scan_out[i]`` are the ends of chain i. Each scan flop
+gives its next neighbour its inverted output, so a chain of odd length inverts
+from pin to pin. The chains include the spare flops. ``scan_en`` is held low in
+function and driven high for shift, when both clocks run at 10 ns with 5 ns of
+external delay on every port. It reaches every scan flop and every clock gate's
+test pin through its own buffer tree, and it must fall within one shift period
+before the first functional or capture edge.
+
+The chains follow the clock trees, so their contents and order change with
+every layout, and test patterns are made from ``bfc4_chains.csv`` for each
+layout. On the layout of run bfc4-final-4 chain 0 holds 951 flops and inverts
+from pin to pin, chains 1 to 11 hold 956 each and do not invert, and chain 12
+holds 149 and inverts. The core chains' ends stand 6 to 43 um from their pins,
+and the ring chain's about 92 um, since the ring node sits in the north-west
+corner and the pins at the south edge's west end.
+
+Parent timing
+-------------
+
+``make parent-timing LEVEL=bfc4`` times two copies of ``bfc4`` under one
+parent, as for ``bfc``: flat with each copy's routed netlist and SPEF and
+again with the SS and FF views, at SS and FF, in ``func`` and ``shift``, with
+``clk``, ``ring_clk``, ``scan_en``, ``rst_n`` and ``ring_rst_n`` from one
+BUFx4_ASAP7_75t_R each that drives both copies. Its bars are those of ``bfc``:
+hold inside a copy at least 0 over the clock pin sweep, and no view more than
+5 ps optimistic against flat timing.
+
+The figures below are to be filled from that run on the layout of run
+bfc4-final-5.
+
+=============================== ============ ============ ============ ============
+worst slack of either copy, ps  setup SS     hold SS      setup FF     hold FF
+=============================== ============ ============ ============ ============
+inside a copy                   to be filled to be filled to be filled to be filled
+``ant_*`` in                    to be filled to be filled to be filled to be filled
+``fft_*`` in                    to be filled to be filled to be filled to be filled
+``fft_*`` out                   to be filled to be filled to be filled to be filled
+``ring_*`` in                   to be filled to be filled to be filled to be filled
+``ring_*`` out                  to be filled to be filled to be filled to be filled
+=============================== ============ ============ ============ ============
+
+The range of clock pin transitions over which hold inside a copy stays at 0 or
+above, and the views' largest optimism against flat timing, are to be filled
+from the same run.
+
+Power and supply
+----------------
+
+The block has one supply pair, VDD and VSS, with its supply pins on M9. Signals
+use M2 to M7, and M8 and M9 hold the block's mesh, so the parent routes no
+signal over the block and joins its M9 mesh to the block's pins. The
+derivative's power budget on the four-lane workload is 50.0 mW. The
+specification allows 3% of static drop per rail, 21 mV at 0.70 V, shared
+between the block and the parent's grid.
+
+The figures below are to be filled from the sign-off of the layout of run
+bfc4-final-5, at the typical corner on the four-lane workload. The SRAM share
+is the SRAM's typical Liberty power plus the 3 mW per SRAM that the
+specification takes, so the power and the drop are estimates.
+
+=========================================== ============
+figure                                      ``bfc4``
+=========================================== ============
+block power on the workload                 to be filled
+of which the eight SRAMs                    to be filled
+of which leakage                            to be filled
+worst static drop inside the block, VDD     to be filled
+worst static drop inside the block, VSS     to be filled
+=========================================== ============
+
+The parent may use at most 3% less the block's own drop at the block's pins,
+or must give the block the drop that it finds there so that the block can hold
+a tightened limit in its own sign-off.
+
+Spare cells
+-----------
+
+The spare clusters hold the mix, ties and names of ``bfc``
+(``spare_NN_KIND_INDEX``), are fixed in place and are part of every view. Spare
+flops are ordinary sinks of the ``clk`` tree on their own chains, except the
+ring flops (``spare_NN_ringflop_I``), which are on ``ring_clk`` and chain 12.
+A metal-only change uses them as described for ``bfc`` under Spare cells.
+
+Keep-outs and abutment
+----------------------
+
+The die includes a margin of 1.08 um around the core, and the parent needs no
+further halo for placement. The parent must leave M1 to M8 free over the block
+and route to the pins from outside the die on their own layers. The DFE abuts
+the west edge with no channel, so its output pins must follow the west pin
+order and positions of ``bfc4_pins.csv``. The FFT is across a channel on the
+east side, level with the block's south band, because the east pins sit below
+the SRAM row. The ring pins are in the north-west corner, west of the row.
+
+Not checked
+-----------
+
+* The parent timing and the power and drop figures above wait for their runs
+  on the final layout.
+* The SRAM figures rest on a typical-only view, so the setup and hold on SRAM
+  paths, the power and the drop are estimates.
+* Capture-mode scan at speed and ATPG were not run. The chains were shifted in
+  simulation only.
