@@ -27,3 +27,14 @@ hold-buffers:
 	  --constraints $(foreach mode,$(HOLD_MODES),constraints/bfc_$(mode).sdc) \
 	  $(if $(HOLD_STAGE_BUILD),--stages $(foreach stage,$(HOLD_STAGES),$(stage)=$(HOLD_STAGE_BUILD)/$(stage)/$(DESIGN).def)) \
 	  --report $(HOLD_DIR)/classes.rpt --csv $(HOLD_DIR)/classes.csv --chains $(HOLD_DIR)/chains.csv
+
+.PHONY: chain-ends
+
+# shift timing and wire of every chain's ends on the final layout, the ring chain against the core
+# chains' worst
+CHAIN_REPORT ?= $(BUILD_DIR)/final/chain_ends.rpt
+chain-ends:
+	@[ -f $(BUILD_DIR)/final/$(DESIGN).odb ] || { echo "chain-ends: FAIL, $(BUILD_DIR)/final/$(DESIGN).odb is missing"; exit 1; }
+	CHAIN_REPORT=$(CHAIN_REPORT) $(LAYOUT) scripts/chain_ends.tcl > $(BUILD_DIR)/final/chain_ends.log 2>&1 || \
+	  { tail -20 $(BUILD_DIR)/final/chain_ends.log; exit 1; }
+	@cat $(CHAIN_REPORT)
