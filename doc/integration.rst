@@ -509,6 +509,32 @@ and the groups of registers that load rarely are clocked through clock gates
 inside the block, every gate open while ``scan_en`` is high, and the parent
 sees only the ``clk`` pin.
 
+``make check-clock LEVEL=bfc4`` on the layout of run bfc4-final-5 gives the
+figures below, with its extracted parasitics and each corner in a session of
+its own. An insertion delay is taken at the register clock pins with the 5%
+variation derates, and its mean is the average of the early and the late mean.
+The SRAM advance is taken without the derates, as the specification's bar of
+at least 60 ps at FF is stated (specification, Sizes and margins, SRAM clock
+advance). With the derates, the early registers against a late SRAM pin, it is
+41.5 to 49.0 ps at FF.
+
+========================================================= ================= =================
+figure                                                    SS                FF
+========================================================= ================= =================
+``clk`` insertion delay, mean                             381.2 ps          219.2 ps
+``clk`` insertion delay, earliest to latest register      339.7 to 421.8 ps 195.6 to 246.0 ps
+``ring_clk`` insertion delay, mean                        103.4 ps          56.2 ps
+``ring_clk`` insertion delay, earliest to latest register 93.5 to 113.4 ps  49.6 to 62.5 ps
+SRAM clock pins ahead of the ``clk`` register mean        143.1 to 151.0 ps 68.7 to 75.8 ps
+========================================================= ================= =================
+
+The ``clk`` tree spreads over 82.1 ps at SS and 50.4 ps at FF across its
+11,467 registers, and the ``ring_clk`` tree over 19.8 and 12.9 ps across its
+149. The port budgets count from the mean, so a parent balanced to ``bfc``
+moves its ``clk`` branch to ``bfc4`` by the difference of the two means, 31.3
+ps at SS and 17.5 ps at FF. The clock pin transitions over which hold inside
+the block stays met are given under Parent timing.
+
 Port budgets
 ------------
 
@@ -529,7 +555,8 @@ every other port                                                       ``clk``  
 ====================================================================== ============ ====== ============== =========
 
 The DFE abuts the west edge, so its launch flop and the wire to the pin must
-fit within 400 ps. The FFT sits across a channel from the east edge, and the
+fit within 400 ps, and its clock must not lag the block's so far that the
+block's port registers see a hold violation with a zero external delay. The FFT sits across a channel from the east edge, and the
 wire across it with the FFT's launch or capture must fit within 450 ps in both
 directions. The ring pins have half of the ring period on each side of the
 block. The ring chain's ``scan_in[12]`` and ``scan_out[12]`` are timed on
@@ -554,19 +581,74 @@ Every flop is on one of 13 chains, chains 0 to 11 in the ``clk`` domain and
 chain 12 in the ``ring_clk`` domain, and no chain crosses domains.
 ``scan_in[i]`` and ``scan_out[i]`` are the ends of chain i. Each scan flop
 gives its next neighbour its inverted output, so a chain of odd length inverts
-from pin to pin. The chains include the spare flops. ``scan_en`` is held low in
-function and driven high for shift, when both clocks run at 10 ns with 5 ns of
-external delay on every port. It reaches every scan flop and every clock gate's
-test pin through its own buffer tree, and it must fall within one shift period
-before the first functional or capture edge.
+from pin to pin. ``scan_en`` is held low in function and driven high for shift,
+when both clocks run at 10 ns with 5 ns of external delay on every port. It
+reaches every scan flop and every clock gate's test pin through its own buffer
+tree, and it must fall within one shift period before the first functional or
+capture edge.
 
 The chains follow the clock trees, so their contents and order change with
-every layout, and test patterns are made from ``bfc4_chains.csv`` for each
-layout. On the layout of run bfc4-final-4 chain 0 holds 951 flops and inverts
-from pin to pin, chains 1 to 11 hold 956 each and do not invert, and chain 12
-holds 149 and inverts. The core chains' ends stand 6 to 43 um from their pins,
-and the ring chain's about 92 um, since the ring node sits in the north-west
-corner and the pins at the south edge's west end.
+every layout. ``bfc4_chains.csv`` in the views lists every flop with its
+chain, its place from ``scan_in`` and whether the value at its scan input is
+inverted against ``scan_in``, and test patterns must be made from it for each
+layout. The table gives the chains of the layout of run bfc4-final-5, traced
+from the final netlist and shifted through in simulation by ``make check-scan
+LEVEL=bfc4`` and held to their rules by ``make check-chains LEVEL=bfc4``
+(both passed). Flop names are given below ``u_bfc.`` and without the register
+suffix that synthesis adds. The ends are the distances from the first flop to
+``scan_in`` and from the last flop to ``scan_out``.
+
+===== ============ ===== ======= ============== =============== =========================================================================================
+chain domain       flops of them shift from pin ends from their first and last flop
+                         spare   to pin         pins, um
+===== ============ ===== ======= ============== =============== =========================================================================================
+0     ``clk``      951   60      inverted       10.8 and 22.5   ``g_lane[0].u_lane.u_mac.copy_i[0]``, ``copy_i[1]``
+1     ``clk``      956   20      not inverted   36.2 and 47.9   ``g_lane[0].u_lane.u_mac.active_weight[6][0]``, ``[6][1]``
+2     ``clk``      956   12      not inverted   5.9 and 20.5    ``g_lane[0].u_lane.u_requant.g_channel[1].middle_part[0]``, ``low_part[0]``
+3     ``clk``      956   28      not inverted   32.1 and 44.6   ``g_lane[0].u_lane.u_mac.term_apply``, ``g_lane[0].u_lane.u_requant.apply_pipe[2]``
+4     ``clk``      956   8       not inverted   23.0 and 26.6   ``u_control.u_core_regs.u_overrun_count.value[5]``, ``g_lane[1].u_lane.u_mac.term_apply``
+5     ``clk``      956   8       not inverted   8.7 and 20.4    ``g_lane[1].u_lane.u_mac.out_sum_q[0]``, ``[1]``
+6     ``clk``      956   8       not inverted   21.6 and 35.0   ``g_lane[2].u_lane.u_mac.active_weight[6][0]``, ``[4][0]``
+7     ``clk``      956   16      not inverted   28.6 and 53.9   ``g_lane[2].u_lane.u_resampler.u_nco.sine_negative``, ``sine_magnitude[2]``
+8     ``clk``      956   32      not inverted   37.6 and 50.6   ``g_lane[3].u_lane.u_requant.valid_pipe[2]``, ``apply_pipe[2]``
+9     ``clk``      956   8       not inverted   6.0 and 17.7    ``g_lane[3].u_lane.u_mac.copy_i[0]``, ``copy_i[1]``
+10    ``clk``      956   5       not inverted   6.9 and 15.3    ``g_lane[3].u_lane.u_mac.term_i[0]``, ``term_i[1]``
+11    ``clk``      956   35      not inverted   15.3 and 12.3   ``g_lane[3].u_lane.u_requant.g_channel[1].middle_part[17]``, ``high_part[11]``
+12    ``ring_clk`` 149   12      inverted       91.5 and 103.1  ``u_control.u_ring_node.response_data[22]``, ``response_data[24]``
+===== ============ ===== ======= ============== =============== =========================================================================================
+
+The 240 spare flops on ``clk`` and the 12 on ``ring_clk`` are among the
+counts. A parent that joins a chain to another chain, its own or the other
+carrier's, needs a lock-up latch or hold repair at the join, because the two
+ends' clocks differ by up to the block's insertion delay.
+
+Ring chain ends in shift
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ring node stands in the north-west corner and the ring chain's pins at
+the west end of the south edge, so the ring chain's ends lie about twice as
+far from their pins as the farthest core chain ends. ``make chain-ends
+LEVEL=bfc4`` times both ends of every chain in the ``shift`` mode, with both
+clocks at 10 ns (100 MHz) and 5 ns of external delay on every port, on the
+layout of run bfc4-final-5 with its extracted parasitics, in the router's
+timer. Wire is the routed length of the nets from the pin to the flop.
+
+================================== ========== ============ ========
+end                                hold at FF setup at SS  wire
+================================== ========== ============ ========
+``scan_in[12]`` to the first flop  +14.42 ps  +4,840.81 ps 99.0 um
+last flop to ``scan_out[12]``      +74.32 ps  +4,758.23 ps 102.9 um
+core chains' worst input           +13.48 ps  +4,709.25 ps 50.5 um
+core chains' worst output          +37.66 ps  +4,650.91 ps 54.8 um
+================================== ========== ============ ========
+
+The core chains' worst come from chain 6 (input hold), chain 2 (output hold)
+and chain 7 (setup and wire at both ends). The ring chain's ends are no worse
+than any core chain's in either check, so the distance costs nothing in shift.
+The long input wire delays the data by itself (29.5 ps at FF from the pin to
+the first flop, through the input buffer alone), so that end needs no hold
+buffer, where every core chain's input has one or two. Setup keeps over 4.6 ns
+at every end, because the ports take half of the 10 ns shift period.
 
 Parent timing
 -------------
@@ -600,9 +682,9 @@ from the same run.
 Power and supply
 ----------------
 
-The block has one supply pair, VDD and VSS, with its supply pins on M9. Signals
-use M2 to M7, and M8 and M9 hold the block's mesh, so the parent routes no
-signal over the block and joins its M9 mesh to the block's pins. The
+The block has one supply pair, VDD and VSS, with 16 supply pin shapes each on
+M9. Signals use M2 to M7, and M8 and M9 hold the block's mesh, so the parent
+routes no signal over the block and joins its M9 mesh to the block's pins. The
 derivative's power budget on the four-lane workload is 50.0 mW. The
 specification allows 3% of static drop per rail, 21 mV at 0.70 V, shared
 between the block and the parent's grid.
@@ -629,11 +711,34 @@ a tightened limit in its own sign-off.
 Spare cells
 -----------
 
-The spare clusters hold the mix, ties and names of ``bfc``
-(``spare_NN_KIND_INDEX``), are fixed in place and are part of every view. Spare
-flops are ordinary sinks of the ``clk`` tree on their own chains, except the
-ring flops (``spare_NN_ringflop_I``), which are on ``ring_clk`` and chain 12.
-A metal-only change uses them as described for ``bfc`` under Spare cells.
+The block carries 63 clusters of spare cells for a fix made by changing metal
+only. They are fixed in place, are not in the RTL and are part of every view.
+Twelve clusters stand in a column of their own in the west part, two in each
+lane channel and 43 in the band below the SRAM row. ``make spares LEVEL=bfc4``
+on the layout of run bfc4-final-5 lists every cluster and passes: all 2,457
+spare inputs are tied within their own cluster, no gate output is loaded,
+every spare cell is fixed, and no standard cell is more than 35.1 um from a
+spare of any kind (33.4 to 35.1 um by kind, against the 40 um of the
+specification, Floorplan, Spare cells, Grid and distance).
+
+Each cluster holds four scan flops (``SDFHx1_ASAP7_75t_L``), three each of
+AND2, OR2, NOR2 and INV, two BUFx2, and one each of NAND2, AOI21, OAI21, XOR2
+and XNOR2 (all ``_R`` cells), with a TIEHI and a TIELO of its own. Names give
+the cluster and kind, ``spare_NN_KIND_INDEX``, with the ties ``spare_NN_tiehi``
+and ``spare_NN_tielo``. AND-like inputs are tied low, OR-like inputs high, and
+gate outputs are open. Spare flops are ordinary sinks of the ``clk`` tree with SE on
+``scan_en``, D on the cluster's TIELO and a place in a core chain. The six west
+clusters beside the SRAM row (``spare_49`` to ``spare_54``) give two of their
+four flops to ``ring_clk`` and chain 12 instead (``spare_49_ringflop_0`` and
+so on), and every cell of the ring node is within 11.8 um of one of these 12
+flops. A metal-only change takes the spares nearest to the logic that it
+changes and moves each used input from its tie to the new signal. A used flop
+keeps its clock, SE and place in its chain, and only its D moves to the new
+logic, so the clock trees and the chains stay as they are. A flop that stands
+for a register with a synchronous reset needs a reset gate on D, and one for a
+gated register a hold multiplexer from its QN (specification, Floorplan, Spare
+cells). The changed block needs new views and a new sign-off, and the parent
+sees new timing models with the same pins.
 
 Keep-outs and abutment
 ----------------------
@@ -649,9 +754,13 @@ the SRAM row. The ring pins are in the north-west corner, west of the row.
 Not checked
 -----------
 
-* The parent timing and the power and drop figures above wait for their runs
-  on the final layout.
+* The parent timing and the power and drop figures above are still to be
+  filled from their runs on the layout of run bfc4-final-5.
+* The clock figures and the ring chain's end timing come from the router's
+  timer with the layout's extracted parasitics, not from sign-off.
 * The SRAM figures rest on a typical-only view, so the setup and hold on SRAM
   paths, the power and the drop are estimates.
 * Capture-mode scan at speed and ATPG were not run. The chains were shifted in
   simulation only.
+* The hand-off views of run bfc4-final-5 were not built or checked for these
+  notes.
