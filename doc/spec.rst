@@ -1024,15 +1024,16 @@ budget is what remains of the period after it and the 30 ps setup uncertainty,
 before on-chip variation (5%) and the capture flop's setup. Every port is
 registered at the pin, so the budget covers only the pin, the wire and one flop.
 
-================================= ============ ====== ============== ===============
-ports                             clock        period external delay internal budget
-================================= ============ ====== ============== ===============
-west (``ant_*``, ``slot_*``)      ``clk``      1 ns   400 ps         570 ps
-east (``fft_*``), in and out      ``clk``      1 ns   450 ps         520 ps
-``rst_n``, ``scan_*`` in ``func`` ``clk``      1 ns   500 ps         470 ps
-ring (``ring_*``)                 ``ring_clk`` 10 ns  5 ns           4,970 ps
-every port in ``shift``           both         10 ns  5 ns           4,970 ps
-================================= ============ ====== ============== ===============
+=============================================== ============ ====== ============== ===============
+ports                                           clock        period external delay internal budget
+=============================================== ============ ====== ============== ===============
+west (``ant_*``, ``slot_*``)                    ``clk``      1 ns   400 ps         570 ps
+east (``fft_*``), in and out                    ``clk``      1 ns   450 ps         520 ps
+``rst_n``, ``scan_en``, core chains in ``func`` ``clk``      1 ns   500 ps         470 ps
+ring chain, ``scan_en`` in ``func``             ``ring_clk`` 10 ns  500 ps         9,470 ps
+ring (``ring_*``)                               ``ring_clk`` 10 ns  5 ns           4,970 ps
+every port in ``shift``                         both         10 ns  5 ns           4,970 ps
+=============================================== ============ ====== ============== ===============
 
 The minimum external delay is 0 on every port, so hold at a port register rests
 on the block's own clock insertion and data path.
