@@ -10,10 +10,11 @@ foreach corner $corners {
 
 # mode constraints
 # Each mode is written as the timer holds it, with the port budgets resolved to their reference
-# registers, so the files need none of the helpers that the project's constraints source.
+# registers, so the files need none of the helpers that the project's constraints source. Every level
+# takes the same mode constraints and writes them under its own name.
 foreach mode {func shift} {
   set_mode $mode
-  read_constraints constraints/${design}_$mode.sdc
+  read_constraints constraints/bfc_$mode.sdc
   set_propagated_clock [all_clocks]
   write_sdc $views/${design}_$mode.sdc
 }
