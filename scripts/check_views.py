@@ -6,12 +6,6 @@ import re
 import sys
 from pathlib import Path
 
-DESIGN = "bfc"
-VIEW_FILES = [
-    "bfc.gds", "bfc.lef", "bfc_ss.lib", "bfc_ff.lib", "bfc.v", "bfc.spef",
-    "bfc_func.sdc", "bfc_shift.sdc", "bfc_pins.csv", "slices.tcl", "slices.rpt", "bfc_chains.csv",
-]
-MODELS = ["bfc_ss.lib", "bfc_ff.lib"]
 MODES = ["func", "shift"]
 PIN_COLUMNS = ["pin", "edge", "order", "layer", "x_um", "y_um"]
 EDGES = ["north", "east", "south", "west"]
@@ -118,11 +112,11 @@ def parse_def_pin(words, units, path, number):
 
 # abstract
 
-def read_lef(path):
+def read_lef(path, design):
     text = read_text(path)
-    macro = re.search(rf"^MACRO {DESIGN}\n(.*?)^END {DESIGN}\s*$", text, re.S | re.M)
+    macro = re.search(rf"^MACRO {design}\n(.*?)^END {design}\s*$", text, re.S | re.M)
     if not macro:
-        raise Unreadable(f"{path}: no MACRO {DESIGN}")
+        raise Unreadable(f"{path}: no MACRO {design}")
     body = macro.group(1)
     size = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", body, re.M)
     if not size:
@@ -163,7 +157,7 @@ def read_lef_shapes(text, where):
 
 # netlist
 
-def read_verilog(path):
+def read_verilog(path, design):
     ports = {}
     header = []
     try:
@@ -176,9 +170,9 @@ def read_verilog(path):
             text += line
             if ");" in line:
                 break
-        module = re.match(rf"\s*module\s+{DESIGN}\s*\((.*?)\);", text, re.S)
+        module = re.match(rf"\s*module\s+{design}\s*\((.*?)\);", text, re.S)
         if not module:
-            raise Unreadable(f"{path}: no module {DESIGN} header")
+            raise Unreadable(f"{path}: no module {design} header")
         header = [name.strip() for name in module.group(1).split(",")]
         for line in handle:
             declaration = re.match(r"\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?([\w$]+)\s*;", line)
@@ -212,7 +206,7 @@ def tokenize_liberty(text):
     return LIBERTY_TOKEN.findall(text)
 
 
-def parse_liberty(path):
+def parse_liberty(path, design):
     tokens = tokenize_liberty(read_text(path))
     position = 0
 
@@ -269,10 +263,10 @@ def parse_liberty(path):
     libraries = [group for group in top["groups"] if group[0] == "library"]
     if len(libraries) != 1:
         raise Unreadable(f"{path}: expected one library group, found {len(libraries)}")
-    return read_model(libraries[0][2], path)
+    return read_model(libraries[0][2], path, design)
 
 
-def read_model(library, path):
+def read_model(library, path, design):
     unit = library["attributes"].get("time_unit", "")
     scale = re.fullmatch(r"(\d+(?:\.\d+)?)\s*(ps|ns|us)", unit)
     if not scale:
@@ -283,9 +277,9 @@ def read_model(library, path):
         if name == "type":
             attributes = body["attributes"]
             types[arguments[0]] = (int(attributes["bit_from"]), int(attributes["bit_to"]))
-    cells = [body for name, arguments, body in library["groups"] if name == "cell" and arguments == [DESIGN]]
+    cells = [body for name, arguments, body in library["groups"] if name == "cell" and arguments == [design]]
     if len(cells) != 1:
-        raise Unreadable(f"{path}: no cell {DESIGN}")
+        raise Unreadable(f"{path}: no cell {design}")
     model = {"unit_ns": unit_ns, "pins": {}, "supplies": set(), "related": set()}
     for name, arguments, body in cells[0]["groups"]:
         if name == "pg_pin":
@@ -367,8 +361,16 @@ READING_COMMANDS = {"source", "read_sdc", "read_liberty", "read_verilog", "read_
 
 
 class Check:
-    def __init__(self, views, layout_def, constraints):
+    def __init__(self, views, layout_def, constraints, design):
         self.views = Path(views)
+        self.design = design
+        self.lef = f"{design}.lef"
+        self.pins = f"{design}_pins.csv"
+        self.models = [f"{design}_ss.lib", f"{design}_ff.lib"]
+        self.view_files = [
+            f"{design}.gds", self.lef, *self.models, f"{design}.v", f"{design}.spef",
+            *(f"{design}_{mode}.sdc" for mode in MODES), self.pins, "slices.tcl", "slices.rpt", f"{design}_chains.csv",
+        ]
         self.layout_def = layout_def
         self.constraints = Path(constraints)
         self.loaded = {}
@@ -391,11 +393,14 @@ class Check:
     def layout(self):
         return self.load("def", read_def, self.layout_def)
 
+    def abstract(self):
+        return self.load("lef", read_lef, self.views / self.lef, self.design)
+
     def model(self, name):
-        return self.load(name, parse_liberty, self.views / name)
+        return self.load(name, parse_liberty, self.views / name, self.design)
 
     def timed_ports(self):
-        path = self.views / "bfc_func.sdc"
+        path = self.views / f"{self.design}_func.sdc"
         text = self.load("func_sdc", read_text, path)
         clocks = sdc_clocks(text, path)
         clock_ports = {port for port, _ in clocks.values()}
@@ -425,26 +430,27 @@ class Check:
     def run(self):
         self.item("views folder", self.files)
         for mode in MODES:
-            self.item(f"bfc_{mode}.sdc", self.sdc_standalone, f"bfc_{mode}.sdc", mode)
-        self.item("bfc.lef ports", self.ports, "bfc.lef")
-        self.item("bfc.lef SIZE", self.lef_size)
-        self.item("bfc.lef pin shapes", self.lef_pin_shapes)
-        self.item("bfc.lef obstructions", self.lef_obstructions)
-        self.item("bfc.v ports", self.ports, "bfc.v")
-        for name in MODELS:
+            name = f"{self.design}_{mode}.sdc"
+            self.item(name, self.sdc_standalone, name, mode)
+        self.item(f"{self.lef} ports", self.ports, self.lef)
+        self.item(f"{self.lef} SIZE", self.lef_size)
+        self.item(f"{self.lef} pin shapes", self.lef_pin_shapes)
+        self.item(f"{self.lef} obstructions", self.lef_obstructions)
+        self.item(f"{self.design}.v ports", self.ports, f"{self.design}.v")
+        for name in self.models:
             self.item(f"{name} ports", self.ports, name)
             self.item(f"{name} arcs", self.arcs, name)
             self.item(f"{name} clocks", self.model_clocks, name)
-        self.item("bfc_pins.csv", self.pin_order)
+        self.item(self.pins, self.pin_order)
         print(f"views: {self.passed} passed, {self.failed} failed")
         return self.failed == 0
 
     def files(self):
-        missing = [name for name in VIEW_FILES
+        missing = [name for name in self.view_files
                    if not (self.views / name).is_file() or (self.views / name).stat().st_size == 0]
         if missing:
             return False, f"{self.views} lacks {', '.join(missing)}"
-        return True, f"{self.views} holds the {len(VIEW_FILES)} hand-off files"
+        return True, f"{self.views} holds the {len(self.view_files)} hand-off files"
 
     def sdc_standalone(self, name, mode):
         path = self.views / name
@@ -472,11 +478,11 @@ class Check:
         wanted = {pin: data["direction"] for pin, data in pins.items() if data["use"] == "SIGNAL"}
         supplies = {pin: data["use"] for pin, data in pins.items() if data["use"] != "SIGNAL"}
         if name.endswith(".lef"):
-            lef = self.load("lef", read_lef, self.views / name)["pins"]
+            lef = self.abstract()["pins"]
             found = {pin: data["direction"] for pin, data in lef.items() if data["use"] == "SIGNAL"}
             found_supplies = {pin: data["use"] for pin, data in lef.items() if data["use"] != "SIGNAL"}
         elif name.endswith(".v"):
-            found = self.load("netlist", read_verilog, self.views / name)
+            found = self.load("netlist", read_verilog, self.views / name, self.design)
             found_supplies = supplies
         else:
             model = self.model(name)
@@ -489,13 +495,13 @@ class Check:
         return True, f"{name} ports equal the layout's ({len(found)} signal{supply_text}, names and directions)"
 
     def lef_size(self):
-        size = self.load("lef", read_lef, self.views / "bfc.lef")["size"]
+        size = self.abstract()["size"]
         die = self.layout()["die"]
-        text = f"bfc.lef SIZE {size[0]:.3f} x {size[1]:.3f} um against the die {die[0]:.3f} x {die[1]:.3f} um"
+        text = f"{self.lef} SIZE {size[0]:.3f} x {size[1]:.3f} um against the die {die[0]:.3f} x {die[1]:.3f} um"
         return all(abs(a - b) < TOLERANCE_UM for a, b in zip(size, die)), text
 
     def lef_pin_shapes(self):
-        lef = self.load("lef", read_lef, self.views / "bfc.lef")["pins"]
+        lef = self.abstract()["pins"]
         pins = self.layout()["pins"]
         differ = []
         layers = {"SIGNAL": set(), "supply": set()}
@@ -510,21 +516,21 @@ class Check:
             kind = "SIGNAL" if pins[name]["use"] == "SIGNAL" else "supply"
             layers[kind].update(layer for layer, _ in found)
         if layers["supply"] - {SUPPLY_LAYER}:
-            return False, f"bfc.lef supply pins on {', '.join(sorted(layers['supply']))}, not on {SUPPLY_LAYER} alone"
+            return False, f"{self.lef} supply pins on {', '.join(sorted(layers['supply']))}, not on {SUPPLY_LAYER} alone"
         if differ:
-            return False, f"bfc.lef pin shapes differ from the layout's on {count(len(differ), 'pin')} ({', '.join(differ[:5])})"
-        return True, (f"bfc.lef pin shapes equal the layout's, signal pins on {', '.join(sorted(layers['SIGNAL']))}, "
+            return False, f"{self.lef} pin shapes differ from the layout's on {count(len(differ), 'pin')} ({', '.join(differ[:5])})"
+        return True, (f"{self.lef} pin shapes equal the layout's, signal pins on {', '.join(sorted(layers['SIGNAL']))}, "
                       f"supply pins on {SUPPLY_LAYER}")
 
     def lef_obstructions(self):
-        lef = self.load("lef", read_lef, self.views / "bfc.lef")
+        lef = self.abstract()
         width, height = self.layout()["die"]
         covered = {layer for layer, (x1, y1, x2, y2) in lef["obstructions"]
                    if x1 <= TOLERANCE_UM and y1 <= TOLERANCE_UM
                    and x2 >= width - TOLERANCE_UM and y2 >= height - TOLERANCE_UM}
         open_layers = [layer for layer in BLOCKED_LAYERS if layer not in covered]
         on_supply_layer = [shape for shape in lef["obstructions"] if shape[0] == SUPPLY_LAYER]
-        text = f"bfc.lef obstructions cover the die on {BLOCKED_LAYERS[0]} to {BLOCKED_LAYERS[-1]}"
+        text = f"{self.lef} obstructions cover the die on {BLOCKED_LAYERS[0]} to {BLOCKED_LAYERS[-1]}"
         if open_layers:
             return False, f"{text}: not on {', '.join(open_layers)}"
         if on_supply_layer:
@@ -560,30 +566,30 @@ class Check:
         return True, f"{name} clocks are the func clocks, minimum periods {', '.join(figures)}"
 
     def pin_order(self):
-        path = self.views / "bfc_pins.csv"
+        path = self.views / self.pins
         rows = list(csv.reader(read_text(path).splitlines()))
         if not rows or rows[0] != PIN_COLUMNS:
-            return False, f"bfc_pins.csv header is not {','.join(PIN_COLUMNS)}"
+            return False, f"{self.pins} header is not {','.join(PIN_COLUMNS)}"
         listed = {}
         for number, row in enumerate(rows[1:], 2):
             if len(row) != len(PIN_COLUMNS):
                 raise Unreadable(f"{path}:{number}: cannot parse '{','.join(row)}'")
             name, edge, order, layer, x, y = row
             if name in listed:
-                return False, f"bfc_pins.csv lists {name} twice"
+                return False, f"{self.pins} lists {name} twice"
             listed[name] = (edge, int(order), layer, float(x), float(y))
         wanted = layout_pin_order(self.layout())
         missing = sorted(set(wanted) - set(listed))
         extra = sorted(set(listed) - set(wanted))
         if missing or extra:
-            return False, f"bfc_pins.csv pins differ from the layout's: {len(missing)} missing, {len(extra)} extra"
+            return False, f"{self.pins} pins differ from the layout's: {len(missing)} missing, {len(extra)} extra"
         differ = [name for name in sorted(wanted)
                   if listed[name][:3] != wanted[name][:3]
                   or any(abs(a - b) > TOLERANCE_UM for a, b in zip(listed[name][3:], wanted[name][3:]))]
         if differ:
-            return False, f"bfc_pins.csv edge, order, layer or centre differ from the layout's on {count(len(differ), 'pin')} ({', '.join(differ[:5])})"
+            return False, f"{self.pins} edge, order, layer or centre differ from the layout's on {count(len(differ), 'pin')} ({', '.join(differ[:5])})"
         counts = ", ".join(f"{sum(1 for entry in wanted.values() if entry[0] == edge)} {edge}" for edge in EDGES)
-        return True, f"bfc_pins.csv gives each signal pin's edge, order, layer and centre as in the layout ({counts})"
+        return True, f"{self.pins} gives each signal pin's edge, order, layer and centre as in the layout ({counts})"
 
 
 def layout_pin_order(layout):
@@ -633,9 +639,11 @@ def main():
     parser.add_argument("views", help="folder of the hand-off views")
     parser.add_argument("layout", help="DEF of the final layout")
     parser.add_argument("--constraints", default="constraints", help="folder of the mode SDC files")
+    parser.add_argument("--design", default="bfc", help="level, the top module and the views' file names")
     arguments = parser.parse_args()
     print(f"read {arguments.views} against {arguments.layout}")
-    return 0 if Check(arguments.views, arguments.layout, arguments.constraints).run() else 1
+    check = Check(arguments.views, arguments.layout, arguments.constraints, arguments.design)
+    return 0 if check.run() else 1
 
 
 if __name__ == "__main__":

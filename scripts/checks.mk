@@ -124,7 +124,7 @@ check-equiv:
 
 # hand-off views against the final layout and the mode constraints
 check-views:
-	@python3 scripts/check_views.py $(VIEWS_DIR) $(VIEWS_DEF)
+	@python3 scripts/check_views.py $(VIEWS_DIR) $(VIEWS_DEF) --design $(DESIGN)
 
 # Each check runs once on a damaged copy of its input and must fail there.
 faults:
@@ -184,10 +184,10 @@ fault-views:
 	for damage in $(VIEW_DAMAGES); do \
 	  copy=$(FAULT_DIR)/views/$$damage; \
 	  rm -rf $$copy; cp -rl $(VIEWS_DIR) $$copy || exit 1; \
-	  python3 tests/faults/views/damage.py $$damage $$copy > $$copy.damage || { cat $$copy.damage; failed=1; continue; }; \
+	  python3 tests/faults/views/damage.py $$damage $$copy $(DESIGN) > $$copy.damage || { cat $$copy.damage; failed=1; continue; }; \
 	  grep "^damage:" $$copy.damage; \
 	  expected=$$(sed -n 's/^expect: //p' $$copy.damage); \
-	  python3 scripts/check_views.py $$copy $(VIEWS_DEF) > $$copy.log 2>&1; status=$$?; \
+	  python3 scripts/check_views.py $$copy $(VIEWS_DEF) --design $(DESIGN) > $$copy.log 2>&1; status=$$?; \
 	  if [ $$status -eq 1 ] && [ -n "$$expected" ] && grep -qxF "$$expected" $$copy.log && [ $$(grep -c "^FAIL" $$copy.log) -eq 1 ]; then \
 	    echo "$$damage: failed as expected"; rm -rf $$copy; \
 	  else \

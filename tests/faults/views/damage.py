@@ -5,6 +5,9 @@ import sys
 from pathlib import Path
 
 
+SITE_WIDTH_UM = 0.054
+
+
 def fail(message):
     print(f"damage: FAIL, {message}")
     sys.exit(1)
@@ -44,54 +47,65 @@ def liberty_pin(text, name):
     fail(f"pin {name} is not closed")
 
 
-def missing_file(views):
+def missing_file(views, design):
     (views / "slices.rpt").unlink()
     return ("slices.rpt removed",
             f"FAIL: {views} lacks slices.rpt")
 
 
-def lef_pin(views):
-    substitute(views / "bfc.lef", r"^  PIN fft_rd_valid\n.*?^  END fft_rd_valid\n", "", re.S | re.M)
-    return ("PIN fft_rd_valid dropped from bfc.lef",
-            "FAIL: bfc.lef ports differ from the layout's: 1 missing (fft_rd_valid)")
+def lef_pin(views, design):
+    substitute(views / f"{design}.lef", r"^  PIN fft_rd_valid\n.*?^  END fft_rd_valid\n", "", re.S | re.M)
+    return (f"PIN fft_rd_valid dropped from {design}.lef",
+            f"FAIL: {design}.lef ports differ from the layout's: 1 missing (fft_rd_valid)")
 
 
-def lef_size(views):
-    substitute(views / "bfc.lef", r"^  SIZE 299\.97 BY", "  SIZE 300.024 BY")
-    return ("bfc.lef one site wider",
-            "FAIL: bfc.lef SIZE 300.024 x 152.280 um against the die 299.970 x 152.280 um")
+def lef_outline(views, design):
+    size = re.search(r"^  SIZE (\S+) BY (\S+) ;", read(views / f"{design}.lef"), re.M)
+    if not size:
+        fail(f"{design}.lef has no SIZE")
+    return size.group(1), size.group(2)
 
 
-def lef_pin_shape(views):
-    substitute(views / "bfc.lef", r"(^  PIN ant_valid\n.*?LAYER )M4( ;)", r"\1M5\2", re.S | re.M)
-    return ("ant_valid moved to M5 in bfc.lef",
-            "FAIL: bfc.lef pin shapes differ from the layout's on 1 pin (ant_valid)")
+def lef_size(views, design):
+    width, height = lef_outline(views, design)
+    wider = f"{float(width) + SITE_WIDTH_UM:.4f}".rstrip("0").rstrip(".")
+    substitute(views / f"{design}.lef", rf"^  SIZE {re.escape(width)} BY", f"  SIZE {wider} BY")
+    return (f"{design}.lef one site wider",
+            f"FAIL: {design}.lef SIZE {float(wider):.3f} x {float(height):.3f} um against the die "
+            f"{float(width):.3f} x {float(height):.3f} um")
 
 
-def lef_obstruction(views):
-    substitute(views / "bfc.lef", r"^(  OBS\n)", r"\1    LAYER M9 ;\n     RECT  0 0 299.97 152.28 ;\n")
-    return ("die-wide M9 obstruction put back into bfc.lef",
-            "FAIL: bfc.lef obstructions cover the die on M1 to M8, but M9 holds 1 obstruction over the supply pins")
+def lef_pin_shape(views, design):
+    substitute(views / f"{design}.lef", r"(^  PIN ant_valid\n.*?LAYER )M4( ;)", r"\1M5\2", re.S | re.M)
+    return (f"ant_valid moved to M5 in {design}.lef",
+            f"FAIL: {design}.lef pin shapes differ from the layout's on 1 pin (ant_valid)")
 
 
-def netlist_port(views):
-    substitute(views / "bfc.v", r"^ output fft_rd_valid;", " input fft_rd_valid;")
-    return ("fft_rd_valid declared as an input in bfc.v",
-            "FAIL: bfc.v ports differ from the layout's: 1 other direction (fft_rd_valid)")
+def lef_obstruction(views, design):
+    width, height = lef_outline(views, design)
+    substitute(views / f"{design}.lef", r"^(  OBS\n)", rf"\1    LAYER M9 ;\n     RECT  0 0 {width} {height} ;\n")
+    return (f"die-wide M9 obstruction put back into {design}.lef",
+            f"FAIL: {design}.lef obstructions cover the die on M1 to M8, but M9 holds 1 obstruction over the supply pins")
 
 
-def model_port(views):
-    path = views / "bfc_ss.lib"
+def netlist_port(views, design):
+    substitute(views / f"{design}.v", r"^ output fft_rd_valid;", " input fft_rd_valid;")
+    return (f"fft_rd_valid declared as an input in {design}.v",
+            f"FAIL: {design}.v ports differ from the layout's: 1 other direction (fft_rd_valid)")
+
+
+def model_port(views, design):
+    path = views / f"{design}_ss.lib"
     text = read(path)
     start, end = liberty_pin(text, "slot_strobe")
     pin = text[start:end].replace("direction : input;", "direction : inout;", 1)
     write(path, text[:start] + pin + text[end:])
-    return ("slot_strobe made an inout in bfc_ss.lib",
-            "FAIL: bfc_ss.lib ports differ from the layout's: 1 other direction (slot_strobe)")
+    return (f"slot_strobe made an inout in {design}_ss.lib",
+            f"FAIL: {design}_ss.lib ports differ from the layout's: 1 other direction (slot_strobe)")
 
 
-def model_arc(views):
-    path = views / "bfc_ff.lib"
+def model_arc(views, design):
+    path = views / f"{design}_ff.lib"
     text = read(path)
     start, end = liberty_pin(text, "fft_rd_valid")
     pin = text[start:end]
@@ -99,32 +113,32 @@ def model_arc(views):
     if first < 0:
         fail("fft_rd_valid has no timing group")
     write(path, text[:start] + pin[:first] + "    }" + text[end:])
-    return ("timing arcs of fft_rd_valid removed from bfc_ff.lib",
-            "FAIL: bfc_ff.lib has no timing arc or check on 1 port timed in func (fft_rd_valid)")
+    return (f"timing arcs of fft_rd_valid removed from {design}_ff.lib",
+            f"FAIL: {design}_ff.lib has no timing arc or check on 1 port timed in func (fft_rd_valid)")
 
 
-def model_period(views):
-    path = views / "bfc_ss.lib"
+def model_period(views, design):
+    path = views / f"{design}_ss.lib"
     text = read(path)
     start, end = liberty_pin(text, "clk")
     pin, count = re.subn(r'(timing_type : minimum_period;.*?values\(")[\d.]+', r"\g<1>1250", text[start:end], flags=re.S)
     if count != 1:
         fail("clk has no minimum_period")
     write(path, text[:start] + pin + text[end:])
-    return ("clk minimum period set to 1250 ps in bfc_ss.lib",
-            "FAIL: bfc_ss.lib clk minimum period 1.250 ns exceeds the func period 1.000 ns")
+    return (f"clk minimum period set to 1250 ps in {design}_ss.lib",
+            f"FAIL: {design}_ss.lib clk minimum period 1.250 ns exceeds the func period 1.000 ns")
 
 
-def sdc_source(views):
-    substitute(views / "bfc_shift.sdc", r"^(current_design bfc\n)", r"\1source /opt/signoff/sdc.tcl\n")
-    return ("bfc_shift.sdc sources the sign-off helper",
-            "FAIL: bfc_shift.sdc reads or names a file: source /opt/signoff/sdc.tcl")
+def sdc_source(views, design):
+    substitute(views / f"{design}_shift.sdc", rf"^(current_design {design}\n)", r"\1source /opt/signoff/sdc.tcl\n")
+    return (f"{design}_shift.sdc sources the sign-off helper",
+            f"FAIL: {design}_shift.sdc reads or names a file: source /opt/signoff/sdc.tcl")
 
 
-def pin_order(views):
-    substitute(views / "bfc_pins.csv", r"^(ant_data\[0\],west,)1,", r"\g<1>2,")
+def pin_order(views, design):
+    substitute(views / f"{design}_pins.csv", r"^(ant_data\[0\],west,)1,", r"\g<1>2,")
     return ("ant_data[0] given the second place on the west edge",
-            "FAIL: bfc_pins.csv edge, order, layer or centre differ from the layout's on 1 pin (ant_data[0])")
+            f"FAIL: {design}_pins.csv edge, order, layer or centre differ from the layout's on 1 pin (ant_data[0])")
 
 
 DAMAGES = {function.__name__: function for function in (
@@ -133,9 +147,10 @@ DAMAGES = {function.__name__: function for function in (
 
 
 def main():
-    if len(sys.argv) != 3 or sys.argv[1] not in DAMAGES:
-        fail(f"usage: damage.py {{{'|'.join(DAMAGES)}}} VIEWS")
-    description, expected = DAMAGES[sys.argv[1]](Path(sys.argv[2]))
+    if len(sys.argv) not in (3, 4) or sys.argv[1] not in DAMAGES:
+        fail(f"usage: damage.py {{{'|'.join(DAMAGES)}}} VIEWS [DESIGN]")
+    design = sys.argv[3] if len(sys.argv) == 4 else "bfc"
+    description, expected = DAMAGES[sys.argv[1]](Path(sys.argv[2]), design)
     print(f"damage: {description}")
     print(f"expect: {expected}")
 
