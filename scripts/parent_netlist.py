@@ -196,10 +196,18 @@ def reference_pins(sdc):
     return found
 
 
+# The chain count follows the lane count, and the last chain is the ring domain's.
+def ring_chain(ports):
+    widths = [bits for name, _, bits in ports if name == "scan_in"]
+    if not widths or widths[0] is None:
+        sys.exit("FAIL: the block has no scan_in bus")
+    return abs(widths[0][0] - widths[0][1])
+
+
 # group, clock, ports of one instance, external delay in ps and direction, as the block's own constraints
-def port_budgets(mode):
-    core_scan = " ".join(f"scan_in[{chain}]" for chain in range(10))
-    core_scan_out = " ".join(f"scan_out[{chain}]" for chain in range(10))
+def port_budgets(mode, ring):
+    core_scan = " ".join(f"scan_in[{chain}]" for chain in range(ring))
+    core_scan_out = " ".join(f"scan_out[{chain}]" for chain in range(ring))
     if mode == "func":
         return [
             ("ant", "clk", "ant_*", 400, "in"),
@@ -209,9 +217,9 @@ def port_budgets(mode):
             ("ring_in", "ring_clk", "ring_in_*", 5000, "in"),
             ("ring_out", "ring_clk", "ring_out_*", 5000, "out"),
             ("scan_in", "clk", core_scan, 500, "in"),
-            ("scan_in", "ring_clk", "scan_in[10]", 500, "in"),
+            ("scan_in", "ring_clk", f"scan_in[{ring}]", 500, "in"),
             ("scan_out", "clk", core_scan_out, 500, "out"),
-            ("scan_out", "ring_clk", "scan_out[10]", 500, "out"),
+            ("scan_out", "ring_clk", f"scan_out[{ring}]", 500, "out"),
         ]
     return [
         ("ant", "clk", "ant_*", 5000, "in"),
@@ -221,13 +229,13 @@ def port_budgets(mode):
         ("ring_in", "ring_clk", "ring_in_*", 5000, "in"),
         ("ring_out", "ring_clk", "ring_out_*", 5000, "out"),
         ("scan_in", "clk", core_scan, 5000, "in"),
-        ("scan_in", "ring_clk", "scan_in[10]", 5000, "in"),
+        ("scan_in", "ring_clk", f"scan_in[{ring}]", 5000, "in"),
         ("scan_out", "clk", core_scan_out, 5000, "out"),
-        ("scan_out", "ring_clk", "scan_out[10]", 5000, "out"),
+        ("scan_out", "ring_clk", f"scan_out[{ring}]", 5000, "out"),
     ]
 
 
-def write_sdc(path, mode):
+def write_sdc(path, mode, ring):
     period = {"clk": 1000, "ring_clk": 10000} if mode == "func" else {"clk": 10000, "ring_clk": 10000}
     resets = [("rst_n", "clk", 500 if mode == "func" else 5000), ("ring_rst_n", "ring_clk", 5000)]
     lines = [
@@ -276,7 +284,7 @@ def write_sdc(path, mode):
             "",
             f"# {instance}, port budgets",
         ]
-        for group, clock, names, budget, direction in port_budgets(mode):
+        for group, clock, names, budget, direction in port_budgets(mode, ring):
             ports = " ".join(prefix(index, name) for name in names.split())
             reference = f"-clock {clock} -reference_pin [get_pins $::boundary({instance},{clock},pin)]"
             if direction == "in":
@@ -318,9 +326,10 @@ def main():
     parser.add_argument("--build", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--module", default="bfc")
-    parser.add_argument("--top", default="bfc_die")
+    parser.add_argument("--top", help="parent module, the block's name and _die by default")
     parser.add_argument("--driver", default="BUFx4_ASAP7_75t_R")
     args = parser.parse_args()
+    top = args.top or f"{args.module}_die"
 
     build = Path(args.build)
     out = Path(args.out)
@@ -340,18 +349,19 @@ def main():
     if missing:
         sys.exit(f"FAIL: {args.module} has no port {' '.join(missing)}")
 
-    count = write_netlist(out / f"{args.top}.v", args.top, args.module, ports, args.driver)
-    nets = write_boundary_spef(out / f"{args.top}_boundary.spef", spef, args.top, args.driver)
+    count = write_netlist(out / f"{top}.v", top, args.module, ports, args.driver)
+    nets = write_boundary_spef(out / f"{top}_boundary.spef", spef, top, args.driver)
+    ring = ring_chain(ports)
     references = []
     for mode in ("func", "shift"):
         found = reference_pins(views / f"{args.module}_{mode}.sdc")
         if set(found) != {"clk", "ring_clk"}:
             sys.exit(f"FAIL: {views / f'{args.module}_{mode}.sdc'} names no reference register for both clocks")
         references += [f"{mode}\t{clock}\t{pin}" for clock, pin in sorted(found.items())]
-        write_sdc(out / f"{args.top}_{mode}.sdc", mode)
+        write_sdc(out / f"{top}_{mode}.sdc", mode, ring)
         write_block_sdc(out / f"{args.module}_{mode}.sdc", views / f"{args.module}_{mode}.sdc")
     (out / "references.tsv").write_text("\n".join(references) + "\n")
-    print(f"parent: {args.top}, {len(INSTANCES)} x {args.module} from {netlist}, {count} ports, "
+    print(f"parent: {top}, {len(INSTANCES)} x {args.module} from {netlist}, {count} ports, "
           f"shared pins driven by {args.driver}, {nets} boundary nets a block")
 
 

@@ -6,6 +6,7 @@ set parent $::env(PARENT_DIR)
 set corner $::env(CORNER)
 set mode $::env(PARENT_MODE)
 set view $::env(PARENT_VIEW)
+set top ${design}_die
 set instances {u_carrier0 u_carrier1}
 set session "$view $mode $corner"
 set failures 0
@@ -59,11 +60,11 @@ proc lacking_parasitics {} {
   return $lacking
 }
 
-set needed [list $parent/bfc_die.v $parent/bfc_die_$mode.sdc $parent/references.tsv]
+set needed [list $parent/$top.v $parent/${top}_$mode.sdc $parent/references.tsv]
 if {$view eq "views"} {
-  lappend needed $build/views/bfc.lef $build/views/bfc_$corner.lib
+  lappend needed $build/views/$design.lef $build/views/${design}_$corner.lib
 } else {
-  lappend needed $build/final/bfc.v $parent/bfc_die_boundary.spef $parent/bfc_$mode.sdc
+  lappend needed $build/final/$design.v $parent/${top}_boundary.spef $parent/${design}_$mode.sdc
 }
 foreach needed $needed {
   if {![file exists $needed]} {
@@ -87,21 +88,21 @@ foreach flavor {LVT RVT SLVT} {
 
 # blocks as netlists or as their views
 if {$view eq "views"} {
-  read_lef $build/views/bfc.lef
-  read_liberty $build/views/bfc_$corner.lib
+  read_lef $build/views/$design.lef
+  read_liberty $build/views/${design}_$corner.lib
 } else {
   read_lef $platform/lef/$sram_master.lef
   read_liberty $lib_dir/$sram_master.lib
-  read_verilog $build/final/bfc.v
+  read_verilog $build/final/$design.v
 }
-read_verilog $parent/bfc_die.v
-link_design -hier bfc_die
+read_verilog $parent/$top.v
+link_design -hier $top
 
 # parasitics of each copy
 # PARENT_SPEF_<instance> swaps a copy's SPEF or leaves it out ("none"), for the fault targets.
 if {$view ne "views"} {
   foreach instance $instances {
-    set spef $build/final/bfc.spef
+    set spef $build/final/$design.spef
     if {[info exists ::env(PARENT_SPEF_$instance)]} {
       set spef $::env(PARENT_SPEF_$instance)
     }
@@ -111,7 +112,7 @@ if {$view ne "views"} {
       read_spef -path $instance $spef
     }
   }
-  read_spef $parent/bfc_die_boundary.spef
+  read_spef $parent/${top}_boundary.spef
 
   set lacking [lacking_parasitics]
   foreach instance $instances {
@@ -165,7 +166,7 @@ if {$view eq "views"} {
   }
   close $flat_file
 }
-read_sdc $parent/bfc_die_$mode.sdc
+read_sdc $parent/${top}_$mode.sdc
 
 set endpoints [sta::endpoints]
 set registers [all_registers -clock_pins]
@@ -211,14 +212,14 @@ if {$view eq "sweep"} {
   replace_cell [get_cells u_clk_driver] $driver_cell
 
   # the block alone, with the driver and transition of its own written constraints
-  set block_sdc $parent/bfc_$mode.sdc
+  set block_sdc $parent/${design}_$mode.sdc
   set pattern {set_driving_cell -lib_cell (\S+) .*-input_transition_rise (\S+) .*\[get_ports \{clk\}\]}
   if {![regexp -line $pattern [exec cat $block_sdc] -> block_driver block_transition]} {
     fail "$block_sdc gives clk no driver"
     exit 1
   }
-  link_design bfc
-  read_spef $build/final/bfc.spef
+  link_design $design
+  read_spef $build/final/$design.spef
   if {[llength [lacking_parasitics]]} {
     fail "the block alone lacks parasitics"
   }
