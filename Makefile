@@ -209,19 +209,23 @@ compare-abstract:
 	@[ -d $(ABSTRACT_BUILD) ] || { echo "FAIL: no views in $(ABSTRACT_BUILD)"; exit 1; }
 	python3 scripts/compare_abstract.py $(ABSTRACT_REFERENCE) $(ABSTRACT_BUILD)
 
-# The whole build from a clean tree, its sign-off, and the project's own checks on the layout, its views
-# and the two-lane cases.
+# The level's whole build from a clean tree, its sign-off, and the project's own checks on the layout,
+# its views, its spares and its parent, with the two-lane cases for bfc. SIGNOFF_FLAGS adds options to
+# sign-off, such as --release or --record.
+SIGNOFF_FLAGS ?=
+SIGNOFF_OUT = build/signoff/full$(LEVEL_SUFFIX)
+SIGNOFF_EXTRAS = $(if $(filter bfc,$(DESIGN)),bench-lanes2) spares parent-timing
 signoff:
 	$(MAKE) clean
 	$(MAKE) views
 	@status=0; \
-	signoff run signoff/bfc.toml -D build=$(BUILD_DIR) --out build/signoff/full || status=1; \
+	signoff run signoff/$(LEVEL).toml -D build=$(BUILD_DIR) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) checks || status=1; \
-	$(MAKE) bench-lanes2 spares parent-timing || status=1; \
+	$(MAKE) $(SIGNOFF_EXTRAS) || status=1; \
 	exit $$status
 
 slack:
-	signoff run signoff/bfc.toml -D build=$(BUILD_DIR) --only slack,electrical --out build/signoff/slack-$(notdir $(BUILD_DIR))
+	signoff run signoff/$(LEVEL).toml -D build=$(BUILD_DIR) --only slack,electrical --out build/signoff/slack-$(notdir $(BUILD_DIR))
 
 # paths around the SRAMs and their clock gates on the final layout
 sram-paths: final
@@ -230,7 +234,7 @@ sram-paths: final
 
 # power of the final netlist on the workload, with the static drop at that power
 power:
-	signoff run signoff/bfc.toml -D build=$(BUILD_DIR) --only power,ir --out build/signoff/power-$(notdir $(BUILD_DIR))
+	signoff run signoff/$(LEVEL).toml -D build=$(BUILD_DIR) --only power,ir --out build/signoff/power-$(notdir $(BUILD_DIR))
 	python3 scripts/power_groups.py build/signoff/power-$(notdir $(BUILD_DIR))/power/instances.tsv \
 	  --macro-mw fakeram7_256x256=3.0
 
@@ -336,5 +340,6 @@ test:
 
 -include scripts/checks.mk scripts/parent.mk scripts/hold.mk
 
+# Each level removes only its own folders, so the other level's build and results stay.
 clean:
-	rm -rf $(BUILD_DIR) $(ECO_DIR) build/flow build/signoff/full build/signoff/slack
+	rm -rf $(BUILD_DIR) build/flow/early$(LEVEL_SUFFIX) $(SIGNOFF_OUT) $(if $(filter bfc,$(DESIGN)),$(ECO_DIR) build/signoff/slack)
