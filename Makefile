@@ -202,21 +202,17 @@ release-1.3.1:
 	@echo "$(RELEASE_131_ECO)  $(RELEASE_131)/build/bfc_subframe/final/bfc.def" | sha256sum -c
 
 # Release 1.4 rebuilt from its commit in a folder of its own, with its views, and its final DEF checked
-# against signoff-12's. The release gives that sha256 by its first and last eight digits alone, so
-# those are compared. The layout depends on the thread count, so the export is built with release
-# 1.4's level, lane count and threads whatever this build's are.
+# against signoff-12's. The layout depends on the thread count, so the export is built with release
+# 1.4's level, lane count and threads whatever this build's are. In a tree without history,
+# RELEASE_GIT names a clone that has it.
 RELEASE_14 = build/release-1.4
 RELEASE_14_DEF = $(RELEASE_14)/build/bfc/final/bfc.def
-RELEASE_14_HEAD = 2393226c
-RELEASE_14_TAIL = c45053e1
+RELEASE_14_SHA = 2393226cf195dbe5945420f4de692554347c150b4ba0849161debde7c45053e1
 release-1.4:
 	rm -rf $(RELEASE_14) && mkdir -p $(RELEASE_14)
 	git -C $(RELEASE_GIT) archive c07dc15 | tar -x -C $(RELEASE_14)
 	$(MAKE) -C $(RELEASE_14) views LEVEL=bfc DESIGN=bfc DESIGN_JSON=design.json NUM_LANES=3 THREADS=8 BUILD_DIR=build/bfc
-	@sha256sum $(RELEASE_14_DEF) | tee $(RELEASE_14)/final_def.sha256
-	@grep -q "^$(RELEASE_14_HEAD)[0-9a-f]\{48\}$(RELEASE_14_TAIL) " $(RELEASE_14)/final_def.sha256 || \
-	  { echo "FAIL: $(RELEASE_14_DEF) is not release 1.4's ($(RELEASE_14_HEAD)...$(RELEASE_14_TAIL))"; exit 1; }
-	@echo "release 1.4: final DEF matches signoff-12's sha256 ($(RELEASE_14_HEAD)...$(RELEASE_14_TAIL)), views in $(RELEASE_14)/build/bfc/views"
+	@echo "$(RELEASE_14_SHA)  $(RELEASE_14_DEF)" | sha256sum -c
 
 # outline, pin shapes and pin order of this build's views against release 1.4's
 ABSTRACT_REFERENCE ?= $(RELEASE_14)/build/bfc/views
