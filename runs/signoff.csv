@@ -20,6 +20,19 @@ bfc4,bench_antenna_msps,122.88
 bfc4,bench_read_latency,5
 bfc4,bench_sample_latency_15khz,22
 bfc4,bench_sample_latency_30khz,22
+bfc4,cell_area_um2,10735.4
+bfc4,core_area_um2,59538.9
+bfc4,die_area_um2,60658.8
+bfc4,excepted_endpoints,292
+bfc4,exceptions,10
+bfc4,hold_slack_ns,0.008007
+bfc4,max_delays_ns,11
+bfc4,period_ns,1
+bfc4,power_mw,41.2964
+bfc4,setup_slack_ns,0.030678
+bfc4,synth_cells,62304
+bfc4,timed_endpoints,51068
+bfc4,wire_length_um,659156
 bfc_subframe,bench_antenna_msps,122.88
 bfc_subframe,bench_read_latency,5
 bfc_subframe,bench_sample_latency_15khz,22
