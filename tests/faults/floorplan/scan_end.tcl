@@ -4,11 +4,34 @@ set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
 read_db $build/$stage/$design.odb
 set block [ord::get_db_block]
 
+# On a routed layout the repair may put buffers or an inverter pair between two flops of a chain, so the
+# next flop is looked for through buffers and inverters, nearest first.
 proc next_flop {net} {
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-      return [$iterm getInst]
+  set nets [list $net]
+  for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
+    set flops {}
+    set further {}
+    foreach current $nets {
+      foreach iterm [$current getITerms] {
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SI"} {
+          lappend flops $inst
+        } elseif {$pin eq "A" && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+          set output [[$inst findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend further $output
+          }
+        }
+      }
     }
+    if {[llength $flops] > 1} {
+      error "[$net getName] reaches [llength $flops] scan inputs"
+    }
+    if {[llength $flops]} {
+      return [lindex $flops 0]
+    }
+    set nets $further
   }
   return NULL
 }
