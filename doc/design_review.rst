@@ -1289,3 +1289,76 @@ Review of the four-lane floorplan
        145.5 um away, as at three lanes, which the integration notes give.
        The count is taken from the layout.
      - The clock tree stage's log, ``make check-chains LEVEL=bfc4``.
+
+Review of the four-lane closure
+===============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - B1
+     - bfc4-final-4 had 1,447 hold buffers against 464 in ``bfc``, 1,024 of
+       them one per read data bit behind the SRAMs' ``rd_out``, needed only
+       at SS. The clock tree stage aimed the SRAM branch's lead at 75 ps at
+       FF on estimated wires, and the routed lead came out at 104.6 to
+       111.5 ps at FF and 201.5 to 209.0 ps at SS, where the SRAM inputs
+       need 60 ps at FF. The SRAM timing view is typical-only, so its
+       clock-to-output (218 ps) stays the same at SS while the tree's
+       delays grow by about half. Scaled as the kit's flops are (SS 1.49
+       times TT), it would add about 107 ps at SS, more than the worst
+       miss of 33.4 ps, so the whole miss at SS comes from the view. The
+       hold check at SS stays as sign-off runs it.
+     - serious
+     - The branch takes the larger lane buffer (BUFx16f) and the aim is
+       48 ps on estimated wires, which five root delay buffers meet. The
+       routed lead is 68.7 to 75.8 ps at FF (41.5 to 49.0 ps with the
+       variation) and 143.1 to 151.0 ps at SS. Hold buffers fall to 685,
+       32 of them on ``rd_out`` and 229 behind the read data mux, which
+       the routed repair keeps for its hold margin at SS.
+     - ``make hold-buffers``, ``make check-clock`` and ``make sram-paths``
+       with LEVEL=bfc4 on bfc4-final-5 (setup into an SRAM input at SS
+       +336.1 ps), and the trials of the closure's run record.
+   * - B2
+     - Setup at SS fell from +32.48 ps (bfc4-signoff-1) to +25.09 ps
+       (bfc4-signoff-3) across the floorplan fixes, and no record said
+       which paths limit it.
+     - moderate
+     - The run record of the closure gives sign-off's worst paths by class
+       at SS, TT and FF in each mode (``scripts/path_classes.py``). On
+       bfc4-final-5 setup at SS is +30.68 ps, limited by the half-band's
+       sum inside lane 0's resampler, whose registers stand 14.7 um apart.
+       The shared sample's run of about 270 um to lane 3's copy registers
+       keeps +219.66 ps. Hold at FF (+8.01 ps) is limited by scan links.
+     - Sign-off's slack check on bfc4-final-5 (run bfc4-signoff-4).
+   * - B3
+     - The ring chain of ``bfc4`` ends about 92 um from its pins (ring node
+       in the north-west, pins at the south edge's west end), and its cost
+       in shift was not stated.
+     - minor
+     - None needed. On bfc4-final-5 the ring chain's ends stand 91.5 and
+       103.1 um from their pins and give +14.42 ps (in) and +74.32 ps (out)
+       of hold at FF, against the core chains' worst +13.48 and +37.66 ps,
+       and over 4.7 ns of setup at SS. The long input wire delays the data
+       by itself, so that end needs no hold buffer.
+     - ``make chain-ends LEVEL=bfc4`` on bfc4-final-5 (integration notes,
+       Four-lane derivative bfc4), and sign-off's shift mode at FF.
+   * - B4
+     - ``make faults LEVEL=bfc4`` had not run in full.
+     - moderate
+     - Every fault target takes the level, and the whole set runs in the
+       release export beside ``bfc``'s.
+     - ``make faults`` for both levels in the export of release 1.5.
+   * - B5
+     - The brief for the first review of the four-lane change carried
+       neither the requirements' Style and Tools paragraphs nor the
+       registry rules.
+     - minor
+     - Every brief for a part of this closure and release carries both
+       paragraphs and the two registry rules word for word.
+     - The briefs of the closure, read against the requirements.

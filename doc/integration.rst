@@ -661,23 +661,27 @@ BUFx4_ASAP7_75t_R each that drives both copies. Its bars are those of ``bfc``:
 hold inside a copy at least 0 over the clock pin sweep, and no view more than
 5 ps optimistic against flat timing.
 
-The figures below are to be filled from that run on the layout of run
-bfc4-final-5.
+On the layout of run bfc4-final-5, in ``func``:
 
-=============================== ============ ============ ============ ============
-worst slack of either copy, ps  setup SS     hold SS      setup FF     hold FF
-=============================== ============ ============ ============ ============
-inside a copy                   to be filled to be filled to be filled to be filled
-``ant_*`` in                    to be filled to be filled to be filled to be filled
-``fft_*`` in                    to be filled to be filled to be filled to be filled
-``fft_*`` out                   to be filled to be filled to be filled to be filled
-``ring_*`` in                   to be filled to be filled to be filled to be filled
-``ring_*`` out                  to be filled to be filled to be filled to be filled
-=============================== ============ ============ ============ ============
+=============================== ========= ========= ========= =========
+worst slack of either copy, ps  setup SS  hold SS   setup FF  hold FF
+=============================== ========= ========= ========= =========
+inside a copy                   +25.45    +17.22    +453.30   +8.53
+``ant_*`` in                    +129.00   +63.85    +334.32   +17.18
+``fft_*`` in                    +250.97   +60.16    +390.83   +11.28
+``fft_*`` out                   +188.34   +80.98    +349.25   +34.49
+``ring_*`` in                   +4,269.4  +50.55    +4,624.8  +14.41
+``ring_*`` out                  +4,767.6  +115.21   +4,874.5  +52.70
+=============================== ========= ========= ========= =========
 
-The range of clock pin transitions over which hold inside a copy stays at 0 or
-above, and the views' largest optimism against flat timing, are to be filled
-from the same run.
+Inside a copy the figures are those of the block alone in the same timer. Hold
+inside a copy stays at +6.5 ps or more at all 16 points of the clock pin sweep,
+with transitions of 14.4 to 188.5 ps at the block's pins. On the inputs the
+views read at most 0.7 ps more optimistic than flat. On the outputs they read
+up to 22.9 ps more pessimistic, for the reason given for ``bfc``. The views give
+the ``clk`` insertion as late 372.0 ps and early 321.6 ps at SS, and 219.0 and
+190.3 ps at FF, behind the driver. A parent that times the views against one
+mean figure reads its inputs about 25 ps optimistic at SS, so it must use both.
 
 Power and supply
 ----------------
@@ -689,7 +693,7 @@ derivative's power budget on the four-lane workload is 50.0 mW. The
 specification allows 3% of static drop per rail, 21 mV at 0.70 V, shared
 between the block and the parent's grid.
 
-The figures below are to be filled from the sign-off of the layout of run
+The figures below come from sign-off run bfc4-signoff-4 on the layout of run
 bfc4-final-5, at the typical corner on the four-lane workload. The SRAM share
 is the SRAM's typical Liberty power plus the 3 mW per SRAM that the
 specification takes, so the power and the drop are estimates.
@@ -697,11 +701,11 @@ specification takes, so the power and the drop are estimates.
 =========================================== ============
 figure                                      ``bfc4``
 =========================================== ============
-block power on the workload                 to be filled
-of which the eight SRAMs                    to be filled
-of which leakage                            to be filled
-worst static drop inside the block, VDD     to be filled
-worst static drop inside the block, VSS     to be filled
+block power on the workload                 41.30 mW
+of which the eight SRAMs                    25.25 mW
+of which leakage                            1.12 mW
+worst static drop inside the block, VDD     4.07 mV (0.58%)
+worst static drop inside the block, VSS     4.12 mV (0.59%)
 =========================================== ============
 
 The parent may use at most 3% less the block's own drop at the block's pins,
