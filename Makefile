@@ -225,17 +225,20 @@ compare-abstract:
 # The level's whole build from a clean tree, its sign-off, and the project's own checks on the layout,
 # its views, its spares and its parent, with the two-lane cases for bfc. SIGNOFF_FLAGS adds options to
 # sign-off, such as --release or --record.
+# make -n runs every recipe line that holds $(MAKE), so the sign-off command stands on a line of its
+# own, and a failed step leaves a mark that lets the later steps run.
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT = build/signoff/full$(LEVEL_SUFFIX)
 SIGNOFF_EXTRAS = $(if $(filter bfc,$(DESIGN)),bench-lanes2) spares parent-timing
+SIGNOFF_FAILED = $(BUILD_DIR)/signoff.failed
 signoff:
 	$(MAKE) clean
 	$(MAKE) views
-	@status=0; \
-	signoff run signoff/$(LEVEL).toml -D build=$(BUILD_DIR) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) checks || status=1; \
-	$(MAKE) $(SIGNOFF_EXTRAS) || status=1; \
-	exit $$status
+	@rm -f $(SIGNOFF_FAILED)
+	signoff run signoff/$(LEVEL).toml -D build=$(BUILD_DIR) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || touch $(SIGNOFF_FAILED)
+	$(MAKE) checks || touch $(SIGNOFF_FAILED)
+	$(MAKE) $(SIGNOFF_EXTRAS) || touch $(SIGNOFF_FAILED)
+	@if [ -f $(SIGNOFF_FAILED) ]; then echo "signoff: FAIL, a step above failed"; exit 1; fi
 
 slack:
 	signoff run signoff/$(LEVEL).toml -D build=$(BUILD_DIR) --only slack,electrical --out build/signoff/slack-$(notdir $(BUILD_DIR))
