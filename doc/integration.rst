@@ -26,8 +26,10 @@ Views
 ``make views`` writes every view from the released layout into
 ``build/bfc/views``, and ``make check-views`` (part of ``make checks``) holds
 them to the layout and the constraints. ``make compare-abstract`` compares
-the LEF's outline and pins and the pin order with release 1.3.1's views, as
-``make release-1.3.1`` rebuilds them, and found them equal.
+the LEF's outline and pins and the pin order with release 1.4's views, as
+``make release-1.4`` rebuilds them, and found them equal. Against release
+1.4's views every file is equal byte for byte but the GDS, whose library and
+cell dates differ, and the slice script, which now also serves ``bfc4``.
 
 =================== ============================================================================================
 file                content and how it is made

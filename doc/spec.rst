@@ -1282,8 +1282,9 @@ copy of the tree, as release 1.2.1 kept its change (see Metal-only ECO).
 Release 1.4 folds those patches into ``rtl/``, ``model/``, ``tb/`` and
 ``tests/cases/`` and builds a new base layout, so ``eco/`` is empty again for
 the next late fix. The outline, the pin shapes and the pin order stay those of
-the freeze, and ``make compare-abstract`` holds them to release 1.3.1's views
-as ``make release-1.3.1`` rebuilds them.
+the freeze. ``make compare-abstract`` holds them to release 1.4's views as
+``make release-1.4`` rebuilds them, or to release 1.3.1's views with
+``ABSTRACT_REFERENCE``.
 
 Four-lane derivative freeze
 ---------------------------
