@@ -18,9 +18,9 @@ Ports
 The module header lists the ports in the order ``clk``, ``rst_n``,
 ``ring_clk``, ``ring_rst_n``, ``ant_*``, ``slot_*``, ``fft_*``, ``ring_in_*``,
 ``ring_out_*``, ``scan_*``. The top has one parameter, ``NUM_LANES`` (2 to 4,
-default 3). The four-lane derivative ``bfc4`` has no parameter and the same
-ports, in the same order, as ``bfc`` with ``NUM_LANES`` = 4. Three widths follow
-the lane count:
+default 3). The four-lane derivative ``bfc4``, released from release 1.5 with
+views of its own, has no parameter and the same ports, in the same order, as
+``bfc`` with ``NUM_LANES`` = 4. Three widths follow the lane count:
 
 ============= ================== ================== ====================================
 ``NUM_LANES`` ``fft_rd_lane``    ``fft_sym_ready``  ``scan_in``, ``scan_out``

@@ -2,6 +2,48 @@
 bfc release notes
 ===================
 
+Release 1.5
+===========
+
+Release 1.5 adds the four-lane derivative ``bfc4`` as a released level beside
+``bfc``, whose layout stays release 1.4's byte for byte (run records
+Four-lane derivative, first pass and RTL freeze, and Four-lane derivative,
+closure and release 1.5).
+
+- ``bfc4`` has four lanes, eight SRAMs and 13 scan chains, the status read at
+  lane code 4, and its own outline (344.574 x 176.04 um), floorplan and pins
+  (integration notes, Four-lane derivative bfc4).
+- Its SRAM clock branch takes a BUFx16f lane buffer and a lead of 48 ps on
+  estimated wires, which lands at 68.7 to 75.8 ps at FF routed. Its hold
+  buffers fall from 1,447 to 685, with 32 left on the SRAMs' read data where
+  1,024 stood (design review, row B1).
+- Every hand-off target takes ``LEVEL=bfc4``: the views named after the level
+  (``bfc4.lef``, ``bfc4_ss.lib`` and so on), ``make check-views``, ``make
+  parent-timing``, ``make faults``, ``make signoff``, ``make slack`` and
+  ``make power``. ``make chain-ends`` times both ends of every scan chain in
+  shift.
+- ``make release-1.4`` rebuilds release 1.4 from its commit, and ``make
+  compare-abstract`` holds ``bfc``'s abstract to its views.
+- ``bfc``'s views are release 1.4's byte for byte, but for the GDS's dates and
+  the slice script, which also serves ``bfc4``.
+
+Run signoff-13 signed off ``bfc`` in this tree with ``--record`` (``SIGNOFF PASS
+bfc: 29 passed``, the record unchanged), and run bfc4-signoff-4 signed off
+``bfc4`` (``SIGNOFF PASS bfc4: 29 passed``, goals 11 of 11).
+
+================================ ============================ ================= =================
+target                           limit                        ``bfc4`` (1.5)    ``bfc`` (1.4, 1.5)
+================================ ============================ ================= =================
+hold buffers                     at most 1,000 and 1,800      685               464
+hold slack, FF, func and shift   at least +6.5 ps             +8.01 ps          +7.95 ps
+setup slack, ``func``, SS        at least +20 ps              +30.68 ps         +31.98 ps
+``clk`` port registers' skew, SS at most 15.5 ps              10.1 ps           8.3 ps
+highest clock pin slew, TT       at most 55 ps                30.8 ps           27.5 ps
+worst setup into an SRAM input   at least +232 ps             +336.1 ps         +378.2 ps
+SRAM clock advance, FF           at least 60 ps               68.7 ps           87.8 ps
+power on the workload            at most 50.0 and 38.0 mW     41.30 mW          31.21 mW
+================================ ============================ ================= =================
+
 Release 1.4
 ===========
 

@@ -609,6 +609,15 @@ ring-domain registers.
 The advance on routed wires is measured by ``make check-clock``. Its limit and
 the resulting budgets are given under Sizes and margins, SRAM clock advance.
 
+``bfc4``'s branch has four lane buffers and takes BUFx16f for them, with an
+aim of 48 ps, which five delay buffers meet (49.7 ps estimated). On its
+routed layout (run bfc4-final-5, ``make check-clock LEVEL=bfc4``) the advance
+is 68.7 to 75.8 ps at FF (41.5 to 49.0 ps with the variation) and 143.1 to
+151.0 ps at SS. With the three-lane aim of 75 ps its advance at FF came out at
+104.6 to 111.5 ps, and each of its 1,024 read data bits needed a hold buffer
+at SS, where the SRAM's typical-only view gives its read data no more delay
+than at TT (run record of the four-lane closure).
+
 Clock gating
 ============
 

@@ -104,3 +104,9 @@ bfc4-signoff-2,signoff,35.99,0.00,6.90,,0,33351,41.34,bfc4_first_pass.rst
 bfc4-grt-6,grt,24.38,0.00,2.90,3,,33335,,bfc4_first_pass.rst
 bfc4-final-4,final,21.03,0.00,8.66,,0,33337,,bfc4_first_pass.rst
 bfc4-signoff-3,signoff,25.09,0.00,8.18,,0,33337,41.40,bfc4_first_pass.rst
+bfc4-b1a,final,28.43,,,,,,,bfc4_closure.rst
+bfc4-b1b,final,33.72,,8.66,,,,,bfc4_closure.rst
+bfc4-b1c,final,25.45,0.00,8.53,,0,33253,,bfc4_closure.rst
+bfc4-b1d,final,26.53,0.00,8.81,,,,,bfc4_closure.rst
+bfc4-final-5,final,25.45,0.00,8.53,,0,33253,,bfc4_closure.rst
+bfc4-signoff-4,signoff,30.68,0.00,8.01,,0,33253,41.30,bfc4_closure.rst
