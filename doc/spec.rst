@@ -616,7 +616,7 @@ is 68.7 to 75.8 ps at FF (41.5 to 49.0 ps with the variation) and 143.1 to
 151.0 ps at SS. With the three-lane aim of 75 ps its advance at FF came out at
 104.6 to 111.5 ps, and each of its 1,024 read data bits needed a hold buffer
 at SS, where the SRAM's typical-only view gives its read data no more delay
-than at TT (run record of the four-lane closure).
+than at TT (run record, Four-lane derivative, closure and release 1.5).
 
 Clock gating
 ============
