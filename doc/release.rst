@@ -31,6 +31,29 @@ Run signoff-13 signed off ``bfc`` in this tree with ``--record`` (``SIGNOFF PASS
 bfc: 29 passed``, the record unchanged), and run bfc4-signoff-4 signed off
 ``bfc4`` (``SIGNOFF PASS bfc4: 29 passed``, goals 11 of 11).
 
+Run release-12 exported commit 69eb7e2 with ``git archive`` into an empty
+folder beside the lock, with no history and an empty build folder. There
+``make signoff`` (52 minutes) and ``make signoff LEVEL=bfc4`` (73 minutes),
+side by side, rebuilt both layouts and exited 0. ``bfc``'s final DEF is
+release 1.4's byte for byte (sha256 2393226c...c45053e1) and ``bfc4``'s is
+bfc4-final-5's (sha256 542eb927...af1f9471). Each gave::
+
+    SIGNOFF PASS bfc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS bfc4: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+and passed ``make checks`` 7 of 7 (the views check 15 of 15), ``make spares``
+and ``make parent-timing`` (hold at +6.5 ps or more at 16 of 16 points of the
+clock pin sweep), and ``bfc`` the two-lane cases. ``signoff run --release``
+then gave ``SIGNOFF PASS bfc: 30 passed`` (35 minutes) and ``SIGNOFF PASS
+bfc4: 30 passed`` (51 minutes), each with goals 11 of 11 and the record 19 of
+19. ``make faults`` passed 11 of 11 for each level. ``make release-1.4`` with
+``RELEASE_GIT`` naming a clone rebuilt release 1.4's final DEF, and ``make
+compare-abstract`` found ``bfc``'s LEF and pin order equal to its views. The
+commits after 69eb7e2 change only documents, run records and log excerpts.
+``.ci/run`` with an empty environment and HOME passed 19 of 19 steps of both
+levels in 613 s on a fresh clone of commit 8a0d3c2, while the last checks of
+``bfc4``'s release run were still going.
+
 ================================ ============================ ================= =================
 target                           limit                        ``bfc4`` (1.5)    ``bfc`` (1.4, 1.5)
 ================================ ============================ ================= =================

@@ -203,7 +203,23 @@ compare-abstract`` found ``bfc``'s LEF and pin order equal to its views. Every v
 release 1.4's byte for byte but the GDS, whose library and cell dates differ, and the slice script,
 which now also serves ``bfc4``.
 
-The release export is described in the release notes.
+Run release-12 exported commit 69eb7e2 with ``git archive`` into an empty folder beside the lock.
+``make signoff`` and ``make signoff LEVEL=bfc4`` ran there side by side (52 and 73 minutes) and
+exited 0, with the final DEFs of release 1.4 and bfc4-final-5 byte for byte. ``signoff run
+--release`` for each level (35 and 51 minutes, the two partly side by side) gave::
+
+    PASS  goals        11 of 11 items passed, 0 s
+    PASS  faults       3 of 3 items passed, 167 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS bfc4: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+    SIGNOFF PASS bfc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+``make faults`` passed 11 of 11 for ``bfc`` (9 minutes) and for ``bfc4`` (13 minutes), and ``make
+release-1.4`` and ``make compare-abstract`` passed there as in the project tree.
+
+``.ci/run`` with an empty environment and HOME passed 19 of 19 steps of both levels in 613 s on a
+fresh clone of commit 8a0d3c2, while the last checks of ``bfc4``'s release run were still going.
 
 Not run
 -------

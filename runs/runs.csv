@@ -111,3 +111,5 @@ bfc4-b1d,final,26.53,0.00,8.81,,,,,bfc4_closure.rst
 bfc4-final-5,final,25.45,0.00,8.53,,0,33253,,bfc4_closure.rst
 bfc4-signoff-4,signoff,30.68,0.00,8.01,,0,33253,41.30,bfc4_closure.rst
 signoff-13,signoff,31.98,0.00,7.95,,0,24980,31.21,bfc4_closure.rst
+release-12-bfc4,signoff,30.68,0.00,8.01,,0,33253,41.30,bfc4_closure.rst
+release-12-bfc,signoff,31.98,0.00,7.95,,0,24980,31.21,bfc4_closure.rst
