@@ -325,10 +325,11 @@ longer if the reset cut off a core access, until the node has ended that
 access. ``NODE_STATUS`` bit 0 follows the indication within three ring cycles,
 so every core reset, however short, shows in it for at least one ring cycle.
 While the bit reads 1, a request for a core register gets an error response in
-its own slot. ``NODE_STATUS`` bit 1 is set while bit 0 is 1 and stays set until
-a read of ``NODE_STATUS`` returns it. A core reset returns every lane's set to
-its reset values, so a controller that reads bit 1 as 1 must write the lane
-sets again.
+its own slot. ``NODE_STATUS`` bit 1 is set in the ring cycle after each one in
+which bit 0 reads 1, so the first read that returns bit 0 = 1 may return
+bit 1 = 0, and a read clears it only when it returns bit 0 = 0. A core reset
+returns every lane's set to its reset values, so a controller that reads bit 1
+as 1 must write the lane sets again.
 
 A core access that the reset meets ends with an error or an ok response. Which
 one comes is set by t, the time from the ``ring_clk`` edge at which the node
@@ -344,10 +345,10 @@ t >= 11     ok, which for a read carries the value read before the reset
 
 The two clocks have no fixed phase, and either response may come in the 3 ns
 window. A request that the node samples after the reset has taken effect but
-before bit 0 reads 1 also gets an error, because the core takes no request
-while it holds its reset indication. The registers hold their reset values
-after the reset, whichever response came, and a write that the reset met must
-be repeated.
+before bit 0 reads 1 also gets an error, as the response of a core access, not
+in its own slot, because the core takes no request while it holds its reset
+indication. The registers hold their reset values after the reset, whichever
+response came, and a write that the reset met must be repeated.
 
 Ring reset
 ----------
@@ -423,6 +424,10 @@ the ring node and answer in the request's own slot. All other addresses belong
 to the core and are answered through a core access. A write uses only the bits
 of the register's fields and ignores the rest. A read returns 0 in every bit
 outside the fields. Counters saturate at 0xFFFF, and any write clears them.
+``OVERRUN_COUNT`` counts a vector dropped at edge t at edge t + 1,
+``READ_DROP_COUNT`` counts a request sampled at edge t at edge t + 5, and
+``SHORT_SYMBOLS`` counts a broken symbol at edge e + 22 of the tagged vector
+that breaks it, as ``BROKEN`` does (see Symbol status).
 
 ======= =================== ================== ============= =======================================
 address name                access             reset         fields
@@ -462,6 +467,10 @@ A request gets an error response, and changes nothing, in these cases:
   with bits [4:0] at 0. Higher data bits are not checked.
 * It writes a shadow register (``WEIGHT_k`` to ``SYMBOLS``) of an armed lane.
 
+The core carries out every core access at one core edge between the ring edge
+that samples the request and the ring edge that sends its response, and a read
+takes all fields of the register at that edge.
+
 ``COMMIT`` can be written at any time. A write sets the arm bit to data bit 0.
 
 Configuration rules
@@ -484,8 +493,7 @@ prefix, and with ``PREFIX_FIRST`` below 5 they reach symbol 0. An armed lane
 that is not eligible stays armed, and keeps refusing shadow writes, until an
 eligible tag.
 
-The core carries out a ``COMMIT`` write at a core edge between the ring edge
-that samples the request and the ring edge that sends its response, so its
+A ``COMMIT`` write is carried out at the core edge given in Registers, so its
 order against a tag is fixed only at a distance. A tag whose vector is
 captured before the request is sampled never takes the committed set. A tag
 whose vector is captured after the response has been sent takes it, if the

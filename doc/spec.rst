@@ -299,7 +299,7 @@ bandwidth (MHz) passband ripple (dB) stopband from (MHz) rejection (dB)
 30              -0.08 to 0.07        46.44               40.5
 39              -0.08 to 0.08        41.94               40.3
 40              -0.15 to 0.08        41.44               35.5
-48.6            -1.29 to 0.08        36.84               17.2
+48.6            -1.29 to 0.08        37.14               17.2
 =============== ==================== =================== ==============
 
 Rounding and saturation
