@@ -72,7 +72,8 @@
       "+test=arith",
       "+test=strobe",
       "+test=ring",
-      "+test=status"
+      "+test=status",
+      "+test=halfband"
     ]
   },
   "spec": "doc/spec.rst",

@@ -74,7 +74,8 @@
       "+test=strobe_lanes4",
       "+test=ring_lanes4",
       "+test=status_lanes4",
-      "+test=subframe_lanes4"
+      "+test=subframe_lanes4",
+      "+test=halfband_lanes4"
     ],
     "defines": [
       "BENCH_LANES=4",

@@ -65,6 +65,10 @@ fails = "bench"
 patch = "tests/faults/rtl/apply_count.patch"
 fails = "bench"
 
+[[fault]]
+patch = "tests/faults/rtl/halfband_history_reset.patch"
+fails = "bench"
+
 # power on the workload run: release 1.1 took it from 51.3 mW to 30.4 mW
 [[goal]]
 figure = "power_mw"

@@ -65,6 +65,10 @@ fails = "bench"
 patch = "tests/faults/rtl/apply_count.patch"
 fails = "bench"
 
+[[fault]]
+patch = "tests/faults/rtl/halfband_history_reset.patch"
+fails = "bench"
+
 # the derivative's own power budget on the four-lane workload, about 42 mW expected
 [[goal]]
 figure = "power_mw"

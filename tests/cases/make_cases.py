@@ -1587,6 +1587,31 @@ def test_subframe(path, lanes):
     program.write(path)
 
 
+HALFBAND_TURNS = 24
+
+
+# After a core reset, a second tag on an odd input moves the decimation phase, so the history entries at
+# even places reach the taps. Tags on even inputs alone never show their reset values. The run before each
+# reset leaves samples in the history, which an entry that missed its reset would keep.
+def test_halfband(path, lanes=3):
+    rng = random.Random(12)
+    program = Program(lanes)
+    start(program)
+    for turn in range(HALFBAND_TURNS):
+        core_reset(program, cycles=4)
+        program.sync()
+        for lane in range(lanes):
+            program.configure(lane, random_weights(rng), scale=rng.randint(20000, 65535), nco=rng.randint(0, 0xFFFF),
+                              numerology=1, grid=1, prefix_first=0, prefix_normal=0, symbols=31)
+        program.sync()
+        second = (1, 3, 1, 5)[turn % 4]
+        program.send([random_vector(rng) for _ in range(40)], strobes={0: 1, second: 0})
+        program.settle()
+    check_counters(program, overrun=0, read_drop=0, short=[lane.short_symbols for lane in program.model.lanes])
+    program.sync()
+    program.write(path)
+
+
 TESTS = {
     "workload": test_workload,
     "latency": test_latency,
@@ -1610,6 +1635,8 @@ TESTS = {
     "ring_lanes4": lambda path: test_ring(path, 4),
     "status_lanes4": lambda path: test_status(path, 4),
     "subframe_lanes4": lambda path: test_subframe(path, 4),
+    "halfband": test_halfband,
+    "halfband_lanes4": lambda path: test_halfband(path, 4),
 }
 
 
