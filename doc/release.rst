@@ -2,6 +2,19 @@
 bfc release notes
 ===================
 
+Changes after release 1.5
+=========================
+
+The cases gain the half-band runs ``+test=halfband`` and
+``+test=halfband_lanes4``. After a core reset they put a second tag on an odd
+input, so the half-band history's reset values reach symbol 0 (run record,
+Half-band history reset case). With them sign-off's mutant check catches 30 of
+30 drawn mutants and 20 of 20 in control logic at both levels (run
+halfband-1), where ``bfc`` gave 29 of 30 in every release before. Sign-off
+also plants a reset value of 8 in a history entry, which the new runs alone
+fail. No RTL, constraint or layout changes, and both levels' layouts stay
+release 1.5's.
+
 Release 1.5
 ===========
 
@@ -513,8 +526,8 @@ Known weaknesses and listed misses
   after a broken symbol or a change of numerology (design review, row C3).
 * Global route ends with one gcell edge one track over the adjusted capacity.
   It has free tracks, and detailed routing ends clean.
-* One mutant survives, a reset value of a half-band history entry that no test
-  at the ports can reach.
+* One mutant survives, a reset value of a half-band history entry that no case
+  of this release reaches (see Changes after release 1.5).
 * No case aims a ring write at the apply cycle itself, or a core reset at the
   3 ns window in which either response may come.
 

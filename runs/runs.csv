@@ -113,3 +113,6 @@ bfc4-signoff-4,signoff,30.68,0.00,8.01,,0,33253,41.30,bfc4_closure.rst
 signoff-13,signoff,31.98,0.00,7.95,,0,24980,31.21,bfc4_closure.rst
 release-12-bfc4,signoff,30.68,0.00,8.01,,0,33253,41.30,bfc4_closure.rst
 release-12-bfc,signoff,31.98,0.00,7.95,,0,24980,31.21,bfc4_closure.rst
+halfband-0,bench,,,,,,,,halfband_history.rst
+halfband-1,bench,,,,,,,,halfband_history.rst
+halfband-2,synth,,,,,,,,halfband_history.rst
