@@ -349,8 +349,9 @@ Review of the changed plan
      - serious
      - The core holds its reset indication 32 core cycles after the reset
        ends, so ``NODE_STATUS`` bit 0 shows every reset for at least one ring
-       cycle. ``NODE_STATUS`` bit 1 is set while bit 0 is 1 and by a ring
-       reset, and is cleared by the read that returns it.
+       cycle. ``NODE_STATUS`` bit 1 is set in the ring cycle after each one in
+       which bit 0 reads 1 and by a ring reset, and a read clears it only
+       when it returns bit 0 = 0.
      - ``+test=reset``: "short core resets at five phases of ring_clk, the
        ring idle" (resets sampled low from 1, 3, 5, 7 and 9 ns after an
        aligned sync, each followed by ``NODE_STATUS`` reading 2, then 0, and

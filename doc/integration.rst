@@ -211,8 +211,9 @@ reset alone     what is seen at the ports
 ``rst_n``       ``fft_rd_valid``, ``fft_rd_data`` and ``fft_sym_ready`` are 0 from two cycles after it
                 is sampled. Vectors and read requests are ignored. The ring keeps passing frames, and
                 ``NODE_STATUS`` shows the reset (bit 0 while it lasts and 32 cycles after, bit 1 until
-                read). Core-register requests get an error response meanwhile. Every lane set returns
-                to its reset values, so the ring controller must write them again.
+                a read that returns bit 0 = 0). Core-register requests get an error response
+                meanwhile. Every lane set returns to its reset values, so the ring controller must
+                write them again.
 ``ring_rst_n``  ``ring_out_valid`` is 0 from two ring cycles after it is sampled, and frames are lost.
                 The core keeps running on its sets. A core access that the reset cuts off gives no
                 response and must be read back. ``NODE_STATUS`` bit 1 reads 1 afterwards.

@@ -394,16 +394,16 @@ returned to idle. A request sampled two or more edges after the edge that sent
 the response finds the node idle, and one sampled at the next edge may still be
 refused.
 
-============================================================= ===================================================================
-incoming frame                                                outgoing frame one cycle later
-============================================================= ===================================================================
-empty                                                         the node's finished response if one waits, else empty
-response (``resp`` not 00)                                    the same frame
-request, ``hop`` not 0                                        the same frame with ``hop`` - 1
-request, ``hop`` 0, ``ID`` or ``NODE_STATUS``                 ok response for a read, error response for a write, also while busy
-request, ``hop`` 0, other address, node busy or core in reset error response
-request, ``hop`` 0, other address                             empty, and the node starts a core access
-============================================================= ===================================================================
+========================================================================== ===================================================================
+incoming frame                                                             outgoing frame one cycle later
+========================================================================== ===================================================================
+empty                                                                      the node's finished response if one waits, else empty
+response (``resp`` not 00)                                                 the same frame
+request, ``hop`` not 0                                                     the same frame with ``hop`` - 1
+request, ``hop`` 0, ``ID`` or ``NODE_STATUS``                              ok response for a read, error response for a write, also while busy
+request, ``hop`` 0, other address, node busy or ``NODE_STATUS`` bit 0 at 1 error response
+request, ``hop`` 0, other address                                          empty, and the node starts a core access
+========================================================================== ===================================================================
 
 A response frame keeps the request's ``hop`` (0), ``write`` and ``addr``. Its
 ``data`` is the register's value for a read with an ok response, and the
@@ -532,7 +532,7 @@ shadow write to an armed lane                                              error
 shadow write after the apply, while the tagged sample is still in the lane goes to the shadow set only, for the next commit
 core-register request while the node is busy                               error response in its own slot
 finished response and an incoming frame                                    the incoming frame passes first, the response waits for an empty slot
-core-register request while the core is in reset                           error response in its own slot
+core-register request while ``NODE_STATUS`` bit 0 reads 1                  error response in its own slot
 core reset and a read of ``NODE_STATUS`` in the same ring cycle            bit 1 stays set
 core reset during a core access                                            error or ok response by the time from the request to the reset (see Resets, Core reset)
 ring reset during a core access                                            no response, a write may or may not take effect

@@ -512,7 +512,8 @@ Ring node and register block
 The ring node decodes each frame on ``ring_clk`` and answers ``ID`` and
 ``NODE_STATUS`` itself. Every other request for the node becomes a core access
 through the crossing below. A core-register request is refused with an
-error in its own slot while the core is in reset, and while the node is busy.
+error in its own slot while the synchronized core reset indication
+(``NODE_STATUS`` bit 0) is 1, and while the node is busy.
 The node is busy while any of these holds:
 
 * ``req`` is high.
@@ -525,10 +526,10 @@ the next access starts. A request sampled at the edge after the response has
 been sent can therefore still be refused, and one sampled two edges later finds
 the node idle.
 
-``NODE_STATUS`` bit 1 is a sticky flag in the ring domain. It is set in every
-ring cycle in which the synchronized core reset indication is 1, is cleared by
-a read of ``NODE_STATUS`` in a cycle in which the indication is 0, and is set
-by a ring reset.
+``NODE_STATUS`` bit 1 is a sticky flag in the ring domain. It is set in the ring
+cycle after each one in which the synchronized core reset indication is 1, is
+cleared by a read of ``NODE_STATUS`` in a cycle in which the indication is 0,
+and is set by a ring reset.
 
 Every error response carries the request's own ``data``, as does the ok
 response to a write. Only an ok read returns register data. The core's return
